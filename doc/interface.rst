@@ -80,18 +80,18 @@ Frame format
 Headers are all in the first beat, in network byte order (the byte with the lower index
 holds the more significant bits of a field).
 
-=========================  ================  ===============================================
-field                      bytes             note
-=========================  ================  ===============================================
+=========================  ==================  ===============================================
+field                      bytes               note
+=========================  ==================  ===============================================
 destination, source MAC    0 to 11
-EtherType                  12, 13            0x8100 marks an 802.1Q tag
-802.1Q tag                 14 to 17          only when tagged, EtherType then at 16, 17
-FCoE header                14 bytes          at offset ``o`` = 14, or 18 when tagged
-FC header                  24 bytes          at ``f`` = ``o`` + 14 (28 or 32)
-FC payload                 from ``p``        ``p`` = ``f`` + 24 (52 or 56)
-FC CRC                     ``len`` - 8 to -5 CRC-32, least significant byte first
+EtherType                  12, 13              0x8100 marks an 802.1Q tag
+802.1Q tag                 14 to 17            only when tagged, EtherType then at 16, 17
+FCoE header                14 bytes            at offset ``o`` = 14, or 18 when tagged
+FC header                  24 bytes            at ``f`` = ``o`` + 14 (28 or 32)
+FC payload                 from ``p``          ``p`` = ``f`` + 24 (52 or 56)
+FC CRC                     ``len`` - 8 to -5   CRC-32, least significant byte first
 EOF and 3 reserved bytes   ``len`` - 4 to -1
-=========================  ================  ===============================================
+=========================  ==================  ===============================================
 
 FC header fields, from byte ``f``: R_CTL (+0), D_ID (+1 to +3), CS_CTL (+4), S_ID (+5
 to +7), TYPE (+8), F_CTL (+9 to +11), SEQ_ID (+12), DF_CTL (+13), SEQ_CNT (+14, +15),
@@ -141,19 +141,19 @@ install is two beats: a header beat with ``xi_first`` = 1 and then a state beat 
 
 Header beat:
 
-===========  =============  =================================================
-bits         field          value
-===========  =============  =================================================
-``[15:0]``   RX_ID          key
-``[31:16]``  OX_ID          key
-``[55:32]``  S_ID           key
-``[62:56]``  generation     install generation chosen by the manager
-``[63]``     reserved       ignored
-``[71:64]``  set            must equal the set hash of the key
-``[73:72]``  way            0 to 3
-``[75:74]``  opcode         1 = install, 2 = remove, 0 and 3 are invalid
-``[127:76]`` reserved       ignored
-===========  =============  =================================================
+============  =============  =================================================
+bits          field          value
+============  =============  =================================================
+``[15:0]``    RX_ID          key
+``[31:16]``   OX_ID          key
+``[55:32]``   S_ID           key
+``[62:56]``   generation     install generation chosen by the manager
+``[63]``      reserved       ignored
+``[71:64]``   set            must equal the set hash of the key
+``[73:72]``   way            0 to 3
+``[75:74]``   opcode         1 = install, 2 = remove, 0 and 3 are invalid
+``[127:76]``  reserved       ignored
+============  =============  =================================================
 
 State beat:
 
@@ -183,7 +183,9 @@ first beat. A lookup before the write sees the old entry, and one after it the n
 the write is done, so the next message waits at most 3 cycles.
 
 Two cycles after the write, every open session of that way and set closes with reason
-``install``. A session in the middle of a frame closes at that frame's end event instead.
+``install``. A session that a frame holds between its S1 and E closes at that E instead,
+as a close of that frame (ordering time ``L`` + 7), with reason ``install`` unless
+``error``, ``end`` or ``size`` applies.
 
 A frame places no payload byte beyond the 2112th of its data field. So every beat that
 was placed with an entry's old contents has left ``pay_*`` within 64 cycles of cycle
@@ -232,15 +234,19 @@ when its way and generation are the session's, SEQ_ID is the session's, SEQ_CNT 
 expected one (the last frame's plus 1, modulo 2^16) and ``ro`` is the expected offset (the
 last frame's plus its payload length, modulo 2^32). Then:
 
-==============================  =======================================================
+==============================  ===============================================================
 case                            outcome
-==============================  =======================================================
+==============================  ===============================================================
 matches and continues           the frame extends the session
-matches, does not continue      the session closes (a break), the frame opens a new one
+matches, does not continue      the session closes (a break), the frame opens a new one in the same entry
 no match, an entry is free      the frame opens a session in the lowest free entry
 no match, no entry is free      the frame gets a descriptor of its own (reason single)
-aggregation disabled            no session is opened, the frame gets its own descriptor
-==============================  =======================================================
+==============================  ===============================================================
+
+With aggregation disabled (``CONTROL`` bit 0 = 0) no session is opened, and a frame that
+would open one gets a descriptor of its own. Matching, extending and breaking go on as
+above, so open sessions still close in order. An entry whose timeout or install close
+acts in a frame's S1 cycle is not free for that frame.
 
 The reason of a break is ``install`` when the way or generation differs, else
 ``sequence`` when SEQ_ID or SEQ_CNT differs, else ``offset``.
@@ -256,12 +262,18 @@ byte count + 2112 > ``SIZE_LIMIT`` or 255 frames        ``size``
 ======================================================  ==========
 
 A session whose last frame had its E in cycle ``e`` times out in cycle ``e`` + ``TIMEOUT``,
-unless a frame reaches S1 before that cycle (``TIMEOUT`` = 0 turns timeouts off). A frame
-whose S1 is in the timeout cycle itself does not match the session. At most one timeout
-or install close takes effect in a cycle, the lowest entry first, and only when the
-ordering unit can take its descriptor. Otherwise it waits, and the session stays open and
-can still be matched. A session that a frame holds between its S1 and E never closes by
-timeout or install until that E.
+unless a frame that matches it reaches S1 before that cycle (``TIMEOUT`` = 0 turns
+timeouts off). A frame whose S1 is in the timeout cycle itself does not match the
+session. A timeout and an install close due on one entry in one cycle give reason
+``install``.
+
+At most one timeout or install close takes effect in a cycle. It is chosen one cycle
+ahead, the lowest due entry first, and it acts in the next cycle unless a frame's S1 in
+the choosing cycle takes that entry, in which case no such close acts in the next cycle.
+A close also waits while the ordering unit has no room for its descriptor (see Flow
+control and latency), and meanwhile the session stays open and can still be matched. A
+session that a frame holds between its S1 and E never closes by timeout or install
+until that E.
 
 For two-beat frames of one exchange, the second extends the session when its first beat
 comes at most ``TIMEOUT`` cycles after the first one's. One cycle later it opens a new
@@ -319,7 +331,9 @@ the next descriptor that is written carries the ``lost`` flag.
 
 With ``desc_ready`` high and no other descriptor waiting ahead of it, a descriptor is
 presented at most 22 cycles after its closing event (the first beat of a breaking frame,
-the last beat of a frame, or the timeout or install close cycle).
+the last beat of a frame, or the timeout or install close cycle). A descriptor that waits
+behind others is presented at most 22 cycles after its closing event or in the cycle
+after the one ahead of it is taken, whichever is later.
 
 Register port
 -------------
@@ -330,34 +344,34 @@ for a read), the host lowers ``reg_req``, and the engine lowers ``reg_ack``. The
 itself is done in the core domain. Registers are 32 bits, selected by index. An unused
 index reads 0 and ignores writes, and a write to a read-only register is ignored.
 
-=======  ================  ====  =============  ==================================================
-index    name              type  reset          content
-=======  ================  ====  =============  ==================================================
-0x00     ``ID``            RO    0x4C524F28     0x4C524F in [31:8], NUM_SESSIONS in [7:0]
-0x01     ``CONTROL``       RW    0x00000001     [0] aggregation enable
-0x02     ``TIMEOUT``       RW    0x00000400     [11:0] idle cycles before a session times out, 0 = never
-0x03     ``SIZE_LIMIT``    RW    0x00010000     [21:0] bytes per descriptor
-0x04     ``STATUS``        RW    0x00000001     [0] core reset seen, write 1 to clear; [1] table clear running (RO)
-0x05     ``SESSIONS``      RO    0              [5:0] open sessions
-0x06     ``CLEAR``         WO    0              writing any value zeroes every counter
-0x10     ``RX_FRAMES``     RO    0              frames taken
-0x11     ``CANDIDATES``    RO    0              candidate frames
-0x12     ``PLACED``        RO    0              placed frames
-0x13     ``DESCRIPTORS``   RO    0              descriptors taken by host write
-0x14     ``OPENED``        RO    0              sessions opened
-0x15     ``CRC_ERRORS``    RO    0              placed frames that failed their CRC
-0x16     ``CONTRACT_ERRORS`` RO  0              frames that started one cycle after the previous start
-0x17     ``DESC_LOST``     RO    0              descriptors lost on a full reorder buffer
-0x18     ``INSTALLS``      RO    0              valid installs
-0x19     ``REMOVES``       RO    0              valid removes
-0x1A     ``INSTALL_DROPS`` RO    0              dropped install and remove messages
-0x1B     ``TIMEOUTS``      RO    0              sessions closed by timeout
-0x1C     ``OVERRUNS``      RO    0              overrun frames
-=======  ================  ====  =============  ==================================================
+=======  =====================  ====  ============  ==================================================
+index    name                   type  reset         content
+=======  =====================  ====  ============  ==================================================
+0x00     ``ID``                 RO    0x4C524F28    0x4C524F in [31:8], NUM_SESSIONS in [7:0]
+0x01     ``CONTROL``            RW    0x00000001    [0] aggregation enable
+0x02     ``TIMEOUT``            RW    0x00000400    [11:0] idle cycles before a session times out, 0 = never
+0x03     ``SIZE_LIMIT``         RW    0x00010000    [21:0] bytes per descriptor
+0x04     ``STATUS``             RW    0x00000001    [0] core reset seen, write 1 to clear; [1] table clear running (RO)
+0x05     ``SESSIONS``           RO    0             [5:0] open sessions
+0x06     ``CLEAR``              WO    0             writing any value zeroes every counter
+0x10     ``RX_FRAMES``          RO    0             frames taken
+0x11     ``CANDIDATES``         RO    0             candidate frames, contract violators included
+0x12     ``PLACED``             RO    0             placed frames
+0x13     ``DESCRIPTORS``        RO    0             descriptors taken by host write
+0x14     ``OPENED``             RO    0             sessions opened
+0x15     ``CRC_ERRORS``         RO    0             placed frames that failed their CRC
+0x16     ``CONTRACT_ERRORS``    RO    0             frames that started one cycle after the previous start
+0x17     ``DESC_LOST``          RO    0             descriptors lost on a full reorder buffer
+0x18     ``INSTALLS``           RO    0             valid installs
+0x19     ``REMOVES``            RO    0             valid removes
+0x1A     ``INSTALL_DROPS``      RO    0             dropped install and remove messages
+0x1B     ``TIMEOUTS``           RO    0             sessions closed by timeout
+0x1C     ``OVERRUNS``           RO    0             overrun frames
+=======  =====================  ====  ============  ==================================================
 
 Counters are 32 bits and wrap. A counter counts an event within 24 cycles of its cycle
-(for ``RX_FRAMES``, the frame's last beat). A register write takes effect within 8
-``clk`` cycles of the rising edge of ``reg_ack``. When an access and an event meet, the
+(for ``RX_FRAMES``, the frame's last beat). A register write takes effect in the
+core before ``reg_ack`` rises. When an access and an event meet, the
 order is free: a read may or may not include an event of the same cycles, and a
 ``TIMEOUT``, ``SIZE_LIMIT`` or ``CONTROL`` write may or may not apply to a frame that is
 then between S1 and E. ``CLEAR`` and an event in the same cycle leave that counter at 0
@@ -381,9 +395,10 @@ Core reset (``rst_n`` low), alone or with the register reset:
 - After the release, the engine clears the valid bit of all 256 sets, one set per cycle,
   with ``xi_ready`` low and ``STATUS`` bit 1 set. Frames meanwhile pass unplaced. ``xi_ready``
   rises once the clear is done, and a beat offered in that first cycle is taken.
-- Receive beats after the release, up to and including the first one with ``rx_tlast``,
-  are dropped: they do not appear on ``pay_*`` and have no descriptor, because the start
-  of their frame was not seen. The next valid beat starts a frame.
+- Receive beats after the release are dropped up to the first cycle with ``rx_tvalid`` = 0,
+  or up to and including the first beat with ``rx_tlast``, whichever comes first. Such
+  beats belong to a frame whose start was not seen: they do not appear on ``pay_*`` and
+  have no descriptor. The next valid beat starts a frame. On an idle link no frame is lost.
 - A register access that arrives during the core reset completes after the release.
 
 Register reset (``reg_rst_n`` low) alone:
@@ -407,20 +422,20 @@ Throughput figures
 
 The workload run of the testbench prints five figure lines. Each is measured as follows.
 
-===================================  ============================================================  =============
-figure                               measurement                                                   bound
-===================================  ============================================================  =============
-``payload_beats_per_kcycle``         ``pay_tvalid`` beats in 1000 consecutive cycles of            at least 1000
+===================================  ================================================================  =============
+figure                               measurement                                                       bound
+===================================  ================================================================  =============
+``payload_beats_per_kcycle``         ``pay_tvalid`` beats in 1000 consecutive cycles of                at least 1000
                                      back-to-back two-beat placed frames, after the first beat
                                      of that traffic has left
-``frame_starts_per_kcycle``          frames that start in those 1000 cycles on ``rx_*`` and are    at least 500
+``frame_starts_per_kcycle``          frames that start in those 1000 cycles on ``rx_*`` and are        at least 500
                                      later covered by a descriptor
-``descriptors_per_kcycle``           descriptors taken in 1000 cycles (scaled from the drain       at least 1000
+``descriptors_per_kcycle``           descriptors taken in 1000 cycles (scaled from the drain           at least 1000
                                      length when shorter) while a backlog built with
                                      ``desc_ready`` low drains with ``desc_ready`` high
-``payload_latency_cycles``           cycles from a beat on ``rx_*`` to the same beat on ``pay_*``,  exactly 16
+``payload_latency_cycles``           cycles from a beat on ``rx_*`` to the same beat on ``pay_*``,     exactly 16
                                      the same for every beat
-``descriptor_latency_max_cycles``    worst time from closing event to first presentation over     at most 22
+``descriptor_latency_max_cycles``    worst time from closing event to first presentation over          at most 22
                                      descriptors with no earlier descriptor waiting and
                                      ``desc_ready`` high
-===================================  ============================================================  =============
+===================================  ================================================================  =============

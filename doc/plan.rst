@@ -1,0 +1,198 @@
+Caprera-LRO design plan
+=======================
+
+Caprera-LRO is the FCoE receive aggregation engine of a dual-port 400GbE converged
+network adapter. One engine sits behind each port's MAC. It takes every received frame
+on a 512-bit stream, one beat per cycle, passes every beat to host write exactly 16
+cycles later, places the payload of FCP data frames of installed exchanges at host
+addresses, and folds in-order frames of one exchange into one placement descriptor. The
+host then sees one completion per burst instead of one per frame.
+
+The block is one flat level on ASAP7, top module ``caprera_lro``, clocked at 711 ps. What
+is seen at its ports and registers is given in the interface specification. This
+document describes how the block is built.
+
+Rate and clock
+--------------
+
+A minimum FCoE frame of 65 bytes takes two beats. At 400 Gb/s with 20 bytes of preamble
+and gap per frame, such frames arrive at 588 Mframe/s, which needs 1.18 GHz of beats.
+Nine times the 156.25 MHz reference gives 1.40625 GHz (711 ps), the next clock above
+that. So frame starts are at least two cycles apart, and the pipeline below is built
+around an initiation interval of two cycles per frame.
+
+Units
+-----
+
+=================  =================  ============================================================
+unit               module             work
+=================  =================  ============================================================
+header parser      ``lro_parse``      input register, frame position, field extraction, classification, lengths
+CRC checker        ``lro_crc``        FC CRC-32 over the FC header and data field, one 64-byte beat a cycle
+exchange lookup    ``lro_lookup``     set hash, 4-way read of tag and state SRAMs, hit, placement, install link, table clear
+session table      ``lro_session``    ``NUM_SESSIONS`` entries in flops, per-entry compare and decision, aging
+flush and order    ``lro_order``      close ordering, reorder buffer, descriptor link
+register port      ``lro_regs``       request/acknowledge front end on ``reg_clk``, configuration and counters
+payload delay      ``lro_paydelay``   16-cycle delay of every beat through eight macros, TKEEP and TUSER of placed beats
+=================  =================  ============================================================
+
+Memories, clock gates and synchronizers are reached only through the wrappers
+``lro_sram_1p``, ``lro_sram_2p``, ``lro_clock_gate``, ``lro_sync`` and ``lro_reset_sync``.
+Types that cross units are in ``lro_pkg``.
+
+Pipeline
+--------
+
+Cycle numbers count from the beat's edge on ``rx_*`` (cycle 0). A header beat goes
+through:
+
+=====  ==================================================================
+cycle  work
+=====  ==================================================================
+1      input register
+2      header fields, classification, CRC first stage
+3      hash to set, SRAM address
+4      tag and state read (218 ps clock to output)
+5      SRAM output register, way compare, hit, 4:1 select of the state word
+6      placement address and bound in carry-save form, session match (S1)
+7      session decision and write (S2), placement resolved
+16     the beat leaves on ``pay_*``
+=====  ==================================================================
+
+The last beat of a frame gives the frame length at cycle 2 and the CRC verdict at cycle 5.
+Each frame has one frame-end event E = max(S2, last beat + 5) that carries its length,
+CRC verdict, End_Sequence and the size check. The next frame's S1 always comes after E,
+because frame starts are at least two cycles apart, so at most one placed frame is
+between S1 and E at any time.
+
+The session loop is the critical structure. A 40:1 select with a check behind it does not
+fit one cycle, so every entry compares the frame itself in S1 and registers a match bit
+and a continues bit. In S2 each entry decides its own write with its own byte-count
+adder. The 40:1 select is used only to build descriptors, outside the loop.
+
+Placement is by relative offset. Cycle 6 forms base + ro - resume and the window bounds
+as three-operand carry-save sums, and cycle 7 resolves them. The payload delay applies
+the window to each beat when it leaves.
+
+CRC
+---
+
+The CRC runs from the first FC header byte to the last byte of the CRC field, and the
+result is compared with the CRC-32 residue, so no extraction of the CRC field is needed.
+The preset is applied by complementing the first four covered bytes, bytes after the
+end are zeroed, and the zero bytes that this appends are removed afterwards by
+multiplying with the inverse of x^8k in binary-weighted stages over the cycles up to
+the verdict at last beat + 5.
+
+Memories
+--------
+
+=============  =======================  =====  ===============================================
+memory         macro                    count  use
+=============  =======================  =====  ===============================================
+tag            ``fakeram_256x64``       4      one per way: valid, generation (7) and key (56)
+state          ``fakeram_256x128``      4      one per way: buffer address (64), remaining length (32), resume offset (32)
+payload delay  ``fakeregfile_64x64``    8      64 x 512 ring, written at cycle 1 and read for cycle 16
+reorder        ``fakeregfile_128x64``   2      128 slots of 128-bit descriptors
+=============  =======================  =====  ===============================================
+
+The kit's simulation models of these macros are not usable: the two-port ones have the
+wrong ports, and the single-port ones OR a write into the old word, so a valid bit could
+never be cleared. The project has its own models with a plain write. The macros have a
+typical timing view only, so timing applies a 10% derate to them.
+
+Sessions and ordering
+---------------------
+
+An entry holds the key, the exchange's way, set and install generation, the expected
+relative offset, SEQ_ID, expected SEQ_CNT, byte count, frame count, the host address of
+its first byte, the first frame's tag, an idle counter and a lock bit. The lock is set at
+S1 by the frame that matches or allocates the entry and cleared at that frame's E.
+Aging and install closes of a locked entry wait until E.
+
+Every aging or install close is registered one cycle before it acts, S1 ignores an entry
+whose close is acting, and a lock set in between defers the close. At most one such close
+acts per cycle, and only when the ordering unit has room for its descriptor.
+
+Closes are found at different depths: a break at S2, a frame end at E, a timeout when it
+acts. Each is delayed in flops to a common point and written in order into the reorder
+buffer. Frame events are ordered by their beat plus seven cycles, and timeouts and
+install closes by the cycle in which they change the table, so that a timeout that a
+later frame of the same exchange finds already done is also described first.
+
+Install generation and way are part of the session compare, and an install close acts
+two cycles after the SRAM write. Together these keep every descriptor within one install
+and one host buffer, including a session that a lookup from before the write opens after
+the write.
+
+Clocks, resets and modes
+------------------------
+
+=============  ===========  ===========================  ======================================
+clock          port         period                       domain
+=============  ===========  ===========================  ======================================
+core           ``clk``      711 ps (SS, 0.63 V, 100 C)   everything but the register front end
+register port  ``reg_clk``  5 ns, asynchronous           ``lro_regs`` front end
+=============  ===========  ===========================  ======================================
+
+Uncertainty is 21 ps for setup and 8 ps for hold on every clock, and OCV is 5%. Hold is
+also checked at FF.
+
+Each domain has its own reset (``rst_n``, ``reg_rst_n``). ``lro_reset_sync`` asserts
+asynchronously on its first two flops, and two more flops without asynchronous clear
+follow them. So the reset reaches the synchronous-reset logic on a clock edge both when it
+asserts and when it releases, and never inside a setup window. All other flops use
+synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset.
+
+The register front end crosses into the core with a four-phase request/acknowledge. The
+request and acknowledge pass two-flop synchronizers, and the address, write data and read
+data are held stable while the handshake is up. Configuration and counters live in the
+core domain.
+
+Modes are ``func`` and ``shift``. Scan is full, with mux-D scan flops in 16 chains, none
+crossing a clock domain, shifted at 100 MHz on both clocks. ``scan_en`` drives the test
+enable of every clock gate, and ``scan_mode`` bypasses both reset synchronizers. The
+asynchronous stages of the reset synchronizers are not scanned, and no chain ends on a
+synchronizer's first stage.
+
+Size
+----
+
+``NUM_SESSIONS`` sets the area. An entry is about 240 flops and 400 cells of compare,
+adder and write logic. The count is set from the first synthesis, within the accepted
+range of 8 to 48, to come nearest 85,000 placed instances (no fill, tap or decap).
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle of width W and height H that loses its north-east quarter
+(x > W/2, y > H/2) to the PCIe DMA engine. The first estimate was W = 267 um and
+H = 178 um, from about 13,000 um2 of cells at 63% of the free area, 10,861 um2 of macros
+and about 4,300 um2 of 2 um halos. H/2 must hold a state SRAM (84 um) with its halos.
+
+==================================  ==================================================================
+region                              contents
+==================================  ==================================================================
+west edge, lower half               ``rx_*`` pins, parser and CRC beside them
+west edge, upper half               ``xi_*`` pins; tag and state SRAMs in the west arm above the parser
+where the arms meet                 the eight payload macros, between the parser and the ``pay_*`` pins
+south edge, west half               ``pay_*`` pins
+middle of the south arm             session table, beside the lookup output and the ordering unit
+south-east                          ordering unit, the two reorder macros, ``desc_*`` pins
+inner horizontal edge of the notch  ``reg_*``, ``reg_clk``, ``reg_rst_n``, register front end under it
+north edge of the west arm          scan ports
+==================================  ==================================================================
+
+The macros keep their pins on M4 at a side edge, so they are only mirrored, never
+rotated. The die is the bounding rectangle with placement and routing blockages on every
+layer over the notch.
+
+Power grid
+----------
+
+Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rails, M5 and
+M6 straps down to the rails and the macros' M4 pins, and an M8/M9 mesh that is fed at the
+bumps. We assume a bump of each rail on a 50 um grid, the two rails offset by half a pitch,
+and give the sign-off check only those points as sources. Static IR drop is at most 3% on
+each rail, with macro power of 5 mW per 256x128, 3 mW per 256x64 and per 128x64, and
+2.5 mW per 64x64 macro.
