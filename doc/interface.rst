@@ -406,7 +406,8 @@ Register reset (``reg_rst_n`` low) alone:
 - ``reg_ack`` and ``reg_rdata`` fall within 3 ``reg_clk`` cycles. The core, its
   configuration and counters are unaffected.
 - An access in progress when the reset asserts is either done entirely or not at all.
-  The first access after the release completes normally.
+  The host's own register master is reset with it and lowers ``reg_req`` while
+  ``reg_rst_n`` is low. The first access after the release completes normally.
 
 Test mode
 ---------

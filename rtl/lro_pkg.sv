@@ -123,4 +123,47 @@ package lro_pkg;
     logic overrun;
   } events_t;
 
+  // FRONT END
+  // Frame header from the parser, cycle h + 2. The fields from key on are loaded only for
+  // a frame that keeps the start rule, and hold until the next such frame starts.
+  typedef struct packed {
+    logic                start;      // first beat of a frame
+    logic                contract;   // started one cycle after the previous start
+    logic                qualified;  // EtherType, R_CTL, TYPE, DF_CTL and F_CTL qualify
+    logic                vlan;       // 802.1Q tag present
+    logic [15:0]         tag;
+    logic [KEY_BITS-1:0] key;        // {S_ID, OX_ID, RX_ID}
+    logic [7:0]          seq_id;
+    logic [15:0]         seq_cnt;
+    logic [31:0]         offset;     // parameter field
+    logic                end_seq;
+  } frame_fields_t;
+
+  // Frame length from the parser, cycle L + 3.
+  typedef struct packed {
+    logic                  valid;
+    logic                  one_beat;
+    logic                  two_beats;
+    logic                  candidate;
+    logic [BYTES_BITS-1:0] length;
+    logic [BYTES_BITS-1:0] payload;  // 0 when not a candidate
+  } frame_length_t;
+
+  // SESSION TO ORDER
+  // A closed descriptor less its lost flag, sent with close_valid at most once a cycle and
+  // already in ordering-time order.
+  typedef struct packed {
+    logic [15:0]            tag;
+    logic                   contract;
+    logic                   overrun;
+    logic                   crc_error;
+    logic                   placed;
+    reason_t                reason;
+    logic [1:0]             way;
+    logic [7:0]             set;
+    logic [FRAMES_BITS-1:0] frames;
+    logic [BYTES_BITS-1:0]  bytes;
+    logic [63:0]            address;
+  } close_record_t;
+
 endpackage
