@@ -31,7 +31,24 @@ module lro_reset_sync (
     sync_stage2 <= sync_stage1;
   end
 
-  // Scan test drives the reset straight from the pin.
-  assign rst = scan_mode ? !rst_n : !sync_stage2;
+  // SCAN BYPASS
+  // Scan test drives the reset straight from the pin. The select is a fixed kit cell, so
+  // that synthesis cannot fold the raw reset into the logic behind it, where functional
+  // mode would no longer block it.
+  logic scan_mode_n;
+  logic rst_n_selected;
+
+  assign scan_mode_n = ~scan_mode;
+
+  (* keep, dont_touch = "true" *)
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_n),
+    .B1 (scan_mode_n),
+    .B2 (sync_stage2),
+    .Y  (rst_n_selected)
+  );
+
+  assign rst = ~rst_n_selected;
 
 endmodule

@@ -1,0 +1,23 @@
+// Simulation model of the single-port SRAM fakeram_256x128, read before write.
+module fakeram_256x128 (
+    input  wire        clk,
+    input  wire        ce_in,
+    input  wire        we_in,
+    input  wire [7:0]  addr_in,
+    input  wire [127:0] wd_in,
+    output reg  [127:0] rd_out
+);
+
+    reg [127:0] mem [0:255];
+
+    // A write cycle also reads and returns the old word. rd_out keeps its value while ce_in is low.
+    always @(posedge clk) begin
+        if (ce_in) begin
+            rd_out <= mem[addr_in];
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+            end
+        end
+    end
+
+endmodule
