@@ -182,8 +182,8 @@ first beat. A lookup before the write sees the old entry, and one after it the n
 ``xi_ready`` is low in the cycle after such a last beat is taken and in the cycles until
 the write is done, so the next message waits at most 3 cycles.
 
-Two cycles after the write, every open session of that way and set closes with reason
-``install``. A session that a frame holds between its S1 and E closes at that E instead,
+Three cycles after the write (cycle ``w`` + 3 for a write in cycle ``w``), every open
+session of that way and set closes with reason ``install``. A session that a frame holds between its S1 and E closes at that E instead,
 as a close of that frame (ordering time ``L`` + 7), with reason ``install`` unless
 ``error``, ``end`` or ``size`` applies.
 
@@ -243,10 +243,11 @@ no match, an entry is free      the frame opens a session in the lowest free ent
 no match, no entry is free      the frame gets a descriptor of its own (reason single)
 ==============================  ===============================================================
 
-With aggregation disabled (``CONTROL`` bit 0 = 0) no session is opened, and a frame that
-would open one gets a descriptor of its own. Matching, extending and breaking go on as
-above, so open sessions still close in order. An entry whose timeout or install close
-acts in a frame's S1 cycle is not free for that frame.
+With aggregation disabled (``CONTROL`` bit 0 = 0) frames bypass the session table: each
+gets a descriptor of its own, and open sessions close only by timeout or install. The
+own descriptor of such a frame can then leave before that of an earlier session of its
+exchange. An entry whose timeout or install close acts in a frame's S1 cycle counts as
+free for that frame.
 
 The reason of a break is ``install`` when the way or generation differs, else
 ``sequence`` when SEQ_ID or SEQ_CNT differs, else ``offset``.
@@ -270,8 +271,10 @@ session. A timeout and an install close due on one entry in one cycle give reaso
 At most one timeout or install close takes effect in a cycle. It is chosen one cycle
 ahead, the lowest due entry first, and it acts in the next cycle unless a frame's S1 in
 the choosing cycle takes that entry, in which case no such close acts in the next cycle.
-A close also waits while the ordering unit has no room for its descriptor (see Flow
-control and latency), and meanwhile the session stays open and can still be matched. A
+The ordering unit writes one descriptor per cycle, so a timeout or install close also
+waits a cycle when a frame's break, close or own descriptor takes that cycle, which
+happens at most once for each such frame event. Meanwhile the session stays open and can
+still be matched. A
 session that a frame holds between its S1 and E never closes by timeout or install
 until that E.
 

@@ -87,7 +87,7 @@ package lro_pkg;
     logic [BYTES_BITS-1:0] length;   // whole frame, from TKEEP
     logic [BYTES_BITS-1:0] payload;  // FC data field less fill, 0 when not a candidate
     logic                  crc_ok;
-    logic                  overrun;  // placed frame with a payload byte that was not placed
+    logic                  overrun;  // placed frame with a payload byte that was not placed, three beats or more
   } frame_end_t;
 
   // INSTALL CLOSE
