@@ -222,7 +222,7 @@ Sessions
 --------
 
 A session aggregates in-order placed frames of one exchange. There are NUM_SESSIONS
-entries (40 in this design). Cycles of a frame with first beat ``h`` and last beat ``L``:
+entries (48 in this design). Cycles of a frame with first beat ``h`` and last beat ``L``:
 
 - S1 = ``h`` + 6: the frame is compared with every open session.
 - S2 = ``h`` + 7: the session decision takes effect.
@@ -350,7 +350,7 @@ index reads 0 and ignores writes, and a write to a read-only register is ignored
 =======  =====================  ====  ============  ==================================================
 index    name                   type  reset         content
 =======  =====================  ====  ============  ==================================================
-0x00     ``ID``                 RO    0x4C524F28    0x4C524F in [31:8], NUM_SESSIONS in [7:0]
+0x00     ``ID``                 RO    0x4C524F30    0x4C524F in [31:8], NUM_SESSIONS in [7:0]
 0x01     ``CONTROL``            RW    0x00000001    [0] aggregation enable
 0x02     ``TIMEOUT``            RW    0x00000400    [11:0] idle cycles before a session times out, 0 = never
 0x03     ``SIZE_LIMIT``         RW    0x00010000    [21:0] bytes per descriptor

@@ -2,7 +2,7 @@
 module caprera_lro
   import lro_pkg::*;
 #(
-  parameter int NUM_SESSIONS = 40
+  parameter int NUM_SESSIONS = 48
 ) (
   input  logic         clk,
   input  logic         rst_n,
