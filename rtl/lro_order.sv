@@ -176,10 +176,10 @@ module lro_order
   end
 
   // CHECKS
-  a_held : assert property (@(posedge clk) disable iff (rst)
+  a_held : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     held_q <= (SLOT_BITS+1)'(RB_SLOTS));
 
-  a_skid : assert property (@(posedge clk) disable iff (rst)
+  a_skid : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !skid_valid_q || out_valid_q);
 
 endmodule

@@ -594,19 +594,19 @@ module lro_session
 
   assign record_sources = {load_break, load_session_f, x_act, load_own_late, own_early};
 
-  a_extend_open : assert property (@(posedge clk) disable iff (rst)
+  a_extend_open : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (used & ~new_session & ~(live & ~acting)) == '0);
 
-  a_one_record : assert property (@(posedge clk) disable iff (rst)
+  a_one_record : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (record_sources & (record_sources - 5'd1)) == '0);
 
-  a_one_match : assert property (@(posedge clk) disable iff (rst)
+  a_one_match : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !s1_table || ((candidate & (candidate - 1'b1)) == '0));
 
-  a_end_queue : assert property (@(posedge clk) disable iff (rst)
+  a_end_queue : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(end_push & end_second_q & ~end_pop));
 
-  a_head_order : assert property (@(posedge clk) disable iff (rst)
+  a_head_order : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(head.valid & frame_live_q) || frame_at_end);
 
 endmodule
