@@ -13,6 +13,8 @@ def expected_value(name, value):
         return value if value in REASONS else REASONS[number(value)]
     if name == "status":
         return value
+    if isinstance(value, list):
+        return [number(item) for item in value]
     return number(value)
 
 

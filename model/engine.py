@@ -2,12 +2,13 @@ import zlib
 
 from .install import set_hash, decode_header, decode_state, OP_INSTALL, OP_REMOVE
 
-NUM_SESSIONS = 40
+NUM_SESSIONS = 48
 PAYLOAD_DELAY = 16
 DATA_FIELD_MAX = 2112
 FRAME_LIMIT = 255
 TABLE_WAYS = 4
 CLEAR_CYCLES = 256
+INSTALL_CLOSE_DELAY = 3
 COUNTER_LATENCY = 24
 
 MASK16 = (1 << 16) - 1
@@ -256,13 +257,15 @@ class WireDriver:
 
 
 class Engine:
-    def __init__(self, cycles, rx, xi, writes=(), resets=(), sessions=NUM_SESSIONS):
+    def __init__(self, cycles, rx, xi, writes=(), resets=(), sessions=NUM_SESSIONS, waits=(), wait_default=False):
         self.cycles = cycles
         self.rx = rx
         self.xi = xi
         self.writes = sorted(writes, key=lambda item: item[0])
         self.resets = sorted(resets)
         self.session_count = sessions
+        self.waits = tuple(waits)
+        self.wait_default = wait_default
 
     # RECEIVE FRAMING
 
@@ -287,6 +290,7 @@ class Engine:
                 continue
             beat = self.rx.get(cycle)
             if beat is None:
+                dropping = False
                 continue
             data, keep, last, user = beat
             if dropping:
@@ -369,7 +373,11 @@ class Engine:
         self.link_header = None
         self.link_block = -1
         self.writes_pending = {}
-        self.table_close_at = {}
+        self.arrivals = {}
+        self.chosen = None
+        self.records = []
+        self.decisions = []
+        self.table_writes = []
 
         write_index = 0
         deferred_writes = []
@@ -413,19 +421,22 @@ class Engine:
             if write is not None:
                 self.table_write(cycle, *write)
 
-            # SESSION PIPELINE
-            for way_set in self.table_close_at.pop(cycle, ()):
-                self.table_close_arrives(cycle, way_set)
-            self.age(cycle)
-            frame = first_at.get(cycle)
-            if frame is not None and frame.epoch == self.epoch and frame.placed and not frame.contract:
-                self.compare(cycle, frame)
+            # SESSION DECISION AND FRAME END
             frame = second_at.get(cycle)
             if frame is not None and frame.epoch == self.epoch and frame.mode is not None:
                 self.decide(cycle, frame)
             for frame in end_at.get(cycle, ()):
                 if frame.epoch == self.epoch:
                     self.frame_end(cycle, frame)
+
+            # TIMEOUT OR INSTALL CLOSE, THEN S1
+            # A close acts before the compare, so its entry is free for a frame whose S1 is this cycle.
+            self.act(cycle)
+            taken = None
+            frame = first_at.get(cycle)
+            if frame is not None and frame.epoch == self.epoch and frame.placed and not frame.contract:
+                taken = self.compare(cycle, frame)
+            self.choose(cycle, taken)
 
         self.open_sessions = sum(1 for entry in self.entries if entry is not None)
         return self
@@ -442,7 +453,9 @@ class Engine:
         self.link_header = None
         self.link_block = -1
         self.writes_pending = {}
-        self.table_close_at = {}
+        self.arrivals = {}
+        self.chosen = None
+        self.records = []
         self.zeroed.append(cycle)
 
     def register_write(self, cycle, index, value):
@@ -501,7 +514,8 @@ class Engine:
                 "key": (header["s_id"], header["ox_id"], header["rx_id"]),
                 "generation": header["generation"], "way": header["way"], **state,
             }
-        self.table_close_at.setdefault(cycle + 2, []).append(way_set)
+        self.table_writes.append((cycle, way_set))
+        self.arrivals.setdefault(cycle + INSTALL_CLOSE_DELAY, set()).add(way_set)
 
     def lookup(self, cycle, frame):
         header = frame.header
@@ -516,48 +530,97 @@ class Engine:
 
     # SESSION TABLE
 
-    def table_close_arrives(self, cycle, way_set):
+    def due_reason(self, session, cycle, arriving=()):
+        if session.install_due is not None and session.install_due <= cycle:
+            return INSTALL
+        if (session.way, session.set) in arriving:
+            return INSTALL
+        timeout = self.config["TIMEOUT"]
+        if timeout and session.last_end is not None and session.last_end + timeout <= cycle:
+            return TIMEOUT
+        return None
+
+    def choose(self, cycle, taken):
+        arriving = self.arrivals.pop(cycle + 1, set())
+
+        # choice for the next cycle
+        # The choice ignores this cycle's S1, so an entry that the S1 takes can still be the lowest
+        # due entry, and then no close acts in the next cycle at all.
+        if self.chosen is not None:
+            if self.chosen.entry == taken:
+                self.chosen = None
+        else:
+            for session in self.entries:
+                if session is None or (session.holder is not None and session.entry != taken):
+                    continue
+                if self.due_reason(session, cycle + 1, arriving) is not None:
+                    if session.entry != taken:
+                        self.chosen = session
+                    break
+
+        # install closes that reach their cycle
+        # A held session follows the way its frame looked up, which the frame may break into at S2.
         for session in self.entries:
             if session is None:
                 continue
             holder = session.holder
             if holder is not None:
-                if (holder.hit["way"], holder.header.set) == way_set:
+                if (holder.hit["way"], holder.header.set) in arriving:
                     holder.install_close = True
-            elif (session.way, session.set) == way_set and session.install_due is None:
-                session.install_due = cycle
+            elif (session.way, session.set) in arriving and session.install_due is None:
+                session.install_due = cycle + 1
 
-    def age(self, cycle):
-        timeout = self.config["TIMEOUT"]
-        for session in self.entries:
-            if session is None or session.holder is not None:
-                continue
-            installing = session.install_due is not None and session.install_due <= cycle
-            idle = timeout and session.last_end is not None and session.last_end + timeout <= cycle
-            if installing or idle:
-                reason = INSTALL if installing else TIMEOUT
-                self.close(session, reason, cycle, TABLE_CLOSE, cycle, cycle, session.entry)
-                if reason == TIMEOUT:
-                    self.count("TIMEOUTS", cycle)
-                return
+    def act(self, cycle):
+        session = self.chosen
+        self.chosen = None
+        if session is None or self.entries[session.entry] is not session or session.holder is not None:
+            return
+        reason = self.due_reason(session, cycle)
+        if reason is None:
+            return
+        if self.record_takes(cycle):
+            self.chosen = session
+            return
+        self.close(session, reason, cycle, TABLE_CLOSE, cycle, cycle, session.entry)
+        if reason == TIMEOUT:
+            self.count("TIMEOUTS", cycle)
+
+    def add_record(self, made, order_time):
+        # The second record of one ordering time can only be written a cycle later.
+        self.records = [record for record in self.records if record[1] >= made]
+        same = sum(1 for record in self.records if record[3] == order_time)
+        self.records.append([made, order_time + same, False, order_time])
+
+    def record_takes(self, cycle):
+        self.records = [record for record in self.records if record[1] >= cycle]
+        candidates = [record for record in self.records if not record[2] and record[0] <= cycle]
+        if not candidates:
+            return False
+        position = len(self.decisions)
+        wait = self.waits[position] if position < len(self.waits) else self.wait_default
+        self.decisions.append(wait)
+        if wait:
+            min(candidates, key=lambda record: record[1])[2] = True
+        return wait
 
     def compare(self, cycle, frame):
         if not self.config["CONTROL"] & 1:
-            frame.mode = "single"
-            return
+            frame.mode = "bypass"
+            return None
         for session in self.entries:
             if session is not None and session.key == frame.header.key:
                 session.holder = frame
                 frame.session = session
                 frame.mode = "match"
-                return
+                return session.entry
         for entry, session in enumerate(self.entries):
             if session is None:
                 frame.session = Session(entry, frame)
                 self.entries[entry] = frame.session
                 frame.mode = "open"
-                return
+                return None
         frame.mode = "single"
+        return None
 
     def decide(self, cycle, frame):
         if frame.mode == "open":
@@ -625,6 +688,8 @@ class Engine:
 
     def close(self, session, reason, order_time, rank, close_cycle, made, entry):
         descriptor = Descriptor(order_time, rank, entry, close_cycle, made, self.epoch)
+        if rank != TABLE_CLOSE:
+            self.add_record(made, order_time)
         descriptor.address = session.address
         descriptor.byte_count = session.byte_count & MASK22
         descriptor.frame_count = len(session.frames)
@@ -641,6 +706,7 @@ class Engine:
 
     def own_descriptor(self, cycle, frame):
         descriptor = Descriptor(frame.last + 7, FRAME_CLOSE, 0, frame.last, cycle, self.epoch)
+        self.add_record(cycle, frame.last + 7)
         descriptor.tag = frame.tag
         descriptor.frame_ids = (frame.start,)
         descriptor.contract = int(frame.contract)

@@ -9,8 +9,8 @@ from .ordering import ReadyTrace, resolve
 
 RESET_ACT_MAX = 3
 RESET_RELEASE_MAX = 5
-WRITE_LATENCY_MAX = 8
 VARIANT_LIMIT = 400
+RUN_LIMIT = 2000
 
 
 def number(value):
@@ -107,12 +107,16 @@ def register_writes(case):
     for spec in case.get("writes", []):
         register = spec["reg"]
         index = REGISTER_INDEX[register] if isinstance(register, str) else number(register)
-        cycle = number(spec["cycle"])
-        if "latency" in spec:
-            earliest = latest = cycle + number(spec["latency"])
+        if "at" in spec:
+            earliest = latest = number(spec["at"])
+        elif "request" in spec and "ack" in spec:
+            # The write acts in the core after the request is seen and before reg_ack rises.
+            earliest = number(spec["request"])
+            latest = number(spec["ack"]) - 1
         else:
-            earliest = number(spec.get("earliest", cycle))
-            latest = cycle + WRITE_LATENCY_MAX
+            raise ModelError("write to %s needs either at, or request and ack" % register)
+        if latest < earliest:
+            raise ModelError("write to %s acknowledged before it is requested" % register)
         writes.append((earliest, latest, index, number(spec["value"])))
     return writes
 
@@ -135,20 +139,20 @@ def core_resets(case):
 
 # ONE RUN
 
-def run_once(case, beats, writes, resets, ready):
+def run_once(case, beats, writes, resets, ready, waits):
     cycles = number(case["cycles"])
     if "xi_beats" in case:
         driver = WireDriver((number(beat["cycle"]), (bool(beat["first"]), number(beat["data"]))) for beat in case["xi_beats"])
     else:
         driver = MessageDriver(install_messages(case))
     engine = Engine(cycles, beats, driver, writes, resets,
-                    number(case.get("sessions", NUM_SESSIONS))).run()
+                    number(case.get("sessions", NUM_SESSIONS)), waits).run()
     lost_events, take_events = resolve(engine.descriptors, resets, ready)
 
     pay = {cycle: (data.hex(), keep, int(last), user, dest)
            for cycle, data, keep, last, user, dest in payload_output(engine, resets)}
     counters = counter_values(engine, lost_events, take_events)
-    return {
+    result = {
         "pay": pay,
         "descriptors": engine.descriptors,
         "xi_ready": engine.xi_ready,
@@ -156,6 +160,7 @@ def run_once(case, beats, writes, resets, ready):
         "counters": counters,
         "registers": register_values(engine, counters),
     }
+    return result, len(engine.decisions)
 
 
 def payload_output(engine, resets):
@@ -234,8 +239,24 @@ def run_case(case):
     cycles = number(case["cycles"])
     beats = receive_beats(case)
     ready = ReadyTrace([(number(first), number(end)) for first, end in case.get("desc_ready_low", [])], cycles)
-    runs = [run_once(case, beats, writes, resets, ready) for writes, resets in variants(case)]
+    runs = []
+    for writes, resets in variants(case):
+        # Each close that meets a frame's record either acts or waits a cycle, and both are run.
+        pending = [()]
+        while pending:
+            waits = pending.pop()
+            result, decisions = run_once(case, beats, writes, resets, ready, waits)
+            runs.append(result)
+            for depth in range(len(waits), decisions):
+                pending.append(waits + (False,) * (depth - len(waits)) + (True,))
+            if len(runs) > RUN_LIMIT:
+                raise ModelError("more than %d runs" % RUN_LIMIT)
     return merge(runs, cycles)
+
+
+def span(values):
+    low, high = min(values), max(values)
+    return low if low == high else [low, high]
 
 
 def merge(runs, cycles):
@@ -255,20 +276,30 @@ def merge(runs, cycles):
                             "dest": dest, "status": "required" if seen == count and len(pay[cycle]) == 1 else "optional"})
 
     # descriptors
+    # The same frames closed with the same fields are one descriptor, even when its time differs.
     table = {}
     for run in runs:
         for descriptor in run["descriptors"]:
             fields = descriptor.fields()
-            identity = (descriptor.sort_key(), tuple(sorted(fields.items(), key=lambda item: item[0])))
+            identity = (descriptor.epoch, descriptor.rank, descriptor.frame_ids,
+                        tuple(sorted(fields.items(), key=lambda item: item[0])))
             entry = table.get(identity)
             if entry is None:
-                entry = table[identity] = {"descriptor": descriptor, "statuses": [], "present": [], "take": []}
+                entry = table[identity] = {"descriptor": descriptor, "statuses": [], "present": [], "take": [],
+                                           "order_time": [], "close_cycle": []}
             entry["statuses"].append(descriptor.status)
+            entry["order_time"].append(descriptor.order_time)
+            entry["close_cycle"].append(descriptor.close_cycle)
             if descriptor.present is not None:
                 entry["present"].append(descriptor.present)
                 entry["take"].append(descriptor.take)
+
+    def position(identity):
+        descriptor = table[identity]["descriptor"]
+        return (min(table[identity]["order_time"]), descriptor.rank, descriptor.entry, descriptor.frame_ids)
+
     descriptors_out = []
-    for identity in sorted(table, key=lambda item: item[0]):
+    for identity in sorted(table, key=position):
         entry = table[identity]
         descriptor = entry["descriptor"]
         statuses = entry["statuses"]
@@ -282,8 +313,8 @@ def merge(runs, cycles):
         item = descriptor.fields()
         item.update({
             "status": status,
-            "order_time": descriptor.order_time,
-            "close_cycle": descriptor.close_cycle,
+            "order_time": span(entry["order_time"]),
+            "close_cycle": span(entry["close_cycle"]),
             "frame_starts": list(descriptor.frame_ids),
             "data": "%032x" % descriptor.pack() if descriptor.lost is not None else None,
         })

@@ -12,9 +12,12 @@ sys.path.insert(0, str(ROOT))
 from model import frames as framing  # noqa: E402
 from model import install as messages  # noqa: E402
 from model.check import compare  # noqa: E402
-from model.engine import Engine, MessageDriver, REGISTER_INDEX, BREAK_CLOSE, FRAME_CLOSE, TIMEOUT  # noqa: E402
+from model import engine as engine_module  # noqa: E402
+from model.engine import (Engine, MessageDriver, WireDriver, REGISTER_INDEX, BREAK_CLOSE, FRAME_CLOSE,  # noqa: E402
+                          TIMEOUT, INSTALL, SINGLE, END)
 from model.ordering import ReadyTrace, resolve  # noqa: E402
 from model.engine import unpack_descriptor  # noqa: E402
+from model import scenario  # noqa: E402
 from model.scenario import load, run_case, frame_bytes, install_messages, payload_output  # noqa: E402
 
 PAYLOAD_LATENCY = 16
@@ -49,7 +52,7 @@ def spoil(expect):
     for group in ("descriptors", "descriptor_at"):
         for item in spoiled.get(group, []):
             for name in ("order_time", "tag", "bytes"):
-                if name in item:
+                if name in item and not isinstance(item[name], list):
                     item[name] = int(str(item[name]), 0) + 1
                     return spoiled
     for item in spoiled.get("xi_ready", []):
@@ -62,6 +65,50 @@ def spoil(expect):
 def test_case_fails_on_wrong_expectation(results, path):
     case = load(path)
     assert compare(case_result(results, path), spoil(case["expect"]))
+
+
+# Each entry puts back what an earlier reading of the specification gave, which the case must reject.
+OLD_READINGS = {
+    "close_install": ("descriptors", 0, {"order_time": 205, "close_cycle": 205}),
+    "install_close_held": ("descriptors", 0, {"order_time": 117, "close_cycle": 117}),
+    "aggregation_off": ("descriptors", 0, {"reason": "timeout", "frames": 2, "bytes": 120, "order_time": 257}),
+    "full_table": ("descriptors", 2, {"reason": "single"}),
+    "close_choice": ("descriptors", 1, {"order_time": 301, "close_cycle": 301}),
+    "tie_order": ("descriptors", 2, {"order_time": 157, "close_cycle": 157}),
+    "reset_idle_link": ("descriptors", 0, {"tag": 2, "bytes": 100}),
+    "close_reasons": ("registers", None, {"ID": "0x4C524F28"}),
+}
+
+
+@pytest.mark.parametrize("name", sorted(OLD_READINGS))
+def test_case_rejects_old_reading(results, name):
+    path = ROOT / "tests" / "cases" / (name + ".json")
+    case = load(path)
+    group, position, values = OLD_READINGS[name]
+    spoiled = copy.deepcopy(case["expect"])
+    target = spoiled[group] if position is None else spoiled[group][position]
+    target.update(values)
+    assert compare(case_result(results, path), spoiled)
+
+
+def test_case_rejects_model_with_old_install_close(monkeypatch):
+    monkeypatch.setattr(engine_module, "INSTALL_CLOSE_DELAY", 2)
+    for name in ("close_install", "install_close_held", "reinstall_across_lookup"):
+        case = load(ROOT / "tests" / "cases" / (name + ".json"))
+        assert compare(run_case(case), case["expect"]), name
+
+
+def test_case_rejects_model_with_forty_sessions(monkeypatch):
+    monkeypatch.setattr(scenario, "NUM_SESSIONS", 40)
+    case = load(ROOT / "tests" / "cases" / "full_table.json")
+    assert compare(run_case(case), case["expect"])
+
+
+def test_wait_runs_cover_both_outcomes(results):
+    result = case_result(results, ROOT / "tests" / "cases" / "close_choice.json")
+    assert result["variants"] == 4
+    optional = [item for item in result["descriptors"] if item["status"] == "optional"]
+    assert [item["frame_starts"] for item in optional] == [[500], [500, 511], [511]]
 
 
 def test_descriptor_layout(results):
@@ -117,6 +164,11 @@ class Traffic:
         self.low = []
         self.timeout = rng.choice([0, 40, 120, 400])
         self.size_limit = rng.choice([0x10000, 3000, 6000])
+        self.wait = seed % 2 == 1
+        self.disabled = []
+        if seed % 4 == 1:
+            first = rng.randrange(400, 2000)
+            self.disabled.append((first, first + rng.choice([60, 200, 500])))
         self.keys = [(rng.randrange(1 << 24), rng.randrange(1 << 16), rng.randrange(1 << 16)) for _ in range(7)]
         self.state = {}
         for number, key in enumerate(self.keys[:6]):
@@ -192,8 +244,10 @@ class Traffic:
                 receive[start + offset] = (data, keep, last, tag)
             tag = (tag + 1) & 0xFFFF
         writes = [(1, REGISTER_INDEX["TIMEOUT"], self.timeout), (1, REGISTER_INDEX["SIZE_LIMIT"], self.size_limit)]
+        for first, end in self.disabled:
+            writes += [(first, REGISTER_INDEX["CONTROL"], 0), (end, REGISTER_INDEX["CONTROL"], 1)]
         ready = ReadyTrace(self.low, self.end)
-        engine = Engine(self.end, receive, MessageDriver(self.messages), writes).run()
+        engine = Engine(self.end, receive, MessageDriver(self.messages), writes, wait_default=self.wait).run()
         resolve(engine.descriptors, [], ready)
         self.receive = receive
         return engine
@@ -259,6 +313,10 @@ def order_problems(descriptors, engine, timeout):
             table_closes.add(descriptor.order_time)
             if descriptor.reason == TIMEOUT and descriptor.close_cycle < last.end_event + timeout:
                 problems.append("timeout at %d for a frame end at %d" % (descriptor.close_cycle, last.end_event))
+            if descriptor.reason == INSTALL and not any(
+                    way_set == (descriptor.way, descriptor.set) and last.end_event < write + 3 <= descriptor.close_cycle
+                    for write, way_set in engine.table_writes):
+                problems.append("install close at %d without a write three cycles before" % descriptor.close_cycle)
     return problems
 
 
@@ -269,7 +327,7 @@ def offset_order_problems(engine, descriptors):
     for descriptor in descriptors:
         for start in descriptor.frame_ids:
             frame = by_start[start]
-            if not frame.placed or frame.contract:
+            if not frame.placed or frame.contract or frame.mode == "bypass":
                 continue
             key = frame.header.key
             if key in last and last[key] >= frame.header.ro:
@@ -331,6 +389,22 @@ def lost_flag_problems(descriptors):
     return problems
 
 
+def bypass_problems(engine, disabled):
+    # A write in a cycle applies to an S1 in that cycle.
+    own = {descriptor.frame_ids: descriptor for descriptor in engine.descriptors if len(descriptor.frame_ids) == 1}
+    problems = []
+    checked = 0
+    for frame in engine.frames:
+        s1 = frame.start + 6
+        if not frame.placed or frame.contract or not any(first <= s1 < end for first, end in disabled):
+            continue
+        checked += 1
+        descriptor = own.get((frame.start,))
+        if descriptor is None or descriptor.reason != SINGLE or descriptor.rank != FRAME_CLOSE:
+            problems.append("frame at %d with aggregation off has no single descriptor of its own" % frame.start)
+    return problems, checked
+
+
 def pay_list(engine):
     return list(payload_output(engine, []))
 
@@ -359,6 +433,14 @@ def test_payload_latency_and_placement(traffic, seed):
     assert not payload_problems(stimulus.receive, pay_list(engine), engine)
 
 
+@pytest.mark.parametrize("seed", [seed for seed in SEEDS if seed % 4 == 1])
+def test_frames_bypass_sessions_with_aggregation_off(traffic, seed):
+    stimulus, engine = traffic[seed]
+    problems, checked = bypass_problems(engine, stimulus.disabled)
+    assert checked > 0
+    assert not problems
+
+
 @pytest.mark.parametrize("seed", SEEDS)
 def test_lost_flag_follows_loss(traffic, seed):
     stimulus, engine = traffic[seed]
@@ -368,11 +450,87 @@ def test_lost_flag_follows_loss(traffic, seed):
 def test_traffic_reaches_every_close_reason(traffic):
     reasons = set()
     lost = 0
+    waits = 0
     for stimulus, engine in traffic.values():
         reasons.update(descriptor.reason for descriptor in engine.descriptors)
         lost += sum(1 for descriptor in engine.descriptors if descriptor.status == "lost")
+        waits += sum(engine.decisions) if stimulus.wait else 0
     assert reasons == set(range(8))
     assert lost > 0
+    assert waits > 0
+
+
+# RECEIVE BEATS AFTER A CORE RESET
+
+def reset_stream(seed):
+    rng = random.Random(seed)
+    beats = {}
+    cycle = 0
+    while cycle < 400:
+        length = rng.choice([1, 1, 2, 3, 6])
+        for position in range(length):
+            beats[cycle + position] = (bytes(64), (1 << 64) - 1, position == length - 1, 0)
+        cycle += length + rng.choice([0, 0, 0, 1, 2, 4])
+    resets = []
+    act = rng.randrange(20, 60)
+    while act < 360:
+        release = act + rng.randrange(1, 12)
+        resets.append((act, release))
+        act = release + rng.randrange(5, 80)
+    return beats, resets
+
+
+def dropped_beats(beats, resets):
+    # Written from the rule itself: a beat is dropped in reset, or when every cycle from the last
+    # release up to it holds a beat without rx_tlast.
+    dropped = set()
+    for cycle in beats:
+        if any(act <= cycle < release for act, release in resets):
+            dropped.add(cycle)
+            continue
+        releases = [release for act, release in resets if release <= cycle]
+        if releases and all(other in beats and not beats[other][2] for other in range(max(releases), cycle)):
+            dropped.add(cycle)
+    return dropped
+
+
+def reset_drop_problems(beats, resets, frames):
+    kept = {beat[0] for frame in frames for beat in frame.beats}
+    expected = set(beats) - dropped_beats(beats, resets)
+    problems = ["beat at %d dropped" % cycle for cycle in sorted(expected - kept)]
+    problems += ["beat at %d kept" % cycle for cycle in sorted(kept - expected)]
+
+    # on an idle link the next frame is whole
+    starts = {frame.start for frame in frames}
+    acts = sorted(act for act, release in resets)
+    for act, release in resets:
+        if release in beats:
+            continue
+        following = [cycle for cycle in sorted(beats) if cycle > release and (cycle - 1 not in beats or beats[cycle - 1][2])]
+        later = [other for other in acts if other > release]
+        if following and (not later or following[0] < later[0]) and following[0] not in starts:
+            problems.append("frame at %d after the idle release at %d lost" % (following[0], release))
+    return problems
+
+
+RESET_SEEDS = list(range(40))
+
+
+@pytest.mark.parametrize("seed", RESET_SEEDS)
+def test_receive_drop_after_reset(seed):
+    beats, resets = reset_stream(seed)
+    frames = Engine(420, beats, WireDriver(()), resets=resets).segment()
+    assert not reset_drop_problems(beats, resets, frames)
+
+
+def test_reset_streams_cover_both_ends_of_the_drop():
+    idle = busy = 0
+    for seed in RESET_SEEDS:
+        beats, resets = reset_stream(seed)
+        for act, release in resets:
+            idle += release not in beats
+            busy += release in beats
+    assert idle > 5 and busy > 5
 
 
 # EACH PROPERTY CHECK FAILS ON A BAD RESULT
@@ -409,6 +567,40 @@ def test_payload_check_fails(traffic):
     cycle, data, keep, last, user, dest = pay[placed]
     spoiled = pay[:placed] + [(cycle, data, keep >> 1, last, user, dest)] + pay[placed + 1:]
     assert payload_problems(stimulus.receive, spoiled, engine)
+
+
+def test_bypass_check_fails(traffic):
+    stimulus, engine = traffic[1]
+    spoiled = copy.copy(engine)
+    spoiled.descriptors = copy.deepcopy(engine.descriptors)
+    first, end = stimulus.disabled[0]
+    frame = next(frame for frame in engine.frames
+                 if frame.placed and not frame.contract and first <= frame.start + 6 < end)
+    descriptor = next(item for item in spoiled.descriptors if item.frame_ids == (frame.start,))
+    descriptor.reason = END
+    assert bypass_problems(spoiled, stimulus.disabled)[0]
+
+
+def test_install_close_check_fails(monkeypatch):
+    monkeypatch.setattr(engine_module, "INSTALL_CLOSE_DELAY", 2)
+    failures = 0
+    for seed in (0, 1, 2, 3):
+        stimulus = Traffic(seed)
+        engine = stimulus.run()
+        failures += bool(order_problems(engine.descriptors, engine, stimulus.timeout))
+    assert failures > 0
+
+
+def test_reset_drop_check_fails():
+    beats, resets = reset_stream(0)
+    frames = Engine(420, beats, WireDriver(()), resets=resets).segment()
+    assert reset_drop_problems(beats, resets, frames[:3] + frames[4:])
+    failures = 0
+    for seed in RESET_SEEDS:
+        beats, resets = reset_stream(seed)
+        frames = Engine(420, beats, WireDriver(()), resets=resets).segment()
+        failures += bool(reset_drop_problems(beats, [(act, release - 1) for act, release in resets], frames))
+    assert failures > 0
 
 
 def test_lost_flag_check_fails(traffic):
