@@ -329,7 +329,7 @@ Flow control and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``desc_valid`` and ``desc_data`` stay unchanged until taken. The reorder buffer holds 128
-descriptors. When it is full, the next descriptor is lost, counted in ``DESC_LOST``, and
+descriptors, counting the one presented on ``desc_data``. When it is full, the next descriptor is lost, counted in ``DESC_LOST``, and
 the next descriptor that is written carries the ``lost`` flag.
 
 With ``desc_ready`` high and no other descriptor waiting ahead of it, a descriptor is
