@@ -1,0 +1,574 @@
+-- SIZES
+const
+  ENTRIES: 2;
+  WAYS: 2;                -- one set
+  KEYS: 2;
+  GENS: 4;                -- two-bit install generation
+  FRAMES: 3;              -- frames in one run
+  MESSAGES: 3;            -- install and remove headers in one run
+  CUTS: 1;                -- installs the manager abandons after the header
+  LOSSES: 1;              -- headers the engine loses to a core reset
+  BAD_SETS: 1;            -- headers whose set fails the hash check
+
+-- SETTLED RULES
+-- Each can be turned off for a fault run.
+  FIRST_MARKS_HEADER: true;   -- xi_first tells a header from a state beat
+  CLOSE_AFTER_LOOKUPS: true;  -- install close registered after older lookups reach S1
+  WAY_IN_CONTINUES: true;     -- continues compares the way with the generation
+  MISS_TAKES_PART: true;      -- a lookup miss still matches and breaks its session
+
+type
+  Entry: 0..ENTRIES-1;
+  Way: 0..WAYS-1;
+  Key: 0..KEYS-1;
+  Gen: 0..GENS-1;
+  FrameId: 0..FRAMES-1;
+  FrameCount: 0..FRAMES;
+  LastFrame: -1..FRAMES-1;
+  InstallId: 0..MESSAGES;
+  Offset: 0..2*FRAMES;
+  MessageId: 0..MESSAGES;
+  FrameSet: array [FrameId] of boolean;
+
+  BeatKind: enum { INSTALL_HEADER, REMOVE_HEADER, STATE_BEAT };
+  ManagerState: enum { MANAGER_IDLE, HEADER_SENT };
+  InstallState: enum { WAIT_HEADER, WAIT_STATE };
+  EntryState: enum { FREE, OPEN };
+  FrameState: enum { COMING, LOOKED_UP, IN_SESSION, GONE };
+
+  Beat: record
+    kind: BeatKind;
+    way: Way;
+    key: Key;
+    gen: Gen;
+    set_ok: boolean;
+    install: InstallId;   -- buffer named by the state beat
+    message: MessageId;   -- for the check only
+  end;
+
+  TableWay: record
+    valid: boolean;
+    key: Key;
+    gen: Gen;
+    install: InstallId;
+  end;
+
+  SessionEntry: record
+    state: EntryState;
+    lock: boolean;
+    pending: boolean;     -- install close registered
+    key: Key;
+    way: Way;
+    gen: Gen;
+    install: InstallId;
+    expected: Offset;
+    frames: FrameSet;
+  end;
+
+  Frame: record
+    state: FrameState;
+    key: Key;
+    offset: Offset;
+    ends: boolean;        -- End_Sequence, CRC error or size limit
+    hit: boolean;
+    way: Way;
+    gen: Gen;
+    install: InstallId;
+    has_entry: boolean;
+    entry: Entry;
+  end;
+
+  CloseRequest: record
+    valid: boolean;
+    after: FrameCount;    -- lookups before the write
+  end;
+
+var
+  -- exchange manager
+  manager: ManagerState;
+  manager_way: Way;
+  manager_key: Key;
+  manager_set_ok: boolean;
+  manager_gen: array [Way] of Gen;
+  manager_table: array [Way] of record valid: boolean; key: Key; end;
+  messages: 0..MESSAGES;
+  cuts: 0..CUTS;
+  losses: 0..LOSSES;
+  bad_sets: 0..BAD_SETS;
+  manager_stopped: boolean;   -- tables differ until the manager reinstalls
+
+  -- install link, one beat deep
+  link_full: boolean;
+  link: Beat;
+
+  -- engine
+  install_state: InstallState;
+  header: Beat;
+  table: array [Way] of TableWay;
+  request: array [Way] of CloseRequest;
+  entry: array [Entry] of SessionEntry;
+  frame: array [FrameId] of Frame;
+  looked_up: FrameCount;
+  in_session: FrameCount;
+  next_offset: array [Key] of Offset;
+
+  -- descriptors
+  described: FrameSet;
+  last_described: array [Key] of LastFrame;
+
+-- HELPERS
+function manager_key_elsewhere(key: Key; way: Way): boolean;
+begin
+  return exists w: Way do w != way & manager_table[w].valid & manager_table[w].key = key end;
+end;
+
+function frame_busy(): boolean;
+begin
+  return exists i: FrameId do frame[i].state = IN_SESSION end;
+end;
+
+function quiet(): boolean;
+begin
+  return (forall i: FrameId do frame[i].state = COMING | frame[i].state = GONE end)
+       & (forall k: Entry do entry[k].state = FREE & !entry[k].lock end)
+       & (forall w: Way do !request[w].valid end)
+       & !link_full;
+end;
+
+procedure send(kind: BeatKind; way: Way; key: Key; gen: Gen; set_ok: boolean; install: InstallId);
+begin
+  link_full := true;
+  link.message := messages;
+  link.kind := kind;
+  link.way := way;
+  link.key := key;
+  link.gen := gen;
+  link.set_ok := set_ok;
+  link.install := install;
+end;
+
+-- DESCRIPTOR OUT
+procedure describe(key: Key; frames: FrameSet);
+var empty: boolean;
+begin
+  empty := true;
+  for i: FrameId do
+    if frames[i] then
+      assert !described[i] "frame in two descriptors";
+      assert i > last_described[key] "descriptors of one exchange out of arrival order";
+      described[i] := true;
+      last_described[key] := i;
+      empty := false;
+    end;
+  end;
+  assert !empty "empty descriptor";
+end;
+
+-- ENTRY UPDATES
+procedure open_entry(k: Entry; i: FrameId);
+begin
+  alias e: entry[k]; f: frame[i] do
+    e.state := OPEN;
+    e.key := f.key;
+    e.way := f.way;
+    e.gen := f.gen;
+    e.install := f.install;
+    e.expected := f.offset + 1;
+    for j: FrameId do e.frames[j] := (j = i); end;
+  end;
+end;
+
+procedure free_entry(k: Entry);
+begin
+  alias e: entry[k] do
+    e.state := FREE;
+    e.pending := false;
+    undefine e.key;
+    undefine e.way;
+    undefine e.gen;
+    undefine e.install;
+    undefine e.expected;
+    undefine e.frames;
+  end;
+end;
+
+procedure close_entry(k: Entry);
+begin
+  describe(entry[k].key, entry[k].frames);
+  free_entry(k);
+end;
+
+-- TABLE WRITE
+-- Every write asks for a close of the way's sessions, which is registered
+-- once the frames that read the old word have passed S1.
+procedure write_way(way: Way);
+begin
+  request[way].valid := true;
+  request[way].after := looked_up;
+end;
+
+-- START
+startstate
+begin
+  manager := MANAGER_IDLE;
+  undefine manager_way;
+  undefine manager_key;
+  undefine manager_set_ok;
+  for w: Way do
+    manager_gen[w] := 0;
+    manager_table[w].valid := false;
+    undefine manager_table[w].key;
+    table[w].valid := false;
+    undefine table[w].key;
+    undefine table[w].gen;
+    undefine table[w].install;
+    request[w].valid := false;
+    undefine request[w].after;
+  end;
+  manager_table[0].valid := true;
+  manager_table[0].key := 0;
+  table[0].valid := true;
+  table[0].key := 0;
+  table[0].gen := 0;
+  table[0].install := 0;
+  messages := 0;
+  cuts := 0;
+  losses := 0;
+  bad_sets := 0;
+  manager_stopped := false;
+  link_full := false;
+  undefine link;
+  install_state := WAIT_HEADER;
+  undefine header;
+  for k: Entry do
+    entry[k].lock := false;
+    free_entry(k);
+  end;
+  for i: FrameId do
+    undefine frame[i];
+    frame[i].state := COMING;
+    described[i] := false;
+  end;
+  looked_up := 0;
+  in_session := 0;
+  for x: Key do
+    next_offset[x] := 0;
+    last_described[x] := -1;
+  end;
+end;
+
+-- EXCHANGE MANAGER
+ruleset way: Way; key: Key; set_ok: boolean do
+  rule "manager sends install header"
+    manager = MANAGER_IDLE & !link_full & messages < MESSAGES & !manager_stopped
+    & !manager_key_elsewhere(key, way) & (set_ok | bad_sets < BAD_SETS)
+  ==>
+  begin
+    manager_gen[way] := (manager_gen[way] + 1) % GENS;
+    messages := messages + 1;
+    if !set_ok then
+      bad_sets := bad_sets + 1;
+    end;
+    send(INSTALL_HEADER, way, key, manager_gen[way], set_ok, 0);
+    manager := HEADER_SENT;
+    manager_way := way;
+    manager_key := key;
+    manager_set_ok := set_ok;
+  end;
+end;
+
+rule "manager sends state beat"
+  manager = HEADER_SENT & !link_full
+==>
+begin
+  send(STATE_BEAT, manager_way, manager_key, manager_gen[manager_way], true, messages);
+  if manager_set_ok then
+    manager_table[manager_way].valid := true;
+    manager_table[manager_way].key := manager_key;
+  end;
+  manager := MANAGER_IDLE;
+  undefine manager_way;
+  undefine manager_key;
+  undefine manager_set_ok;
+end;
+
+rule "manager abandons install"
+  manager = HEADER_SENT & cuts < CUTS
+==>
+begin
+  cuts := cuts + 1;
+  manager := MANAGER_IDLE;
+  undefine manager_way;
+  undefine manager_key;
+  undefine manager_set_ok;
+end;
+
+ruleset way: Way do
+  rule "manager sends remove"
+    manager = MANAGER_IDLE & !link_full & messages < MESSAGES & !manager_stopped
+    & manager_table[way].valid
+  ==>
+  begin
+    messages := messages + 1;
+    send(REMOVE_HEADER, way, manager_table[way].key, manager_gen[way], true, 0);
+    manager_table[way].valid := false;
+    undefine manager_table[way].key;
+  end;
+end;
+
+-- ENGINE INSTALL PORT
+-- Only the install port's loss of its header is modelled, not the rest of a
+-- core reset.
+rule "engine loses install header"
+  install_state = WAIT_STATE & losses < LOSSES
+==>
+begin
+  losses := losses + 1;
+  install_state := WAIT_HEADER;
+  undefine header;
+end;
+
+rule "engine takes install beat"
+  link_full
+==>
+begin
+  -- Without xi_first the engine can only go by position.
+  if !FIRST_MARKS_HEADER then
+    if install_state = WAIT_HEADER & link.kind = STATE_BEAT then
+      link.kind := INSTALL_HEADER;
+    elsif install_state = WAIT_STATE then
+      link.kind := STATE_BEAT;
+    end;
+  end;
+
+  -- a header while a state beat is awaited ends the cut message, which is
+  -- dropped and counted
+  if install_state = WAIT_STATE & link.kind != STATE_BEAT then
+    install_state := WAIT_HEADER;
+    undefine header;
+    cover "header while a state beat is awaited" true;
+  end;
+
+  switch install_state
+  case WAIT_HEADER:
+    switch link.kind
+    case INSTALL_HEADER:
+      header := link;
+      install_state := WAIT_STATE;
+    case REMOVE_HEADER:
+      table[link.way].valid := false;
+      undefine table[link.way].key;
+      undefine table[link.way].gen;
+      undefine table[link.way].install;
+      write_way(link.way);
+    case STATE_BEAT:
+      -- dropped and counted
+      manager_stopped := true;
+      cover "state beat without a header" true;
+    else
+      error "unexpected beat while waiting for a header";
+    end;
+  case WAIT_STATE:
+    switch link.kind
+    case STATE_BEAT:
+      -- A header that failed the set check is dropped with its state beat.
+      assert header.message = link.message "state beat joined to another header";
+      if header.set_ok then
+        table[header.way].valid := true;
+        table[header.way].key := header.key;
+        table[header.way].gen := header.gen;
+        table[header.way].install := link.install;
+        write_way(header.way);
+      else
+        manager_stopped := true;
+        cover "set check fails" true;
+      end;
+      install_state := WAIT_HEADER;
+      undefine header;
+    else
+      error "unexpected beat while waiting for a state beat";
+    end;
+  end;
+
+  link_full := false;
+  undefine link;
+end;
+
+ruleset way: Way do
+  rule "engine registers install close"
+    request[way].valid & (in_session >= request[way].after | !CLOSE_AFTER_LOOKUPS)
+  ==>
+  begin
+    for k: Entry do
+      if entry[k].state = OPEN & entry[k].way = way then
+        entry[k].pending := true;
+        cover "install close registered" true;
+      end;
+    end;
+    request[way].valid := false;
+    undefine request[way].after;
+  end;
+end;
+
+-- FRAMES
+-- A lookup reads the table. S1 and S2 of one frame are one step here,
+-- because the entry is locked from S1 on.
+ruleset key: Key; gap: boolean; ends: boolean do
+  rule "frame looks up"
+    looked_up < FRAMES & looked_up = in_session & (gap -> next_offset[key] > 0)
+  ==>
+  begin
+    alias f: frame[looked_up] do
+      f.state := LOOKED_UP;
+      f.key := key;
+      f.offset := next_offset[key];
+      if gap then
+        f.offset := f.offset + 1;
+      end;
+      next_offset[key] := f.offset + 1;
+      f.ends := ends;
+      f.has_entry := false;
+      f.hit := false;
+      for w: Way do
+        if table[w].valid & table[w].key = key then
+          f.hit := true;
+          f.way := w;
+          f.gen := table[w].gen;
+          f.install := table[w].install;
+        end;
+      end;
+    end;
+    looked_up := looked_up + 1;
+  end;
+end;
+
+rule "frame session step"
+  in_session < looked_up & !frame_busy()
+==>
+var matched: boolean;
+begin
+  alias i: in_session; f: frame[in_session] do
+    cover "close registration waits for an older lookup"
+      exists w: Way do request[w].valid & request[w].after > in_session end;
+    matched := false;
+    if f.hit | MISS_TAKES_PART then
+      for k: Entry do
+        if !matched & entry[k].state = OPEN & entry[k].key = f.key then
+          matched := true;
+          f.has_entry := true;
+          f.entry := k;
+        end;
+      end;
+    end;
+
+    if matched then
+      alias e: entry[f.entry] do
+        e.lock := true;
+        if f.hit & e.gen = f.gen & e.expected = f.offset
+           & (e.way = f.way | !WAY_IN_CONTINUES) then
+          assert e.install = f.install "descriptor spans two installs";
+          e.frames[i] := true;
+          e.expected := f.offset + 1;
+          cover "session extended" true;
+        else
+          describe(e.key, e.frames);
+          if f.hit then
+            open_entry(f.entry, i);
+          else
+            free_entry(f.entry);
+            cover "lookup miss breaks a session" true;
+          end;
+        end;
+      end;
+    elsif f.hit then
+      for k: Entry do
+        if !f.has_entry & entry[k].state = FREE & !entry[k].lock then
+          f.has_entry := true;
+          f.entry := k;
+          entry[k].lock := true;
+          open_entry(k, i);
+        end;
+      end;
+    end;
+    cover "session opened from a lookup before a write"
+      f.has_entry & f.hit & !(table[f.way].valid & table[f.way].install = f.install);
+    f.state := IN_SESSION;
+  end;
+  in_session := in_session + 1;
+end;
+
+ruleset i: FrameId do
+  rule "frame end"
+    frame[i].state = IN_SESSION
+  ==>
+  var own: FrameSet;
+  begin
+    alias f: frame[i] do
+      if f.has_entry then
+        entry[f.entry].lock := false;
+      end;
+      if f.has_entry & f.hit then
+        if f.ends then
+          close_entry(f.entry);
+        end;
+      else
+        for j: FrameId do own[j] := (j = i); end;
+        describe(f.key, own);
+      end;
+      undefine f;
+      f.state := GONE;
+    end;
+  end;
+end;
+
+-- CLOSES
+ruleset k: Entry do
+  rule "session times out"
+    entry[k].state = OPEN & !entry[k].lock
+  ==>
+  begin
+    close_entry(k);
+  end;
+
+  rule "install close acts"
+    entry[k].state = OPEN & !entry[k].lock & entry[k].pending
+  ==>
+  begin
+    close_entry(k);
+    cover "install close acts" true;
+  end;
+end;
+
+rule "run complete"
+  quiet()
+==>
+begin
+end;
+
+-- OWNERSHIP
+invariant "one open session per exchange"
+  forall k: Entry do forall j: Entry do
+    (k != j & entry[k].state = OPEN & entry[j].state = OPEN) -> entry[k].key != entry[j].key
+  end end;
+
+invariant "lock held only by a frame between S1 and E"
+  forall k: Entry do
+    entry[k].lock -> exists i: FrameId do
+      frame[i].state = IN_SESSION & frame[i].has_entry & frame[i].entry = k
+    end
+  end;
+
+invariant "an exchange in one way"
+  forall v: Way do forall w: Way do
+    (v != w & table[v].valid & table[w].valid) -> table[v].key != table[w].key
+  end end;
+
+invariant "every session of a replaced install is closing"
+  forall k: Entry do
+    (entry[k].state = OPEN & !entry[k].pending & !request[entry[k].way].valid)
+    -> (table[entry[k].way].valid & table[entry[k].way].install = entry[k].install)
+  end;
+
+-- ORDER
+invariant "every frame in exactly one descriptor"
+  quiet() -> forall i: FrameId do i < looked_up -> described[i] end;
