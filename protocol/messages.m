@@ -116,7 +116,7 @@ var
   described: FrameSet;
   last_described: array [Key] of LastFrame;
 
--- HELPERS
+-- FUNCTIONS
 function manager_key_elsewhere(key: Key; way: Way): boolean;
 begin
   return exists w: Way do w != way & manager_table[w].valid & manager_table[w].key = key end;

@@ -123,7 +123,7 @@ var
   described: FrameSet;
   last_described: array [Key] of LastFrame;
 
--- HELPERS
+-- FUNCTIONS
 function receiving(): boolean;
 begin
   return exists i: FrameId do frame[i].state = FLIGHT & !frame[i].complete end;
