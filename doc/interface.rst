@@ -174,6 +174,10 @@ Message framing and checks:
   and counted in ``INSTALL_DROPS``. An install header is dropped at its state beat.
 - A valid install writes {valid, key, generation} and the state of the named way and set.
   A valid remove clears the entry's valid bit. Either is counted (``INSTALLS``, ``REMOVES``).
+- The manager gives each install of a way and set the next generation. The 7 bits wrap
+  after 128 installs, which take well over 384 cycles at the pace ``xi_ready`` allows, so
+  no session of an old generation can still be open when its number returns. Frames of
+  more than 384 beats are outside this rule.
 
 Let ``a`` be the cycle in which the last beat of a valid install or remove is taken. The
 entry is written in cycle ``a`` + 2, or in ``a`` + 3 when a frame's lookup takes cycle
