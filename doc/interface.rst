@@ -275,10 +275,13 @@ session. A timeout and an install close due on one entry in one cycle give reaso
 At most one timeout or install close takes effect in a cycle. It is chosen one cycle
 ahead, the lowest due entry first, and it acts in the next cycle unless a frame's S1 in
 the choosing cycle takes that entry, in which case no such close acts in the next cycle.
-The ordering unit writes one descriptor per cycle, so a timeout or install close also
-waits a cycle when a frame's break, close or own descriptor takes that cycle, which
-happens at most once for each such frame event. Meanwhile the session stays open and can
-still be matched. A
+The ordering unit takes one descriptor per cycle. A frame's descriptors are handed to it
+in these cycles: a break at S2, the close of a session at E + 1, and a frame's own
+descriptor at E for a frame of one or two beats and at E + 1 otherwise (contract violators
+included). A timeout or install close that would act in cycle ``t`` is held back to the
+next cycle when a frame's descriptor is handed over in cycle ``t``, or when one with an
+ordering time of ``t`` or less is still to be handed over. It is then chosen again, the
+lowest due entry first. Meanwhile the session stays open and can still be matched. A
 session that a frame holds between its S1 and E never closes by timeout or install
 until that E.
 
