@@ -1,0 +1,17 @@
+# SYNTHESIS
+SYNTH_TOOL ?= gatesyn
+SYNTH_SCRIPT := $(dir $(lastword $(MAKEFILE_LIST)))synth.tcl
+SYNTH_EFFORT ?= high
+run_synthesis = $(SYNTH_TOOL) $(abspath $(SYNTH_SCRIPT))
+
+# PLACE AND ROUTE
+# The router takes the flow's OpenROAD commands and variables as they are.
+PNR_EXE ?= $(shell command -v laypnr)
+
+# Its tree builder spends skew on setup slack unless it is bounded. The bound holds the port
+# registers near the mean clock arrival that the port budgets count from.
+PNR_CTS_ARGS ?= -max_skew 30
+
+# SIMULATION
+# The four-state simulator runs the testbench with unknowns kept, which the two-state bench build cannot show.
+run_fourstate = tools/fourstate.sh
