@@ -1,0 +1,44 @@
+# Caprera-LRO: RTL to GDS, checks and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+include tools/tools.mk
+include flow/flow.mk
+include protocol.mk
+
+SIGNOFF_CONFIG := signoff/caprera_lro.toml
+SIGNOFF_CORES ?= 8
+PYTHON ?= python3
+
+.PHONY: ci bench pytest quick early checks fourstate signoff
+
+# SIMULATION
+bench:
+	tb/run.sh
+
+pytest:
+	$(PYTHON) -m pytest -q tests
+
+fourstate:
+	$(run_fourstate)
+
+# SIGN-OFF GROUPS THAT NEED NO LAYOUT
+quick:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/quick -j $(SIGNOFF_CORES)
+
+# CONSTRAINTS AND TAPS ON THE PLACED DESIGN
+early: $(FLOW_BUILD)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def --out build/signoff/early -j $(SIGNOFF_CORES)
+
+# OWN CHECKS ON THE PLACED DESIGN
+checks: $(FLOW_BUILD)/place.def
+	$(PYTHON) checks/floorplan_check.py $(FLOW_BUILD)/place.def
+	$(PYTHON) checks/slvt_check.py $(FLOW_BUILD)/place.def
+
+# CONTINUOUS INTEGRATION
+ci: pytest quick fourstate place early checks
+
+# WHOLE SIGN-OFF
+signoff: route
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

@@ -1,0 +1,51 @@
+# DESIGN
+export DESIGN_NAME = caprera_lro
+export DESIGN_NICKNAME = caprera_lro
+export PLATFORM = asap7
+export VERILOG_FILES = $(FLOW_NETLIST)
+export SDC_FILE = $(FLOW_SDC)
+
+# LIBRARIES
+export ASAP7_USE_VT = RVT LVT SLVT
+MACRO_NAMES = fakeram_256x64 fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+# L outline: a 3:2 rectangle without its north-east quarter, with the core 2.16 um (8 rows) inside the die
+export DIE_AREA = 0 0 267.30 0 267.30 89.10 133.65 89.10 133.65 178.20 0 178.20
+export CORE_AREA = 2.16 2.16 265.14 2.16 265.14 86.94 131.49 86.94 131.49 176.04 2.16 176.04
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MACRO_HALO = 2.0
+export TAP_DISTANCE = 30
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACE
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export SCAN_CHAINS = 16
+export PLACE_DENSITY = 0.70
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export DONT_BUFFER_PORTS = 0
+
+# CLOCK TREE
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# LVT buffers keep the insertion delay, and with it the derated part of every path, short. The
+# router's own options for the tree come from the tools' make include (PNR_CTS_ARGS).
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} $(PNR_CTS_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# FINAL
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

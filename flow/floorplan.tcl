@@ -1,0 +1,2 @@
+source $::env(FLOW_DIR)/macros.tcl
+source $::env(FLOW_DIR)/pins.tcl

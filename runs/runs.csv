@@ -1,0 +1,56 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances
+001-first-synthesis,1272417,synth,,,,,,8516,51333
+001-first-synthesis,ff0badd,synth,,,,,,4100,27030
+001-first-synthesis,ff0badd,synth,,,,,,9759,59085
+002-notch-pins,ff0badd,grt,,,,7670,,,
+002-notch-pins,ff0badd,grt,2.0,0.0,9.9,37,,,80118
+002-notch-pins,ff0badd,route,,,,,160,,80118
+002-notch-pins,ff0badd,grt,-15.8,-343.9,10.5,,,,
+002-notch-pins,ff0badd,route,,,,,2,,
+002-notch-pins,ff0badd,route,,,,,79,,
+003-macro-clocks,1272417,cts,2.7,0.0,-102.3,,,,59177
+003-macro-clocks,1272417,cts,-146.6,-18666.3,-264.7,,,,63893
+003-macro-clocks,1272417,cts,-153.7,-8900.3,9.5,,,,72230
+003-macro-clocks,1272417,cts,5.4,0.0,9.8,,,,67258
+004-first-placement,2469cce,place,-81.8,-1785.0,-6.5,,,11763,65876
+004-first-placement,2469cce,cts,10.0,0.0,9.7,,,13019,78775
+004-first-placement,2469cce,grt,5.7,0.0,9.6,84,,13350,82538
+004-first-placement,2469cce,route,,,,,0,13350,82538
+005-synthesis-effort,2469cce,place,-47.6,-1683.1,-3.3,,,11527,63739
+005-synthesis-effort,2469cce,place,-54.2,-441.5,-5.9,,,11586,64291
+005-synthesis-effort,2469cce,cts,4.7,0.0,9.1,,,12776,76280
+005-synthesis-effort,2469cce,grt,-11.7,-11.7,10.0,42,,13047,79316
+005-synthesis-effort,2469cce,route,,,,,0,13047,79316
+006-supply-grid,2469cce,place,-46.9,-1620.7,-3.5,,,11527,63739
+006-supply-grid,2469cce,cts,8.3,0.0,10.0,,,12755,76670
+006-supply-grid,2469cce,grt,-0.5,-0.5,9.0,48,,13041,80084
+006-supply-grid,2469cce,route,,,,,0,13041,80084
+007-placement-repair-and-outline,2469cce,place,-127.8,-3685.1,-7.9,,,11526,63767
+007-placement-repair-and-outline,2469cce,cts,13.0,0.0,10.0,,,12787,76697
+007-placement-repair-and-outline,2469cce,grt,8.3,0.0,9.1,22,,13065,79819
+007-placement-repair-and-outline,2469cce,route,,,,,0,13065,79819
+007-placement-repair-and-outline,2469cce,place,13.7,0.0,-3.2,,,11319,63772
+007-placement-repair-and-outline,2469cce,cts,14.6,0.0,9.3,,,12427,75577
+007-placement-repair-and-outline,2469cce,grt,8.4,0.0,10.0,43,,12702,78340
+007-placement-repair-and-outline,2469cce,route,,,,,0,12702,78340
+007-placement-repair-and-outline,2469cce,place,17.5,0.0,-8.6,,,11253,63634
+007-placement-repair-and-outline,2469cce,cts,12.2,0.0,10.0,,,12452,75827
+007-placement-repair-and-outline,2469cce,grt,9.5,0.0,9.5,40,,12685,78268
+007-placement-repair-and-outline,2469cce,route,,,,,342,12685,78268
+007-placement-repair-and-outline,2469cce,route,,,,,4,,
+007-placement-repair-and-outline,2469cce,place,14.2,0.0,-3.6,,,11267,63992
+007-placement-repair-and-outline,2469cce,cts,13.4,0.0,10.0,,,12478,76282
+007-placement-repair-and-outline,2469cce,grt,6.7,0.0,8.8,76,,12655,78124
+007-placement-repair-and-outline,2469cce,route,,,,,0,12655,78124
+008-scan-flop-sizing,2469cce,place,16.7,0.0,0.4,,,11284,64135
+008-scan-flop-sizing,2469cce,cts,13.0,0.0,10.0,,,12529,76792
+008-scan-flop-sizing,2469cce,grt,1.1,0.0,9.5,22,,12659,78042
+008-scan-flop-sizing,2469cce,route,,,,,0,12659,78042
+008-scan-flop-sizing,2469cce,place,17.8,0.0,-0.9,,,11625,64622
+008-scan-flop-sizing,2469cce,cts,4.6,0.0,9.1,,,12757,76339
+008-scan-flop-sizing,2469cce,grt,-6.3,-6.3,9.3,33,,12986,78709
+008-scan-flop-sizing,2469cce,route,,,,,0,12986,78709
+008-scan-flop-sizing,2469cce,place,19.3,0.0,-1.6,,,11552,63488
+008-scan-flop-sizing,2469cce,cts,13.0,0.0,9.8,,,12574,74068
+008-scan-flop-sizing,2469cce,grt,10.7,0.0,10.1,27,,12818,76506
+008-scan-flop-sizing,2469cce,route,,,,,0,12818,76506
