@@ -19,7 +19,8 @@ SIGNAL_LAYERS = [f"M{level}" for level in range(1, 8)]
 ALL_LAYERS = [f"M{level}" for level in range(1, 10)]
 CHAINS = 16
 REG_CHAIN = "scan_in[15]"  # the constraints time this chain on reg_clk and the others on clk
-EDGE_UM = 0.05
+# Pins on the notch stand 0.1 um inside it, because the router takes the notch as a wide obstruction.
+EDGE_UM = 0.12
 
 results = []
 

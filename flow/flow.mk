@@ -19,12 +19,9 @@ DESIGN_INCLUDES := $(addprefix $(FLOW_ROOT)/,$(call design_field,d.get("inc") or
 FLOW_SDC := $(addprefix $(FLOW_ROOT)/,$(firstword $(call design_field,d["flow"]["sdc"])))
 
 # CELLS
-# Flops without a scan twin are barred, and so are the cells that the kit update bans (SLVT flops,
-# latches and clock gates, the two smallest XOR2 and XNOR2), so that the update finds none of them.
-# Synthesis maps to plain flops, which become scan flops after the floorplan; the layout steps may
-# then size the scan flops.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* XOR2x1_* XNOR2x1_* \
-  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
+# Flops without a scan twin are barred. Clock gates are only instantiated. Synthesis maps to plain
+# flops, which become scan flops after the floorplan; the layout steps may then size the scan flops.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*
 SYNTH_DONT_USE = $(FLOW_DONT_USE) SDF*
 MACRO_NAMES = fakeram_256x64 fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64
 SLOW_STDCELL_LIBS = $(foreach vt,L R SL,$(filter-out %FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_*)))

@@ -54,3 +54,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances
 008-scan-flop-sizing,2469cce,cts,13.0,0.0,9.8,,,12574,74068
 008-scan-flop-sizing,2469cce,grt,10.7,0.0,10.1,27,,12818,76506
 008-scan-flop-sizing,2469cce,route,,,,,0,12818,76506
+009-kit-cells-allowed,daf1ece,place,1.4,0.0,-3.8,,,,65153
+009-kit-cells-allowed,daf1ece,cts,13.5,0.0,10.0,,,,76204
+009-kit-cells-allowed,daf1ece,grt,8.3,0.0,10.7,48,,13112,79129
+009-kit-cells-allowed,daf1ece,route,,,,,0,13112,79129
