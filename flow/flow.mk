@@ -147,9 +147,9 @@ PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
 
-flow-picture: $(FLOW_BUILD)/place.png
+flow-picture: $(FLOW_BUILD)/place.png $(FLOW_BUILD)/final.png
 
-$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.def $(FLOW_DIR)/picture.tcl
+$(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.def $(FLOW_DIR)/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ \
-	  $(VIEWER_EXE) -exit $(FLOW_DIR)/picture.tcl < /dev/null > $(FLOW_BUILD)/picture.log 2>&1 \
-	  && test -s $@ || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+	  $(VIEWER_EXE) -exit $(FLOW_DIR)/picture.tcl < /dev/null > $(FLOW_BUILD)/$*_picture.log 2>&1 \
+	  && test -s $@ || { tail -20 $(FLOW_BUILD)/$*_picture.log; exit 1; }
