@@ -187,9 +187,10 @@ first beat. A lookup before the write sees the old entry, and one after it the n
 the write is done, so the next message waits at most 3 cycles.
 
 Three cycles after the write (cycle ``w`` + 3 for a write in cycle ``w``), every open
-session of that way and set closes with reason ``install``. A session that a frame holds between its S1 and E closes at that E instead,
-as a close of that frame (ordering time ``L`` + 7), with reason ``install`` unless
-``error``, ``end`` or ``size`` applies.
+session of that way and set closes with reason ``install``. A session held in cycle
+``w`` + 2 by a frame (its S1 at or before ``w`` + 2 and its E at or after) closes at that
+E instead, as a close of that frame (ordering time ``L`` + 7), with reason ``install``
+unless ``error``, ``end`` or ``size`` applies.
 
 A frame places no payload byte beyond the 2112th of its data field. So every beat that
 was placed with an entry's old contents has left ``pay_*`` within 64 cycles of cycle
@@ -279,9 +280,11 @@ The ordering unit takes one descriptor per cycle. A frame's descriptors are hand
 in these cycles: a break at S2, the close of a session at E + 1, and a frame's own
 descriptor at E for a frame of one or two beats and at E + 1 otherwise (contract violators
 included). A timeout or install close that would act in cycle ``t`` is held back to the
-next cycle when a frame's descriptor is handed over in cycle ``t``, or when one with an
-ordering time of ``t`` or less is still to be handed over. It is then chosen again, the
-lowest due entry first. Meanwhile the session stays open and can still be matched. A
+next cycle when a frame's descriptor is handed over in cycle ``t``, when one with an
+ordering time of ``t`` or less is still to be handed over, or when ``t`` is the S2 of a
+one-beat frame that matched or opened a session or of a one-beat contract violator
+(whether or not that frame then closes anything). It is then chosen again, the lowest
+due entry first. Meanwhile the session stays open and can still be matched. A
 session that a frame holds between its S1 and E never closes by timeout or install
 until that E.
 

@@ -81,14 +81,14 @@ module caprera_lro_tb;
   string      test_name   = "workload";
   int         seed        = 1;
   int         cycle       = 0;
-  int         cycle_limit = 40000;
+  int         cycle_limit = 100000;
   int         bench_errors = 0;
   bit         checking    = 0;
   bit         finished    = 0;
   lro_model   model       = null;
   lro_random  rng         = null;
   lro_random  noise       = null;
-  int         num_sessions = 40;
+  int         num_sessions = NUM_SESSIONS;
   int         next_tag    = 1;
 
   // core reset request, applied by the cycle loop
@@ -149,6 +149,9 @@ module caprera_lro_tb;
   // register port
   int         reg_first        = 0;
   int         reg_last         = 0;
+  bit         write_waiting    = 0;   // a write that takes effect once reg_ack is seen
+  bit [7:0]   write_index      = '0;
+  bit [31:0]  write_value      = '0;
 
   function automatic void bench_fail(string message);
     bench_errors++;
@@ -189,6 +192,7 @@ module caprera_lro_tb;
       end
       rst_n = rst_n_next;
       model.note_reset(cycle, rst_n);
+      apply_acknowledged_write();
       sample_outputs();
       check_outputs();
       drive_inputs();
@@ -199,6 +203,15 @@ module caprera_lro_tb;
                  seen_xi_ready);
     end
   end
+
+  // The core applies a write before reg_ack rises, so the model takes it in the first
+  // core cycle in which reg_ack is seen high.
+  task automatic apply_acknowledged_write();
+    if (write_waiting && reg_ack === 1'b1) begin
+      model.apply_register_write(write_index, write_value);
+      write_waiting = 0;
+    end
+  endtask
 
   // OUTPUT SAMPLING
   task automatic sample_outputs();
@@ -257,9 +270,10 @@ module caprera_lro_tb;
       return;
 
     // no unknown control output once the reset has acted
-    if ($isunknown(seen_pay_tvalid) || $isunknown(seen_desc_valid) || $isunknown(seen_xi_ready))
-      bench_fail($sformatf("unknown control output: seen_pay_tvalid=%b seen_desc_valid=%b seen_xi_ready=%b", seen_pay_tvalid,
-                           seen_desc_valid, seen_xi_ready));
+    if ($isunknown(seen_pay_tvalid) || $isunknown(seen_desc_valid) || $isunknown(seen_xi_ready) ||
+        $isunknown(reg_ack))
+      bench_fail($sformatf("unknown control output: pay_tvalid=%b desc_valid=%b xi_ready=%b reg_ack=%b",
+                           seen_pay_tvalid, seen_desc_valid, seen_xi_ready, reg_ack));
 
     // payload stream
     expected = model.expected_pay(cycle);
@@ -415,6 +429,8 @@ module caprera_lro_tb;
       return;
     finished = 1;
     total    = bench_errors + (model != null ? model.errors : 0);
+    if (model != null)
+      $display("timeout and install closes held back for a frame's descriptor: %0d", model.held_back);
     $display("FIGURE cycles %0d", cycle);
     if (total == 0) begin
       $display("BENCH PASS");
@@ -483,11 +499,14 @@ module caprera_lro_tb;
       return;
     end
     @(negedge reg_clk);
-    reg_we    = write;
-    reg_addr  = index;
-    reg_wdata = value;
-    reg_req   = 1'b1;
-    reg_first = cycle;
+    reg_we        = write;
+    reg_addr      = index;
+    reg_wdata     = value;
+    reg_req       = 1'b1;
+    reg_first     = cycle;
+    write_waiting = write;
+    write_index   = index;
+    write_value   = value;
     guard     = 0;
     do begin
       @(negedge reg_clk);
@@ -498,8 +517,8 @@ module caprera_lro_tb;
     data     = reg_rdata;
     reg_last = cycle;
     reg_req  = 1'b0;
-    if (write && reg_ack === 1'b1)
-      model.apply_register_write(index, value);
+    apply_acknowledged_write();
+    write_waiting = 0;
     guard    = 0;
     while (reg_ack !== 1'b0 && guard < 200) begin
       @(negedge reg_clk);
@@ -1035,7 +1054,9 @@ module caprera_lro_tb;
     wait_quiet();
     reg_write(REG_CONTROL, 1);
 
-    // with aggregation off, open sessions still extend and break, and nothing opens
+    // with aggregation off, frames of an exchange with an open session bypass it and leave
+    // ahead of its descriptor, which an install close then gives
+    reg_write(REG_TIMEOUT, 400);
     send(two_beat_frame(b));
     wait_traffic();
     wait_cycles(10);
@@ -1044,8 +1065,12 @@ module caprera_lro_tb;
     b.seq_cnt = b.seq_cnt + 16'd4;
     send(two_beat_frame(b));
     send(two_beat_frame(b));
+    wait_traffic();
+    wait_cycles(20);
+    reinstall(b);
     wait_quiet();
     reg_write(REG_CONTROL, 1);
+    reg_write(REG_TIMEOUT, timeout);
 
     // TIMEOUT = 0 never closes a session
     reg_write(REG_TIMEOUT, 0);
@@ -1057,6 +1082,7 @@ module caprera_lro_tb;
     reg_write(REG_TIMEOUT, timeout);
 
     // every entry ages out once traffic stops
+    reg_write(REG_TIMEOUT, 200);
     for (int index = 0; index < num_sessions; index++)
       send(two_beat_frame(pool[index]));
     wait_traffic();
@@ -1193,6 +1219,7 @@ module caprera_lro_tb;
     window_frame(exchange, 32'h0001_0000 + 299, 1);
     window_frame(exchange, 32'h0001_0000 + 300, 10);
     window_frame(exchange, 32'h0000_FF00, 700);
+    window_frame(exchange, 32'h0001_0000 - 32'd4100, 100);
     window_frame(exchange, 32'h0001_0000 + 100, 100);
     wait_quiet();
 
@@ -1255,7 +1282,7 @@ module caprera_lro_tb;
     bit [31:0]  lost;
     int         singles;
     int         start;
-    int         lengths[3];
+    int         lengths[4];
 
     reg_write(REG_TIMEOUT, 4000);
     install_pool(pool, num_sessions + 4, 0);
@@ -1280,6 +1307,15 @@ module caprera_lro_tb;
     end
     wait_traffic();
     wait_cycles(40);
+
+    // an install close of the idle session in the last entry, which a waiting exchange takes
+    reinstall(pool[num_sessions - 1]);
+    wait_traffic();
+    wait_cycles(10);
+    send(two_beat_frame(pool[num_sessions + 2]));
+    wait_traffic();
+    wait_cycles(10);
+    reg_check(REG_SESSIONS);
 
     // a break and the close of the same one-beat frame share their ordering time
     exchange = pool[3];
@@ -1315,7 +1351,6 @@ module caprera_lro_tb;
     // full reorder buffer with desc_ready low
     ready_mode = 0;
     wait_cycles(4);
-    model.lost_window = 1;
     singles = REORDER_DEPTH + 12;
     for (int index = 0; index < singles; index++)
       send(other_frame(rng.range(20, 64)));
@@ -1323,7 +1358,7 @@ module caprera_lro_tb;
     wait_cycles(40);
     reg_read(REG_DESC_LOST, lost);
     $display("descriptors lost on the full buffer: %0d of %0d", lost, singles);
-    model.resolve_lost(int'(lost), 2);
+    model.check_read(REG_DESC_LOST, lost, reg_first, reg_last);
     ready_mode = 1;
     wait_quiet();
 
@@ -1332,27 +1367,49 @@ module caprera_lro_tb;
     send(other_frame(60));
     wait_quiet();
 
-    // a timeout or an install close next to the own descriptor of a frame, two ordering
-    // times on either side
-    // and the same next to the close of a session at the end event of its only frame
-    lengths = '{66, 100, 300};
+    // a timeout or an install close up to three ordering times either side of a frame of
+    // one, two or five beats
+    lengths = '{64, 66, 100, 300};
     reg_write(REG_TIMEOUT, 48);
     foreach (lengths[size])
-      for (int offset = -2; offset <= 2; offset++)
-        for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = -3; offset <= 3; offset++)
+        for (int kind = 0; kind < 4; kind++) begin
           start = cycle + 10;
           send_at(two_beat_frame(pool[1]), start);
-          frame = kind == 0 ? other_frame(lengths[size]) : data_frame(pool[3], lengths[size] - 64, 1, 0);
-          send_at(frame, start + 7 + 48 - 7 - (frame.beats() - 1) + offset);
+          next_to_close(pool[3], kind, lengths[size], start, start + 7 + 48 + offset);
           wait_quiet();
           start = cycle + 10;
           send_at(two_beat_frame(pool[2]), start);
           reinstall(pool[2], start + 20);
-          frame = kind == 0 ? other_frame(lengths[size]) : data_frame(pool[3], lengths[size] - 64, 1, 0);
-          send_at(frame, start + 20 + 4 - 7 - (frame.beats() - 1) + offset);
+          next_to_close(pool[3], kind, lengths[size], start, start + 25 + offset);
           wait_quiet();
         end
     check_counters();
+  endtask
+
+  // A frame of the given length whose ordering time is target: kind 0 has its own
+  // descriptor, kind 1 opens and closes a session, kind 2 extends a session without closing
+  // it, and kind 3 starts one cycle after a one-beat frame that extends a session.
+  task automatic next_to_close(fc_exchange exchange, int kind, int length, int start, int target);
+    fc_frame frame;
+    fc_frame lead;
+    int      first;
+    if (kind >= 2)
+      send_at(two_beat_frame(exchange), start + 2);
+    case (kind)
+      0:       frame = other_frame(length);
+      1:       frame = data_frame(exchange, length - 60, 1, 0);
+      2:       frame = data_frame(exchange, length - 60, 0, 0);
+      default: begin
+        lead  = data_frame(exchange, 4, 0, 0);
+        frame = other_frame(length);
+      end
+    endcase
+    frame.build(rng);
+    first = target - 7 - (frame.beats() - 1);
+    if (kind == 3)
+      send_at(lead, first - 1);
+    send_at(frame, first);
   endtask
 
   // INSTALL LINK
@@ -1672,7 +1729,6 @@ module caprera_lro_tb;
     fc_frame    frame;
     bit [7:0]   unused[$];
     bit [31:0]  values[4];
-    bit [31:0]  lost;
     bit         traffic_done;
     int         start;
 
@@ -1746,13 +1802,11 @@ module caprera_lro_tb;
 
     // descriptors lost on a full buffer
     ready_mode = 0;
-    model.lost_window = 1;
     for (int index = 0; index < REORDER_DEPTH + 5; index++)
       send(other_frame(40));
     wait_traffic();
     wait_cycles(40);
-    reg_read(REG_DESC_LOST, lost);
-    model.resolve_lost(int'(lost), 2);
+    reg_check(REG_DESC_LOST);
     ready_mode = 1;
     wait_quiet();
     send(other_frame(40));
@@ -2077,13 +2131,12 @@ module caprera_lro_tb;
 
   // MAIN
   initial begin
-    bit [31:0] id;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", cycle_limit));
     rng   = new(64'(seed) * 64'h100000001B3 + 64'h5EED);
     noise = new(64'(seed) ^ 64'hC0FFEE);
-    model = new(40);
+    model = new(NUM_SESSIONS);
     model.trace = $test$plusargs("trace");
     loopback    = $test$plusargs("loopback");
     dump        = $test$plusargs("dump");
@@ -2101,14 +2154,7 @@ module caprera_lro_tb;
     rst_n_next = 1'b1;
     wait_cycles(8);
 
-    reg_read(REG_ID, id);
-    if (id[31:8] !== 24'h4C524F || id[7:0] < 8 || id[7:0] > 48) begin
-      bench_fail($sformatf("ID register reads 0x%08h", id));
-    end else begin
-      num_sessions = int'(id[7:0]);
-      model.resize_sessions(num_sessions);
-      $display("NUM_SESSIONS %0d", num_sessions);
-    end
+    reg_check(REG_ID);
     wait_until(model.reset_release + TABLE_SETS + 12);
     reg_check(REG_STATUS);
 

@@ -68,7 +68,7 @@ package lro_model_pkg;
     int        decision;
     int        entry;
     int        break_reason;
-    bit        may_open;              // aggregation enabled at S1
+    bit        closes_at_end;         // its session closes at E
     int        end_event;             // E
     bit        ends_done;
     bit        own_done;
@@ -101,7 +101,7 @@ package lro_model_pkg;
       decision         = DECIDE_NONE;
       entry            = -1;
       break_reason     = 0;
-      may_open         = 1;
+      closes_at_end    = 0;
       end_event        = -1;
       ends_done        = 0;
       own_done         = 0;
@@ -190,6 +190,15 @@ package lro_model_pkg;
       overrun = n > MAX_DATA_FIELD || longint'(ro) < low || longint'(ro) + longint'(n) > high;
     endfunction
 
+    function bit has_own();
+      return decision == DECIDE_NONE || decision == DECIDE_SINGLE;
+    endfunction
+
+    // cycle in which the own descriptor reaches the ordering unit
+    function int own_handover();
+      return data.size() <= 2 && !contract ? end_event : end_event + 1;
+    endfunction
+
     function bit [63:0] first_address();
       return buffer + 64'(ro) - 64'(resume);
     endfunction
@@ -242,7 +251,6 @@ package lro_model_pkg;
     int         entry;
     int         event_cycle;          // closing event
     bit         written;
-    bit         maybe_lost;
     int         frame_ids[$];
     string      origin;
 
@@ -335,14 +343,13 @@ package lro_model_pkg;
     // sessions
     model_session sessions[$];
     int     chosen;                   // timeout or install close chosen to act in the next cycle
-    int     aged_now;                 // entry closed by it in this cycle
+    int     held_back;                // closes held back for a frame's descriptor
 
     // descriptors
     model_descriptor queue[$];
     model_descriptor last_taken;
     int     outstanding;              // written and not taken
     bit     lost_pending;
-    bit     lost_window;              // full-buffer test: descriptors past the depth may be kept or lost
     int     taken_total;
 
     // counters
@@ -363,13 +370,12 @@ package lro_model_pkg;
       taken_total   = 0;
       latency_max   = -1;
       latency_count = 0;
-      lost_window   = 0;
       released_once = 0;
       state_cleared = 0;
       release_valid = 0;
       release_idle  = 0;
       chosen        = -1;
-      aged_now      = -1;
+      held_back     = 0;
       clear_running = 0;
       clear_done    = 0;
       trace         = 0;
@@ -436,7 +442,6 @@ package lro_model_pkg;
       lost_pending = 0;
       drop_to_last = 1;
       chosen       = -1;
-      aged_now     = -1;
       for (int way = 0; way < TABLE_WAYS; way++)
         for (int set = 0; set < TABLE_SETS; set++)
           table_ways[way][set].valid = 0;
@@ -526,11 +531,11 @@ package lro_model_pkg;
       int latency;
       head = null;
       for (int index = 0; index < queue.size(); index++)
-        if (queue[index].written && !queue[index].maybe_lost) begin
+        if (queue[index].written) begin
           head = queue[index];
           if (data !== head.data)
             for (int later = index + 1; later < queue.size(); later++)
-              if (queue[later].written && !queue[later].maybe_lost && queue[later].data === data) begin
+              if (queue[later].written && queue[later].data === data) begin
                 fail($sformatf("descriptor out of order: %s (ordering time %0d) taken before %s (ordering time %0d)\n      waiting  %s",
                                queue[later].origin, queue[later].order_time, head.origin, head.order_time,
                                describe(head.data)));
@@ -588,7 +593,7 @@ package lro_model_pkg;
     function bit [127:0] peek(output bit found);
       found = 0;
       foreach (queue[index])
-        if (queue[index].written && !queue[index].maybe_lost) begin
+        if (queue[index].written) begin
           found = 1;
           return queue[index].data;
         end
@@ -598,15 +603,7 @@ package lro_model_pkg;
     // what a register holds now, for runs without the design
     function bit [31:0] register_value(bit [7:0] index);
       int counter;
-      int maybe;
       counter = counter_slot(index);
-      if (index == REG_DESC_LOST) begin
-        maybe = 0;
-        foreach (queue[item])
-          if (queue[item].maybe_lost)
-            maybe++;
-        return counters[CNT_DESC_LOST] + 32'(maybe);
-      end
       if (counter >= 0)
         return counters[counter];
       if (index == REG_SESSIONS)
@@ -670,7 +667,6 @@ package lro_model_pkg;
       item.entry              = entry;
       item.event_cycle        = event_cycle;
       item.written            = 0;
-      item.maybe_lost         = 0;
       item.origin             = $sformatf("%s of entry %0d", origin, entry);
       item.frame_ids          = session.frame_ids;
       add_descriptor(item);
@@ -705,7 +701,6 @@ package lro_model_pkg;
       item.entry           = 0;
       item.event_cycle     = frame.last_cycle;
       item.written         = 0;
-      item.maybe_lost      = 0;
       item.origin          = $sformatf("own descriptor of frame %0d", frame.id);
       item.frame_ids.push_back(frame.id);
       add_descriptor(item);
@@ -713,17 +708,21 @@ package lro_model_pkg;
         $display("model %0d: %s time %0d: %s", cycle, item.origin, item.order_time, describe(item.data));
     endfunction
 
+    // A descriptor written while REORDER_DEPTH are held, the one on desc_data included, is lost.
     function void write_descriptors(int t);
-      foreach (queue[index]) begin
+      for (int index = 0; index < queue.size(); index++) begin
         if (queue[index].order_time != t || queue[index].written)
           continue;
         if (outstanding >= REORDER_DEPTH) begin
-          if (lost_window) begin
-            queue[index].maybe_lost = 1;
-            queue[index].written    = 1;
-            continue;
-          end
-          fail($sformatf("reorder buffer full in the model at %s", queue[index].origin));
+          if (trace)
+            $display("model %0d: lost %s", t, queue[index].origin);
+          foreach (queue[index].frame_ids[item])
+            frame_start.delete(queue[index].frame_ids[item]);
+          queue.delete(index);
+          index--;
+          counters[CNT_DESC_LOST]++;
+          lost_pending = 1;
+          continue;
         end
         queue[index].written = 1;
         outstanding++;
@@ -732,42 +731,6 @@ package lro_model_pkg;
           lost_pending           = 0;
         end
       end
-    endfunction
-
-    // The full-buffer case keeps between the depth and two more descriptors, since an output register may hold one.
-    function void resolve_lost(int lost, int keep_extra_limit);
-      int maybe;
-      int keep;
-      int kept;
-      maybe = 0;
-      foreach (queue[index])
-        if (queue[index].maybe_lost)
-          maybe++;
-      keep = maybe - lost;
-      if (lost > maybe || keep > keep_extra_limit || keep < 0) begin
-        fail($sformatf("DESC_LOST is %0d, expected %0d less up to %0d kept past the buffer depth", lost, maybe,
-                       keep_extra_limit));
-        keep = 0;
-      end
-      kept = 0;
-      for (int index = 0; index < queue.size(); index++) begin
-        if (!queue[index].maybe_lost)
-          continue;
-        if (kept < keep) begin
-          queue[index].maybe_lost = 0;
-          outstanding++;
-          kept++;
-        end else begin
-          foreach (queue[index].frame_ids[item])
-            frame_start.delete(queue[index].frame_ids[item]);
-          queue.delete(index);
-          index--;
-        end
-      end
-      counters[CNT_DESC_LOST] += lost;
-      if (lost > 0)
-        lost_pending = 1;
-      lost_window = 0;
     endfunction
 
     // SESSION UPDATES
@@ -995,9 +958,6 @@ package lro_model_pkg;
       if (frame != null)
         lookup(frame, t);
 
-      // the timeout or install close chosen in the last cycle
-      aging(t);
-
       // S2, then E, which is the same cycle for frames of one or two beats
       frame = frame_started(t - 7);
       if (frame != null && !frame.contract)
@@ -1006,6 +966,9 @@ package lro_model_pkg;
       foreach (frames[index])
         if (frames[index].end_event == t && !frames[index].ends_done)
           frame_end(frames[index], t);
+
+      // The close chosen in the last cycle acts before S1, so its entry is free for that frame.
+      aging(t);
 
       // choose the close of the next cycle, then S1, which can take the chosen entry
       choose(t);
@@ -1064,17 +1027,18 @@ package lro_model_pkg;
       end
     endfunction
 
-    // An install close acts two cycles after the write, so it is chosen one cycle after it.
-    // Marking again one cycle later catches a session that a lookup before the write opened then.
+    // An install close acts three cycles after the write and is chosen one cycle ahead, so
+    // the sessions are marked after S2 of cycle w + 2. No frame has its S2 in w + 3 with a
+    // lookup before the write, so no later session needs the mark.
     function void mark_install_closes(int t);
       foreach (writes[index]) begin
-        if (writes[index].write_cycle + 1 != t && writes[index].write_cycle + 2 != t)
+        if (writes[index].write_cycle + 2 != t)
           continue;
         foreach (sessions[entry])
           if (sessions[entry].open && sessions[entry].way == writes[index].way &&
               sessions[entry].set == writes[index].set && !sessions[entry].install_pending) begin
             sessions[entry].install_pending = 1;
-            sessions[entry].install_due     = writes[index].write_cycle + 2;
+            sessions[entry].install_due     = writes[index].write_cycle + 3;
           end
       end
     endfunction
@@ -1111,9 +1075,8 @@ package lro_model_pkg;
     function void compare(model_frame frame, int t);
       model_session session;
       int entry;
-      if (!frame.placed())
+      if (!frame.placed() || !cfg_enable)
         return;
-      frame.may_open = cfg_enable;
       entry = -1;
       foreach (sessions[index]) begin
         session = sessions[index];
@@ -1141,12 +1104,11 @@ package lro_model_pkg;
         end
         return;
       end
-      if (cfg_enable)
-        foreach (sessions[index])
-          if (!sessions[index].open && sessions[index].lock_frame < 0 && index != aged_now) begin
-            entry = index;
-            break;
-          end
+      foreach (sessions[index])
+        if (!sessions[index].open && sessions[index].lock_frame < 0) begin
+          entry = index;
+          break;
+        end
       if (entry < 0) begin
         frame.decision = DECIDE_SINGLE;
         return;
@@ -1177,13 +1139,7 @@ package lro_model_pkg;
         end
         DECIDE_BREAK: begin
           session_descriptor(frame.entry, frame.break_reason, t, CLASS_BREAK, frame.h, "break");
-          if (frame.may_open) begin
-            open_session(frame.entry, frame);
-          end else begin
-            session.lock_frame = -1;
-            frame.entry        = -1;
-            frame.decision     = DECIDE_SINGLE;
-          end
+          open_session(frame.entry, frame);
         end
         DECIDE_OPEN: begin
           open_session(frame.entry, frame);
@@ -1210,23 +1166,48 @@ package lro_model_pkg;
       session.overrun     = frame.overrun;
       session.lock_frame  = -1;
       session.last_end    = t;
+      frame.closes_at_end = 1;
       if (!frame.crc_ok || frame.overrun)
         session_descriptor(frame.entry, REASON_ERROR, frame.last_cycle + 7, CLASS_FRAME, frame.last_cycle, "error close");
       else if (frame.end_sequence)
         session_descriptor(frame.entry, REASON_END, frame.last_cycle + 7, CLASS_FRAME, frame.last_cycle, "end close");
       else if (session.byte_count + MAX_DATA_FIELD > cfg_size_limit || session.frame_count >= 255)
         session_descriptor(frame.entry, REASON_SIZE, frame.last_cycle + 7, CLASS_FRAME, frame.last_cycle, "size close");
-      else if (session.install_pending)
+      else if (session.install_pending && t >= session.install_due)
         session_descriptor(frame.entry, REASON_INSTALL, frame.last_cycle + 7, CLASS_FRAME, frame.last_cycle,
                            "held install close");
+      else
+        frame.closes_at_end = 0;
+    endfunction
+
+    // A frame's descriptor reaches the ordering unit in this cycle, or one with an ordering
+    // time of this cycle or earlier is still to come: a timeout or install close waits.
+    function bit frame_handover(int t);
+      model_frame frame;
+      int         handover;
+      foreach (frames[index]) begin
+        frame = frames[index];
+        if (frame.decision == DECIDE_BREAK && frame.h + 7 == t)
+          return 1;
+        if (!frame.complete() || frame.end_event > t)
+          continue;
+        if (frame.closes_at_end && (frame.end_event + 1 == t ||
+                                    (frame.end_event + 1 > t && frame.last_cycle + 7 <= t)))
+          return 1;
+        if (frame.has_own()) begin
+          handover = frame.own_handover();
+          if (handover == t || (handover > t && frame.last_cycle + 7 <= t))
+            return 1;
+        end
+      end
+      return 0;
     endfunction
 
     function void aging(int t);
       model_session session;
       int entry;
-      aged_now = -1;
-      entry    = chosen;
-      chosen   = -1;
+      entry  = chosen;
+      chosen = -1;
       if (entry < 0)
         return;
       session = sessions[entry];
@@ -1234,7 +1215,12 @@ package lro_model_pkg;
         fail($sformatf("model: chosen entry %0d no longer closable", entry));
         return;
       end
-      aged_now = entry;
+      if (frame_handover(t)) begin
+        held_back++;
+        if (trace)
+          $display("model %0d: close of entry %0d held back", t, entry);
+        return;
+      end
       if (session.install_pending && t >= session.install_due) begin
         session_descriptor(entry, REASON_INSTALL, t, CLASS_AGING, t, "install close");
       end else begin
@@ -1246,8 +1232,6 @@ package lro_model_pkg;
     function void choose(int t);
       model_session session;
       chosen = -1;
-      if (outstanding >= REORDER_DEPTH)
-        return;
       foreach (sessions[index]) begin
         session = sessions[index];
         if (!session.open || session.lock_frame >= 0)

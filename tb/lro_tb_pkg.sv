@@ -59,6 +59,7 @@ package lro_tb_pkg;
   localparam int TABLE_SETS      = 256;
   localparam int TABLE_WAYS      = 4;
   localparam int REMOVE_BOUND    = 64;
+  localparam int NUM_SESSIONS    = 48;
 
   localparam bit [15:0] ETHERTYPE_FCOE = 16'h8906;
   localparam bit [15:0] ETHERTYPE_VLAN = 16'h8100;
