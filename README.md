@@ -1,0 +1,86 @@
+# Caprera-LRO
+
+Caprera-LRO is the FCoE receive aggregation engine of a dual-port 400GbE converged network
+adapter, one engine behind each port's MAC. It takes every received frame on a 512-bit stream,
+one beat per cycle, passes every beat to host write exactly 16 cycles later, places the payload of
+FCP data frames of installed exchanges at host addresses, and folds in-order frames of one
+exchange into one placement descriptor. It is one flat ASAP7 block, `caprera_lro`, clocked at
+711 ps, with 48 session entries and 18 SRAM macros.
+
+![Routed layout](doc/layout.png)
+
+The routed layout: the L outline of 267.30 x 178.20 um, the tag and state SRAMs in the west arm,
+the eight payload-delay macros where the arms meet, the reorder buffer in the south-east.
+
+**Status: not signed off.** The first whole sign-off run (run 010) passed timing in both modes at
+all corners, DRC, LVS, equivalence, crossings and the electrical checks. Open: static IR drop (5.41%
+against 3%), two testbench runs that disagreed with the RTL on descriptor order around held-back
+timeouts (and with them coverage, mutants and two gate-level runs), and the run record. Each open item
+stands in `signoff/pending` with its figure.
+
+## Targets and results
+
+Figures come from the run named in the last column, on the commit given there; `runs/` has the
+records.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 711 ps, setup WNS >= 0 | flow: +8.3 ps at global route | run 009, daf1ece |
+| hold at FF | >= 0 | flow: +10.7 ps at global route | run 009, daf1ece |
+| sign-off setup, both modes, SS | >= 0 | +15.8 ps (func) | run 010, daf1ece |
+| sign-off hold, both modes, FF | >= 0 | +5.5 ps | run 010, daf1ece |
+| port skew at port registers | 5% of the period | 13.6 ps (limit 35.6 ps) | run 010 |
+| register port clock | 200 MHz, asynchronous | constrained, crossings bounded to 711 ps | constraints/func.sdc |
+| placed instances (no fill, tap, decap) | about 85,000 | 79,129 at NUM_SESSIONS = 48 (top of 8 to 48) | run 009 |
+| SLVT share | at most 35% | 10.2% | checks/slvt_check.py on run 009 |
+| utilization | 63% of the area left by macros, halos and notch | 64.1% | checks/floorplan_check.py on run 009 |
+| signal layers | M1 to M7 | M1 to M7 (M8, M9 supply only) | checks/floorplan_check.py |
+| router violations | 0 | 0 | run 009 |
+| static IR drop per rail | at most 3% | 5.41% VDD, 4.61% VSS (open) | run 010 |
+| payload latency | exactly 16 cycles | 16 | bench `+test=workload` |
+| descriptor latency | at most 22 cycles | 12 | bench `+test=workload`, run 010 |
+| payload beats per 1000 cycles | at least 1000 | 1000 | bench `+test=workload` |
+| frame starts per 1000 cycles | at least 500 | 500 | bench `+test=workload` |
+| descriptors per 1000 cycles | at least 1000 | 1000 | bench `+test=workload` |
+| scan | 16 chains, full scan | 16 chains, 18,012 of 18,016 flops (4 asynchronous reset-synchronizer flops left off) | checks/floorplan_check.py |
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the reference model's tests, the sign-off command's lock, design and bench groups, the
+four-state simulation, the flow at full size through placement, the early sign-off on the placed
+design and the floorplan and SLVT checks. Other targets:
+
+| target | does |
+|---|---|
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow, each stage from the last whose inputs changed |
+| `make flow-picture` | pictures of the placed and the final layout |
+| `make bench` | the testbench runs in the simulator |
+| `make model` | the protocol models (needs Debian's `rumur`; outside CI) |
+| `make signoff` | the whole sign-off run on the final layout |
+
+The project needs, besides Debian's packages that `.ci/run` installs: OpenROAD-flow-scripts and the
+ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, Python 3 with pytest, and the machine's
+`signoff` command, which is the project's sign-off (only `SIGNOFF PASS` counts as signed off).
+Synthesis, the router, the four-state simulator and the equivalence checker are the team's own
+tools; `tools/README.rst` names them, their versions and the steps they run.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, with the wrappers for memories, clock gates and synchronizers |
+| `macros/`, `sim/cells/` | the project's simulation models of the four SRAM macros and of two kit cells |
+| `tb/` | the self-checking testbench and its reference model |
+| `model/`, `tests/` | the Python reference model of the specification, its cases and tests |
+| `protocol/` | the Murphi models of the install messages and the session pipeline |
+| `constraints/` | one SDC per mode, `func` and `shift` |
+| `flow/` | floorplan, macro, pin, power grid, scan, clock tree and repair scripts, and the flow settings |
+| `tools/` | everything that names the team's EDA tools |
+| `checks/` | the project's own checks of floorplan, scan and SLVT targets |
+| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `doc/` | the plan, the interface specification, the design review and integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
