@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include protocol.mk
 
 SIGNOFF_CONFIG := signoff/caprera_lro.toml

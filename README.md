@@ -58,6 +58,8 @@ design and the floorplan and SLVT checks. Other targets:
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow, each stage from the last whose inputs changed |
 | `make flow-picture` | pictures of the placed and the final layout |
+| `make scan-check` | shifts a pattern through all 16 chains of the routed netlist |
+| `make handoff` | GDS, LEF abstract, Liberty and SPEF at the slow and fast corners, netlist and the SDC of each mode, in build/handoff |
 | `make bench` | the testbench runs in the simulator |
 | `make model` | the protocol models (needs Debian's `rumur`; outside CI) |
 | `make signoff` | the whole sign-off run on the final layout |
