@@ -32,13 +32,15 @@ quick:
 early: $(FLOW_BUILD)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def --out build/signoff/early -j $(SIGNOFF_CORES)
 
-# OWN CHECKS ON THE PLACED DESIGN
-checks: $(FLOW_BUILD)/place.def
-	$(PYTHON) checks/floorplan_check.py $(FLOW_BUILD)/place.def
-	$(PYTHON) checks/slvt_check.py $(FLOW_BUILD)/place.def
+# OWN CHECKS ON THE ROUTED DESIGN
+# Utilization is judged with the tree and the repair buffers in, so on the final layout.
+checks: $(FLOW_BUILD)/final.def
+	$(PYTHON) checks/floorplan_check.py $(FLOW_BUILD)/final.def
+	$(PYTHON) checks/slvt_check.py $(FLOW_BUILD)/final.def
+	$(PYTHON) checks/flow_results.py
 
 # CONTINUOUS INTEGRATION
-ci: pytest quick fourstate place early checks
+ci: pytest quick fourstate final early checks scan-check
 
 # WHOLE SIGN-OFF
 signoff: route

@@ -125,11 +125,12 @@ $(FLOW_BUILD)/grt.def: $(KEYS)/grt.key
 # DETAILED ROUTE
 route: $(FLOW_BUILD)/route.def
 
-$(eval $(call stage_key,route,$(FLOW_BUILD)/grt.def,$(FLOW_DONT_USE),$(FLOW_BUILD)/grt.def,FINAL))
+$(eval $(call stage_key,route,$(FLOW_BUILD)/grt.def $(FLOW_DIR)/report_timing.tcl,$(FLOW_DONT_USE),$(FLOW_BUILD)/grt.def,FINAL))
 
 $(FLOW_BUILD)/route.def: $(KEYS)/route.key
 	$(call timed,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
 	$(call write_def,route,5_route)
+	$(call report_timing,route,5_route)
 
 # FINAL DATABASE AND GDS
 final: $(FLOW_BUILD)/final.def

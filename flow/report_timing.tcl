@@ -1,8 +1,17 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE_ODB) [file rootname $::env(STAGE_ODB)].sdc
-# After global routing the wires follow the routes, if the database still holds them.
-set wires "global routes"
-if {![string match 5_* $::env(STAGE_ODB)] || [catch {estimate_parasitics -global_routing}]} {
+# A routed database is extracted. After global routing the wires follow the routes, if the
+# database still holds them.
+set stage [file tail $::env(STAGE_ODB)]
+set spef [file rootname $::env(STAGE_REPORT)].spef
+if {[string match 5_route* $stage]} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  set wires "extracted routes"
+} elseif {[string match 5_* $stage] && ![catch {estimate_parasitics -global_routing}]} {
+  set wires "global routes"
+} else {
   estimate_parasitics -placement
   set wires "placement"
 }

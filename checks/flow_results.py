@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+"""Hold the flow's routed result to no router violation and no negative slack, unless listed."""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# Keys of signoff/pending that excuse an item of this check.
+KEYS = {"drc": "flow_drc", "setup": "flow_setup", "hold": "flow_hold"}
+
+
+def pending_keys(path):
+    keys = set()
+    for line in path.read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
+def router_violations(report, log):
+    markers = len(re.findall(r"^\s*violation type:", report.read_text(), re.MULTILINE))
+    counts = re.findall(r"Number of violations = (\d+)\.", log.read_text())
+    if not counts:
+        raise ValueError(f"{log}: no count of violations from detailed routing")
+    return max(markers, int(counts[-1]))
+
+
+def slacks(report):
+    text = report.read_text()
+    found = {}
+    for item, pattern in (("setup", r"^setup WNS (-?[\d.]+) ps$"), ("hold", r"^hold WNS (-?[\d.]+) ps$")):
+        match = re.search(pattern, text, re.MULTILINE)
+        if not match:
+            raise ValueError(f"{report}: no line for {item} WNS")
+        found[item] = float(match.group(1))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--drc", default="build/flow/reports/asap7/caprera_lro/base/5_route_drc.rpt",
+                        help="router violation report of detailed routing")
+    parser.add_argument("--log", default="build/flow/logs/asap7/caprera_lro/base/5_2_route.log",
+                        help="log of detailed routing, whose last count of violations is the final one")
+    parser.add_argument("--timing", default="build/flow/route_timing.txt", help="timing summary of the routed database")
+    parser.add_argument("--pending", default=str(ROOT / "signoff/pending"))
+    args = parser.parse_args()
+
+    results = []
+    try:
+        listed = pending_keys(Path(args.pending))
+        count = router_violations(Path(args.drc), Path(args.log))
+        slack = slacks(Path(args.timing))
+    except (OSError, ValueError) as error:
+        print(f"FAIL read: {error}")
+        print("FLOW RESULTS FAIL")
+        return 1
+
+    def report(item, passed, words):
+        excused = not passed and KEYS[item] in listed
+        results.append(passed or excused)
+        verdict = "PASS" if passed else ("OPEN" if excused else "FAIL")
+        print(f"{verdict} {item}: {words}" + (f" (listed as {KEYS[item]})" if excused else ""))
+
+    report("drc", count == 0, f"{count} router violations after detailed routing")
+    report("setup", slack["setup"] >= 0, f"setup WNS {slack['setup']:.1f} ps at the slow corner")
+    report("hold", slack["hold"] >= 0, f"hold WNS {slack['hold']:.1f} ps at the fast corner")
+
+    print("FLOW RESULTS " + ("PASS" if all(results) else "FAIL"))
+    return 0 if all(results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
