@@ -170,6 +170,33 @@ The outline is a 3:2 rectangle of width W and height H that loses its north-east
 H = 178 um, from about 13,000 um2 of cells at 63% of the free area, 10,861 um2 of macros
 and about 4,300 um2 of 2 um halos. H/2 must hold a state SRAM (84 um) with its halos.
 
+The outline was then derived from the placed netlist at 48 sessions:
+
+- Cells after the clock tree and routing take 12,600 to 13,100 um2, so 63% needs about
+  20,200 um2 of free rows.
+- The macros sit flush with the core's edges and back to back, so their 2 um halos take only
+  about 2,500 um2, and the core needs about 33,500 um2.
+- The L core is (W - 2m)(H/2 - 2m) + (W/2 - 2m)(H/2) with W = 1.5 H and a margin m of
+  2.16 um (8 rows). H/2 must be whole rows and W/2 whole sites, so H moves in steps of
+  1.08 um.
+- H = 178.20 um gives W = 267.30 um, a core of 33,819 um2, 20,442 um2 of rows outside the
+  macros and halos, and 64.1% utilization on the final layout. The next step down gave
+  64.8% before the cells of the kit update were allowed. H/2 = 89.10 um holds a state SRAM
+  and both halos.
+
+========================  ===============================
+figure                    value
+========================  ===============================
+W x H                     267.30 x 178.20 um
+notch corner              (133.65, 89.10) um
+die bounding box          47,633 um2 (``die_area_um2``)
+core                      33,819 um2
+macros and halos          13,376 um2
+========================  ===============================
+
+The RTL is frozen at this outline. A later RTL change needs a reason from a report, a review
+finding or a failing test.
+
 ==================================  ==================================================================
 region                              contents
 ==================================  ==================================================================
@@ -196,3 +223,21 @@ bumps. We assume a bump of each rail on a 50 um grid, the two rails offset by ha
 and give the sign-off check only those points as sources. Static IR drop is at most 3% on
 each rail, with macro power of 5 mW per 256x128, 3 mW per 256x64 and per 128x64, and
 2.5 mW per 64x64 macro.
+
+Room for the kit update
+-----------------------
+
+The kit update after sign-off bans every SLVT flop, latch and clock gate and the two smallest
+XOR2 and XNOR2 drives, and raises wire capacitance by 12% on M1 to M5 and 8% on M6 and M7. It is
+taken as an ECO on the signed-off database, which must keep its macros, pins and outline. The
+signed-off layout leaves room for it in three ways:
+
+- Utilization of 64% leaves about 7,300 um2 of rows free for larger cells and buffers.
+- A cluster of spare gates (NAND2, NOR2, AOI22, OAI22, INV, BUF and a tie cell) stands on a
+  30 um grid over the rows, so a functional fix finds a gate within about 15 um.
+- The setup slack at SS is kept positive in both modes. The first sign-off run measured
+  +15.8 ps. Wire capacitance is a part of each path's delay, so the update takes a share of
+  that margin, and the ECO repairs what it does not cover.
+
+The first sign-off layout uses the kit as it is, so the ECO has real cells to swap: 397 SLVT
+scan flops and 814 XOR2x1 and XNOR2x1 cells in run 009.

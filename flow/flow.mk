@@ -76,7 +76,7 @@ report_timing = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/report_timing.tcl RUN_LOG_NAM
   STAGE_ODB=$(2).odb STAGE_REPORT=$(FLOW_BUILD)/$(1)_timing.txt > /dev/null && head -5 $(FLOW_BUILD)/$(1)_timing.txt
 
 FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_DIR)/,dont_use.tcl floorplan.tcl macros.tcl pins.tcl scan_swap.tcl tapcell.tcl pdn.tcl)
-PLACE_SCRIPTS = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl place_repair.tcl report_timing.tcl)
+PLACE_SCRIPTS = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl place_repair.tcl spare_cells.tcl report_timing.tcl)
 CTS_SCRIPTS = $(addprefix $(FLOW_DIR)/,post_cts.tcl report_timing.tcl)
 FINAL_SCRIPTS = $(addprefix $(FLOW_DIR)/,final_report.tcl)
 
