@@ -1079,6 +1079,19 @@ module caprera_lro_tb;
     wait_cycles(700);
     send(two_beat_frame(b, 1));
     wait_quiet();
+
+    // Idle counts saturate, so a TIMEOUT written after more than 4096 idle cycles closes
+    // every session at once. desc_ready stays low across the write, because the closes begin
+    // in a cycle before reg_ack rises that the model cannot know.
+    for (int index = 0; index < num_sessions; index++)
+      send(two_beat_frame(pool[index]));
+    wait_traffic();
+    wait_cycles(4200);
+    ready_mode = 0;
+    reg_write(REG_TIMEOUT, 300);
+    wait_cycles(num_sessions + 20);
+    ready_mode = 1;
+    wait_quiet();
     reg_write(REG_TIMEOUT, timeout);
 
     // every entry ages out once traffic stops
@@ -1813,6 +1826,15 @@ module caprera_lro_tb;
     wait_quiet();
     check_counters();
     show_counters();
+
+    // counters past 12 bits: one-beat frames that each open and end a session
+    for (int chunk = 0; chunk < 7; chunk++) begin
+      for (int index = 0; index < 600; index++)
+        send(data_frame(pool[index % 4], 4, 1, 0));
+      wait_traffic();
+    end
+    wait_quiet();
+    check_counters();
 
     // CLEAR zeroes every counter
     reg_write(REG_CLEAR, rng.next32());

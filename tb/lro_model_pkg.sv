@@ -228,6 +228,7 @@ package lro_model_pkg;
     int        lock_frame;            // frame id between S1 and E, -1 when free
     bit        install_pending;
     int        install_due;
+    bit        install_at_end;        // held in cycle w + 2, so the install close waits for E
     bit        crc_error;
     bit        overrun;
     int        frame_ids[$];
@@ -237,6 +238,7 @@ package lro_model_pkg;
       lock_frame      = -1;
       install_pending = 0;
       install_due     = 0;
+      install_at_end  = 0;
       last_end        = 0;
       byte_count      = 0;
       frame_count     = 0;
@@ -674,6 +676,7 @@ package lro_model_pkg;
         $display("model %0d: %s time %0d: %s", cycle, item.origin, order_time, describe(item.data));
       session.open            = 0;
       session.install_pending = 0;
+      session.install_at_end  = 0;
       session.frame_ids.delete();
     endfunction
 
@@ -752,6 +755,7 @@ package lro_model_pkg;
       session.address         = frame.first_address();
       session.tag             = frame.tag;
       session.install_pending = 0;
+      session.install_at_end  = 0;
       session.crc_error       = 0;
       session.overrun         = 0;
       session.frame_ids.delete();
@@ -1029,7 +1033,8 @@ package lro_model_pkg;
 
     // An install close acts three cycles after the write and is chosen one cycle ahead, so
     // the sessions are marked after S2 of cycle w + 2. No frame has its S2 in w + 3 with a
-    // lookup before the write, so no later session needs the mark.
+    // lookup before the write, so no later session needs the mark. A session that a frame
+    // holds in w + 2 closes at that frame's E, and S1 of w + 2 adds its frame in compare.
     function void mark_install_closes(int t);
       foreach (writes[index]) begin
         if (writes[index].write_cycle + 2 != t)
@@ -1039,6 +1044,7 @@ package lro_model_pkg;
               sessions[entry].set == writes[index].set && !sessions[entry].install_pending) begin
             sessions[entry].install_pending = 1;
             sessions[entry].install_due     = writes[index].write_cycle + 3;
+            sessions[entry].install_at_end  = sessions[entry].lock_frame >= 0;
           end
       end
     endfunction
@@ -1090,6 +1096,8 @@ package lro_model_pkg;
         session            = sessions[entry];
         session.lock_frame = frame.id;
         frame.entry        = entry;
+        if (session.install_pending && session.install_due == t + 1)
+          session.install_at_end = 1;
         if (session.way != frame.way || session.generation != frame.generation) begin
           frame.decision     = DECIDE_BREAK;
           frame.break_reason = REASON_INSTALL;
@@ -1173,15 +1181,16 @@ package lro_model_pkg;
         session_descriptor(frame.entry, REASON_END, frame.last_cycle + 7, CLASS_FRAME, frame.last_cycle, "end close");
       else if (session.byte_count + MAX_DATA_FIELD > cfg_size_limit || session.frame_count >= 255)
         session_descriptor(frame.entry, REASON_SIZE, frame.last_cycle + 7, CLASS_FRAME, frame.last_cycle, "size close");
-      else if (session.install_pending && t >= session.install_due)
+      else if (session.install_at_end)
         session_descriptor(frame.entry, REASON_INSTALL, frame.last_cycle + 7, CLASS_FRAME, frame.last_cycle,
                            "held install close");
       else
         frame.closes_at_end = 0;
     endfunction
 
-    // A frame's descriptor reaches the ordering unit in this cycle, or one with an ordering
-    // time of this cycle or earlier is still to come: a timeout or install close waits.
+    // A frame's descriptor reaches the ordering unit in this cycle, one with an ordering time
+    // of this cycle or earlier is still to come, or this is S2 of a one-beat frame that took
+    // an entry or broke the start rule: a timeout or install close waits.
     function bit frame_handover(int t);
       model_frame frame;
       int         handover;
@@ -1191,6 +1200,8 @@ package lro_model_pkg;
           return 1;
         if (!frame.complete() || frame.end_event > t)
           continue;
+        if (frame.data.size() == 1 && frame.h + 7 == t && (frame.contract || frame.entry >= 0))
+          return 1;
         if (frame.closes_at_end && (frame.end_event + 1 == t ||
                                     (frame.end_event + 1 > t && frame.last_cycle + 7 <= t)))
           return 1;
