@@ -257,15 +257,13 @@ class WireDriver:
 
 
 class Engine:
-    def __init__(self, cycles, rx, xi, writes=(), resets=(), sessions=NUM_SESSIONS, waits=(), wait_default=False):
+    def __init__(self, cycles, rx, xi, writes=(), resets=(), sessions=NUM_SESSIONS):
         self.cycles = cycles
         self.rx = rx
         self.xi = xi
         self.writes = sorted(writes, key=lambda item: item[0])
         self.resets = sorted(resets)
         self.session_count = sessions
-        self.waits = tuple(waits)
-        self.wait_default = wait_default
 
     # RECEIVE FRAMING
 
@@ -375,8 +373,9 @@ class Engine:
         self.writes_pending = {}
         self.arrivals = {}
         self.chosen = None
-        self.records = []
-        self.decisions = []
+        self.handovers = []
+        self.short_decisions = set()
+        self.holds = []
         self.table_writes = []
 
         write_index = 0
@@ -423,8 +422,11 @@ class Engine:
 
             # SESSION DECISION AND FRAME END
             frame = second_at.get(cycle)
-            if frame is not None and frame.epoch == self.epoch and frame.mode is not None:
-                self.decide(cycle, frame)
+            if frame is not None and frame.epoch == self.epoch:
+                if len(frame.beats) == 1 and (frame.mode in ("match", "open") or frame.contract):
+                    self.short_decisions.add(cycle)
+                if frame.mode is not None:
+                    self.decide(cycle, frame)
             for frame in end_at.get(cycle, ()):
                 if frame.epoch == self.epoch:
                     self.frame_end(cycle, frame)
@@ -455,7 +457,8 @@ class Engine:
         self.writes_pending = {}
         self.arrivals = {}
         self.chosen = None
-        self.records = []
+        self.handovers = []
+        self.short_decisions = set()
         self.zeroed.append(cycle)
 
     def register_write(self, cycle, index, value):
@@ -578,30 +581,23 @@ class Engine:
         reason = self.due_reason(session, cycle)
         if reason is None:
             return
-        if self.record_takes(cycle):
-            self.chosen = session
+        if self.held_back(cycle):
+            self.holds.append(cycle)
             return
         self.close(session, reason, cycle, TABLE_CLOSE, cycle, cycle, session.entry)
         if reason == TIMEOUT:
             self.count("TIMEOUTS", cycle)
 
-    def add_record(self, made, order_time):
-        # The second record of one ordering time can only be written a cycle later.
-        self.records = [record for record in self.records if record[1] >= made]
-        same = sum(1 for record in self.records if record[3] == order_time)
-        self.records.append([made, order_time + same, False, order_time])
+    def hand_over(self, cycle, order_time):
+        self.handovers.append((cycle, order_time))
 
-    def record_takes(self, cycle):
-        self.records = [record for record in self.records if record[1] >= cycle]
-        candidates = [record for record in self.records if not record[2] and record[0] <= cycle]
-        if not candidates:
-            return False
-        position = len(self.decisions)
-        wait = self.waits[position] if position < len(self.waits) else self.wait_default
-        self.decisions.append(wait)
-        if wait:
-            min(candidates, key=lambda record: record[1])[2] = True
-        return wait
+    def held_back(self, cycle):
+        # A one-beat frame's session close is handed over at E + 1 with an ordering time of E,
+        # which is why a pending handover blocks as well as one in this very cycle.
+        self.handovers = [item for item in self.handovers if item[0] >= cycle]
+        if cycle in self.short_decisions:
+            return True
+        return any(handover == cycle or order_time <= cycle for handover, order_time in self.handovers)
 
     def compare(self, cycle, frame):
         if not self.config["CONTROL"] & 1:
@@ -681,15 +677,21 @@ class Engine:
             reason = END
         elif session.byte_count + DATA_FIELD_MAX > self.config["SIZE_LIMIT"] or len(session.frames) >= FRAME_LIMIT:
             reason = SIZE
-        elif session.install_due is not None or frame.install_close:
+        elif session.install_due is not None or frame.install_close or self.install_reaches(cycle, frame):
             reason = INSTALL
         if reason is not None:
             self.close(session, reason, frame.last + 7, FRAME_CLOSE, frame.last, cycle, 0)
 
+    def install_reaches(self, cycle, frame):
+        # A frame whose E is w + 2 still held the session in w + 2, so the install close is its own.
+        return (frame.hit["way"], frame.header.set) in self.arrivals.get(cycle + 1, ())
+
     def close(self, session, reason, order_time, rank, close_cycle, made, entry):
         descriptor = Descriptor(order_time, rank, entry, close_cycle, made, self.epoch)
-        if rank != TABLE_CLOSE:
-            self.add_record(made, order_time)
+        if rank == BREAK_CLOSE:
+            self.hand_over(made, order_time)
+        elif rank == FRAME_CLOSE:
+            self.hand_over(made + 1, order_time)
         descriptor.address = session.address
         descriptor.byte_count = session.byte_count & MASK22
         descriptor.frame_count = len(session.frames)
@@ -706,7 +708,7 @@ class Engine:
 
     def own_descriptor(self, cycle, frame):
         descriptor = Descriptor(frame.last + 7, FRAME_CLOSE, 0, frame.last, cycle, self.epoch)
-        self.add_record(cycle, frame.last + 7)
+        self.hand_over(cycle if len(frame.beats) <= 2 else cycle + 1, frame.last + 7)
         descriptor.tag = frame.tag
         descriptor.frame_ids = (frame.start,)
         descriptor.contract = int(frame.contract)

@@ -10,7 +10,6 @@ from .ordering import ReadyTrace, resolve
 RESET_ACT_MAX = 3
 RESET_RELEASE_MAX = 5
 VARIANT_LIMIT = 400
-RUN_LIMIT = 2000
 
 
 def number(value):
@@ -139,14 +138,14 @@ def core_resets(case):
 
 # ONE RUN
 
-def run_once(case, beats, writes, resets, ready, waits):
+def run_once(case, beats, writes, resets, ready):
     cycles = number(case["cycles"])
     if "xi_beats" in case:
         driver = WireDriver((number(beat["cycle"]), (bool(beat["first"]), number(beat["data"]))) for beat in case["xi_beats"])
     else:
         driver = MessageDriver(install_messages(case))
     engine = Engine(cycles, beats, driver, writes, resets,
-                    number(case.get("sessions", NUM_SESSIONS)), waits).run()
+                    number(case.get("sessions", NUM_SESSIONS))).run()
     lost_events, take_events = resolve(engine.descriptors, resets, ready)
 
     pay = {cycle: (data.hex(), keep, int(last), user, dest)
@@ -160,7 +159,7 @@ def run_once(case, beats, writes, resets, ready, waits):
         "counters": counters,
         "registers": register_values(engine, counters),
     }
-    return result, len(engine.decisions)
+    return result
 
 
 def payload_output(engine, resets):
@@ -239,18 +238,7 @@ def run_case(case):
     cycles = number(case["cycles"])
     beats = receive_beats(case)
     ready = ReadyTrace([(number(first), number(end)) for first, end in case.get("desc_ready_low", [])], cycles)
-    runs = []
-    for writes, resets in variants(case):
-        # Each close that meets a frame's record either acts or waits a cycle, and both are run.
-        pending = [()]
-        while pending:
-            waits = pending.pop()
-            result, decisions = run_once(case, beats, writes, resets, ready, waits)
-            runs.append(result)
-            for depth in range(len(waits), decisions):
-                pending.append(waits + (False,) * (depth - len(waits)) + (True,))
-            if len(runs) > RUN_LIMIT:
-                raise ModelError("more than %d runs" % RUN_LIMIT)
+    runs = [run_once(case, beats, writes, resets, ready) for writes, resets in variants(case)]
     return merge(runs, cycles)
 
 

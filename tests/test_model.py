@@ -14,7 +14,7 @@ from model import install as messages  # noqa: E402
 from model.check import compare  # noqa: E402
 from model import engine as engine_module  # noqa: E402
 from model.engine import (Engine, MessageDriver, WireDriver, REGISTER_INDEX, BREAK_CLOSE, FRAME_CLOSE,  # noqa: E402
-                          TIMEOUT, INSTALL, SINGLE, END)
+                          TABLE_CLOSE, TIMEOUT, INSTALL, SINGLE, END)
 from model.ordering import ReadyTrace, resolve  # noqa: E402
 from model.engine import unpack_descriptor  # noqa: E402
 from model import scenario  # noqa: E402
@@ -68,23 +68,27 @@ def test_case_fails_on_wrong_expectation(results, path):
 
 
 # Each entry puts back what an earlier reading of the specification gave, which the case must reject.
-OLD_READINGS = {
-    "close_install": ("descriptors", 0, {"order_time": 205, "close_cycle": 205}),
-    "install_close_held": ("descriptors", 0, {"order_time": 117, "close_cycle": 117}),
-    "aggregation_off": ("descriptors", 0, {"reason": "timeout", "frames": 2, "bytes": 120, "order_time": 257}),
-    "full_table": ("descriptors", 2, {"reason": "single"}),
-    "close_choice": ("descriptors", 1, {"order_time": 301, "close_cycle": 301}),
-    "tie_order": ("descriptors", 2, {"order_time": 157, "close_cycle": 157}),
-    "reset_idle_link": ("descriptors", 0, {"tag": 2, "bytes": 100}),
-    "close_reasons": ("registers", None, {"ID": "0x4C524F28"}),
-}
+OLD_READINGS = [
+    ("close_install", "descriptors", 0, {"order_time": 205, "close_cycle": 205}),
+    ("install_close_held", "descriptors", 0, {"order_time": 117, "close_cycle": 117}),
+    ("install_close_held", "descriptors", 4, {"close_cycle": 610}),
+    ("reinstall_across_lookup", "descriptors", 0, {"close_cycle": 110}),
+    ("aggregation_off", "descriptors", 0, {"reason": "timeout", "frames": 2, "bytes": 120, "order_time": 257}),
+    ("full_table", "descriptors", 2, {"reason": "single"}),
+    ("close_choice", "descriptors", 1, {"order_time": 301, "close_cycle": 301}),
+    ("close_choice", "descriptors", 1, {"order_time": 302, "close_cycle": 302}),
+    ("tie_order", "descriptors", 2, {"order_time": 157, "close_cycle": 157}),
+    ("tie_order", "descriptors", 2, {"order_time": 158, "close_cycle": 158}),
+    ("reset_idle_link", "descriptors", 0, {"tag": 2, "bytes": 100}),
+    ("close_reasons", "registers", None, {"ID": "0x4C524F28"}),
+]
 
 
-@pytest.mark.parametrize("name", sorted(OLD_READINGS))
-def test_case_rejects_old_reading(results, name):
+@pytest.mark.parametrize("name, group, position, values", OLD_READINGS,
+                         ids=["%s-%d" % (item[0], number) for number, item in enumerate(OLD_READINGS)])
+def test_case_rejects_old_reading(results, name, group, position, values):
     path = ROOT / "tests" / "cases" / (name + ".json")
     case = load(path)
-    group, position, values = OLD_READINGS[name]
     spoiled = copy.deepcopy(case["expect"])
     target = spoiled[group] if position is None else spoiled[group][position]
     target.update(values)
@@ -93,7 +97,7 @@ def test_case_rejects_old_reading(results, name):
 
 def test_case_rejects_model_with_old_install_close(monkeypatch):
     monkeypatch.setattr(engine_module, "INSTALL_CLOSE_DELAY", 2)
-    for name in ("close_install", "install_close_held", "reinstall_across_lookup"):
+    for name in ("aggregation_off", "close_install", "tie_order"):
         case = load(ROOT / "tests" / "cases" / (name + ".json"))
         assert compare(run_case(case), case["expect"]), name
 
@@ -104,11 +108,11 @@ def test_case_rejects_model_with_forty_sessions(monkeypatch):
     assert compare(run_case(case), case["expect"])
 
 
-def test_wait_runs_cover_both_outcomes(results):
-    result = case_result(results, ROOT / "tests" / "cases" / "close_choice.json")
-    assert result["variants"] == 4
-    optional = [item for item in result["descriptors"] if item["status"] == "optional"]
-    assert [item["frame_starts"] for item in optional] == [[500], [500, 511], [511]]
+def test_held_closes_leave_one_run(results):
+    for name, variants in (("close_choice", 1), ("tie_order", 8)):
+        result = case_result(results, ROOT / "tests" / "cases" / (name + ".json"))
+        assert result["variants"] == variants, name
+        assert all(item["status"] == "required" for item in result["descriptors"]), name
 
 
 def test_descriptor_layout(results):
@@ -164,7 +168,6 @@ class Traffic:
         self.low = []
         self.timeout = rng.choice([0, 40, 120, 400])
         self.size_limit = rng.choice([0x10000, 3000, 6000])
-        self.wait = seed % 2 == 1
         self.disabled = []
         if seed % 4 == 1:
             first = rng.randrange(400, 2000)
@@ -247,7 +250,7 @@ class Traffic:
         for first, end in self.disabled:
             writes += [(first, REGISTER_INDEX["CONTROL"], 0), (end, REGISTER_INDEX["CONTROL"], 1)]
         ready = ReadyTrace(self.low, self.end)
-        engine = Engine(self.end, receive, MessageDriver(self.messages), writes, wait_default=self.wait).run()
+        engine = Engine(self.end, receive, MessageDriver(self.messages), writes).run()
         resolve(engine.descriptors, [], ready)
         self.receive = receive
         return engine
@@ -313,11 +316,38 @@ def order_problems(descriptors, engine, timeout):
             table_closes.add(descriptor.order_time)
             if descriptor.reason == TIMEOUT and descriptor.close_cycle < last.end_event + timeout:
                 problems.append("timeout at %d for a frame end at %d" % (descriptor.close_cycle, last.end_event))
+            # A frame that still held the session two cycles after the write closes it at its own E.
             if descriptor.reason == INSTALL and not any(
-                    way_set == (descriptor.way, descriptor.set) and last.end_event < write + 3 <= descriptor.close_cycle
+                    way_set == (descriptor.way, descriptor.set) and last.end_event < write + 2 and write + 3 <= descriptor.close_cycle
                     for write, way_set in engine.table_writes):
                 problems.append("install close at %d without a write three cycles before" % descriptor.close_cycle)
     return problems
+
+
+def handover_cycle(descriptor, frame):
+    if descriptor.rank == BREAK_CLOSE:
+        return descriptor.close_cycle + 7
+    if descriptor.reason == SINGLE and len(frame.beats) <= 2:
+        return frame.end_event
+    return frame.end_event + 1
+
+
+def hold_back_problems(engine):
+    by_last = {frame.last: frame for frame in engine.frames}
+    own = {descriptor.frame_ids[0] for descriptor in engine.descriptors if descriptor.reason == SINGLE}
+    blocked = set()
+    for descriptor in engine.descriptors:
+        if descriptor.rank == TABLE_CLOSE:
+            continue
+        frame = by_last.get(descriptor.close_cycle) if descriptor.rank == FRAME_CLOSE else None
+        handover = handover_cycle(descriptor, frame)
+        blocked.update(range(min(descriptor.order_time, handover), handover + 1))
+    for frame in engine.frames:
+        if len(frame.beats) == 1 and (frame.contract or (frame.placed and frame.start not in own)):
+            blocked.add(frame.start + 7)
+    return ["table close at %d in a cycle taken by a frame's descriptor" % descriptor.close_cycle
+            for descriptor in engine.descriptors
+            if descriptor.rank == TABLE_CLOSE and descriptor.close_cycle in blocked]
 
 
 def offset_order_problems(engine, descriptors):
@@ -422,6 +452,12 @@ def test_descriptors_in_ordering_time_order(traffic, seed):
 
 
 @pytest.mark.parametrize("seed", SEEDS)
+def test_table_closes_held_back(traffic, seed):
+    stimulus, engine = traffic[seed]
+    assert not hold_back_problems(engine)
+
+
+@pytest.mark.parametrize("seed", SEEDS)
 def test_offset_order_per_exchange(traffic, seed):
     stimulus, engine = traffic[seed]
     assert not offset_order_problems(engine, engine.descriptors)
@@ -450,14 +486,14 @@ def test_lost_flag_follows_loss(traffic, seed):
 def test_traffic_reaches_every_close_reason(traffic):
     reasons = set()
     lost = 0
-    waits = 0
+    holds = 0
     for stimulus, engine in traffic.values():
         reasons.update(descriptor.reason for descriptor in engine.descriptors)
         lost += sum(1 for descriptor in engine.descriptors if descriptor.status == "lost")
-        waits += sum(engine.decisions) if stimulus.wait else 0
+        holds += len(engine.holds)
     assert reasons == set(range(8))
     assert lost > 0
-    assert waits > 0
+    assert holds > 0
 
 
 # RECEIVE BEATS AFTER A CORE RESET
@@ -585,6 +621,24 @@ def test_install_close_check_fails(monkeypatch):
     monkeypatch.setattr(engine_module, "INSTALL_CLOSE_DELAY", 2)
     failures = 0
     for seed in (0, 1, 2, 3):
+        stimulus = Traffic(seed)
+        engine = stimulus.run()
+        failures += bool(order_problems(engine.descriptors, engine, stimulus.timeout))
+    assert failures > 0
+
+
+def test_hold_back_check_fails(monkeypatch):
+    monkeypatch.setattr(Engine, "held_back", lambda self, cycle: False)
+    failures = 0
+    for seed in (0, 1, 2, 3):
+        failures += bool(hold_back_problems(Traffic(seed).run()))
+    assert failures > 0
+
+
+def test_install_close_at_held_end_check_fails(monkeypatch):
+    monkeypatch.setattr(Engine, "install_reaches", lambda self, cycle, frame: False)
+    failures = 0
+    for seed in SEEDS:
         stimulus = Traffic(seed)
         engine = stimulus.run()
         failures += bool(order_problems(engine.descriptors, engine, stimulus.timeout))
