@@ -21,13 +21,13 @@ the interface specification. No requirement was eased.
      - serious
      - One frame-end event E = max(S2, last beat + 5) applies length, verdict,
        End_Sequence and size. The lock runs from S1 to E.
-     - bench ``crc``, ``aging``
+     - bench ``crc``, ``closes``
    * - DR-2
      - A timeout in the cycle of the next frame's S1 let S2 extend a closed entry.
      - serious
      - Lock at S1, aging and install closes of a locked entry wait for E, S2 extends only
        an open entry that is not closing (assertion in ``lro_session``).
-     - bench ``aging``, ``closes``
+     - bench ``closes``, ``ordering``
    * - DR-3
      - A single frame closed behind an open session waited for that session's end.
      - serious
@@ -56,7 +56,7 @@ the interface specification. No requirement was eased.
      - serious
      - Per-entry compare in S1 and per-entry decision in S2. The select builds descriptors
        only.
-     - placed timing at SS
+     - placed timing at SS (runs 007 to 009), sign-off run 010
    * - DR-8
      - The outline estimate left out halos and most session flops.
      - moderate
@@ -85,26 +85,27 @@ the interface specification. No requirement was eased.
      - serious
      - Closes are registered one cycle before they act, S1 ignores an acting entry, and a
        lock set in between defers the close.
-     - bench ``aging``, protocol model
+     - bench ``closes``, ``protocol``, protocol model
    * - R3
      - A remove closed a session before a frame that had read the old entry opened it
        again, and a reinstall in another way with an equal generation then extended it.
      - serious
-     - Way and generation are compared, and the install close acts two cycles after the
-       SRAM write.
+     - Way and generation are compared, and the install close acts three cycles after the
+       SRAM write, where it also finds a session that such a frame opened.
      - bench ``install``, protocol model
    * - R4
      - Payload kept going to a removed buffer for 44 cycles with no bound given.
      - moderate
      - No byte past the 2112th of a data field is placed, so old placement ends within 64
        cycles of the handshake, which the interface specification states.
-     - bench ``install``
+     - bench ``install``, ``overrun``
    * - R5
      - Timeouts, breaks and frame ends together came to 1.5 closes per cycle against one
        write per cycle.
      - moderate
-     - At most one timeout or install close acts per cycle, and only with a free slot.
-     - bench ``ordering``
+     - At most one timeout or install close acts per cycle, and it is held back while a
+       frame's descriptor takes the ordering unit's one write of that cycle.
+     - bench ``ordering``, assertion in ``lro_session``
    * - R6
      - An asynchronous reset assertion reached synchronous-reset flops inside their setup
        window.
