@@ -5,14 +5,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, straps on M5 and M6 every 5.4 um, and a mesh on M8 and M9 that takes about
-# 30% of each layer per rail. M7 straps every 10.8 um carry the mesh down to M6.
+# Rails on M1 and M2, M5 straps every 2.7 um, M6 and M7 straps every 5.4 um, and a mesh on M8 and
+# M9 that takes about 30% of each layer per rail. Wide M8 and M9 wires need 1 um of spacing, so the
+# mesh cannot take much more.
+# Each M6 strap runs under the M8 strap of its rail, so that M7 joins the two with stacked vias.
+# With the M6 pair side by side, the VDD current ran 2.8 um along every M7 strap between them.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.224 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.224 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 
