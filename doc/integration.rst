@@ -64,7 +64,8 @@ Power
 The supplies are VDD and VSS. M1 and M2 carry the rails, M5 and M6 straps join the rails and
 the SRAMs' M4 pins, and an M8/M9 mesh carries the current. The block expects bumps of each rail on
 a 50 um grid, the two rails half a pitch apart, landing on its M9 straps. The sign-off drop
-analysis feeds the block only at those points. The chip's own drop adds to the block's, so the 3%
+analysis feeds the block only at those bumps, each taken as a 20 um pad tied to every crossing of
+its rail's M9 and M8 straps under it. A smaller bump raises the drop. The chip's own drop adds to the block's, so the 3%
 limit per rail must be shared out between the levels.
 
 Test

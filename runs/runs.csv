@@ -58,3 +58,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances
 009-kit-cells-allowed,daf1ece,cts,13.5,0.0,10.0,,,,76204
 009-kit-cells-allowed,daf1ece,grt,8.3,0.0,10.7,48,,13112,79129
 009-kit-cells-allowed,daf1ece,route,,,,,0,13112,79129
+011-ir-drop,634fa3c,place,-0.2,-0.2,-4.0,,,11886,65284
+011-ir-drop,634fa3c,cts,12.7,0.0,10.0,,,12292,76538
+011-ir-drop,634fa3c,grt,9.9,0.0,9.3,84,,13303,79796
+011-ir-drop,634fa3c,route,,,,,0,13303,79796

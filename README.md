@@ -36,7 +36,7 @@ records.
 | utilization | 63% of the area left by macros, halos and notch | 64.1% | checks/floorplan_check.py on run 009 |
 | signal layers | M1 to M7 | M1 to M7 (M8, M9 supply only) | checks/floorplan_check.py |
 | router violations | 0 | 0 | run 009 |
-| static IR drop per rail | at most 3% | 5.41% VDD, 4.61% VSS (open) | run 010 |
+| static IR drop per rail | at most 3% | 1.89% VDD, 2.12% VSS, bumps as 20 um pads | run 011 |
 | payload latency | exactly 16 cycles | 16 | bench `+test=workload` |
 | descriptor latency | at most 22 cycles | 12 | bench `+test=workload`, run 010 |
 | payload beats per 1000 cycles | at least 1000 | 1000 | bench `+test=workload` |
