@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include tools/equivalence.mk
 include protocol.mk
 
 SIGNOFF_CONFIG := signoff/caprera_lro.toml
@@ -26,7 +27,7 @@ fourstate:
 
 # SIGN-OFF GROUPS THAT NEED NO LAYOUT
 quick:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/quick -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/quick -j $(SIGNOFF_CORES)
 
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
 early: $(FLOW_BUILD)/place.def
@@ -40,7 +41,7 @@ checks: $(FLOW_BUILD)/final.def
 	$(PYTHON) checks/flow_results.py
 
 # CONTINUOUS INTEGRATION
-ci: pytest quick fourstate final early checks scan-check
+ci: pytest quick fourstate final early checks scan-check equivalence
 
 # WHOLE SIGN-OFF
 signoff: route

@@ -50,9 +50,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests, the sign-off command's lock, design and bench groups, the
-four-state simulation, the flow at full size through placement, the early sign-off on the placed
-design and the floorplan and SLVT checks. Other targets:
+It runs the reference model's tests, the sign-off command's lock, design, bench, coverage and
+mutants checks, the four-state simulation, the flow at full size through detailed routing, the
+early sign-off on the placed design, the floorplan, SLVT and flow-result checks, the scan shift
+simulation, and the equivalence of the routed netlist with the RTL. It takes about 25 minutes.
+Other targets:
 
 | target | does |
 |---|---|
@@ -62,6 +64,7 @@ design and the floorplan and SLVT checks. Other targets:
 | `make handoff` | GDS, LEF abstract, Liberty and SPEF at the slow and fast corners, netlist and the SDC of each mode, in build/handoff |
 | `make bench` | the testbench runs in the simulator |
 | `make model` | the protocol models (needs Debian's `rumur`; outside CI) |
+| `make equivalence` | proves the routed netlist equal to the RTL |
 | `make signoff` | the whole sign-off run on the final layout |
 
 The project needs, besides Debian's packages that `.ci/run` installs: OpenROAD-flow-scripts and the
