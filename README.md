@@ -12,11 +12,12 @@ exchange into one placement descriptor. It is one flat ASAP7 block, `caprera_lro
 The routed layout: the L outline of 267.30 x 178.20 um, the tag and state SRAMs in the west arm,
 the eight payload-delay macros where the arms meet, the reorder buffer in the south-east.
 
-**Status: not signed off.** The first whole sign-off run (run 010) passed timing in both modes at
-all corners, DRC, LVS, equivalence, crossings and the electrical checks. Open: static IR drop (5.41%
-against 3%), two testbench runs that disagreed with the RTL on descriptor order around held-back
-timeouts (and with them coverage, mutants and two gate-level runs), and the run record. Each open item
-stands in `signoff/pending` with its figure.
+**Status: not yet shown signed off.** The second whole sign-off run (run 012) passed every check
+that judged anything, 28 of them: timing in both modes at every corner, IR drop, DRC, LVS,
+equivalence, crossings, the bench with coverage and mutants, and the gate-level runs. Its verdict
+was still SIGNOFF FAIL, because a pending row for the run record, written before the first run,
+covered nothing once the figures were recorded. The row is removed and `signoff/pending` is empty;
+a repeat of the whole run is the remaining step.
 
 ## Targets and results
 
@@ -25,24 +26,32 @@ records.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 711 ps, setup WNS >= 0 | flow: +8.3 ps at global route | run 009, daf1ece |
-| hold at FF | >= 0 | flow: +10.7 ps at global route | run 009, daf1ece |
-| sign-off setup, both modes, SS | >= 0 | +15.8 ps (func) | run 010, daf1ece |
-| sign-off hold, both modes, FF | >= 0 | +5.5 ps | run 010, daf1ece |
+| core clock at SS, 0.63 V, 100 C | 711 ps, setup WNS >= 0 | flow: +11.3 ps routed and extracted | run 011 |
+| hold at FF | >= 0 | flow: +3.8 ps routed and extracted | run 011 |
+| sign-off setup, both modes, SS | >= 0 | +15.4 ps | run 012, 9a581fd |
+| sign-off hold, both modes, all corners | >= 0 | +3.6 ps | run 012, 9a581fd |
 | port skew at port registers | 5% of the period | 13.6 ps (limit 35.6 ps) | run 010 |
+| power on the workload | none | 193.4 mW at TT | run 012 |
 | register port clock | 200 MHz, asynchronous | constrained, crossings bounded to 711 ps | constraints/func.sdc |
-| placed instances (no fill, tap, decap) | about 85,000 | 79,129 at NUM_SESSIONS = 48 (top of 8 to 48) | run 009 |
-| SLVT share | at most 35% | 10.2% | checks/slvt_check.py on run 009 |
-| utilization | 63% of the area left by macros, halos and notch | 64.1% | checks/floorplan_check.py on run 009 |
+| placed instances (no fill, tap, decap) | about 85,000 | 79,796 at NUM_SESSIONS = 48 (top of 8 to 48) | run 011 |
+| SLVT share | at most 35% | 10.4% | checks/slvt_check.py on run 011 |
+| utilization | 63% of the area left by macros, halos and notch | 64.4% | checks/floorplan_check.py on run 011 |
 | signal layers | M1 to M7 | M1 to M7 (M8, M9 supply only) | checks/floorplan_check.py |
-| router violations | 0 | 0 | run 009 |
-| static IR drop per rail | at most 3% | 1.89% VDD, 2.12% VSS, bumps as 20 um pads | run 011 |
+| router violations | 0 | 0 | run 011 |
+| static IR drop per rail | at most 3% | 1.89% VDD, 2.12% VSS, bumps as 20 um pads | runs 011, 012 |
 | payload latency | exactly 16 cycles | 16 | bench `+test=workload` |
 | descriptor latency | at most 22 cycles | 12 | bench `+test=workload`, run 010 |
 | payload beats per 1000 cycles | at least 1000 | 1000 | bench `+test=workload` |
 | frame starts per 1000 cycles | at least 500 | 500 | bench `+test=workload` |
 | descriptors per 1000 cycles | at least 1000 | 1000 | bench `+test=workload` |
 | scan | 16 chains, full scan | 16 chains, 18,012 of 18,016 flops (4 asynchronous reset-synchronizer flops left off) | checks/floorplan_check.py |
+
+## RTL freeze
+
+The RTL is frozen at commit 2469cce with `NUM_SESSIONS` = 48, at the outline that 63%
+utilization gives: W = 267.30 um, H = 178.20 um, the notch corner at (133.65, 89.10) um, and a
+bounding box of 47,633 um2 (the sign-off figure `die_area_um2`). A later RTL change needs a reason
+from a report, a review finding or a failing test. The plan derives the outline.
 
 ## Building and testing
 
