@@ -12,12 +12,9 @@ exchange into one placement descriptor. It is one flat ASAP7 block, `caprera_lro
 The routed layout: the L outline of 267.30 x 178.20 um, the tag and state SRAMs in the west arm,
 the eight payload-delay macros where the arms meet, the reorder buffer in the south-east.
 
-**Status: not yet shown signed off.** The second whole sign-off run (run 012) passed every check
-that judged anything, 28 of them: timing in both modes at every corner, IR drop, DRC, LVS,
-equivalence, crossings, the bench with coverage and mutants, and the gate-level runs. Its verdict
-was still SIGNOFF FAIL, because a pending row for the run record, written before the first run,
-covered nothing once the figures were recorded. The row is removed and `signoff/pending` is empty;
-a repeat of the whole run is the remaining step.
+**Status: signed off.** The whole sign-off run 013, in both modes, gave SIGNOFF PASS (29 checks
+passed; frozen, antenna, rebuilt, levels and faults not applicable), and the project's own checks
+pass in CI. The kit-update ECO has not been started.
 
 ## Targets and results
 
