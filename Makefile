@@ -8,6 +8,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include tools/equivalence.mk
 include protocol.mk
+include eco/kit.mk
 
 SIGNOFF_CONFIG := signoff/caprera_lro.toml
 SIGNOFF_CORES ?= 8
