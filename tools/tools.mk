@@ -12,6 +12,12 @@ PNR_EXE ?= $(shell command -v laypnr)
 # registers near the mean clock arrival that the port budgets count from.
 PNR_CTS_ARGS ?= -max_skew 30
 
+# Hooks of the router's own: estimates that follow the extraction rules, and a repair round on the
+# extracted layout after detailed routing.
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PNR_LAYER_PARASITICS ?= $(TOOLS_DIR)/layer_parasitics.tcl
+PNR_ROUTE_REPAIR ?= $(TOOLS_DIR)/route_repair.tcl
+
 # SIMULATION
 # The four-state simulator runs the testbench with unknowns kept, which the two-state bench build cannot show.
 run_fourstate = tools/fourstate.sh
