@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 170000
+cells = 120000
 
 [limits]
 ir_drop_pct = 3.0
@@ -82,6 +82,13 @@ macro_mw.fakeregfile_64x64 = 2.5
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
+
+# OUTLINE
+# The L of 268.92 x 179.28 um without its north-east quarter, the outline that 63% utilization gives
+[[goal]]
+figure = "die_area_um2"
+min = 48211
+max = 48213
 
 # THROUGHPUT AND LATENCY
 [[goal]]

@@ -1,0 +1,1 @@
+include = "signoff/caprera_lro.limits.toml"
