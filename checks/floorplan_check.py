@@ -11,7 +11,7 @@ from defread import (ReadError, component_box, covered_area, inside_polygon, ove
 
 # TARGETS
 UTILIZATION_PCT = 63.0
-UTILIZATION_ROOM_PCT = 2.0
+UTILIZATION_ROOM_PCT = 1.0
 HALO_UM = 2.0
 MACROS = {"fakeram_256x64": 4, "fakeram_256x128": 4, "fakeregfile_64x64": 8, "fakeregfile_128x64": 2}
 MIRRORS = {"N", "FN", "FS", "S"}  # S is both mirrors at once, so the pins stay on a side edge

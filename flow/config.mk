@@ -14,11 +14,13 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
+# Wire estimates that follow the extraction rules (a hook of the router's, from the tools' make include)
+export LAYER_PARASITICS_FILE = $(PNR_LAYER_PARASITICS)
 
 # FLOORPLAN
 # L outline: a 3:2 rectangle without its north-east quarter, with the core 2.16 um (8 rows) inside the die
-export DIE_AREA = 0 0 267.30 0 267.30 89.10 133.65 89.10 133.65 178.20 0 178.20
-export CORE_AREA = 2.16 2.16 265.14 2.16 265.14 86.94 131.49 86.94 131.49 176.04 2.16 176.04
+export DIE_AREA = 0 0 268.92 0 268.92 89.64 134.46 89.64 134.46 179.28 0 179.28
+export CORE_AREA = 2.16 2.16 266.76 2.16 266.76 87.48 132.30 87.48 132.30 177.12 2.16 177.12
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -46,6 +48,13 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_7
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# ROUTE
+# A repair round on the extracted layout after detailed routing (a hook of the router's), to the
+# margins of the earlier repairs
+export POST_DETAIL_ROUTE_TCL = $(PNR_ROUTE_REPAIR)
+export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ROUTE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -68,14 +68,22 @@ RESULTS = $(FLOW_BUILD)/results/asap7/$(DESIGN_TOP)/base
 ORFS = $(pin_cpus) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) FLOW_DIR=$(FLOW_DIR) \
   FLOW_SDC=$(FLOW_SDC) FLOW_NETLIST=$(SYNTH_DIR)/synth.v NUM_CORES=$(NUM_CORES) \
-  OPENROAD_EXE=$(PNR_EXE) PNR_CTS_ARGS='$(PNR_CTS_ARGS)' DONT_USE_CELLS='$(FLOW_DONT_USE)'
+  OPENROAD_EXE=$(PNR_EXE) PNR_CTS_ARGS='$(PNR_CTS_ARGS)' DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  PNR_LAYER_PARASITICS=$(PNR_LAYER_PARASITICS) PNR_ROUTE_REPAIR=$(PNR_ROUTE_REPAIR)
 write_def = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/write_def.tcl RUN_LOG_NAME_STEM=$(1)_def \
   STAGE_ODB=$(RESULTS)/$(2).odb STAGE_DEF=$(FLOW_BUILD)/$(1).def > /dev/null
 
 report_timing = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/report_timing.tcl RUN_LOG_NAME_STEM=$(1)_timing \
   STAGE_ODB=$(2).odb STAGE_REPORT=$(FLOW_BUILD)/$(1)_timing.txt > /dev/null && head -5 $(FLOW_BUILD)/$(1)_timing.txt
 
-FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_DIR)/,dont_use.tcl floorplan.tcl macros.tcl pins.tcl scan_swap.tcl tapcell.tcl pdn.tcl)
+# Both modes at both corners on the extracted routed database, with the wires of the route report.
+MODE_SDCS = func:$(FLOW_ROOT)/constraints/func.sdc shift:$(FLOW_ROOT)/constraints/shift.sdc
+mode_timing = rm -f $(FLOW_BUILD)/$(1)_modes.txt && $(foreach mode,$(MODE_SDCS),$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/mode_timing.tcl \
+  RUN_LOG_NAME_STEM=$(1)_$(word 1,$(subst :, ,$(mode)))_modes STAGE_ODB=$(2).odb STAGE_SPEF=$(FLOW_BUILD)/$(1)_timing.spef \
+  MODE_NAME=$(word 1,$(subst :, ,$(mode))) MODE_SDC=$(word 2,$(subst :, ,$(mode))) STAGE_REPORT=$(FLOW_BUILD)/$(1)_modes.txt > /dev/null &&) true
+
+FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_DIR)/,dont_use.tcl floorplan.tcl macros.tcl pins.tcl scan_swap.tcl tapcell.tcl pdn.tcl) \
+  $(PNR_LAYER_PARASITICS)
 PLACE_SCRIPTS = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl place_repair.tcl spare_cells.tcl report_timing.tcl)
 CTS_SCRIPTS = $(addprefix $(FLOW_DIR)/,post_cts.tcl report_timing.tcl)
 FINAL_SCRIPTS = $(addprefix $(FLOW_DIR)/,final_report.tcl)
@@ -125,12 +133,13 @@ $(FLOW_BUILD)/grt.def: $(KEYS)/grt.key
 # DETAILED ROUTE
 route: $(FLOW_BUILD)/route.def
 
-$(eval $(call stage_key,route,$(FLOW_BUILD)/grt.def $(FLOW_DIR)/report_timing.tcl,$(FLOW_DONT_USE),$(FLOW_BUILD)/grt.def,FINAL))
+$(eval $(call stage_key,route,$(FLOW_BUILD)/grt.def $(FLOW_DIR)/report_timing.tcl $(FLOW_DIR)/mode_timing.tcl $(PNR_ROUTE_REPAIR) $(FLOW_ROOT)/constraints/shift.sdc,$(FLOW_DONT_USE),$(FLOW_BUILD)/grt.def,FINAL))
 
 $(FLOW_BUILD)/route.def: $(KEYS)/route.key
 	$(call timed,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
 	$(call write_def,route,5_route)
 	$(call report_timing,route,5_route)
+	$(call mode_timing,route,$(RESULTS)/5_route)
 
 # FINAL DATABASE AND GDS
 final: $(FLOW_BUILD)/final.def

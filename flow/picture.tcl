@@ -3,9 +3,57 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# About 640 pixels across the die
-set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
-set ::picture_resolution [expr {$width / 640.0}]
+# About 900 pixels across the die
+set block [ord::get_db_block]
+set width [ord::dbu_to_microns [[$block getBBox] getDX]]
+set ::picture_resolution [expr {$width / 900.0}]
+
+# MACRO GROUPS
+# Each group is outlined in its own colour and named over its middle.
+proc group_box {master} {
+  set box {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set b [$inst getBBox]
+    set edges [lmap v [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] { ord::dbu_to_microns $v }]
+    if {$box eq {}} {
+      set box $edges
+    } else {
+      set box [list [expr {min([lindex $box 0], [lindex $edges 0])}] [expr {min([lindex $box 1], [lindex $edges 1])}] \
+        [expr {max([lindex $box 2], [lindex $edges 2])}] [expr {max([lindex $box 3], [lindex $edges 3])}]]
+    }
+  }
+  return $box
+}
+
+proc highlight_master {master group} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      gui::highlight_inst [$inst getName] $group
+    }
+  }
+}
+
+# PIN EDGES
+# The middle of the pins of one interface, to place its name just outside the die.
+proc pin_middle {pattern} {
+  set xs {}
+  set ys {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$term getName]]} continue
+    set b [$term getBBox]
+    lappend xs [ord::dbu_to_microns [expr {([$b xMin] + [$b xMax]) / 2}]]
+    lappend ys [ord::dbu_to_microns [expr {([$b yMin] + [$b yMax]) / 2}]]
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  list [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]
+}
+
+proc label_box {box text} {
+  lassign $box x0 y0 x1 y1
+  gui::add_label [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $text center white 18
+}
 
 proc draw_picture {} {
   gui::fit
@@ -14,12 +62,32 @@ proc draw_picture {} {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  gui::set_display_controls "Misc/Detailed view" visible true
+  gui::set_display_controls "Misc/Labels" visible true
+
+  highlight_master fakeram_256x128 0
+  highlight_master fakeram_256x64 1
+  highlight_master fakeregfile_64x64 2
+  highlight_master fakeregfile_128x64 3
+  label_box [group_box fakeram_256x128] "exchange lookup: tag and state SRAMs"
+  label_box [group_box fakeregfile_64x64] "payload delay slices"
+  label_box [group_box fakeregfile_128x64] "reorder buffer"
+
+  set die [[ord::get_db_block] getDieArea]
+  set east [ord::dbu_to_microns [$die xMax]]
+  set north [ord::dbu_to_microns [$die yMax]]
+  gui::add_label [expr {$east * 0.75}] [expr {$north * 0.75}] "notch (PCIe DMA)" center white 16
+  gui::add_label [expr {$east * 0.25}] [expr {$north * 0.56}] "west arm" center yellow 16
+  gui::add_label [expr {$east * 0.75}] [expr {$north * 0.44}] "south arm" center yellow 16
+
+  foreach {pattern text anchor} {rx_* "rx_*" {left center} xi_* "xi_*" {left center} pay_* "pay_*" {bottom center}
+                                  desc_* "desc_*" {bottom center} reg_* "reg_*" {top center} scan_* "scan_*" {top center}} {
+    lassign [pin_middle $pattern] x y
+    gui::add_label $x $y $text $anchor cyan 14
+  }
   save_image -resolution $::picture_resolution $::env(PICTURE_PNG)
 }
 
