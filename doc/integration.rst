@@ -8,8 +8,8 @@ design plan.
 Outline and pins
 ----------------
 
-The block is an L: a rectangle of 267.30 x 178.20 um without its north-east quarter
-(x > 133.65 um, y > 89.10 um), which the PCIe DMA engine takes. The die in the DEF and LEF is that
+The block is an L: a rectangle of 268.92 x 179.28 um without its north-east quarter
+(x > 134.46 um, y > 89.64 um), which the PCIe DMA engine takes. The die in the DEF and LEF is that
 polygon. Rows start 2.16 um inside the outline.
 
 ====================================  =====================================================

@@ -179,23 +179,24 @@ The outline was then derived from the placed netlist at 48 sessions:
 - The L core is (W - 2m)(H/2 - 2m) + (W/2 - 2m)(H/2) with W = 1.5 H and a margin m of
   2.16 um (8 rows). H/2 must be whole rows and W/2 whole sites, so H moves in steps of
   1.08 um.
-- H = 178.20 um gives W = 267.30 um, a core of 33,819 um2, 20,442 um2 of rows outside the
-  macros and halos, and 64.1% utilization on the final layout. The next step down gave
-  64.8% before the cells of the kit update were allowed. H/2 = 89.10 um holds a state SRAM
-  and both halos.
+- H = 178.20 um gave W = 267.30 um and 64.4% utilization on the signed-off layout of run 013,
+  1.4 points over the target.
+- One step up, H = 179.28 um gives W = 268.92 um, a core of 34,241 um2 and 20,863 um2 of rows
+  outside the macros and halos. The layout of run 016 placed 13,049 um2 of cells there, 62.5%.
+  H/2 = 89.64 um holds a state SRAM and both halos.
 
 ========================  ===============================
 figure                    value
 ========================  ===============================
-W x H                     267.30 x 178.20 um
-notch corner              (133.65, 89.10) um
-die bounding box          47,633 um2 (``die_area_um2``)
-core                      33,819 um2
-macros and halos          13,376 um2
+W x H                     268.92 x 179.28 um
+notch corner              (134.46, 89.64) um
+die bounding box          48,212 um2 (``die_area_um2``)
+core                      34,241 um2
+macros and halos          13,379 um2
 ========================  ===============================
 
-The RTL is frozen at this outline. A later RTL change needs a reason from a report, a review
-finding or a failing test.
+The RTL has been frozen since commit 2469cce, taken at the smaller outline. The step up changed
+no RTL. A later RTL change needs a reason from a report, a review finding or a failing test.
 
 ==================================  ==================================================================
 region                              contents

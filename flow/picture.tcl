@@ -52,13 +52,17 @@ proc pin_middle {pattern} {
 
 proc label_box {box text} {
   lassign $box x0 y0 x1 y1
-  gui::add_label [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $text center white 18
+  gui::add_label [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $text center white 16
 }
 
 proc draw_picture {} {
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
+  # The dense lower layers would hide the rest, so the wiring is shown on M6 and M7 only.
+  foreach layer {M1 M2 M3 M4 M5 V1 V2 V3 V4 V5} {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
@@ -74,7 +78,7 @@ proc draw_picture {} {
   highlight_master fakeregfile_128x64 3
   label_box [group_box fakeram_256x128] "exchange lookup: tag and state SRAMs"
   label_box [group_box fakeregfile_64x64] "payload delay slices"
-  label_box [group_box fakeregfile_128x64] "reorder buffer"
+  label_box [group_box fakeregfile_128x64] "reorder"
 
   set die [[ord::get_db_block] getDieArea]
   set east [ord::dbu_to_microns [$die xMax]]
@@ -83,10 +87,12 @@ proc draw_picture {} {
   gui::add_label [expr {$east * 0.25}] [expr {$north * 0.56}] "west arm" center yellow 16
   gui::add_label [expr {$east * 0.75}] [expr {$north * 0.44}] "south arm" center yellow 16
 
-  foreach {pattern text anchor} {rx_* "rx_*" {left center} xi_* "xi_*" {left center} pay_* "pay_*" {bottom center}
-                                  desc_* "desc_*" {bottom center} reg_* "reg_*" {top center} scan_* "scan_*" {top center}} {
+  # Each name stands a few microns inside the die from its pins, or in the notch for reg_*.
+  foreach {pattern text dx dy anchor} {rx_* "rx_*" 4 0 {left center} xi_* "xi_*" 4 0 {left center}
+                                        pay_* "pay_*" 0 4 {bottom center} desc_* "desc_*" 0 4 {bottom center}
+                                        reg_* "reg_*" 0 3 {bottom center} scan_* "scan_*" 0 -4 {top center}} {
     lassign [pin_middle $pattern] x y
-    gui::add_label $x $y $text $anchor cyan 14
+    gui::add_label [expr {$x + $dx}] [expr {$y + $dy}] $text $anchor cyan 18
   }
   save_image -resolution $::picture_resolution $::env(PICTURE_PNG)
 }
