@@ -9,6 +9,7 @@ include flow/handoff.mk
 include tools/equivalence.mk
 include protocol.mk
 include eco/kit.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/caprera_lro.toml
 SIGNOFF_CORES ?= 8
