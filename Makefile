@@ -15,7 +15,7 @@ SIGNOFF_CONFIG := signoff/caprera_lro.toml
 SIGNOFF_CORES ?= 8
 PYTHON ?= python3
 
-.PHONY: ci bench pytest quick early checks fourstate signoff
+.PHONY: ci bench pytest quick early checks eco-checks fourstate signoff
 
 # SIMULATION
 bench:
@@ -41,6 +41,10 @@ checks: $(FLOW_BUILD)/final.def
 	$(PYTHON) checks/floorplan_check.py $(FLOW_BUILD)/final.def
 	$(PYTHON) checks/slvt_check.py $(FLOW_BUILD)/final.def
 	$(PYTHON) checks/flow_results.py
+
+# OWN CHECKS ON THE ECO
+eco-checks: $(ECO_BUILD)/final.def
+	$(PYTHON) checks/eco_check.py $(ECO_BUILD)/final.def --start $(ECO_START)/6_final.def --banned $(KIT_DIR)/dont_use.txt
 
 # CONTINUOUS INTEGRATION
 ci: pytest quick fourstate final early checks scan-check equivalence
