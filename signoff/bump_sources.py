@@ -86,7 +86,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the bump feed points of each rail into the sign-off configuration.")
     parser.add_argument("--def", dest="def_file", help="routed DEF whose outline and straps the points follow")
     parser.add_argument("--config", default=str(ROOT / "flow/config.mk"), help="flow settings with DIE_AREA")
-    parser.add_argument("--toml", default=str(ROOT / "signoff/caprera_lro.toml"))
+    parser.add_argument("--toml", action="append", help="configuration to write; default the block's and the ECO's, "
+                        "which share the grid")
     args = parser.parse_args()
     try:
         design = read_def(args.def_file, with_nets=False) if args.def_file else None
@@ -110,11 +111,21 @@ def main():
         "[power]",
         *lines,
     ])
-    path = Path(args.toml)
-    text = path.read_text()
-    head = text.split(HEADING)[0].rstrip("\n")
-    path.write_text(f"{head}\n\n{section}\n")
-    print(f"bump_sources: {count} points written to {path.name}")
+    paths = [Path(name) for name in args.toml or [ROOT / "signoff/caprera_lro.toml", ROOT / "signoff/caprera_lro_eco.toml"]]
+    heads = []
+    for path in paths:
+        try:
+            text = path.read_text()
+        except OSError as error:
+            print(f"bump_sources: cannot read {path}: {error.strerror}")
+            return 1
+        if HEADING not in text:
+            print(f"bump_sources: {path.name} has no '{HEADING}' section")
+            return 1
+        heads.append(text.split(HEADING)[0].rstrip("\n"))
+    for path, head in zip(paths, heads):
+        path.write_text(f"{head}\n\n{section}\n")
+        print(f"bump_sources: {count} points written to {path.name}")
     return 0
 
 
