@@ -35,7 +35,9 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SCAN_CHAINS = 16
-export PLACE_DENSITY = 0.70
+# At 0.70 the session table's match logic packed to where global routing overflowed 47 gcell edges
+# of the south arm; at 0.64 six remain, for 4 ps of setup slack.
+export PLACE_DENSITY = 0.64
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export DONT_BUFFER_PORTS = 0
