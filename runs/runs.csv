@@ -62,3 +62,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances
 011-ir-drop,634fa3c,cts,12.7,0.0,10.0,,,12292,76538
 011-ir-drop,634fa3c,grt,9.9,0.0,9.3,84,,13303,79796
 011-ir-drop,634fa3c,route,,,,,0,13303,79796
+015-kit-update-eco,8f8c410,eco-start,7.4,0.0,3.0,,0,13155,79796
+015-kit-update-eco,8f8c410,eco,2.1,0.0,3.0,,0,13144,79807
