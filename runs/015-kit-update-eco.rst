@@ -122,6 +122,9 @@ GDS (``--only``, with ``-D start=build/trial-start``):
 Its extraction read setup 7.4 ps better than the ECO's own and hold 0.1 ps worse. It counted 11
 cells added, 1,384 resized (the swaps among them), 327 moved and 2,703 nets rerouted.
 
+The equivalence check of the flow (``make equivalence`` with ``EQUIVALENCE_NETLIST`` set to the
+ECO's ``final.v``) proved the ECO's netlist equal to the RTL in 27 s, with scan held off.
+
 The ECO's timing of the old kit took 13 s, the ECO 46 s, the GDS merge 14 s and the own checks
 9 s. The sign-off groups took 25 minutes on four cores.
 
@@ -130,9 +133,10 @@ Open and not checked
 
 - ``make eco-checks`` passes banned cells, macros and SLVT share, and fails utilization at 64.3%,
   since this layout is the one that read 64.4% before the outline grew.
-- No whole sign-off run was made, so DRC, LVS, IR drop, equivalence, the gate-level bench,
-  structure, crossings, routing and the record are not checked on the ECO. The
-  configuration's bump points are those of this layout's grid.
+- No whole sign-off run was made, so DRC, LVS, IR drop, sign-off's own equivalence, the
+  gate-level bench, structure, crossings, routing and the record are not checked on the ECO, nor
+  was the scan shift simulation run on its netlist. The configuration's bump points are those of
+  this layout's grid.
 - The ECO has not yet run on the rebuilt layout at the new outline.
 - The effect of the x2 XOR gates alone was not separated from that of the flops and the
   capacitance.
