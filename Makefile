@@ -21,6 +21,13 @@ PYTHON ?= python3
 bench:
 	tb/run.sh
 
+# Own runs that reach inside the design, on the RTL and on the routed netlist
+NETLIST ?= $(FLOW_BUILD)/final.v
+
+.PHONY: directed
+directed:
+	tools/directed.sh $(NETLIST)
+
 pytest:
 	$(PYTHON) -m pytest -q tests
 

@@ -153,6 +153,19 @@ module caprera_lro_tb;
   bit [7:0]   write_index      = '0;
   bit [31:0]  write_value      = '0;
 
+  // A write whose order against one frame is free goes to two models, each in a cycle of
+  // its own, and the run keeps the model that the design follows.
+  lro_model   twin             = null;
+  int         twin_errors      = 0;   // errors of the model when the twin was taken
+  bit         write_timed      = 0;
+  int         model_write_at   = -1;
+  int         twin_write_at    = -1;
+  bit [7:0]   timed_index      = '0;
+  bit [31:0]  timed_value      = '0;
+
+  // start of the run's own sequence, after the reset and the first frame
+  event       run_started;
+
   function automatic void bench_fail(string message);
     bench_errors++;
     if (bench_errors <= 30)
@@ -192,7 +205,10 @@ module caprera_lro_tb;
       end
       rst_n = rst_n_next;
       model.note_reset(cycle, rst_n);
+      if (twin != null)
+        twin.note_reset(cycle, rst_n);
       apply_acknowledged_write();
+      apply_timed_write();
       sample_outputs();
       check_outputs();
       drive_inputs();
@@ -201,6 +217,9 @@ module caprera_lro_tb;
         dump_cycle();
       model.step(cycle, rst_n, rx_tvalid, rx_tdata, rx_tkeep, rx_tlast, rx_tuser, xi_valid, xi_data, xi_first,
                  seen_xi_ready);
+      if (twin != null)
+        twin.step(cycle, rst_n, rx_tvalid, rx_tdata, rx_tkeep, rx_tlast, rx_tuser, xi_valid, xi_data, xi_first,
+                  seen_xi_ready);
     end
   end
 
@@ -209,8 +228,17 @@ module caprera_lro_tb;
   task automatic apply_acknowledged_write();
     if (write_waiting && reg_ack === 1'b1) begin
       model.apply_register_write(write_index, write_value);
+      if (twin != null)
+        twin.apply_register_write(write_index, write_value);
       write_waiting = 0;
     end
+  endtask
+
+  task automatic apply_timed_write();
+    if (cycle == model_write_at)
+      model.apply_register_write(timed_index, timed_value);
+    if (twin != null && cycle == twin_write_at)
+      twin.apply_register_write(timed_index, timed_value);
   endtask
 
   // OUTPUT SAMPLING
@@ -314,6 +342,8 @@ module caprera_lro_tb;
     if (ready_expected != 2 && seen_xi_ready !== ready_expected[0])
       bench_fail($sformatf("seen_xi_ready is %b, expected %0d", seen_xi_ready, ready_expected));
     model.observe_xi_ready(cycle, seen_xi_ready);
+    if (twin != null)
+      twin.observe_xi_ready(cycle, seen_xi_ready);
   endtask
 
   // INPUT DRIVERS
@@ -409,6 +439,8 @@ module caprera_lro_tb;
     taken = checking && seen_desc_valid === 1'b1 && desc_ready === 1'b1;
     if (taken) begin
       model.take(cycle, seen_desc_data, present_since, last_ready_low, last_take);
+      if (twin != null)
+        twin.take(cycle, seen_desc_data, present_since, last_ready_low, last_take);
       last_take = cycle;
       if (drain_measure) begin
         if (drain_first < 0)
@@ -470,7 +502,7 @@ module caprera_lro_tb;
     if (ready_mode == 0)
       ready_mode = 1;
     guard = 0;
-    while (!model.quiet() && guard < limit) begin
+    while (!(model.quiet() && (twin == null || twin.quiet())) && guard < limit) begin
       @(posedge clk);
       guard++;
     end
@@ -491,7 +523,7 @@ module caprera_lro_tb;
       repeat (6) @(negedge reg_clk);
       reg_last = cycle;
       data     = write ? 32'h0 : model.register_value(index);
-      if (write)
+      if (write && (!write_timed || loopback))
         model.apply_register_write(index, value);
       if (dump && write)
         $display("DUMP %0d write %02h %h", cycle, index, value);
@@ -504,7 +536,7 @@ module caprera_lro_tb;
     reg_wdata     = value;
     reg_req       = 1'b1;
     reg_first     = cycle;
-    write_waiting = write;
+    write_waiting = write && !write_timed;
     write_index   = index;
     write_value   = value;
     guard     = 0;
@@ -517,7 +549,8 @@ module caprera_lro_tb;
     data     = reg_rdata;
     reg_last = cycle;
     reg_req  = 1'b0;
-    apply_acknowledged_write();
+    if (!write_timed)
+      apply_acknowledged_write();
     write_waiting = 0;
     guard    = 0;
     while (reg_ack !== 1'b0 && guard < 200) begin
@@ -539,6 +572,8 @@ module caprera_lro_tb;
     bit [31:0] data;
     reg_access(0, index, 0, data);
     model.check_read(index, data, reg_first, reg_last);
+    if (twin != null)
+      twin.check_read(index, data, reg_first, reg_last);
   endtask
 
   task automatic reg_write(bit [7:0] index, bit [31:0] value);
@@ -557,6 +592,46 @@ module caprera_lro_tb;
              model.counters[0], model.counters[1], model.counters[2], model.counters[3], model.counters[4],
              model.counters[5], model.counters[6], model.counters[7], model.counters[8], model.counters[9],
              model.counters[10], model.counters[11], model.counters[12]);
+  endtask
+
+  // TWIN MODEL
+  task automatic twin_start();
+    twin               = model.twin();
+    twin_errors        = model.errors;
+    model.hold_reports = 1;
+    twin.hold_reports  = 1;
+  endtask
+
+  // Keeps the model that the design followed, among those that the write's window allows.
+  task automatic twin_settle(bit model_allowed, bit twin_allowed, output bit took_twin);
+    int model_new;
+    int twin_new;
+    model_new = model.errors - twin_errors;
+    twin_new  = twin.errors - twin_errors;
+    took_twin = 0;
+    if (!(model_allowed && model_new == 0)) begin
+      if (twin_allowed && twin_new == 0) begin
+        model     = twin;
+        took_twin = 1;
+      end else begin
+        bench_fail($sformatf("the design follows neither allowed order of the %s write", reg_name(timed_index)));
+        $display("  with the write after the frame (%s, %0d errors):", model_allowed ? "allowed" : "not allowed",
+                 model_new);
+        foreach (model.held_reports[index])
+          if (index < 10)
+            $display("    %s", model.held_reports[index]);
+        $display("  with the write before the frame (%s, %0d errors):", twin_allowed ? "allowed" : "not allowed",
+                 twin_new);
+        foreach (twin.held_reports[index])
+          if (index < 10)
+            $display("    %s", twin.held_reports[index]);
+      end
+    end
+    model.hold_reports = 0;
+    model.held_reports.delete();
+    twin           = null;
+    model_write_at = -1;
+    twin_write_at  = -1;
   endtask
 
   // STIMULUS
@@ -1569,6 +1644,7 @@ module caprera_lro_tb;
 
   task automatic test_resets();
     fc_exchange pool[$];
+    fc_exchange full[$];
     fc_frame    frame;
     bit [31:0]  data;
     int         release_cycle;
@@ -1684,6 +1760,34 @@ module caprera_lro_tb;
     join
     wait_quiet();
     check_counters();
+
+    // Every entry holds a session when the core reset asserts. A SESSIONS read that arrives
+    // during the reset completes after the release and reads 0, because the sessions were
+    // lost at the assertion, more than 24 cycles before the request.
+    reg_write(REG_TIMEOUT, 2000);
+    install_pool(full, num_sessions, 0);
+    foreach (full[index])
+      send(two_beat_frame(full[index]));
+    wait_traffic();
+    wait_cycles(30);
+    reg_check(REG_SESSIONS);
+    fork
+      begin
+        rst_n_next = 1'b0;
+        wait_cycles(80);
+        rst_n_next = 1'b1;
+      end
+      begin
+        wait_cycles(40);
+        reg_access(0, REG_SESSIONS, 0, data);
+        model.check_read(REG_SESSIONS, data, reg_first, reg_last);
+        if (reg_last <= model.reset_release || data !== 32'h0)
+          bench_fail($sformatf("SESSIONS read during core reset: ack at %0d, release at %0d, data 0x%08h", reg_last,
+                               model.reset_release, data));
+      end
+    join
+    model.forget_frames();
+    wait_until(model.reset_release + TABLE_SETS + 12);
   endtask
 
   task automatic register_reset_cases();
@@ -1844,6 +1948,12 @@ module caprera_lro_tb;
     wait_quiet();
     check_counters();
 
+    // configuration writes that land on a frame between its S1 and E
+    reg_write(REG_TIMEOUT, 200);
+    write_on_frame(pool[0], REG_CONTROL);
+    write_on_frame(pool[0], REG_SIZE_LIMIT);
+    reg_write(REG_TIMEOUT, 60);
+
     // accesses while traffic runs
     traffic_done = 0;
     fork
@@ -1860,6 +1970,71 @@ module caprera_lro_tb;
     join
     wait_quiet();
     check_counters();
+  endtask
+
+  // G opens a session, the write is requested 30 cycles later, F continues the session at a
+  // sweep of offsets and H continues it after the acknowledge. The model takes the write after
+  // F's E and the twin before F's S1, which are the two outcomes allowed for a frame that is
+  // between S1 and E when the write lands.
+  task automatic write_on_frame(fc_exchange x, bit [7:0] index);
+    fc_frame   first;
+    fc_frame   frame;
+    int        base;
+    int        start;
+    int        frame_s1;
+    int        frame_end;
+    int        after;
+    int        guard;
+    bit        took_twin;
+    string     outcomes;
+
+    outcomes = "";
+    for (int offset = 4; offset <= 84; offset += 4) begin
+      base  = cycle + 20;
+      first = two_beat_frame(x);
+      frame = data_frame(x, 560, 0, 0);
+      send_at(first, base);
+      send_at(frame, base + offset);
+      start     = base + offset;
+      frame_s1  = start + 6;
+      frame_end = start + frame.beats() - 1 + 5;
+      after     = index == REG_SIZE_LIMIT ? first.payload_length + MAX_DATA_FIELD + 280 : 0;
+
+      twin_start();
+      write_timed    = 1;
+      timed_index    = index;
+      timed_value    = 32'(after);
+      model_write_at = loopback ? -1 : frame_end + 1;
+      twin_write_at  = frame_s1 - 1;
+      wait_until(base + 30);
+      reg_write(index, timed_value);
+      write_timed = 0;
+      start = frame_end - 3;
+      if (start < reg_last + 1)
+        start = reg_last + 1;
+      if (start < cycle + 2)
+        start = cycle + 2;
+      send_at(two_beat_frame(x), start);
+
+      // The model that the design does not follow keeps a descriptor that never comes.
+      wait_traffic();
+      guard = 0;
+      while (!(model.quiet() && model.errors == twin_errors) && !(twin.quiet() && twin.errors == twin_errors) &&
+             guard < 3000) begin
+        @(posedge clk);
+        guard++;
+      end
+      wait_cycles(30);
+      twin_settle(reg_last >= frame_s1, reg_first <= frame_end, took_twin);
+      wait_quiet();
+      $display("%s write requested at %0d, acknowledged by %0d, on a frame with S1 %0d and E %0d: %s value",
+               reg_name(index), reg_first, reg_last, frame_s1, frame_end, took_twin ? "new" : "old");
+      outcomes = {outcomes, took_twin ? " new" : " old"};
+      reg_write(index, index == REG_SIZE_LIMIT ? 'h10000 : 1);
+      reg_check(index);
+    end
+    $display("%s write on a frame between S1 and E, F 4 to 84 cycles after G:%s",
+             reg_name(index), outcomes);
   endtask
 
   // FRAME STARTS ONE CYCLE APART
@@ -1964,7 +2139,12 @@ module caprera_lro_tb;
   task automatic test_protocol();
     fc_exchange x;
     fc_exchange y;
+    fc_exchange z;
+    fc_frame    long_frame;
+    int         case_beats[2] = '{34, 530};
+    int         installs;
     int base;
+    int mark;
 
     reg_write(REG_TIMEOUT, 4);
 
@@ -2041,6 +2221,40 @@ module caprera_lro_tb;
     install(x);
     send_at(case_frame(x, 2), base + 8);
     wait_quiet();
+
+    // CE-8: way 0 is installed while A holds its session, the last install putting X back with
+    // a new buffer, and B continues A right after it. Eight installs fit into a 34-beat frame,
+    // the longest without overrun. The generation returns only after 128 installs, which need a
+    // frame of more than 512 beats, and that frame overruns and closes with reason error.
+    foreach (case_beats[variant]) begin
+      case_pair(x, y);
+      z = new_exchange(0, x.set);
+      base = cycle + 20;
+      long_frame = case_frame(x, case_beats[variant]);
+      send_at(long_frame, base);
+      installs = case_beats[variant] > 512 ? 128 : 8;
+      mark = xi_taken.size();
+      for (int count = 1; count < installs; count++) begin
+        if (count == 64)
+          xi_push(z.install_header(1), 1);
+        z.generation = x.generation + 7'(count);
+        z.buffer     = rng.next64();
+        xi_push(z.install_header(1), 1, count == 1 ? base + 4 : -1);
+        xi_push(z.install_state(), 0);
+      end
+      x.generation = x.generation + 7'(installs);
+      x.buffer     = rng.next64();
+      install(x);
+      send_at(case_frame(x, 2), base + long_frame.beats());
+      wait_traffic();
+      if (xi_taken.size() != mark + 2 * installs + (installs > 64 ? 1 : 0) ||
+          xi_taken[xi_taken.size() - 1] + 3 >= base + long_frame.beats() + 4)
+        bench_fail($sformatf("CE-8: the installs did not end before the lookup of B (A of %0d beats)",
+                             case_beats[variant]));
+      wait_quiet();
+      reg_check(REG_INSTALLS);
+      reg_check(REG_INSTALL_DROPS);
+    end
 
     // CE-9: an install dropped by the set check leaves the table as it was
     case_pair(x, y);
@@ -2184,6 +2398,7 @@ module caprera_lro_tb;
     send(other_frame(60));
     wait_quiet();
 
+    -> run_started;
     run_test();
     wait_quiet();
     model.check_coverage();

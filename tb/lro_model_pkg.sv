@@ -304,6 +304,8 @@ package lro_model_pkg;
     bit trace;
     int max_reports;
     int cycle;
+    bit hold_reports;                 // errors are kept in held_reports instead of printed
+    string held_reports[$];
 
     // configuration
     bit     cfg_enable;
@@ -366,6 +368,7 @@ package lro_model_pkg;
       this.num_sessions = num_sessions;
       errors        = 0;
       max_reports   = 30;
+      hold_reports  = 0;
       cycle         = 0;
       next_id       = 0;
       last_taken    = null;
@@ -412,8 +415,72 @@ package lro_model_pkg;
 
     function void fail(string message);
       errors++;
-      if (errors <= max_reports)
+      if (hold_reports)
+        held_reports.push_back($sformatf("ERROR cycle %0d: %s", cycle, message));
+      else if (errors <= max_reports)
         $display("ERROR cycle %0d: %s", cycle, message);
+    endfunction
+
+    // TWIN
+    // A second model for a configuration write whose order against one frame is free. It is
+    // copied at a quiet point, when no frame, session, descriptor or table write is in flight,
+    // so the frames, sessions and descriptor queue start empty in the copy.
+    function lro_model twin();
+      lro_model copy;
+      if (!quiet())
+        fail("model: twin taken while frames, sessions, descriptors or table writes are in flight");
+      copy = new(num_sessions);
+      copy.errors            = errors;
+      copy.trace             = trace;
+      copy.max_reports       = max_reports;
+      copy.cycle             = cycle;
+      copy.cfg_enable        = cfg_enable;
+      copy.cfg_timeout       = cfg_timeout;
+      copy.cfg_size_limit    = cfg_size_limit;
+      copy.status_reset_seen = status_reset_seen;
+      copy.reset_active      = reset_active;
+      copy.reset_assert      = reset_assert;
+      copy.reset_release     = reset_release;
+      copy.state_cleared     = state_cleared;
+      copy.clear_running     = clear_running;
+      copy.clear_done        = clear_done;
+      copy.drop_to_last      = drop_to_last;
+      copy.released_once     = released_once;
+      copy.release_valid     = release_valid;
+      copy.release_idle      = release_idle;
+      copy.last_start        = last_start;
+      copy.next_id           = next_id;
+      copy.ring_frame        = ring_frame;
+      copy.ring_beat         = ring_beat;
+      copy.ring_cycle        = ring_cycle;
+      copy.coverage          = coverage;
+      copy.frame_start       = frame_start;
+      for (int way = 0; way < TABLE_WAYS; way++)
+        for (int set = 0; set < TABLE_SETS; set++) begin
+          copy.table_ways[way][set].valid      = table_ways[way][set].valid;
+          copy.table_ways[way][set].s_id       = table_ways[way][set].s_id;
+          copy.table_ways[way][set].ox_id      = table_ways[way][set].ox_id;
+          copy.table_ways[way][set].rx_id      = table_ways[way][set].rx_id;
+          copy.table_ways[way][set].generation = table_ways[way][set].generation;
+          copy.table_ways[way][set].buffer     = table_ways[way][set].buffer;
+          copy.table_ways[way][set].remaining  = table_ways[way][set].remaining;
+          copy.table_ways[way][set].resume     = table_ways[way][set].resume;
+        end
+      copy.recent_writes     = recent_writes;
+      copy.xi_expect_state   = xi_expect_state;
+      copy.xi_header         = xi_header;
+      copy.xi_block_until    = xi_block_until;
+      copy.chosen            = chosen;
+      copy.held_back         = held_back;
+      copy.last_taken        = last_taken;
+      copy.outstanding       = outstanding;
+      copy.lost_pending      = lost_pending;
+      copy.taken_total       = taken_total;
+      copy.counters          = counters;
+      copy.history           = history;
+      copy.latency_max       = latency_max;
+      copy.latency_count     = latency_count;
+      return copy;
     endfunction
 
     function void reset_config();

@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out="$root/build/tb"
+out="${TB_OUT:-$root/build/tb}"
 cd "$root"
 
 # DESIGN AND BENCH FILES
@@ -39,7 +39,7 @@ fi
   "${bench[@]}" "${design[@]}" "${cells[@]}" > "$out/logs/build.log" 2>&1
 if [ ! -x "$out/obj/Vcaprera_lro_tb" ] || grep -q '%Error' "$out/logs/build.log"; then
   grep -m 20 -i error "$out/logs/build.log"
-  echo "build FAILED (build/tb/logs/build.log)"
+  echo "build FAILED ($out/logs/build.log)"
   exit 1
 fi
 
