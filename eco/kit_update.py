@@ -503,7 +503,7 @@ def build(platform, vts, out):
     # RC
     set_rc = Path(settings["SET_RC_TCL"])
     rules = Path(settings["RCX_RULES"])
-    for path in (Path(settings["TECH_LEF"]), set_rc, rules):
+    for path in (platform / "config.mk", Path(settings["TECH_LEF"]), set_rc, rules):
         if path.is_file():
             inputs[str(path)] = sha256(path)
     rc_table = update_set_rc(set_rc, staging / "setRC.tcl")

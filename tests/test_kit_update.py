@@ -62,7 +62,7 @@ def test_banned_list(kit):
     record = json.loads((out / "kit.json").read_text())
     assert record["banned_counts"] == {"clock_gate": 1, "flop": 1, "latch": 1, "xor": 2}
     assert record["capacitance_factors"] == FACTORS
-    assert len(record["inputs"]) == 7
+    assert len(record["inputs"]) == 8
 
 
 def test_liberty_gains_only_dont_use(kit):
