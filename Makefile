@@ -5,11 +5,11 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
-include flow/handoff.mk
 include tools/equivalence.mk
 include protocol.mk
 include eco/kit.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 SIGNOFF_CONFIG := signoff/caprera_lro.toml
 SIGNOFF_CORES ?= 8
@@ -57,5 +57,14 @@ eco-checks: $(ECO_BUILD)/final.def
 ci: pytest quick fourstate final early checks scan-check equivalence
 
 # WHOLE SIGN-OFF
-signoff: route
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+# Both databases from the committed files: the flow's layout, then the kit-update ECO on it. The own
+# checks run first; each level is then signed off, the second also when the first fails, and make
+# fails if either does. SIGNOFF_ARGS passes --record or --release.
+SIGNOFF_ECO_CONFIG := signoff/caprera_lro_eco.toml
+SIGNOFF_ARGS ?=
+
+signoff: checks eco eco-checks
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status

@@ -1,62 +1,94 @@
 # HAND-OFF VIEWS
-# The views are taken from the final database as it stands, so run make final first. Nothing here
-# starts a layout step.
+# Views of both databases: base, the signed-off layout of the flow, and eco, the kit-update ECO's
+# layout timed and extracted with the updated kit. They are taken from the databases as they stand,
+# so run make final and make eco first. Nothing here starts a layout step.
 HANDOFF_DIR ?= $(FLOW_ROOT)/build/handoff
 HANDOFF_THREADS ?= 2
-HANDOFF = $(HANDOFF_DIR)/$(DESIGN_TOP)
-HANDOFF_WORK = $(HANDOFF_DIR)/work
-HANDOFF_VIEWS = $(addprefix $(HANDOFF),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
+HANDOFF_DATABASES = base eco
 
 MACRO_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 FAST_STDCELL_LIBS = $(foreach vt,L R SL,$(filter-out %FAKE.lib %250407.lib.gz,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_FF_nldm_*)))
-HANDOFF_LIBS_slow = $(SLOW_STDCELL_LIBS) $(MACRO_LIBS)
-HANDOFF_LIBS_fast = $(FAST_STDCELL_LIBS) $(MACRO_LIBS)
-handoff_session = $(pin_cpus) $(PNR_EXE) -threads $(HANDOFF_THREADS) -exit $(FLOW_DIR)/$(1) < /dev/null > $(HANDOFF_WORK)/$(2).log 2>&1 \
-  || { tail -20 $(HANDOFF_WORK)/$(2).log; exit 1; }
 
-.PHONY: handoff scan-check
+# The kit update's Liberty keeps the platform's file names, so its lists follow the platform's.
+HANDOFF_LIBS_base_slow = $(SLOW_STDCELL_LIBS) $(MACRO_LIBS)
+HANDOFF_LIBS_base_fast = $(FAST_STDCELL_LIBS) $(MACRO_LIBS)
+HANDOFF_LIBS_eco_slow = $(foreach f,$(SLOW_STDCELL_LIBS),$(KIT_DIR)/lib/$(notdir $(f))) $(MACRO_LIBS)
+HANDOFF_LIBS_eco_fast = $(foreach f,$(FAST_STDCELL_LIBS),$(KIT_DIR)/lib/$(notdir $(f))) $(MACRO_LIBS)
+HANDOFF_RULES_base = $(PLATFORM_DIR)/rcx_patterns.rules
+HANDOFF_RULES_eco = $(KIT_DIR)/rcx_patterns.rules
+HANDOFF_KIT_base =
+HANDOFF_KIT_eco = $(KIT_DIR)/kit.json
 
-handoff: $(HANDOFF_VIEWS)
-	$(PYTHON) $(FLOW_DIR)/handoff_check.py $(HANDOFF_DIR) --top $(DESIGN_TOP) --def $(FLOW_BUILD)/final.def
+HANDOFF_ODB_base = $(RESULTS)/6_final.odb
+HANDOFF_DEF_base = $(FLOW_BUILD)/final.def
+HANDOFF_GDS_base = $(FLOW_BUILD)/final.gds
+HANDOFF_V_base = $(FLOW_BUILD)/final.v
+HANDOFF_ODB_eco = $(ECO_BUILD)/final.odb
+HANDOFF_DEF_eco = $(ECO_BUILD)/final.def
+HANDOFF_GDS_eco = $(ECO_BUILD)/final.gds
+HANDOFF_V_eco = $(ECO_BUILD)/final.v
 
-$(HANDOFF).gds: $(FLOW_BUILD)/final.gds
-	mkdir -p $(@D)
-	cp $< $@
+handoff_session = $(pin_cpus) $(PNR_EXE) -threads $(HANDOFF_THREADS) -exit $(FLOW_DIR)/$(1) < /dev/null > $(2).log 2>&1 \
+  || { tail -20 $(2).log; exit 1; }
 
-$(HANDOFF).v: $(FLOW_BUILD)/final.v
-	mkdir -p $(@D)
-	cp $< $@
+.PHONY: handoff scan-check $(addprefix handoff-,$(HANDOFF_DATABASES))
 
-# The timing views must not count the driving cell of the block's own SDC into their arcs.
-$(HANDOFF_WORK)/views.sdc: $(RESULTS)/6_final.sdc
+# The ECO changes no pin, obstruction or outline, so its abstract must equal the base's.
+handoff: $(addprefix handoff-,$(HANDOFF_DATABASES))
+	$(PYTHON) $(FLOW_DIR)/handoff_compare.py $(HANDOFF_DIR)/base/$(DESIGN_TOP).lef $(HANDOFF_DIR)/eco/$(DESIGN_TOP).lef
+
+# The timing views must not count the driving cell of the block's own SDC into their arcs. The ECO
+# keeps the flow's constraints.
+$(HANDOFF_DIR)/views.sdc: $(RESULTS)/6_final.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-# ONE SESSION A CORNER
-# The slow session also writes the abstract, which needs no timing.
-handoff_lef_slow = $(HANDOFF_WORK)/abstract.lef
+# ONE DATABASE: its folder, and one session a corner
+# The slow session also writes the abstract, which needs no timing. With both corners in one session,
+# the fast view would take the slow corner's delays and hide hold misses at the top.
+define handoff_database
+HANDOFF_$(1) = $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)
+HANDOFF_VIEWS_$(1) = $$(addprefix $$(HANDOFF_$(1)),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
 
-define handoff_corner
-$(HANDOFF)_$(1).lib $(HANDOFF)_$(1).spef $(handoff_lef_$(1)) &: $(RESULTS)/6_final.odb $(HANDOFF_WORK)/views.sdc $(FLOW_DIR)/handoff.tcl
-	mkdir -p $(HANDOFF_WORK)
-	rm -f $(HANDOFF)_$(1).lib $(HANDOFF)_$(1).spef $(handoff_lef_$(1))
-	env HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(HANDOFF_LIBS_$(1))" HANDOFF_ODB=$(RESULTS)/6_final.odb \
-	  HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_OUT=$(HANDOFF) \
-	  HANDOFF_LEF=$(handoff_lef_$(1)) $(call handoff_session,handoff.tcl,$(1))
-	grep '^handoff $(1):' $(HANDOFF_WORK)/$(1).log
-endef
-$(foreach corner,slow fast,$(eval $(call handoff_corner,$(corner))))
+handoff-$(1): $$(HANDOFF_VIEWS_$(1))
+	$$(PYTHON) $(FLOW_DIR)/handoff_check.py $(HANDOFF_DIR)/$(1) --top $(DESIGN_TOP) --def $(HANDOFF_DEF_$(1))
+
+$$(HANDOFF_$(1)).gds: $(HANDOFF_GDS_$(1))
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$$(HANDOFF_$(1)).v: $(HANDOFF_V_$(1))
+	mkdir -p $$(@D)
+	cp $$< $$@
 
 # write_abstract_lef blocks the whole bounding box, notch included, so the abstract is clipped to the L.
-$(HANDOFF).lef: $(HANDOFF_WORK)/abstract.lef $(FLOW_BUILD)/final.def $(FLOW_DIR)/handoff_lef.py
-	$(PYTHON) $(FLOW_DIR)/handoff_lef.py $< $(FLOW_BUILD)/final.def -o $@
+$$(HANDOFF_$(1)).lef: $(HANDOFF_DIR)/$(1)/work/abstract.lef $(HANDOFF_DEF_$(1)) $(FLOW_DIR)/handoff_lef.py
+	$$(PYTHON) $(FLOW_DIR)/handoff_lef.py $$< $(HANDOFF_DEF_$(1)) -o $$@
 
 # ONE SDC A MODE
-$(HANDOFF)_%.sdc: $(FLOW_ROOT)/constraints/%.sdc $(RESULTS)/6_final.odb $(HANDOFF)_slow.spef $(HANDOFF)_fast.spef $(FLOW_DIR)/handoff_sdc.tcl
-	mkdir -p $(HANDOFF_WORK)
-	env HANDOFF_SLOW_LIBS="$(HANDOFF_LIBS_slow)" HANDOFF_FAST_LIBS="$(HANDOFF_LIBS_fast)" HANDOFF_ODB=$(RESULTS)/6_final.odb \
-	  HANDOFF_SLOW_SPEF=$(HANDOFF)_slow.spef HANDOFF_FAST_SPEF=$(HANDOFF)_fast.spef HANDOFF_MODE_SDC=$< HANDOFF_SDC_OUT=$@ \
-	  $(call handoff_session,handoff_sdc.tcl,$*_sdc)
+$$(HANDOFF_$(1))_%.sdc: $(FLOW_ROOT)/constraints/%.sdc $(HANDOFF_ODB_$(1)) $$(HANDOFF_$(1))_slow.spef $$(HANDOFF_$(1))_fast.spef $(FLOW_DIR)/handoff_sdc.tcl
+	mkdir -p $(HANDOFF_DIR)/$(1)/work
+	env HANDOFF_SLOW_LIBS="$(HANDOFF_LIBS_$(1)_slow)" HANDOFF_FAST_LIBS="$(HANDOFF_LIBS_$(1)_fast)" HANDOFF_ODB=$(HANDOFF_ODB_$(1)) \
+	  HANDOFF_SLOW_SPEF=$$(HANDOFF_$(1))_slow.spef HANDOFF_FAST_SPEF=$$(HANDOFF_$(1))_fast.spef HANDOFF_MODE_SDC=$$< HANDOFF_SDC_OUT=$$@ \
+	  $$(call handoff_session,handoff_sdc.tcl,$(HANDOFF_DIR)/$(1)/work/$$*_sdc)
+endef
+
+handoff_lef_slow = abstract.lef
+handoff_lef_fast =
+
+define handoff_corner
+$$(HANDOFF_$(1))_$(2).lib $$(HANDOFF_$(1))_$(2).spef $(if $(handoff_lef_$(2)),$(HANDOFF_DIR)/$(1)/work/$(handoff_lef_$(2))) &: $(HANDOFF_ODB_$(1)) $(HANDOFF_KIT_$(1)) $(HANDOFF_DIR)/views.sdc $(FLOW_DIR)/handoff.tcl
+	mkdir -p $(HANDOFF_DIR)/$(1)/work
+	rm -f $$(HANDOFF_$(1))_$(2).lib $$(HANDOFF_$(1))_$(2).spef
+	env HANDOFF_CORNER=$(2) HANDOFF_LIBS="$(HANDOFF_LIBS_$(1)_$(2))" HANDOFF_ODB=$(HANDOFF_ODB_$(1)) \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/views.sdc HANDOFF_RULES=$(HANDOFF_RULES_$(1)) HANDOFF_OUT=$$(HANDOFF_$(1)) \
+	  HANDOFF_LEF=$(if $(handoff_lef_$(2)),$(HANDOFF_DIR)/$(1)/work/$(handoff_lef_$(2))) \
+	  $$(call handoff_session,handoff.tcl,$(HANDOFF_DIR)/$(1)/work/$(2))
+	grep '^handoff $(2):' $(HANDOFF_DIR)/$(1)/work/$(2).log
+endef
+
+$(foreach db,$(HANDOFF_DATABASES),$(eval $(call handoff_database,$(db))))
+$(foreach db,$(HANDOFF_DATABASES),$(foreach corner,slow fast,$(eval $(call handoff_corner,$(db),$(corner)))))
 
 # SCAN SHIFT ON THE ROUTED NETLIST
 SCAN_VERILATOR ?= verilator
