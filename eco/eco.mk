@@ -20,12 +20,14 @@ ECO_HOLD_MARGIN ?= -0.01
 # launches keeps 60 ps, well above that buffer's delay at the slow corner.
 ECO_SKEW_ROOM ?= 60
 ECO_SKEW_CELL ?= BUFx2_ASAP7_75t_R
+# One such buffer ahead of 20 registers broke the clock slew limit of 60 ps at the typical corner (69 ps).
+ECO_SKEW_LOADS ?= 8
 
 eco_env = env ECO_THREADS=$(ECO_THREADS) ECO_KIT=$(KIT_DIR) ECO_START=$(ECO_START) ECO_OUT=$(ECO_BUILD) \
   PLATFORM_DIR=$(PLATFORM_DIR) ECO_MACROS="$(MACRO_NAMES)" ECO_MODES="$(ECO_MODES)" \
   ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-  ECO_SKEW_ROOM=$(ECO_SKEW_ROOM) ECO_SKEW_CELL=$(ECO_SKEW_CELL)
+  ECO_SKEW_ROOM=$(ECO_SKEW_ROOM) ECO_SKEW_CELL=$(ECO_SKEW_CELL) ECO_SKEW_LOADS=$(ECO_SKEW_LOADS)
 eco_timed = start=$$(date +%s) && $(1) && echo "$(2) $$(( $$(date +%s) - $$start )) s" >> $(ECO_BUILD)/times.txt
 
 .PHONY: eco

@@ -20,18 +20,34 @@ foreach end [find_timing_paths -path_delay max -slack_max $skew_margin -group_pa
   }
 }
 
+# A buffer drives at most ECO_SKEW_LOADS clock pins, so that the clock slew at its registers stays
+# under the specification's limit with the kit's raised wire capacitance: one BUFx2 ahead of 20
+# registers gave 69 ps at the typical corner. The late registers of a leaf net are sorted by x and cut
+# into groups of that size, each with its own buffer at the group's centre.
 set skew_registers 0
+set skew_buffers 0
 dict for {net registers} $late {
-  set x 0.0
-  set y 0.0
+  set placed {}
   dict for {pin register} $registers {
     set location [[sta::sta_to_db_inst $register] getLocation]
-    set x [expr {$x + [ord::dbu_to_microns [lindex $location 0]]}]
-    set y [expr {$y + [ord::dbu_to_microns [lindex $location 1]]}]
+    lappend placed [list $pin [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
   }
-  set count [dict size $registers]
-  insert_buffer -buffer_cell $::env(ECO_SKEW_CELL) -load_pins [dict keys $registers] \
-    -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name eco_skew -net_name eco_skew
-  incr skew_registers $count
+  set placed [lsort -real -index 1 [lsort -real -index 2 $placed]]
+  for {set first 0} {$first < [llength $placed]} {incr first $::env(ECO_SKEW_LOADS)} {
+    set group [lrange $placed $first [expr {$first + $::env(ECO_SKEW_LOADS) - 1}]]
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach entry $group {
+      lappend pins [lindex $entry 0]
+      set x [expr {$x + [lindex $entry 1]}]
+      set y [expr {$y + [lindex $entry 2]}]
+    }
+    set count [llength $group]
+    insert_buffer -buffer_cell $::env(ECO_SKEW_CELL) -load_pins $pins \
+      -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name eco_skew -net_name eco_skew
+    incr skew_registers $count
+    incr skew_buffers
+  }
 }
-puts "ECO: [dict size $late] skew buffers ahead of $skew_registers registers"
+puts "ECO: $skew_buffers skew buffers on [dict size $late] leaf nets, ahead of $skew_registers registers"
