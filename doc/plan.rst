@@ -242,3 +242,71 @@ signed-off layout leaves room for it in three ways:
 
 The first sign-off layout uses the kit as it is, so the ECO has real cells to swap: 397 SLVT
 scan flops and 814 XOR2x1 and XNOR2x1 cells in run 009.
+
+Kit update
+----------
+
+``make kit`` derives the updated kit from the installed ASAP7 platform into ``build/kit``
+with ``eco/kit_update.py``. The platform is never edited and none of its files are committed.
+The script takes the file names from the platform's own make settings, so it reads exactly
+what the flow and sign-off read: the NLDM Liberty of the three threshold voltages at SS, TT
+and FF, the RC values of the estimates, the extraction rules and the technology LEF.
+
+========================  ======================================================================
+output                    contents
+========================  ======================================================================
+``dont_use.txt``          the banned masters, one per line (``dont_use.mk`` gives them to make)
+``lib/``                  the 45 Liberty files under their own names, with ``dont_use : true``
+                          on every banned cell and no other change
+``setRC.tcl``             per-layer and average wire RC of the estimates, capacitance raised
+``rcx_patterns.rules``    the extraction rules, ground and coupling capacitance raised
+``kit.json``              factors, banned count per kind and the sha256 of every input
+========================  ======================================================================
+
+Cells are banned by their function in the Liberty:
+
+- In the SLVT libraries, every cell with an ``ff`` group (17 flops), a ``latch`` group
+  (6 latches) or the ``clock_gating_integrated_cell`` attribute or ICG name (10 clock gates).
+- XOR2xp5, XOR2x1, XNOR2xp5 and XNOR2x1 in R, L and SL (12). Their output function is
+  evaluated to confirm XOR or XNOR.
+
+The script stops with exit 1 and the file and line on anything it cannot parse: an unknown
+line in the rules or in setRC.tcl, a table whose row count or columns do not match, a cell
+without area or pins, a cell with a state table but no flop, latch or clock gate marking (it
+could be a sequential cell that the ban must cover), a missing file. The banned set must
+also agree across the three corners. A failed run leaves no ``kit.json``, so the ECO stage
+never reads a partial kit.
+
+Wire capacitance per unit length follows from the dielectric constant and the width,
+thickness and spacing of the wires ("Design Quality Trade-Off Studies for 3-D ICs Built With
+Sub-Micron TSVs and Future Devices", Section III-B, and Section III-D-2, which traces a
+difference in unit wire capacitance to the dielectric constant alone). A change of that kind
+scales ground and coupling capacitance by the same factor and leaves the resistance, set by
+resistivity and cross-section, as it was. The same paper derives the placement tools'
+capacitance table and the sign-off extraction rules from one interconnect definition
+(Section III-A) and checks the library against it before use (Section III-D). We keep the
+estimates and the extraction consistent in the same way: one table of factors per layer
+(1.12 on M1 to M5, 1.08 on M6 and M7, 1 above) is applied to both by one script.
+
+- ``set_layer_rc`` capacitance takes its layer's factor. ``set_wire_rc`` for signal and clock
+  stands for a mix of layers that is not known before routing, so it takes 1.12, which
+  overstates a net that lies wholly on M6 and M7 by under 4%. Resistance and via values are
+  copied. M8 and M9 keep the resistance that the final report sets, because the rules'
+  resistance of those layers does not change.
+- In the rules, ``Metal n`` is the n-th routing layer of the technology LEF (M1 to M9, then
+  Pad). The script checks the layer count and the width of every scaled layer against the
+  LEF. A row of an OVER, UNDER, DIAGUNDER or OVER-UNDER table holds the spacing, the coupling
+  capacitance, the fringe (ground) capacitance and the resistance, and only the two
+  capacitance columns are multiplied. A RESOVER row holds three geometry columns and the
+  resistance and is copied.
+- Every table of ``Metal n`` takes the factor of layer n, the wire's own layer, also where
+  the plane or wire above or below it is on another layer. ``set_layer_rc`` gives one
+  capacitance per wire layer, so only this rule lets the extracted capacitance of each
+  layer's wires move with its estimate. A mixed factor would also raise an M5 wire that runs
+  under M6 by less than the 12% that the update states for M5.
+
+The extractor books part of the coupling between wires on two layers from the lower wire's
+table. With the own-layer rule, nets that lie on M6 and M7 therefore rise by about 8.4%
+rather than 8.0%. That figure comes from reading the rules' tables; the per-layer rise of extracted
+capacitance on the signed-off layout, and the ratio of the estimates to extraction before and after,
+have not been measured in a recorded run and stay open.
