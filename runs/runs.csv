@@ -64,3 +64,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances
 011-ir-drop,634fa3c,route,,,,,0,13303,79796
 015-kit-update-eco,8f8c410,eco-start,7.4,0.0,3.0,,0,13155,79796
 015-kit-update-eco,8f8c410,eco,2.1,0.0,3.0,,0,13144,79807
+016-closure-at-locked-outline,dc22b0f,grt,4.4,0.0,10.0,36,,13166,79018
+016-closure-at-locked-outline,dc22b0f,route,7.4,0.0,11.2,,0,13166,81345
