@@ -44,7 +44,7 @@ new outline, estimates from the extraction rules       77 tracks   repair now se
                                                                    buffers more there
 region adjustment over the macro pin edges (reverted)  2,203       blocked the pins' own
                                                                    tracks
-placement density 0.64 (36651c5, this run)             25 tracks   cells spread away
+placement density 0.64 (36651c5, this run)             36 tracks   cells spread away
                                                                    from the slice pins
 =====================================================  ==========  ===================
 
