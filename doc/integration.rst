@@ -80,6 +80,53 @@ asynchronous flops of the reset synchronizers are not on a chain.
 Hand-off views
 --------------
 
-The block is handed over as GDS, a LEF abstract, Liberty timing views at the slow and fast
-corners, the final netlist, SPEF at each corner and the SDC of each mode, all built by the
-Makefile from the final database.
+``make handoff`` builds the views of two databases, each in its own folder:
+
+- ``build/handoff/base``: the signed-off layout of the flow, timed and extracted with the
+  installed kit.
+- ``build/handoff/eco``: the kit-update ECO's layout, timed and extracted with the updated kit
+  (its Liberty, with the banned cells marked ``dont_use``, and its extraction rules with the raised
+  capacitance).
+
+Each holds GDS, a LEF abstract, Liberty timing views at the slow and the fast corner (each corner
+written in a session of its own, from the SDC without its driving cell), the final netlist, SPEF
+at each corner and the SDC of each mode. ``make handoff`` fails unless the two LEF abstracts have
+the same outline, pins and obstructions; in run 018 they did (1,613 pins with 1,709 shapes, 40
+obstructions on 20 layers).
+
+**Take the ECO's views.** They describe the layout built against the updated kit; the base views
+stay for comparison with earlier chip-level timing.
+
+Kit-update ECO
+--------------
+
+The ECO changes cells and the wires that reach them, never the outline, the pins, the macros or
+the supply grid. Figures of run 018:
+
+====================================  ==========
+change                                count
+====================================  ==========
+banned cells swapped                  1,012
+of them kept as swapped               994
+cells resized by repair               211
+cells moved by legalization           243
+cells added (skew and hold buffers)   22
+cells removed                         0
+nets rerouted                         2,351
+====================================  ==========
+
+The swaps: 280 SLVT scan flops to the LVT flop of the same drive, and 732 XOR2x1 and XNOR2x1 to
+x2 of the same threshold voltage. Repair later resized 18 of the swapped cells again; they count
+among the 211 resized. Timing at the block's pins changes little; slack inside the
+block, in ps, from the ECO stage's own timing with the updated kit (both modes give the same
+worst hold end):
+
+=====================  ==================  ==================  ==================
+figure                 old kit, base       new kit, base       new kit, ECO
+=====================  ==================  ==================  ==================
+func setup, slow       +6.5                +2.3                +4.2
+shift setup, slow      +65.0               +47.4               +47.4
+hold, fast             +11.2               +11.3               +3.3
+=====================  ==================  ==================  ==================
+
+Sign-off's figures for both databases are in run 017, IR drop included.
