@@ -66,3 +66,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances
 015-kit-update-eco,8f8c410,eco,2.1,0.0,3.0,,0,13144,79807
 016-closure-at-locked-outline,dc22b0f,grt,4.4,0.0,10.0,36,,13166,79018
 016-closure-at-locked-outline,dc22b0f,route,7.4,0.0,11.2,,0,13166,81345
+018-eco-of-record,dc22b0f,eco-start,2.3,0.0,11.3,,0,13166,81345
+018-eco-of-record,dc22b0f,eco,4.2,0.0,3.3,,0,13159,81367
