@@ -7,48 +7,67 @@ FCP data frames of installed exchanges at host addresses, and folds in-order fra
 exchange into one placement descriptor. It is one flat ASAP7 block, `caprera_lro`, clocked at
 711 ps, with 48 session entries and 18 SRAM macros.
 
-![Routed layout](doc/layout.png)
+![Final layout](doc/layout.png)
 
-The routed layout: the L outline of 267.30 x 178.20 um, the tag and state SRAMs in the west arm,
-the eight payload-delay macros where the arms meet, the reorder buffer in the south-east.
+The final layout of run 016 (commit dc22b0f), drawn by `make flow-picture` from the routed
+database: the L outline of 268.92 x 179.28 um with M6 and M7 wiring shown, the tag and state SRAMs
+in the west arm, the eight payload-delay macros where the arms meet, the reorder buffer in the
+south-east, and the pin edges named.
 
-**Status: signed off.** The whole sign-off run 013, in both modes, gave SIGNOFF PASS (29 checks
-passed; frozen, antenna, rebuilt, levels and faults not applicable), and the project's own checks
-pass in CI. The kit-update ECO has not been started.
+**Status.** Two databases are built from the committed files by `make signoff`: the flow's
+layout (`caprera_lro`) and the kit-update ECO on it (`caprera_lro_eco`). Their whole sign-off of
+record is run 017; its verdicts and figures are in the table below and in `runs/signoff.csv`.
+Release 1.0 has not been made: the release run (`signoff run --release` on both) is still to do.
 
 ## Targets and results
 
-Figures come from the run named in the last column, on the commit given there; `runs/` has the
-records.
+Figures come from the run named in the last column; `runs/` has the records and `runs/runs.csv`
+the table. Runs 016 to 018 are on commit dc22b0f.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 711 ps, setup WNS >= 0 | flow: +11.3 ps routed and extracted | run 011 |
-| hold at FF | >= 0 | flow: +3.8 ps routed and extracted | run 011 |
-| sign-off setup, both modes, SS | >= 0 | +15.4 ps | run 012, 9a581fd |
-| sign-off hold, both modes, all corners | >= 0 | +3.6 ps | run 012, 9a581fd |
-| port skew at port registers | 5% of the period | 13.6 ps (limit 35.6 ps) | run 010 |
-| power on the workload | none | 193.4 mW at TT | run 012 |
-| register port clock | 200 MHz, asynchronous | constrained, crossings bounded to 711 ps | constraints/func.sdc |
-| placed instances (no fill, tap, decap) | about 85,000 | 79,796 at NUM_SESSIONS = 48 (top of 8 to 48) | run 011 |
-| SLVT share | at most 35% | 10.4% | checks/slvt_check.py on run 011 |
-| utilization | 63% of the area left by macros, halos and notch | 64.4% | checks/floorplan_check.py on run 011 |
-| signal layers | M1 to M7 | M1 to M7 (M8, M9 supply only) | checks/floorplan_check.py |
-| router violations | 0 | 0 | run 011 |
-| static IR drop per rail | at most 3% | 1.89% VDD, 2.12% VSS, bumps as 20 um pads | runs 011, 012 |
-| payload latency | exactly 16 cycles | 16 | bench `+test=workload` |
-| descriptor latency | at most 22 cycles | 12 | bench `+test=workload`, run 010 |
-| payload beats per 1000 cycles | at least 1000 | 1000 | bench `+test=workload` |
-| frame starts per 1000 cycles | at least 500 | 500 | bench `+test=workload` |
-| descriptors per 1000 cycles | at least 1000 | 1000 | bench `+test=workload` |
-| scan | 16 chains, full scan | 16 chains, 18,012 of 18,016 flops (4 asynchronous reset-synchronizer flops left off) | checks/floorplan_check.py |
+| target | specification | flow layout | ECO layout (updated kit) | source |
+|---|---|---|---|---|
+| core clock at SS, 711 ps, setup WNS | >= 0 | +7.4 ps in the flow's final report | +4.2 ps in the ECO's timing | runs 016, 018 |
+| hold at FF | >= 0 | +11.2 ps in the flow's final report | +3.3 ps in the ECO's timing | runs 016, 018 |
+| sign-off setup and hold, both modes, every corner | >= 0 | see run 017 | see run 017 | run 017 |
+| die area (the L's bounding box) | 48,212 um2 | 48,212 um2 | 48,212 um2 (outline frozen) | checks/floorplan_check.py, run 016 |
+| utilization of the rows left by macros, halos and notch | 63% | 63.1% | 63.1% | runs 016, 018 |
+| placed instances (no fill, tap, decap), macros in | about 85,000 | 81,345 at NUM_SESSIONS = 48, the top of 8 to 48 | 81,367 | runs 016, 018 |
+| SLVT share | at most 35% | 7.4% | 7.1% | checks/slvt_check.py, checks/eco_check.py |
+| banned cells of the kit update | none in the ECO layout | 1,012 (the flow uses the installed kit) | 0 | checks/eco_check.py, run 018 |
+| macros, pins, outline | unchanged by the ECO | -- | unchanged; LEF abstracts equal | checks/eco_check.py, `make handoff` |
+| signal layers | M1 to M7 | M1 to M7 (M8, M9 supply only) | as the flow | checks/floorplan_check.py |
+| router violations | 0 | 0 | 0 | runs 016, 018 |
+| global-route overflow | none named; 0 wanted | 36 tracks on 36 edges, mostly M6 at the slice pin edges | incremental route on 2,351 nets | run 016 |
+| static IR drop per rail | at most 3% | see run 017 | see run 017 | run 017 |
+| register port clock | 200 MHz, asynchronous | constrained, crossings bounded to 711 ps | as the flow | constraints/func.sdc |
+| payload latency | exactly 16 cycles | 16 | same netlist function | bench `+test=workload` |
+| descriptor latency | at most 22 cycles | 12 | -- | bench `+test=workload` |
+| payload beats, frame starts, descriptors per 1000 cycles | 1000, 500, 1000 | 1000, 500, 1000 | -- | bench `+test=workload` |
+| scan | 16 chains, full scan | 16 chains, 18,012 of 18,016 flops (4 asynchronous reset-synchronizer flops left off) | as the flow | checks/floorplan_check.py, `make scan-check` |
+
+### Open items
+
+- The locked limits give the planned size `cells` as 120,000, a figure of the synthesized and
+  placed design at NUM_SESSIONS = 48; the specification's estimate of about 85,000 placed
+  instances is not reached (81,345) because NUM_SESSIONS is at the top of its range.
+- Global-route overflow is 36 tracks, not 0, at the payload-delay slices' pin edges on M6;
+  detailed routing is clean.
+- Hold at the fast corner in the ECO layout is thin (+3.3 ps in the ECO's own timing).
+- The per-layer rise of extracted capacitance on the signed-off layout under the kit update, and
+  the ratio of the estimates to extraction before and after, have not been measured in a
+  recorded run (the plan's section "Kit update" derives them from the rules' tables only).
+- Three mutants survive (25, 30, 90); `tb/README.rst` names the lines and the reasons.
+- The counters' wrap at 2^32 runs only in the project's own bench (`tb/lro_wrap_tb.sv`), not in
+  the sign-off command's bench.
+- The sign-off command samples the design-rule deck on some windows of the die, and the SRAM
+  macros are black boxes to it (their LEF pins only).
 
 ## RTL freeze
 
-The RTL is frozen at commit 2469cce with `NUM_SESSIONS` = 48, at the outline that 63%
-utilization gives: W = 267.30 um, H = 178.20 um, the notch corner at (133.65, 89.10) um, and a
-bounding box of 47,633 um2 (the sign-off figure `die_area_um2`). A later RTL change needs a reason
-from a report, a review finding or a failing test. The plan derives the outline.
+The RTL is frozen at commit 2469cce with `NUM_SESSIONS` = 48. A later RTL change needs a reason
+from a report, a review finding or a failing test. The plan derives the outline, now
+W = 268.92 um, H = 179.28 um with the notch corner at (134.46, 89.64) um, which the locked limits
+fix as the goal on `die_area_um2`.
 
 ## Building and testing
 
@@ -59,7 +78,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the reference model's tests, the sign-off command's lock, design, bench, coverage and
 mutants checks, the four-state simulation, the flow at full size through detailed routing, the
 early sign-off on the placed design, the floorplan, SLVT and flow-result checks, the scan shift
-simulation, and the equivalence of the routed netlist with the RTL. It takes about 25 minutes.
+simulation, the equivalence of the routed netlist with the RTL, and the kit update with the ECO
+stage and its own checks. It took about 25 minutes before the ECO stage was added, which adds about
+3 minutes (run 018). The whole sign-off is not part of CI; `make signoff` runs it.
 Other targets:
 
 | target | does |
@@ -67,11 +88,13 @@ Other targets:
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow, each stage from the last whose inputs changed |
 | `make flow-picture` | pictures of the placed and the final layout |
 | `make scan-check` | shifts a pattern through all 16 chains of the routed netlist |
-| `make handoff` | GDS, LEF abstract, Liberty and SPEF at the slow and fast corners, netlist and the SDC of each mode, in build/handoff |
+| `make handoff` | for both databases: GDS, LEF abstract, Liberty and SPEF at the slow and fast corners (the ECO's with the updated kit), netlist and the SDC of each mode, in build/handoff/base and build/handoff/eco; fails unless the two abstracts agree |
+| `make kit` | derives the updated kit (banned cells, Liberty with dont_use, raised RC tables and extraction rules) into build/kit |
+| `make eco`, `make eco-checks` | the kit-update ECO on the flow's routed database, into build/eco, and its own checks (banned cells, macros, SLVT, utilization) |
 | `make bench` | the testbench runs in the simulator |
 | `make model` | the protocol models (needs Debian's `rumur`; outside CI) |
 | `make equivalence` | proves the routed netlist equal to the RTL |
-| `make signoff` | the whole sign-off run on the final layout |
+| `make signoff` | builds both databases, runs the own checks of both, then the whole sign-off of `signoff/caprera_lro.toml` and `signoff/caprera_lro_eco.toml`; `SIGNOFF_ARGS=--record` or `--release` is passed on. About 10 minutes of building and 40 minutes a level on 8 cores |
 
 The project needs, besides Debian's packages that `.ci/run` installs: OpenROAD-flow-scripts and the
 ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, Python 3 with pytest, and the machine's
