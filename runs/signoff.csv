@@ -5,16 +5,16 @@ caprera_lro,bench_descriptors_per_kcycle,1000
 caprera_lro,bench_frame_starts_per_kcycle,500
 caprera_lro,bench_payload_beats_per_kcycle,1000
 caprera_lro,bench_payload_latency_cycles,16
-caprera_lro,cell_area_um2,13155.4
-caprera_lro,core_area_um2,45727
-caprera_lro,die_area_um2,47632.9
+caprera_lro,cell_area_um2,13165.6
+caprera_lro,core_area_um2,46294.4
+caprera_lro,die_area_um2,48212
 caprera_lro,excepted_endpoints,2094
 caprera_lro,exceptions,16
-caprera_lro,hold_slack_ns,0.003565
+caprera_lro,hold_slack_ns,0.011085
 caprera_lro,max_delays_ns,0.711
 caprera_lro,period_ns,0.711
-caprera_lro,power_mw,193.382
-caprera_lro,setup_slack_ns,0.015369
+caprera_lro,power_mw,193.14
+caprera_lro,setup_slack_ns,0.012854
 caprera_lro,synth_cells,58946
 caprera_lro,timed_endpoints,77188
-caprera_lro,wire_length_um,615194
+caprera_lro,wire_length_um,629254
