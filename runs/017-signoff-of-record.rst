@@ -87,3 +87,17 @@ run's reports):
    12.1   u_lookup.resume6[5]$_DFF_P_            u_lookup.offset6[22]$_DFF_P_           u_lookup       SDFHx4_ASAP7_75t_SL 24.9, SDFHx4_ASAP7_75t_SL 0.1
    =====  =====================================  =====================================  =============  =================================================
    
+
+caprera_lro_eco (the kit-update ECO's layout, updated kit)
+-----------------------------------------------------------
+
+::
+
+   SIGNOFF PASS caprera_lro_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   slack pass setup/func/SS 0.010115 ns (at least 0), u_session.end_held_q$_SDFFE_PP0P_/QN to u_session.g_entry[36].bytes[21]$_DFF_P_/D
+   slack pass hold/func/FF 0.004214 ns (at least 0), u_lookup.lane0_base7[33]$_DFF_P_/QN to u_lookup.lane0_base7[31]$_DFF_P_/SI
+   ir pass drop/VDD 2.0354 % (at most 3), 14.2 mV at clkbuf_leaf_108_clk (26.136, 176.85)
+   ir pass drop/VSS 2.1231 % (at most 3), 14.9 mV at u_paydelay.g_slice[2].u_ram.g_64x64.u_macro (59.228, 32.064)
+
+Figures: setup +10.1 ps, hold +4.2 ps, power 193.5 mW at TT, cell area 13159 um2.
+

@@ -18,3 +18,22 @@ caprera_lro,setup_slack_ns,0.012854
 caprera_lro,synth_cells,58946
 caprera_lro,timed_endpoints,77188
 caprera_lro,wire_length_um,629254
+caprera_lro_eco,bench_cycles,4427
+caprera_lro_eco,bench_descriptor_latency_max_cycles,12
+caprera_lro_eco,bench_descriptors_per_kcycle,1000
+caprera_lro_eco,bench_frame_starts_per_kcycle,500
+caprera_lro_eco,bench_payload_beats_per_kcycle,1000
+caprera_lro_eco,bench_payload_latency_cycles,16
+caprera_lro_eco,cell_area_um2,13158.6
+caprera_lro_eco,core_area_um2,46294.4
+caprera_lro_eco,die_area_um2,48212
+caprera_lro_eco,excepted_endpoints,2094
+caprera_lro_eco,exceptions,16
+caprera_lro_eco,hold_slack_ns,0.004214
+caprera_lro_eco,max_delays_ns,0.711
+caprera_lro_eco,period_ns,0.711
+caprera_lro_eco,power_mw,193.523
+caprera_lro_eco,setup_slack_ns,0.010115
+caprera_lro_eco,synth_cells,58946
+caprera_lro_eco,timed_endpoints,77188
+caprera_lro_eco,wire_length_um,629525

@@ -17,8 +17,8 @@ south-east, and the pin edges named.
 **Status.** Two databases are built from the committed files by `make signoff`: the flow's
 layout (`caprera_lro`) and the kit-update ECO on it (`caprera_lro_eco`). Their whole sign-off of
 record is run 017, from a clean checkout of commit dc22b0f: **the flow's layout is signed off
-(SIGNOFF PASS, 28 checks passed)**; the ECO level's verdict is in the run record and
-`runs/signoff.csv`.
+(SIGNOFF PASS, 28 checks passed)**; the ECO level gave SIGNOFF PASS in the same run
+(`runs/017-signoff-of-record.rst`).
 Release 1.0 has not been made: the release run (`signoff run --release` on both) is still to do.
 
 ## Targets and results
@@ -30,7 +30,7 @@ the table. Runs 016 to 018 are on commit dc22b0f.
 |---|---|---|---|---|
 | core clock at SS, 711 ps, setup WNS | >= 0 | +7.4 ps in the flow's final report | +4.2 ps in the ECO's timing | runs 016, 018 |
 | hold at FF | >= 0 | +11.2 ps in the flow's final report | +3.3 ps in the ECO's timing | runs 016, 018 |
-| sign-off setup and hold, both modes, every corner | >= 0 | setup +12.9 ps (func, SS), hold +11.1 ps | see run 017 | run 017 |
+| sign-off setup and hold, both modes, every corner | >= 0 | setup +12.9 ps (func, SS), hold +11.1 ps | setup +10.1 ps, hold +4.2 ps | run 017 |
 | die area (the L's bounding box) | 48,212 um2 | 48,212 um2 | 48,212 um2 (outline frozen) | checks/floorplan_check.py, run 016 |
 | utilization of the rows left by macros, halos and notch | 63% | 63.1% | 63.1% | runs 016, 018 |
 | placed instances (no fill, tap, decap), macros in | about 85,000 | 81,345 at NUM_SESSIONS = 48, the top of 8 to 48 | 81,367 | runs 016, 018 |
@@ -40,8 +40,8 @@ the table. Runs 016 to 018 are on commit dc22b0f.
 | signal layers | M1 to M7 | M1 to M7 (M8, M9 supply only) | as the flow | checks/floorplan_check.py |
 | router violations | 0 | 0 | 0 | runs 016, 018 |
 | global-route overflow | none named; 0 wanted | 36 tracks on 36 edges, mostly M6 at the slice pin edges | incremental route on 2,351 nets | run 016 |
-| static IR drop per rail | at most 3% | 1.98% VDD, 2.12% VSS, bumps as 20 um pads | see run 017 | run 017 |
-| power on the workload | none | 193.1 mW at TT | see run 017 | run 017 |
+| static IR drop per rail | at most 3% | 1.98% VDD, 2.12% VSS, bumps as 20 um pads | see run 017's ir items | run 017 |
+| power on the workload | none | 193.1 mW at TT | 193.5 mW at TT | run 017 |
 | register port clock | 200 MHz, asynchronous | constrained, crossings bounded to 711 ps | as the flow | constraints/func.sdc |
 | payload latency | exactly 16 cycles | 16 | same netlist function | bench `+test=workload` |
 | descriptor latency | at most 22 cycles | 12 | -- | bench `+test=workload` |
