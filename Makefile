@@ -54,7 +54,7 @@ eco-checks: $(ECO_BUILD)/final.def
 	$(PYTHON) checks/eco_check.py $(ECO_BUILD)/final.def --start $(ECO_START)/6_final.def --banned $(KIT_DIR)/dont_use.txt
 
 # CONTINUOUS INTEGRATION
-ci: pytest quick fourstate final early checks scan-check equivalence eco eco-checks
+ci: pytest quick fourstate final early checks scan-check equivalence eco eco-checks kit-measure
 
 # WHOLE SIGN-OFF
 # Both databases from the committed files: the flow's layout, then the kit-update ECO on it. The own

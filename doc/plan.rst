@@ -307,6 +307,17 @@ estimates and the extraction consistent in the same way: one table of factors pe
 
 The extractor books part of the coupling between wires on two layers from the lower wire's
 table. With the own-layer rule, nets that lie on M6 and M7 therefore rise by about 8.4%
-rather than 8.0%. That figure comes from reading the rules' tables; the per-layer rise of extracted
-capacitance on the signed-off layout, and the ratio of the estimates to extraction before and after,
-have not been measured in a recorded run and stay open.
+rather than 8.0%. That figure comes from reading the rules' tables.
+
+``make kit-measure`` (``eco/measure.tcl``, ``eco/measure.py``) measures the update on the ECO's
+start, the signed-off routed layout. It extracts the layout with the old and the new rules, and
+once more for each of M1 to M7 with only that layer's tables doubled (``measure.py rules``, which
+calls the kit script's own rules scaler); the difference is the capacitance that the layer's
+tables give. It also writes the placement estimate of the same nets from each kit's RC tables and
+rules, as the flow's steps before routing make it. The check fails when a routed layer's share
+rises by other than its factor (0.2% tolerance), when the total rises by other than the mix of
+the factors, when the probes leave over 0.5% of the total unresolved, or when the estimate against
+extraction moves by more than the spread of the factors (3.7%); ``tests/test_measure.py`` plants
+each of these faults. Run 019 has the table: M2 to M5 rise by 1.1200 and M6 and M7 by 1.0800,
+M1 carries no routed wire, the total rises by 1.1082, and the placement estimate against
+extraction goes from 0.9949 to 0.9933 of the extracted total (-0.16%).

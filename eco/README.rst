@@ -97,3 +97,16 @@ Limits of the script
   the run then fails and those nets' wires must be destroyed as well.
 - The skew step delays whole groups of late registers on one leaf net by one buffer. A register
   that misses by more than one buffer's delay is left to the repair.
+
+The update measured on the layout
+---------------------------------
+
+``make kit-measure`` runs ``measure.tcl`` in 16 short router sessions on the ECO's start: one
+extraction with the old rules and one with the new, each also writing the placement estimate from
+that kit's RC tables and the routed length by layer, and one for each kit and each of M1 to M7 with
+that layer's tables doubled (rules written by ``measure.py rules`` through the kit script's own
+scaler). ``measure.py table`` takes each layer's share as the difference that doubling made and
+writes ``build/measure/layers.txt``. It fails when a routed layer's share rises by other than its
+factor, when the total does not follow the mix of the factors, when the probes leave over 0.5% of
+the total unresolved, or when the estimate against extraction moves by more than the spread of the
+factors. ``tests/test_measure.py`` plants each fault in hand-written SPEF files.

@@ -71,3 +71,32 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def
 	$(call eco_timed,$(ECO_ORFS) do-gds > $(ECO_BUILD)/gds.log 2>&1,gds) \
 	  || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
 	cp $(ECO_RESULTS)/6_final.gds $@
+
+# KIT UPDATE MEASURED ON THE START
+# The ECO's start is extracted with the old and the new rules, and once more for each changed layer with
+# that layer's tables doubled, so that each layer's share of the capacitance and its rise can be read.
+# The first two sessions also write the placement estimate from each kit's RC tables and rules.
+MEASURE_DIR ?= $(FLOW_ROOT)/build/measure
+MEASURE_LAYERS = M1 M2 M3 M4 M5 M6 M7
+MEASURE_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+measure_session = env ECO_THREADS=$(ECO_THREADS) ECO_KIT=$(KIT_DIR) ECO_MACROS="$(MACRO_NAMES)" PLATFORM_DIR=$(PLATFORM_DIR) \
+  MEASURE_DB=$(ECO_START)/6_final.odb MEASURE_RULES=$(2) MEASURE_SPEF=$(MEASURE_DIR)/$(1).spef $(3) \
+  $(pin_cpus) $(PNR_EXE) -exit $(FLOW_ROOT)/eco/measure.tcl < /dev/null > $(MEASURE_DIR)/$(1).log 2>&1 \
+  || { tail -20 $(MEASURE_DIR)/$(1).log; exit 1; }
+measure_estimate = MEASURE_ESTIMATE=$(PNR_LAYER_PARASITICS) MEASURE_ESTIMATE_SPEF=$(MEASURE_DIR)/$(1)_estimate.spef \
+  MEASURE_LIB_DIR=$(2) MEASURE_RC_DIR=$(3)
+
+.PHONY: kit-measure
+kit-measure: $(MEASURE_DIR)/layers.txt
+
+$(MEASURE_DIR)/layers.txt: $(KIT_DIR)/kit.json $(ECO_START)/6_final.odb $(FLOW_ROOT)/eco/measure.tcl \
+  $(FLOW_ROOT)/eco/measure.py $(FLOW_ROOT)/eco/scenes.tcl $(PNR_LAYER_PARASITICS)
+	rm -rf $(MEASURE_DIR) && mkdir -p $(MEASURE_DIR)
+	$(PYTHON) $(FLOW_ROOT)/eco/measure.py rules --old $(PLATFORM_DIR)/rcx_patterns.rules \
+	  --new $(KIT_DIR)/rcx_patterns.rules --lef $(MEASURE_TECH_LEF) --out $(MEASURE_DIR) > /dev/null
+	$(call measure_session,old,$(PLATFORM_DIR)/rcx_patterns.rules,$(call measure_estimate,old,$(PLATFORM_DIR)/lib/NLDM,$(PLATFORM_DIR)))
+	$(call measure_session,new,$(KIT_DIR)/rcx_patterns.rules,$(call measure_estimate,new,$(KIT_DIR)/lib,$(KIT_DIR)))
+	@echo "probe extractions: one a kit and layer, in $(MEASURE_DIR)"; $(foreach kit,old new,$(foreach layer,$(MEASURE_LAYERS),\
+	  $(call measure_session,probe_$(kit)_$(layer),$(MEASURE_DIR)/probe_$(kit)_$(layer).rules,);))
+	$(PYTHON) $(FLOW_ROOT)/eco/measure.py table --dir $(MEASURE_DIR) --old-rc $(PLATFORM_DIR)/setRC.tcl \
+	  --new-rc $(KIT_DIR)/setRC.tcl --out $@.tmp && mv $@.tmp $@

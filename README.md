@@ -56,9 +56,6 @@ the table. Runs 016 to 018 are on commit dc22b0f.
 - Global-route overflow is 36 tracks, not 0, at the payload-delay slices' pin edges on M6;
   detailed routing is clean.
 - Hold at the fast corner in the ECO layout is thin (+3.3 ps in the ECO's own timing).
-- The per-layer rise of extracted capacitance on the signed-off layout under the kit update, and
-  the ratio of the estimates to extraction before and after, have not been measured in a
-  recorded run (the plan's section "Kit update" derives them from the rules' tables only).
 - Three mutants survive (25, 30, 90); `tb/README.rst` names the lines and the reasons.
 - The counters' wrap at 2^32 runs only in the project's own bench (`tb/lro_wrap_tb.sv`), not in
   the sign-off command's bench.
@@ -82,8 +79,8 @@ It runs the reference model's tests, the sign-off command's lock, design, bench,
 mutants checks, the four-state simulation, the flow at full size through detailed routing, the
 early sign-off on the placed design, the floorplan, SLVT and flow-result checks, the scan shift
 simulation, the equivalence of the routed netlist with the RTL, and the kit update with the ECO
-stage and its own checks. It took about 25 minutes before the ECO stage was added, which adds about
-3 minutes (run 018). The whole sign-off is not part of CI; `make signoff` runs it.
+stage, its own checks and the kit update's measurement by layer. CI's run of commit e248ded, which
+had all but the measurement, took 1,659 s; the measurement adds about 2 minutes (run 019). The whole sign-off is not part of CI; `make signoff` runs it.
 Other targets:
 
 | target | does |
@@ -94,6 +91,7 @@ Other targets:
 | `make handoff` | for both databases: GDS, LEF abstract, Liberty and SPEF at the slow and fast corners (the ECO's with the updated kit), netlist and the SDC of each mode, in build/handoff/base and build/handoff/eco; fails unless the two abstracts agree |
 | `make kit` | derives the updated kit (banned cells, Liberty with dont_use, raised RC tables and extraction rules) into build/kit |
 | `make eco`, `make eco-checks` | the kit-update ECO on the flow's routed database, into build/eco, and its own checks (banned cells, macros, SLVT, utilization) |
+| `make kit-measure` | extracts the ECO's start with the old and the new kit and with each layer's tables doubled, and fails unless each routed layer's capacitance rises by its factor and the estimate keeps its ratio to extraction (run 019; about 2 minutes) |
 | `make bench` | the testbench runs in the simulator |
 | `make model` | the protocol models (needs Debian's `rumur`; outside CI) |
 | `make equivalence` | proves the routed netlist equal to the RTL |
