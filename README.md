@@ -15,11 +15,12 @@ in the west arm, the eight payload-delay macros where the arms meet, the reorder
 south-east, and the pin edges named.
 
 **Status.** Two databases are built from the committed files by `make signoff`: the flow's
-layout (`caprera_lro`) and the kit-update ECO on it (`caprera_lro_eco`). Their whole sign-off of
-record is run 017, from a clean checkout of commit dc22b0f: **the flow's layout is signed off
-(SIGNOFF PASS, 28 checks passed)**; the ECO level gave SIGNOFF PASS in the same run
-(`runs/017-signoff-of-record.rst`).
-Release 1.0 has not been made: the release run (`signoff run --release` on both) is still to do.
+layout (`caprera_lro`) and the kit-update ECO on it (`caprera_lro_eco`). **Release 1.0 is commit
+e248ded**: `signoff run --release` gave SIGNOFF PASS at both levels (29 and 30 checks passed, the
+figures equal to the record) in run 020, from a clean checkout with an empty build folder
+(`runs/020-release-1.0.rst`). The sign-off of record, which wrote `runs/signoff.csv`, is run 017
+(commit dc22b0f, same design files). Later commits add only the kit update's measurement by layer
+(run 019) and documents.
 
 ## Targets and results
 
@@ -30,11 +31,12 @@ the table. Runs 016 to 018 are on commit dc22b0f.
 |---|---|---|---|---|
 | core clock at SS, 711 ps, setup WNS | >= 0 | +7.4 ps in the flow's final report | +4.2 ps in the ECO's timing | runs 016, 018 |
 | hold at FF | >= 0 | +11.2 ps in the flow's final report | +3.3 ps in the ECO's timing | runs 016, 018 |
-| sign-off setup and hold, both modes, every corner | >= 0 | setup +12.9 ps (func, SS), hold +11.1 ps | setup +10.1 ps, hold +4.2 ps | run 017 |
+| sign-off setup and hold, both modes, every corner | >= 0 | setup +12.9 ps (func, SS), hold +11.1 ps | setup +10.1 ps, hold +4.2 ps | runs 017, 020 |
 | die area (the L's bounding box) | 48,212 um2 | 48,212 um2 | 48,212 um2 (outline frozen) | checks/floorplan_check.py, run 016 |
 | utilization of the rows left by macros, halos and notch | 63% | 63.1% | 63.1% | runs 016, 018 |
 | placed instances (no fill, tap, decap), macros in | about 85,000 | 81,345 at NUM_SESSIONS = 48, the top of 8 to 48 | 81,367 | runs 016, 018 |
 | SLVT share | at most 35% | 7.4% | 7.1% | checks/slvt_check.py, checks/eco_check.py |
+| wire capacitance of the kit update, by layer | +12% M1 to M5, +8% M6 and M7 | -- | extracted share of M2 to M5 x1.1200, M6 and M7 x1.0800 (M1 has no routed wire); estimate against extraction 0.9949 before, 0.9933 after | run 019 |
 | banned cells of the kit update | none in the ECO layout | 1,012 (the flow uses the installed kit) | 0 | checks/eco_check.py, run 018 |
 | macros, pins, outline | unchanged by the ECO | -- | unchanged; LEF abstracts equal | checks/eco_check.py, `make handoff` |
 | signal layers | M1 to M7 | M1 to M7 (M8, M9 supply only) | as the flow | checks/floorplan_check.py |
