@@ -41,7 +41,7 @@ the table. Runs 016 to 018 are on commit dc22b0f.
 | macros, pins, outline | unchanged by the ECO | -- | unchanged; LEF abstracts equal | checks/eco_check.py, `make handoff` |
 | signal layers | M1 to M7 | M1 to M7 (M8, M9 supply only) | as the flow | checks/floorplan_check.py |
 | router violations | 0 | 0 | 0 | runs 016, 018 |
-| global-route overflow | none named; 0 wanted | 36 tracks on 36 edges, mostly M6 at the slice pin edges | incremental route on 2,351 nets | run 016 |
+| global-route overflow | none named; 0 wanted | 36 tracks on 36 edges, horizontal M6 over and beside the payload-delay macros | incremental route on 2,351 nets | runs 016, 021 |
 | static IR drop per rail | at most 3% | 1.98% VDD, 2.12% VSS, bumps as 20 um pads | see run 017's ir items | run 017 |
 | power on the workload | none | 193.1 mW at TT | 193.5 mW at TT | run 017 |
 | register port clock | 200 MHz, asynchronous | constrained, crossings bounded to 711 ps | as the flow | constraints/func.sdc |
@@ -55,8 +55,9 @@ the table. Runs 016 to 018 are on commit dc22b0f.
 - The locked limits give the planned size `cells` as 120,000, a figure of the synthesized and
   placed design at NUM_SESSIONS = 48; the specification's estimate of about 85,000 placed
   instances is not reached (81,345) because NUM_SESSIONS is at the top of its range.
-- Global-route overflow is 36 tracks, not 0, at the payload-delay slices' pin edges on M6;
-  detailed routing is clean.
+- Global-route overflow is 36 tracks, not 0: horizontal M6 edges over and beside the payload-delay
+  macros, whose layouts leave M6 as the only horizontal layer across them (run 021); every edge
+  has free tracks beyond the 25% reserve, and detailed routing is clean.
 - Hold at the fast corner in the ECO layout is thin (+3.3 ps in the ECO's own timing).
 - Three mutants survive (25, 30, 90); `tb/README.rst` names the lines and the reasons.
 - The counters' wrap at 2^32 runs only in the project's own bench (`tb/lro_wrap_tb.sv`), not in
