@@ -27,6 +27,13 @@ obstruct M1 to M4, so a horizontal route across the row has M6 alone (M2 and M4 
 horizontal layers). Over a macro an M6 gcell edge holds 6 tracks after the adjustment, and the
 usage is 7. The cause is the horizontal traffic across the slice row, not the pin edges themselves.
 
+The 118 nets that the report names on edges in the slice row (x 25 to 140 um, y 15 to 50 um) were
+read from the routed database, pin by pin. Most run from the receive data registers and their
+logic west of slice 0 (x 3 to 27 um) to the write data pins of slices 1 to 7 or to cells in the
+channels at x 40 to 44, 65 to 70, 91 and 117 to 122 um; a few are the shared write and read
+address nets of the slices and scan enables. The payload enters at the west and fans out east
+over the row, so each macro further east is crossed by the data of every slice beyond it.
+
 Tries
 -----
 
