@@ -130,3 +130,79 @@ hold, fast             +11.2               +11.3               +3.3
 =====================  ==================  ==================  ==================
 
 Sign-off's figures for both databases are in run 017, IR drop included.
+
+Spare gates
+-----------
+
+The layout keeps clusters of spare gates for metal-only changes. ``flow/spare_cells.tcl`` places
+them after global placement, one cluster on every point of a 30 um grid that lies in a row and
+more than 4 um from a macro. Every gate input is tied low and every output is left open. There is
+no spare flop and no tie-high cell. Both layouts hold the same cells at the same places:
+
+=======================  =====  ===========
+master (RVT)             count  per cluster
+=======================  =====  ===========
+``NAND2x1``              19     1
+``NOR2x1``               19     1
+``AOI22x1``              19     1
+``OAI22x1``              19     1
+``INVx1``                19     1
+``BUFx2``                19     1
+``TIELOx1``              209    11
+=======================  =====  ===========
+
+Each cluster was placed with one tie cell (``spare_<n>_tie``). In the routed layout the NAND2, INV
+and BUF inputs are still on it, while each input of the NOR2, AOI22 and OAI22 gates has a tie cell
+of its own (``spare_<n>_<gate>_<k>``, marked in the DEF as added by timing repair). Every gate and
+every tie cell is still free in both layouts, so the kit-update ECO used none of them.
+
+The clusters stand in three row bands. A cluster's place is the mean of its cells' centres, about
+3 um east of its grid point.
+
+================  ========  ==========================================================
+band (y, um)      clusters  x of the clusters (um)
+================  ========  ==========================================================
+17.2 to 17.5      0 to 4    20.5, 140.6, 170.4, 200.3, 230.4
+47.2 to 47.4      5 to 9    20.5, 140.4, 170.7, 200.5, 230.4
+77.2 to 77.5      10 to 18  20.5, 50.5, 80.5, 110.4, 140.7, 170.6, 200.6, 230.5, 260.4
+above 89.64       none
+================  ========  ==========================================================
+
+Of the 39 grid points in rows, 20 were skipped. In the two lower bands the payload-delay macros
+(x 29 to 132 um) take three points each and the reorder buffer (x 241 to 267 um) one. In the upper
+half of the west arm every grid point falls on a tag or state SRAM or within its 4 um, so that
+part of the block has no cluster at all.
+
+We measured the distance from every logic cell (standard cells other than fill, decap, taps and
+spare cells) to the nearest cluster, as rectilinear wire from the cell's centre to the cluster's
+place. The figures come from ``make -f Makefile -f checks/spares.mk spare-inventory`` on commit
+d19f3b3, which read the flow's and the ECO's routed DEFs as built from the design files of release
+1.0 (commit e248ded), with 81,345 and 81,367 placed instances as in runs 016 and 018. The tables
+are in ``build/spares/inventory.txt``.
+
+=======================  ===============  ==========
+figure                   flow's layout    ECO layout
+=======================  ===============  ==========
+logic cells              81,004           81,026
+within 15 um             39.2%            39.2%
+median                   17.3 um          17.3 um
+90th percentile          38.6 um          38.6 um
+99th percentile          94.1 um          94.1 um
+largest                  114.5 um         114.5 um
+=======================  ===============  ==========
+
+The farthest cell in both layouts is ``u_lookup.held_key[16]$_DFF_P_`` (SDFHx1) at
+(65.53, 176.99) um, at the north edge in the channel between two tag SRAMs. Its nearest cluster is cluster 11 at
+(50.53, 77.48) um, 114.5 um of wire away (100.6 um in a straight line). About 2.3% of the logic
+(1,869 cells in the flow's layout) lies more than 70 um from a cluster.
+
+**The spare-cell script and the design plan (Room for the kit update) intend a gate within about
+15 um of any logic, and that is not what was placed.** Only 39.2% of the logic has a cluster
+within 15 um. A full 30 um grid would already leave points 15 um off in each axis, which is
+30 um of wire, and the skipped grid points leave the SRAM area of the west arm with none.
+
+For a metal-only change this bounds the wire, because no cell can move. A gate taken from the
+nearest cluster can be up to 114.5 um from the logic it joins, and every input and output
+connected to it needs that much wire, plus the router's detours around the macros. Logic in the
+upper half of the west arm takes its gates from the band at y = 77 um, up to 100 um south of it, so
+a change there must be timed with wire of that length on each connection to a spare gate.
