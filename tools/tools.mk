@@ -21,3 +21,7 @@ PNR_ROUTE_REPAIR ?= $(TOOLS_DIR)/route_repair.tcl
 # SIMULATION
 # The four-state simulator runs the testbench with unknowns kept, which the two-state bench build cannot show.
 run_fourstate = tools/fourstate.sh
+
+# The netlist simulations build their scan shift with the simulator's Verilator-compatible command,
+# which builds the routed netlist in seconds where Verilator takes about a minute and a half.
+SIMS_VERILATOR ?= poppy verilate
