@@ -91,6 +91,8 @@ Other targets:
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow, each stage from the last whose inputs changed |
 | `make flow-picture` | pictures of the placed and the final layout |
 | `make scan-check` | shifts a pattern through all 16 chains of the routed netlist |
+| `make netlist-sims` | runs the scan shift through all 16 chains and the four-state reset and workload runs on the routed netlist of each level (flow and ECO). The four-state runs fail on any unknown `xi_ready`, `pay_tvalid`, `pay_tlast`, `pay_tdest`, `desc_valid` or `reg_ack` after reset. `netlist-sims-flow` and `netlist-sims-eco` run one level, in about 15 s each (run 022) |
+| `make netlist-sims-faults` | plants a cut chain, a swapped chain, a floating `pay_tlast` and a stuck `pay_tdest` in copies of the flow's netlist, and fails unless each fails its check (about 25 s) |
 | `make handoff` | for both databases: GDS, LEF abstract, Liberty and SPEF at the slow and fast corners (the ECO's with the updated kit), netlist and the SDC of each mode, in build/handoff/base and build/handoff/eco; fails unless the two abstracts agree |
 | `make kit` | derives the updated kit (banned cells, Liberty with dont_use, raised RC tables and extraction rules) into build/kit |
 | `make eco`, `make eco-checks` | the kit-update ECO on the flow's routed database, into build/eco, and its own checks (banned cells, macros, SLVT, utilization) |
@@ -118,7 +120,7 @@ tools; `tools/README.rst` names them, their versions and the steps they run.
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | floorplan, macro, pin, power grid, scan, clock tree and repair scripts, and the flow settings |
 | `tools/` | everything that names the team's EDA tools |
-| `checks/` | the project's own checks of floorplan, scan and SLVT targets |
+| `checks/` | the project's own checks of floorplan, scan and SLVT targets, and the netlist simulations of each level |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | the plan, the interface specification, the design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
