@@ -9,6 +9,7 @@ include tools/equivalence.mk
 include protocol.mk
 include eco/kit.mk
 include eco/eco.mk
+include eco/nvme.mk
 include flow/handoff.mk
 
 SIGNOFF_CONFIG := signoff/caprera_lro.toml
