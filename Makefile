@@ -9,14 +9,16 @@ include tools/equivalence.mk
 include protocol.mk
 include eco/kit.mk
 include eco/eco.mk
-include eco/nvme.mk
 include flow/handoff.mk
+include checks/checks.mk
+include checks/spares.mk
+include eco/nvme.mk
 
 SIGNOFF_CONFIG := signoff/caprera_lro.toml
 SIGNOFF_CORES ?= 8
 PYTHON ?= python3
 
-.PHONY: ci bench pytest quick early checks eco-checks fourstate signoff
+.PHONY: ci bench pytest quick early checks eco-checks nvme-checks fourstate signoff
 
 # SIMULATION
 bench:
@@ -55,17 +57,27 @@ eco-checks: $(ECO_BUILD)/final.def
 	$(PYTHON) checks/eco_check.py $(ECO_BUILD)/final.def --start $(ECO_START)/6_final.def --banned $(KIT_DIR)/dont_use.txt
 
 # CONTINUOUS INTEGRATION
-ci: pytest quick fourstate final early checks scan-check equivalence eco eco-checks kit-measure
+ci: pytest quick fourstate final early checks scan-check equivalence eco eco-checks kit-measure \
+  nvme nvme-checks nvme-equivalence netlist-sims netlist-sims-faults
+
+# OWN CHECKS ON THE RELEASE 1.1 ECO
+# The kit-update ECO's checks hold too, and no cell may differ from its layout.
+nvme-checks: $(NVME_BUILD)/final.def
+	$(PYTHON) checks/eco_check.py $(NVME_BUILD)/final.def --start $(ECO_BUILD)/final.def --banned $(KIT_DIR)/dont_use.txt
 
 # WHOLE SIGN-OFF
-# Both databases from the committed files: the flow's layout, then the kit-update ECO on it. The own
-# checks run first; each level is then signed off, the second also when the first fails, and make
-# fails if either does. SIGNOFF_ARGS passes --record or --release.
+# Every database from the committed files: the flow's layout, the kit-update ECO on it, and the release
+# 1.1 ECO on that. The own checks and the netlist simulations of every level run first; each level is
+# then signed off, the later ones also when an earlier one fails, and make fails if any does.
+# SIGNOFF_ARGS passes --record or --release.
 SIGNOFF_ECO_CONFIG := signoff/caprera_lro_eco.toml
+SIGNOFF_NVME_CONFIG := signoff/caprera_lro_nvme.toml
 SIGNOFF_ARGS ?=
 
-signoff: checks eco eco-checks
+signoff: checks eco eco-checks nvme nvme-checks
 	status=0; \
+	$(MAKE) --no-print-directory netlist-sims || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_NVME_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

@@ -57,6 +57,8 @@ $(ECO_BUILD)/final.def: $(KIT_DIR)/kit.json $(ECO_START)/6_final.odb $(ECO_SCRIP
 	  cat $(ECO_BUILD)/figures_old_kit.txt $(ECO_BUILD)/figures_new_kit.txt; } > $(ECO_BUILD)/figures.txt
 	cat $(ECO_BUILD)/figures.txt $(ECO_BUILD)/changes.txt
 
+$(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.def
+
 # GDS
 # The flow's own merge streams the DEF with the platform's cell layouts and the macro stubs.
 ECO_ORFS = $(pin_cpus) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

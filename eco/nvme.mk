@@ -63,6 +63,8 @@ $(NVME_BUILD)/final.def: $(NVME_BUILD)/patch.tcl $(ECO_BUILD)/final.def $(FLOW_R
 	  cat $(NVME_BUILD)/figures.txt; } > $(NVME_BUILD)/figures_table.txt
 	cat $(NVME_BUILD)/changes.txt $(NVME_BUILD)/figures_table.txt
 
+$(NVME_BUILD)/final.v $(NVME_BUILD)/final.spef: $(NVME_BUILD)/final.def
+
 # Which wires and vias differ from the start, layer by layer; fails if any cell differs.
 $(NVME_BUILD)/masks.txt: $(NVME_BUILD)/final.def $(FLOW_ROOT)/eco/nvme_masks.py
 	$(PYTHON) $(FLOW_ROOT)/eco/nvme_masks.py $(ECO_BUILD)/final.def $< --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef > $@.tmp \
@@ -92,3 +94,9 @@ nvme-equivalence: $(NVME_BUILD)/final.def
 	  EQUIVALENCE_NETLIST=$(NVME_BUILD)/final.v EQUIVALENCE_DIR=$(NVME_BUILD)/eqcheck \
 	  EQUIVALENCE_THREADS=$(EQUIVALENCE_THREADS) EQUIVALENCE_BUDGET_S=$(EQUIVALENCE_BUDGET_S) \
 	  $(EQUIVALENCE_SCRIPT)
+
+# NETLIST SIMULATIONS
+# The scan shift and the four-state runs on the routed netlist, with the patched bench, which adds
+# FC-NVMe traffic to the reset run.
+SIMS_TESTS_nvme = resets nvme_mixed
+$(eval $(call netlist_level,nvme,$(NVME_BUILD)/final.v,$(NVME_SRC)))
