@@ -11,6 +11,10 @@ CLEAR_CYCLES = 256
 INSTALL_CLOSE_DELAY = 3
 COUNTER_LATENCY = 24
 
+# TYPE values of candidate frames by release
+CANDIDATE_TYPES = {"1.0": (0x08,), "1.1": (0x08, 0x28)}
+DEFAULT_RELEASE = "1.0"
+
 MASK16 = (1 << 16) - 1
 MASK22 = (1 << 22) - 1
 MASK32 = (1 << 32) - 1
@@ -51,7 +55,7 @@ class Header:
         self.end_sequence = False
 
 
-def parse_header(data, complete=True):
+def parse_header(data, complete=True, types=CANDIDATE_TYPES[DEFAULT_RELEASE]):
     header = Header()
     size = len(data)
 
@@ -81,7 +85,7 @@ def parse_header(data, complete=True):
     else:
         # A frame cut by a reset has no known end, so every byte seen is payload.
         header.n = 1 << 30
-    if not (r_ctl == 0x01 and fc_type == 0x08 and df_ctl == 0x00 and f_ctl & 0x8 and header.n >= 1):
+    if not (r_ctl == 0x01 and fc_type in types and df_ctl == 0x00 and f_ctl & 0x8 and header.n >= 1):
         return header
 
     header.candidate = True
@@ -125,10 +129,10 @@ class Frame:
             return None
         return max(self.start + 7, self.last + 5)
 
-    def finish(self, complete):
+    def finish(self, complete, types):
         data = b"".join(beat[1][:bin(beat[2]).count("1")] for beat in self.beats)
         self.length = len(data)
-        self.header = parse_header(data, complete)
+        self.header = parse_header(data, complete, types)
 
 
 class Session:
@@ -257,13 +261,16 @@ class WireDriver:
 
 
 class Engine:
-    def __init__(self, cycles, rx, xi, writes=(), resets=(), sessions=NUM_SESSIONS):
+    def __init__(self, cycles, rx, xi, writes=(), resets=(), sessions=NUM_SESSIONS, release=DEFAULT_RELEASE):
+        if release not in CANDIDATE_TYPES:
+            raise ModelError("unknown release %r" % release)
         self.cycles = cycles
         self.rx = rx
         self.xi = xi
         self.writes = sorted(writes, key=lambda item: item[0])
         self.resets = sorted(resets)
         self.session_count = sessions
+        self.candidate_types = CANDIDATE_TYPES[release]
 
     # RECEIVE FRAMING
 
@@ -280,7 +287,7 @@ class Engine:
             in_reset = reset_index < len(self.resets) and cycle >= self.resets[reset_index][0]
             if in_reset:
                 if current is not None:
-                    current.finish(False)
+                    current.finish(False, self.candidate_types)
                     frames.append(current)
                     current = None
                 dropping = True
@@ -302,11 +309,11 @@ class Engine:
             current.beats.append((cycle, data, keep, last))
             if last:
                 current.last = cycle
-                current.finish(True)
+                current.finish(True, self.candidate_types)
                 frames.append(current)
                 current = None
         if current is not None:
-            current.finish(False)
+            current.finish(False, self.candidate_types)
             frames.append(current)
         return frames
 

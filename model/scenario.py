@@ -4,7 +4,7 @@ import json
 from . import frames as framing
 from . import install as messages
 from .engine import (Engine, MessageDriver, WireDriver, ModelError, REGISTER_INDEX, COUNTERS,
-                     COUNTER_LATENCY, PAYLOAD_DELAY, NUM_SESSIONS)
+                     COUNTER_LATENCY, PAYLOAD_DELAY, NUM_SESSIONS, DEFAULT_RELEASE)
 from .ordering import ReadyTrace, resolve
 
 RESET_ACT_MAX = 3
@@ -145,7 +145,7 @@ def run_once(case, beats, writes, resets, ready):
     else:
         driver = MessageDriver(install_messages(case))
     engine = Engine(cycles, beats, driver, writes, resets,
-                    number(case.get("sessions", NUM_SESSIONS))).run()
+                    number(case.get("sessions", NUM_SESSIONS)), case.get("release", DEFAULT_RELEASE)).run()
     lost_events, take_events = resolve(engine.descriptors, resets, ready)
 
     pay = {cycle: (data.hex(), keep, int(last), user, dest)

@@ -14,7 +14,7 @@ from model import install as messages  # noqa: E402
 from model.check import compare  # noqa: E402
 from model import engine as engine_module  # noqa: E402
 from model.engine import (Engine, MessageDriver, WireDriver, REGISTER_INDEX, BREAK_CLOSE, FRAME_CLOSE,  # noqa: E402
-                          TABLE_CLOSE, TIMEOUT, INSTALL, SINGLE, END)
+                          TABLE_CLOSE, TIMEOUT, INSTALL, SINGLE, END, CANDIDATE_TYPES, ModelError, parse_header)
 from model.ordering import ReadyTrace, resolve  # noqa: E402
 from model.engine import unpack_descriptor  # noqa: E402
 from model import scenario  # noqa: E402
@@ -95,6 +95,34 @@ def test_case_rejects_old_reading(results, name, group, position, values):
     assert compare(case_result(results, path), spoiled)
 
 
+NVME_CASES = ["nvme_closes", "nvme_both_types", "nvme_types"]
+
+
+@pytest.mark.parametrize("name", NVME_CASES)
+def test_nvme_case_fails_with_release_10_rule(name):
+    case = load(ROOT / "tests" / "cases" / (name + ".json"))
+    assert case["release"] == "1.1"
+    del case["release"]
+    assert compare(run_case(case), case["expect"])
+
+
+def test_release_10_is_default():
+    nvme = framing.build_frame(n=60, fc_type=0x28)
+    fcp = framing.build_frame(n=60)
+    assert not parse_header(nvme).candidate
+    assert parse_header(fcp).candidate
+    assert parse_header(nvme, types=CANDIDATE_TYPES["1.1"]).candidate
+    case = load(ROOT / "tests" / "cases" / "close_reasons.json")
+    assert "release" not in case
+    case["release"] = "1.1"
+    assert not compare(run_case(case), case["expect"])
+
+
+def test_unknown_release_is_refused():
+    with pytest.raises(ModelError):
+        Engine(10, {}, WireDriver(()), release="1.2")
+
+
 def test_case_rejects_model_with_old_install_close(monkeypatch):
     monkeypatch.setattr(engine_module, "INSTALL_CLOSE_DELAY", 2)
     for name in ("aggregation_off", "close_install", "tie_order"):
@@ -158,10 +186,14 @@ def test_fill_is_inside_crc():
 
 # RANDOM TRAFFIC
 
+NVME_SEEDS = [100, 101, 102, 103]
+
+
 class Traffic:
     def __init__(self, seed):
         rng = random.Random(seed)
         self.rng = rng
+        self.release = "1.1" if seed in NVME_SEEDS else "1.0"
         self.dense = seed % 3 == 0
         self.frames = []
         self.messages = []
@@ -230,14 +262,28 @@ class Traffic:
         else:
             n = rng.choice([1, 4 - fill, 30, 60, 60, 60, 60, 150, 150, 600, 600, 2200])
         n = max(1, n)
+        end_sequence = rng.random() < 0.08
+        tagged = rng.random() < 0.3
+        crc = "bad" if rng.random() < 0.04 else "good"
+        other = rng.random() < 0.03
         frame = framing.build_frame(
             s_id=key[0], ox_id=key[1], rx_id=key[2], seq_id=state["seq_id"], seq_cnt=state["seq_cnt"] & 0xFFFF,
-            ro=state["ro"] & 0xFFFFFFFF, n=n, fill=fill, end_sequence=rng.random() < 0.08,
-            tagged=rng.random() < 0.3, crc="bad" if rng.random() < 0.04 else "good",
-            fc_type=0x09 if rng.random() < 0.03 else 0x08, seed=rng.randrange(256))
+            ro=state["ro"] & 0xFFFFFFFF, n=n, fill=fill, end_sequence=end_sequence, tagged=tagged, crc=crc,
+            fc_type=self.frame_type(key, other), seed=rng.randrange(256))
         state["seq_cnt"] += 1
         state["ro"] += n
         return framing.to_beats(frame)
+
+    # Release 1.1 traffic gives every second key FC-NVMe frames, and the first key both types.
+    def frame_type(self, key, other):
+        if self.release == "1.0":
+            return 0x09 if other else 0x08
+        base = 0x28 if self.keys.index(key) % 2 else 0x08
+        if key == self.keys[0]:
+            base = self.rng.choice((0x08, 0x28))
+        if other:
+            return base ^ (1 << self.rng.choice((0, 1, 2, 3, 4, 6, 7)))
+        return base
 
     def run(self):
         receive = {}
@@ -250,13 +296,13 @@ class Traffic:
         for first, end in self.disabled:
             writes += [(first, REGISTER_INDEX["CONTROL"], 0), (end, REGISTER_INDEX["CONTROL"], 1)]
         ready = ReadyTrace(self.low, self.end)
-        engine = Engine(self.end, receive, MessageDriver(self.messages), writes).run()
+        engine = Engine(self.end, receive, MessageDriver(self.messages), writes, release=self.release).run()
         resolve(engine.descriptors, [], ready)
         self.receive = receive
         return engine
 
 
-SEEDS = list(range(24))
+SEEDS = list(range(24)) + NVME_SEEDS
 
 
 @pytest.fixture(scope="module")
@@ -483,6 +529,47 @@ def test_lost_flag_follows_loss(traffic, seed):
     assert not lost_flag_problems(engine.descriptors)
 
 
+def frame_type(frame):
+    return frame.beats[0][1][frame.header.fc + 8]
+
+
+def is_fcoe(frame):
+    data = frame.beats[0][1]
+    ethertype = int.from_bytes(data[12:14], "big")
+    if ethertype == framing.ETHERTYPE_VLAN:
+        ethertype = int.from_bytes(data[16:18], "big")
+    return ethertype == framing.ETHERTYPE_FCOE
+
+
+def type_problems(engine, types):
+    return ["frame at %d placed with TYPE 0x%02x" % (frame.start, frame_type(frame))
+            for frame in engine.frames if frame.placed and frame_type(frame) not in types]
+
+
+@pytest.mark.parametrize("seed", SEEDS)
+def test_placed_frames_have_a_candidate_type(traffic, seed):
+    stimulus, engine = traffic[seed]
+    assert not type_problems(engine, CANDIDATE_TYPES[stimulus.release])
+
+
+def test_nvme_traffic_mixes_types(traffic):
+    placed_nvme = 0
+    mixed_sessions = 0
+    near_nvme = 0
+    for seed in NVME_SEEDS:
+        stimulus, engine = traffic[seed]
+        by_start = {frame.start: frame for frame in engine.frames}
+        placed_nvme += sum(1 for frame in engine.frames if frame.placed and frame_type(frame) == 0x28)
+        near_nvme += sum(1 for frame in engine.frames if is_fcoe(frame) and not frame.placed
+                         and bin(frame_type(frame) ^ 0x28).count("1") == 1)
+        for descriptor in engine.descriptors:
+            types = {frame_type(by_start[start]) for start in descriptor.frame_ids}
+            mixed_sessions += types == {0x08, 0x28}
+    assert placed_nvme > 100
+    assert mixed_sessions > 0
+    assert near_nvme > 0
+
+
 def test_traffic_reaches_every_close_reason(traffic):
     reasons = set()
     lost = 0
@@ -655,6 +742,11 @@ def test_reset_drop_check_fails():
         frames = Engine(420, beats, WireDriver(()), resets=resets).segment()
         failures += bool(reset_drop_problems(beats, [(act, release - 1) for act, release in resets], frames))
     assert failures > 0
+
+
+def test_type_check_fails(traffic):
+    stimulus, engine = traffic[NVME_SEEDS[0]]
+    assert type_problems(engine, CANDIDATE_TYPES["1.0"])
 
 
 def test_lost_flag_check_fails(traffic):
