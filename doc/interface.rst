@@ -4,7 +4,7 @@ Caprera-LRO interface specification
 Caprera-LRO sits between one 400GbE MAC and the host write engine. It takes every
 received frame on a 512-bit stream, passes every beat through to the payload stream
 exactly 16 cycles later, places the payload of FCP data frames of installed exchanges
-at host addresses, and reports every frame in exactly one descriptor. In-order frames
+(FCP and FC-NVMe data frames from release 1.1) at host addresses, and reports every frame in exactly one descriptor. In-order frames
 of one exchange share one descriptor.
 
 This document specifies what is seen at the ports and registers. The cycle numbers,
@@ -102,12 +102,31 @@ is bits 1 to 0.
 A frame is a **candidate** when all of these hold:
 
 - the EtherType (after an optional tag) is 0x8906 (FCoE),
-- R_CTL is 0x01, TYPE is 0x08, DF_CTL is 0x00,
+- R_CTL is 0x01, DF_CTL is 0x00, and TYPE is a candidate type of the release (below),
 - F_CTL bit 3 (relative offset present) is set,
 - the payload length ``n`` = ``len`` - ``p`` - 8 - fill is at least 1.
 
+=======  ======================================  ==========================
+release  candidate TYPE values                   data frames
+=======  ======================================  ==========================
+1.0      0x08                                    FCP
+1.1      0x08 and 0x28                           FCP and FC-NVMe
+=======  ======================================  ==========================
+
+Every other TYPE value makes a frame a non-candidate in both releases. Release 1.1 changes
+nothing else: the other conditions, the placement, the sessions, the descriptors, the
+registers and the ports are the same as in release 1.0.
+
 The parameter field of a candidate is its relative offset ``ro`` (32 bits). Its exchange
 key is {S_ID, OX_ID, RX_ID}, 56 bits.
+
+TYPE only decides whether a frame is a candidate. It is not part of the exchange key, the
+table entry or the session state, and a frame is never compared with a session on its
+TYPE. In release 1.1 a key seen in frames of both types is therefore one exchange. A frame
+of either type matches, extends, breaks and closes a session that a frame of the other
+type opened, under the rules of Sessions, and an install or remove acts on the frames of
+both types. The counters count FC-NVMe frames as they count FCP frames (for example
+``CANDIDATES``, ``PLACED`` and ``OPENED``), and no counter tells the two types apart.
 
 FC CRC
 ~~~~~~

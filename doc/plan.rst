@@ -321,3 +321,24 @@ extraction moves by more than the spread of the factors (3.7%); ``tests/test_mea
 each of these faults. Run 019 has the table: M2 to M5 rise by 1.1200 and M6 and M7 by 1.0800,
 M1 carries no routed wire, the total rises by 1.1082, and the placement estimate against
 extraction goes from 0.9949 to 0.9933 of the extracted total (-0.16%).
+
+Release 1.1: FC-NVMe data frames
+--------------------------------
+
+Release 1.1 makes FC-NVMe data frames (TYPE 0x28) aggregation candidates as FCP data frames
+(TYPE 0x08) are. R_CTL 0x01, DF_CTL 0x00, the relative offset bit, a payload of at least one
+byte and the FCoE EtherType are still required, and every other TYPE value stays a
+non-candidate. The interface specification gives the rule in its section Frame format.
+
+TYPE enters only the candidate flag that ``lro_parse`` registers at a frame's first beat. It
+is not in the exchange key, the lookup or the session compare, so a key that arrives with both
+types is one exchange and its frames share sessions. The counters see an FC-NVMe frame as an
+FCP one. The change is one more 8-bit compare on the TYPE byte, ORed into the flag. No port,
+register or pipeline stage is added.
+
+We take the change as a metal-only ECO on the kit-update database. Every cell, tap, fill and
+decap keeps its master and place, the new gates are wired from the spare cells and tie cells
+already in the layout, and macros, pins and outline stay unchanged. The result is signed off
+as a third level, ``caprera_lro_nvme``, under the locked limits of the kit-update level. The
+release 1.0 sources stay as they are, and the RTL and testbench change is kept as a patch
+(``eco/nvme.patch``) that the build applies to a copy of the sources.
