@@ -55,13 +55,22 @@ $(NVME_BUILD)/patch.tcl: $(ECO_BUILD)/final.def $(FLOW_ROOT)/eco/nvme_patch.py $
 nvme_env = env ECO_THREADS=$(ECO_THREADS) ECO_KIT=$(KIT_DIR) NVME_OUT=$(NVME_BUILD) NVME_PATCH=$(NVME_BUILD)/patch.tcl \
   NVME_START=$(ECO_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) ECO_MACROS="$(MACRO_NAMES)" ECO_MODES="$(ECO_MODES)"
 
-$(NVME_BUILD)/final.def: $(NVME_BUILD)/patch.tcl $(ECO_BUILD)/final.def $(FLOW_ROOT)/eco/nvme.tcl $(FLOW_ROOT)/eco/scenes.tcl $(ECO_SDCS)
-	$(nvme_env) $(pin_cpus) $(PNR_EXE) -exit $(FLOW_ROOT)/eco/nvme.tcl < /dev/null > $(NVME_BUILD)/nvme.log 2>&1 \
-	  || { tail -20 $(NVME_BUILD)/nvme.log; exit 1; }
+# The first session times the start and writes the shapes of the pins to cut. Their wires are then cut
+# in the DEF, so that every other wire of those nets stays, and the second session rewires the pins
+# to the spare cells, routes the new nets, and times and writes the result.
+NVME_SCRIPTS = $(addprefix $(FLOW_ROOT)/eco/,nvme.tcl nvme_route.tcl nvme_cut.py scenes.tcl)
+
+$(NVME_BUILD)/final.def: $(NVME_BUILD)/patch.tcl $(ECO_BUILD)/final.def $(NVME_SCRIPTS) $(ECO_SDCS)
+	$(nvme_env) $(pin_cpus) $(PNR_EXE) -exit $(FLOW_ROOT)/eco/nvme.tcl < /dev/null > $(NVME_BUILD)/start.log 2>&1 \
+	  || { tail -20 $(NVME_BUILD)/start.log; exit 1; }
+	$(PYTHON) $(FLOW_ROOT)/eco/nvme_cut.py $(ECO_BUILD)/final.def --pins $(NVME_BUILD)/cut_pins.txt \
+	  --out $(NVME_BUILD)/cut.def > $(NVME_BUILD)/cut.txt || { cat $(NVME_BUILD)/cut.txt; exit 1; }
+	$(nvme_env) $(pin_cpus) $(PNR_EXE) -exit $(FLOW_ROOT)/eco/nvme_route.tcl < /dev/null > $(NVME_BUILD)/route.log 2>&1 \
+	  || { tail -20 $(NVME_BUILD)/route.log; exit 1; }
 	{ echo "# slack in ps and counts of slew, capacitance and fanout misses, written by eco/nvme.mk"; \
 	  echo "# layout mode corner setup_wns setup_tns hold_wns hold_tns slew capacitance fanout"; \
 	  cat $(NVME_BUILD)/figures.txt; } > $(NVME_BUILD)/figures_table.txt
-	cat $(NVME_BUILD)/changes.txt $(NVME_BUILD)/figures_table.txt
+	cat $(NVME_BUILD)/cut.txt $(NVME_BUILD)/changes.txt $(NVME_BUILD)/figures_table.txt
 
 $(NVME_BUILD)/final.v $(NVME_BUILD)/final.spef: $(NVME_BUILD)/final.def
 

@@ -56,40 +56,83 @@ def read_def(path, lef_paths):
         if match:
             components[match.group(1)] = (match.group(2), " ".join(match.group(3).split()))
 
-    shapes = collections.defaultdict(collections.Counter)
+    nets = {}
     for name in ("NETS", "SPECIALNETS"):
         section = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (name, name), text, re.S | re.M)
         if not section:
             raise ReadError(f"{path}: no {name} section")
         for entry in section.group(1).split(";"):
             header = re.match(r"\s*-\s+(\S+)", entry)
-            if not header:
-                continue
-            net = f"{name[0]}:{header.group(1)}"
-            for segment in re.split(r"\+\s+(?:ROUTED|FIXED|COVER|SHIELD\s+\S+)|\bNEW\b", entry)[1:]:
-                tokens = segment.split("+")[0].split()
-                if not tokens:
-                    continue
-                layer, rest = tokens[0], tokens[1:]
-                points = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+[-\d]+)?\s*\)", " ".join(rest))
-                names = []
+            if header:
+                nets[f"{name[0]}:{header.group(1)}"] = entry
+    return components, nets, vias
+
+
+def shapes_of(entry, vias, path):
+    """The net's wires as merged intervals, its vias and its patches, by layer."""
+    shapes = collections.defaultdict(set)
+    intervals = collections.defaultdict(list)
+    for segment in re.split(r"\+\s+(?:ROUTED|FIXED|COVER|SHIELD\s+\S+)|\bNEW\b", entry)[1:]:
+        tokens = segment.split("+")[0].split()
+        if not tokens:
+            continue
+        layer, rest = tokens[0], tokens[1:]
+        style = " ".join(token for token in rest[:1] if re.match(r"^\d+$", token))
+        points, last = [], (None, None)
+        for x, y, extension in re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)(\s+[-\d]+)?\s*\)", " ".join(rest)):
+            x = last[0] if x == "*" else int(x)
+            y = last[1] if y == "*" else int(y)
+            points.append((x, y, extension.strip()))
+            last = (x, y)
+        rect = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", " ".join(rest))
+        if rect and points:
+            x, y = points[-1][:2]
+            dx0, dy0, dx1, dy1 = (int(value) for value in rect.groups())
+            shapes[layer].add(("rect", x + dx0, y + dy0, x + dx1, y + dy1))
+        taper = "TAPER" in rest
+        for (x0, y0, e0), (x1, y1, e1) in zip(points, points[1:]):
+            if y0 == y1:
+                intervals[(layer, "h", y0, style, taper, e0, e1)].append((min(x0, x1), max(x0, x1)))
+            elif x0 == x1:
+                intervals[(layer, "v", x0, style, taper, e0, e1)].append((min(y0, y1), max(y0, y1)))
+            else:
+                raise ReadError(f"{path}: a diagonal wire {segment.strip()}")
+        names, skip = [], False
+        for token in rest:
+            if skip:
                 skip = False
-                for token in rest:
-                    if skip:
-                        skip = False
-                    elif token in ("TAPERRULE", "STYLE", "MASK", "SHAPE"):
-                        skip = True
-                    elif re.match(r"[A-Za-z_]", token) and token not in KEYWORDS:
-                        names.append(token)
-                geometry = " ".join(rest)
-                if len(points) > 1 or "RECT" in rest or not names:
-                    shapes[layer][(net, "wire", geometry)] += 1
-                for via in names:
-                    if via not in vias:
-                        raise ReadError(f"{path}: net {header.group(1)} uses {via}, which is no via and no keyword")
-                    for cut in vias[via]:
-                        shapes[cut][(net, via, geometry)] += 1
-    return components, shapes
+            elif token in ("TAPERRULE", "STYLE", "MASK", "SHAPE"):
+                skip = True
+            elif re.match(r"[A-Za-z_]", token) and token not in KEYWORDS:
+                names.append(token)
+        for via in names:
+            if via not in vias:
+                raise ReadError(f"{path}: {via} is no via and no keyword")
+            if not points:
+                raise ReadError(f"{path}: via {via} without a point")
+            for cut in vias[via]:
+                shapes[cut].add(("via", via) + points[-1][:2])
+    # Collinear pieces that touch or overlap are one wire, however the writer split them
+    for (layer, axis, offset, style, taper, e0, e1), pieces in intervals.items():
+        pieces.sort()
+        merged = [list(pieces[0])]
+        for low, high in pieces[1:]:
+            if low <= merged[-1][1]:
+                merged[-1][1] = max(merged[-1][1], high)
+            else:
+                merged.append([low, high])
+        for low, high in merged:
+            shapes[layer].add(("wire", axis, offset, low, high, style, taper))
+    return shapes
+
+
+def start_vias_layers(vias):
+    return {layer for layers in vias.values() for layer in layers if re.match(r"^[MV]\d+$", layer)}
+
+
+def layer_order(name):
+    match = re.match(r"^([MV])(\d+)$", name)
+    return (int(match.group(2)) * 2 + (1 if match.group(1) == "V" else 0)) if match else 1000
 
 
 def main():
@@ -99,8 +142,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF with the via definitions")
     args = parser.parse_args()
     try:
-        start_cells, start_shapes = read_def(args.start, args.lef)
-        final_cells, final_shapes = read_def(args.final, args.lef)
+        start_cells, start_nets, start_vias = read_def(args.start, args.lef)
+        final_cells, final_nets, final_vias = read_def(args.final, args.lef)
     except ReadError as error:
         print(f"masks: FAIL: {error}")
         return 1
@@ -116,16 +159,34 @@ def main():
     else:
         print(f"components: all {len(start_cells)} keep master, place and orientation")
 
-    nets = set()
+    removed = collections.defaultdict(int)
+    added = collections.defaultdict(int)
+    changed = []
+    try:
+        for net in sorted(set(start_nets) | set(final_nets)):
+            if start_nets.get(net) == final_nets.get(net):
+                continue
+            before = shapes_of(start_nets.get(net, ""), start_vias, args.start)
+            after = shapes_of(final_nets.get(net, ""), final_vias, args.final)
+            differs = False
+            for layer in set(before) | set(after):
+                gone = len(before[layer] - after[layer])
+                new = len(after[layer] - before[layer])
+                removed[layer] += gone
+                added[layer] += new
+                differs = differs or gone or new
+            if differs:
+                changed.append(net)
+    except ReadError as error:
+        print(f"masks: FAIL: {error}")
+        return 1
+    layers = sorted(set(start_vias_layers(start_vias)) | set(removed) | set(added), key=layer_order)
     print("layer    removed    added")
-    for layer in sorted(set(start_shapes) | set(final_shapes)):
-        removed = start_shapes[layer] - final_shapes[layer]
-        new = final_shapes[layer] - start_shapes[layer]
-        nets.update(key[0] for key in list(removed) + list(new))
-        state = "changed" if removed or new else "same"
-        print(f"{layer:<8} {sum(removed.values()):>7} {sum(new.values()):>8}  {state}")
-    print(f"nets with changed wiring: {len(nets)}")
-    for net in sorted(nets):
+    for layer in layers:
+        state = "changed" if removed[layer] or added[layer] else "same"
+        print(f"{layer:<8} {removed[layer]:>7} {added[layer]:>8}  {state}")
+    print(f"nets with changed wiring: {len(changed)}")
+    for net in changed:
         print(f"  {net}")
     return status
 
