@@ -73,7 +73,8 @@ def shapes_of(entry, vias, path):
     shapes = collections.defaultdict(set)
     intervals = collections.defaultdict(list)
     for segment in re.split(r"\+\s+(?:ROUTED|FIXED|COVER|SHIELD\s+\S+)|\bNEW\b", entry)[1:]:
-        tokens = segment.split("+")[0].split()
+        # A special wire's "+ SHAPE" and "+ STYLE" belong to it, and only other attributes are cut off
+        tokens = re.sub(r"\+\s+(?=(?:SHAPE|STYLE)\b)", "", segment).split("+")[0].split()
         if not tokens:
             continue
         layer, rest = tokens[0], tokens[1:]

@@ -188,7 +188,8 @@ def build_patch(args):
         if name in forced:
             memo[net] = forced[name] if pin == "Q" else 1 - forced[name] if pin == "QN" else None
             return memo[net]
-        if SEQUENTIAL.match(cell) or (cell, pin) not in functions:
+        # A tie cell is constant, but its net does not depend on the forced registers
+        if SEQUENTIAL.match(cell) or (cell, pin) not in functions or not input_pins(cell, pins, directions):
             return None
         values = {}
         for input_pin, input_net in input_pins(cell, pins, directions).items():
