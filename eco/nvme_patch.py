@@ -21,6 +21,7 @@ from pathlib import Path
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|fake)")
 SPARE = re.compile(r"^spare_(\d+)_(\w+?)(_\d+)?$")
 # Free spare gates whose output is 1 while every input is tied low
+PORT = "<port>"
 HIGH_WHEN_LOW = ("invx1", "nand2x1", "nor2x1", "aoi22x1", "oai22x1")
 
 
@@ -92,6 +93,11 @@ def read_netlist(path, directions):
                     drivers[net] = (name, pin)
                 else:
                     loads[net].append((name, pin))
+    # An output port counts as a load that leaves the cone
+    for high, low, name in re.findall(r"^\s*output\s+(?:\[(\d+):(\d+)\]\s*)?(\S+?)\s*;", body, re.M):
+        bits = [name] if not high else [f"{name}[{bit}]" for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1)]
+        for bit in bits:
+            loads[bit].append((PORT, bit))
     return instances, drivers, loads
 
 
@@ -118,7 +124,7 @@ def fanin_cone(register_pin, instances, drivers, directions):
 
 
 def fanout_registers(gate, instances, loads, directions):
-    """Register and macro pins reached from a gate's output through combinational logic."""
+    """Register and macro pins, and output ports, reached from a gate's output through combinational logic."""
     reached, seen, stack = set(), set(), [gate]
     while stack:
         name = stack.pop()
@@ -130,7 +136,9 @@ def fanout_registers(gate, instances, loads, directions):
             if directions[(cell, pin)] != "output":
                 continue
             for load, load_pin in loads.get(net, []):
-                if SEQUENTIAL.match(instances[load][0]):
+                if load == PORT:
+                    reached.add(f"port {load_pin}")
+                elif SEQUENTIAL.match(instances[load][0]):
                     reached.add(f"{load}/{load_pin}")
                 else:
                     stack.append(load)

@@ -172,6 +172,14 @@ def test_changed_gate_driving_another_register_fails(tmp_path):
     assert not (tmp_path / "patch.json").exists()
 
 
+def test_changed_gate_driving_an_output_port_fails(tmp_path):
+    cells = CELLS.replace(".QN(y)", ".QN(q_n)") + "  BUFx2_T _13_ (.A(start_next), .Y(y));\n"
+    places = dict(PLACES, _13_=(16, 10))
+    result, _ = patch(tmp_path, ["u_parse.rx_data[293]=0"], cells=cells, places=places)
+    assert result.returncode == 1
+    assert "nvme patch: FAIL: _12_ also drives ['port y']; it would need a copy" in result.stdout
+
+
 def test_missing_forced_register_fails(tmp_path):
     result, _ = patch(tmp_path, ["u_parse.rx_data[999]=0"])
     assert result.returncode == 1
