@@ -9,10 +9,10 @@ include tools/equivalence.mk
 include protocol.mk
 include eco/kit.mk
 include eco/eco.mk
-include flow/handoff.mk
 include checks/checks.mk
 include checks/spares.mk
 include eco/nvme.mk
+include flow/handoff.mk
 
 SIGNOFF_CONFIG := signoff/caprera_lro.toml
 SIGNOFF_CORES ?= 8

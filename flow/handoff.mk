@@ -1,10 +1,11 @@
 # HAND-OFF VIEWS
-# Views of both databases: base, the signed-off layout of the flow, and eco, the kit-update ECO's
-# layout timed and extracted with the updated kit. They are taken from the databases as they stand,
-# so run make final and make eco first. Nothing here starts a layout step.
+# Views of the three databases: base, the signed-off layout of the flow; eco, the kit-update ECO's
+# layout timed and extracted with the updated kit; and nvme, the release 1.1 metal-only ECO on it, with
+# the same kit. They are taken from the databases as they stand, so run make final, make eco and make
+# nvme first. Nothing here starts a layout step.
 HANDOFF_DIR ?= $(FLOW_ROOT)/build/handoff
 HANDOFF_THREADS ?= 2
-HANDOFF_DATABASES = base eco
+HANDOFF_DATABASES = base eco nvme
 
 MACRO_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 FAST_STDCELL_LIBS = $(foreach vt,L R SL,$(filter-out %FAKE.lib %250407.lib.gz,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_FF_nldm_*)))
@@ -14,10 +15,14 @@ HANDOFF_LIBS_base_slow = $(SLOW_STDCELL_LIBS) $(MACRO_LIBS)
 HANDOFF_LIBS_base_fast = $(FAST_STDCELL_LIBS) $(MACRO_LIBS)
 HANDOFF_LIBS_eco_slow = $(foreach f,$(SLOW_STDCELL_LIBS),$(KIT_DIR)/lib/$(notdir $(f))) $(MACRO_LIBS)
 HANDOFF_LIBS_eco_fast = $(foreach f,$(FAST_STDCELL_LIBS),$(KIT_DIR)/lib/$(notdir $(f))) $(MACRO_LIBS)
+HANDOFF_LIBS_nvme_slow = $(HANDOFF_LIBS_eco_slow)
+HANDOFF_LIBS_nvme_fast = $(HANDOFF_LIBS_eco_fast)
 HANDOFF_RULES_base = $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_RULES_eco = $(KIT_DIR)/rcx_patterns.rules
+HANDOFF_RULES_nvme = $(KIT_DIR)/rcx_patterns.rules
 HANDOFF_KIT_base =
 HANDOFF_KIT_eco = $(KIT_DIR)/kit.json
+HANDOFF_KIT_nvme = $(KIT_DIR)/kit.json
 
 HANDOFF_ODB_base = $(RESULTS)/6_final.odb
 HANDOFF_DEF_base = $(FLOW_BUILD)/final.def
@@ -27,15 +32,20 @@ HANDOFF_ODB_eco = $(ECO_BUILD)/final.odb
 HANDOFF_DEF_eco = $(ECO_BUILD)/final.def
 HANDOFF_GDS_eco = $(ECO_BUILD)/final.gds
 HANDOFF_V_eco = $(ECO_BUILD)/final.v
+HANDOFF_ODB_nvme = $(NVME_BUILD)/final.odb
+HANDOFF_DEF_nvme = $(NVME_BUILD)/final.def
+HANDOFF_GDS_nvme = $(NVME_BUILD)/final.gds
+HANDOFF_V_nvme = $(NVME_BUILD)/final.v
 
 handoff_session = $(pin_cpus) $(PNR_EXE) -threads $(HANDOFF_THREADS) -exit $(FLOW_DIR)/$(1) < /dev/null > $(2).log 2>&1 \
   || { tail -20 $(2).log; exit 1; }
 
 .PHONY: handoff scan-check $(addprefix handoff-,$(HANDOFF_DATABASES))
 
-# The ECO changes no pin, obstruction or outline, so its abstract must equal the base's.
+# The ECOs change no pin, obstruction or outline, so their abstracts must equal the base's.
 handoff: $(addprefix handoff-,$(HANDOFF_DATABASES))
 	$(PYTHON) $(FLOW_DIR)/handoff_compare.py $(HANDOFF_DIR)/base/$(DESIGN_TOP).lef $(HANDOFF_DIR)/eco/$(DESIGN_TOP).lef
+	$(PYTHON) $(FLOW_DIR)/handoff_compare.py $(HANDOFF_DIR)/base/$(DESIGN_TOP).lef $(HANDOFF_DIR)/nvme/$(DESIGN_TOP).lef
 
 # The timing views must not count the driving cell of the block's own SDC into their arcs. The ECO
 # keeps the flow's constraints.
