@@ -1,15 +1,37 @@
 #!/usr/bin/env bash
 # Usage: tools/directed.sh [NETLIST]   (the runs on the RTL, then on NETLIST when given)
+# DIRECTED_SOURCE names another source tree (a patched copy), DIRECTED_RUNS adds runs to the
+# list, separated by semicolons, for example "caprera_lro_tb +test=nvme;caprera_lro_tb +test=nvme_mixed".
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out="${DIRECTED_OUT:-$root/build/directed}"
 netlist="${1:-}"
-cd "$root"
+source_root="${DIRECTED_SOURCE:-$root}"
+if [ ! -f "$source_root/design.json" ]; then
+  echo "directed: no design.json in $source_root"
+  exit 1
+fi
+if [ -n "$netlist" ] && [ -f "$netlist" ]; then
+  netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
+fi
 mkdir -p "$out/logs"
+out=$(cd "$out" && pwd)
+cd "$source_root" || exit 1
 
 runs=("lro_wrap_tb +test=registers" "caprera_lro_tb +test=registers" "caprera_lro_tb +test=protocol"
       "caprera_lro_tb +test=resets")
+if [ -n "${DIRECTED_RUNS:-}" ]; then
+  IFS=';' read -r -a extra <<< "$DIRECTED_RUNS"
+  for run in "${extra[@]}"; do
+    read -r top plusargs <<< "$run"
+    if [ -z "$top" ] || [ -z "$plusargs" ]; then
+      echo "directed: run \"$run\" needs a bench top and its plusargs"
+      exit 1
+    fi
+    runs+=("$top $plusargs")
+  done
+fi
 bench=(tb/lro_tb_pkg.sv tb/lro_model_pkg.sv tb/caprera_lro_tb.sv tb/lro_wrap_tb.sv)
 
 # RTL FILES
