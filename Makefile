@@ -18,7 +18,7 @@ SIGNOFF_CONFIG := signoff/caprera_lro.toml
 SIGNOFF_CORES ?= 8
 PYTHON ?= python3
 
-.PHONY: ci bench pytest quick early checks eco-checks nvme-checks fourstate signoff
+.PHONY: ci bench pytest quick quick-nvme early checks eco-checks nvme-checks fourstate signoff
 
 # SIMULATION
 bench:
@@ -41,6 +41,10 @@ fourstate:
 quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/quick -j $(SIGNOFF_CORES)
 
+# The release 1.1 level has a bench and RTL of its own, in the patched copy.
+quick-nvme: nvme-src
+	signoff run signoff/caprera_lro_nvme.toml --only lock,design,bench,coverage,mutants --out build/signoff/quick-nvme -j $(SIGNOFF_CORES)
+
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
 early: $(FLOW_BUILD)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def --out build/signoff/early -j $(SIGNOFF_CORES)
@@ -57,7 +61,7 @@ eco-checks: $(ECO_BUILD)/final.def
 	$(PYTHON) checks/eco_check.py $(ECO_BUILD)/final.def --start $(ECO_START)/6_final.def --banned $(KIT_DIR)/dont_use.txt
 
 # CONTINUOUS INTEGRATION
-ci: pytest quick fourstate final early checks scan-check equivalence eco eco-checks kit-measure \
+ci: pytest quick quick-nvme fourstate final early checks scan-check equivalence eco eco-checks kit-measure \
   nvme nvme-checks nvme-equivalence netlist-sims netlist-sims-faults
 
 # OWN CHECKS ON THE RELEASE 1.1 ECO
