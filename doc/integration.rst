@@ -80,22 +80,27 @@ asynchronous flops of the reset synchronizers are not on a chain.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of two databases, each in its own folder:
+``make handoff`` builds the views of three databases, each in its own folder:
 
 - ``build/handoff/base``: the signed-off layout of the flow, timed and extracted with the
   installed kit.
 - ``build/handoff/eco``: the kit-update ECO's layout, timed and extracted with the updated kit
   (its Liberty, with the banned cells marked ``dont_use``, and its extraction rules with the raised
   capacitance).
+- ``build/handoff/nvme``: the release 1.1 layout, the metal-only ECO on the kit-update layout,
+  timed and extracted with the updated kit.
 
 Each holds GDS, a LEF abstract, Liberty timing views at the slow and the fast corner (each corner
 written in a session of its own, from the SDC without its driving cell), the final netlist, SPEF
-at each corner and the SDC of each mode. ``make handoff`` fails unless the two LEF abstracts have
-the same outline, pins and obstructions; in run 018 they did (1,613 pins with 1,709 shapes, 40
-obstructions on 20 layers).
+at each corner and the SDC of each mode. ``make handoff`` fails unless the ECOs' LEF abstracts have
+the same outline, pins and obstructions as the base's; in run 018 the kit-update ECO's did (1,613
+pins with 1,709 shapes, 40 obstructions on 20 layers).
 
-**Take the ECO's views.** They describe the layout built against the updated kit; the base views
-stay for comparison with earlier chip-level timing.
+**For release 1.1, take the views in** ``build/handoff/nvme``. They describe the layout that
+accepts FC-NVMe data frames, built against the updated kit. Its LEF abstract equals the other two,
+so the chip floorplan and routing stay as they are; the netlist, Liberty views and SPEF change.
+The kit-update ECO's views describe release 1.0 with the updated kit, and the base views stay for
+comparison with earlier chip-level timing.
 
 Kit-update ECO
 --------------
@@ -131,6 +136,21 @@ hold, fast             +11.2               +11.3               +3.3
 
 Sign-off's figures for both databases are in run 017, IR drop included.
 
+Release 1.1
+-----------
+
+Release 1.1 accepts FC-NVMe data frames (TYPE 0x28) as aggregation candidates beside FCP ones
+(TYPE 0x08), with every other condition unchanged. No port, register or timing budget changes, and
+the interface specification gives the rule. The change was taken as a metal-only ECO on the
+kit-update layout (run 023):
+
+- Two AND3 inputs in the parser's candidate test, which carried bit 5 of TYPE, were cut from their
+  nets and tied high from the free INVx1 of spare cluster 5, about 10 um away.
+- Every cell keeps its master and place. Three nets changed: the two that lost a pin, and the new
+  16.5 um constant net. Wires and vias changed on M1 to M4 and V1 to V3 only; M5 to M9 and the vias
+  from V4 up are those of the kit-update layout, as the sign-off configuration holds them.
+- Slack, drop and power stay those of the kit-update layout.
+
 Spare gates
 -----------
 
@@ -154,7 +174,9 @@ master (RVT)             count  per cluster
 Each cluster was placed with one tie cell (``spare_<n>_tie``). In the routed layout the NAND2, INV
 and BUF inputs are still on it, while each input of the NOR2, AOI22 and OAI22 gates has a tie cell
 of its own (``spare_<n>_<gate>_<k>``, marked in the DEF as added by timing repair). Every gate and
-every tie cell is still free in both layouts, so the kit-update ECO used none of them.
+every tie cell is still free in both layouts, so the kit-update ECO used none of them. The release
+1.1 layout uses one: ``spare_5_invx1`` drives the constant net of that change, and the rest stay
+free.
 
 The clusters stand in three row bands. A cluster's place is the mean of its cells' centres, about
 3 um east of its grid point.
@@ -175,8 +197,8 @@ part of the block has no cluster at all.
 
 We measured the distance from every logic cell (standard cells other than fill, decap, taps and
 spare cells) to the nearest cluster, as rectilinear wire from the cell's centre to the cluster's
-place. The figures come from ``make -f Makefile -f checks/spares.mk spare-inventory`` on commit
-d19f3b3, which read the flow's and the ECO's routed DEFs as built from the design files of release
+place. The figures come from ``make spare-inventory`` (then ``make -f Makefile -f
+checks/spares.mk spare-inventory``) on commit d19f3b3, which read the flow's and the ECO's routed DEFs as built from the design files of release
 1.0 (commit e248ded), with 81,345 and 81,367 placed instances as in runs 016 and 018. The tables
 are in ``build/spares/inventory.txt``.
 
