@@ -62,7 +62,7 @@ eco-checks: $(ECO_BUILD)/final.def
 
 # CONTINUOUS INTEGRATION
 ci: pytest quick quick-nvme fourstate final early checks scan-check equivalence eco eco-checks kit-measure \
-  nvme nvme-checks nvme-equivalence netlist-sims netlist-sims-faults
+  nvme nvme-checks nvme-equivalence nvme-directed nvme-tests-on-1.0 netlist-sims netlist-sims-faults
 
 # OWN CHECKS ON THE RELEASE 1.1 ECO
 # The kit-update ECO's checks hold too, and no cell may differ from its layout.
@@ -71,7 +71,8 @@ nvme-checks: $(NVME_BUILD)/final.def
 
 # WHOLE SIGN-OFF
 # Every database from the committed files: the flow's layout, the kit-update ECO on it, and the release
-# 1.1 ECO on that. The own checks and the netlist simulations of every level run first; each level is
+# 1.1 ECO on that. The own checks, the netlist simulations of every level and the FC-NVMe runs
+# (which must fail on release 1.0 and pass on the release 1.1 netlist) run first; each level is
 # then signed off, the later ones also when an earlier one fails, and make fails if any does.
 # SIGNOFF_ARGS passes --record or --release.
 SIGNOFF_ECO_CONFIG := signoff/caprera_lro_eco.toml
@@ -81,6 +82,7 @@ SIGNOFF_ARGS ?=
 signoff: checks eco eco-checks nvme nvme-checks
 	status=0; \
 	$(MAKE) --no-print-directory netlist-sims || status=1; \
+	$(MAKE) --no-print-directory nvme-directed nvme-tests-on-1.0 || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(SIGNOFF_NVME_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \

@@ -109,3 +109,28 @@ nvme-equivalence: $(NVME_BUILD)/final.def
 # FC-NVMe traffic to the reset run.
 SIMS_TESTS_nvme = resets nvme_mixed
 $(eval $(call netlist_level,nvme,$(NVME_BUILD)/final.v,$(NVME_SRC)))
+
+# FC-NVMe TESTS
+# The new directed runs on the patched RTL and on the routed netlist must pass. On release 1.0, its
+# RTL and the kit-update ECO's netlist, with the patched bench, they must fail, each of them, while
+# the bench's other runs pass.
+NVME_RUNS = caprera_lro_tb +test=nvme;caprera_lro_tb +test=nvme_mixed
+NVME_OLD_SRC = $(NVME_BUILD)/release_1.0
+
+.PHONY: nvme-directed nvme-tests-on-1.0
+nvme-directed: $(NVME_BUILD)/final.v
+	DIRECTED_SOURCE=$(NVME_SRC) DIRECTED_RUNS="$(NVME_RUNS)" DIRECTED_OUT=$(NVME_BUILD)/directed \
+	  tools/directed.sh $(NVME_BUILD)/final.v
+
+nvme-tests-on-1.0: $(NVME_DESIGN_JSON) $(ECO_BUILD)/final.v
+	rm -rf $(NVME_OLD_SRC) && cp -r $(NVME_SRC) $(NVME_OLD_SRC)
+	rm -rf $(NVME_OLD_SRC)/rtl && cp -r $(FLOW_ROOT)/rtl $(NVME_OLD_SRC)/rtl
+	DIRECTED_SOURCE=$(NVME_OLD_SRC) DIRECTED_RUNS="$(NVME_RUNS)" DIRECTED_OUT=$(NVME_BUILD)/directed_1.0 \
+	  tools/directed.sh $(ECO_BUILD)/final.v > $(NVME_BUILD)/directed_1.0.txt 2>&1; cat $(NVME_BUILD)/directed_1.0.txt
+	@for view in rtl netlist; do for run in nvme nvme_mixed; do \
+	  grep -Eq "^$$view\.caprera_lro\.$$run +FAIL " $(NVME_BUILD)/directed_1.0.txt \
+	    || { echo "nvme-tests-on-1.0: +test=$$run did not fail on release 1.0's $$view"; exit 1; }; \
+	done; done
+	@grep -Eq "^8 passed, 4 failed$$" $(NVME_BUILD)/directed_1.0.txt \
+	  || { echo "nvme-tests-on-1.0: expected the other runs to pass and the four new ones to fail"; exit 1; }
+	@echo "nvme-tests-on-1.0: both FC-NVMe runs fail on release 1.0's RTL and netlist, the other runs pass"

@@ -1,3 +1,18 @@
+diff --git a/design.json b/design.json
+index 54d26a5..f937533 100644
+--- a/design.json
++++ b/design.json
+@@ -62,7 +62,9 @@
+       "+test=contract",
+       "+test=protocol",
+       "+test=random +seed=1",
+-      "+test=random +seed=2"
++      "+test=random +seed=2",
++      "+test=nvme",
++      "+test=nvme_mixed"
+     ]
+   },
+   "spec": "doc/plan.rst",
 diff --git a/rtl/lro_parse.sv b/rtl/lro_parse.sv
 index 0cad3da..08ce356 100644
 --- a/rtl/lro_parse.sv
@@ -11,8 +26,59 @@ index 0cad3da..08ce356 100644
                     && (fc_byte(fc_header, 13) == 8'h00)
                     && offset_present;
  
+diff --git a/tb/README.rst b/tb/README.rst
+index 704fe0f..7e3940f 100644
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -120,13 +120,45 @@ run                         what it covers
+                             during traffic, TIMEOUT from 1 up, sequence gaps, CRC errors,
+                             overruns and contract violations, ``desc_ready`` random or in
+                             bursts, counter reads while running
++``+test=nvme``              release 1.1: FC-NVMe sessions that open, extend, break by offset,  0.04
++                            SEQ_CNT and SEQ_ID, and close by End_Sequence, CRC error, timeout
++                            and 255 frames, tagged and untagged, one-beat frames among them;
++                            every TYPE one bit away from 0x08 and from 0x28 inside an open
++                            session of its key; one key with both types; aggregation off
++``+test=nvme_mixed``        release 1.1: 400 two-beat and then 200 mostly one-beat frames of   0.05
++                            seven FCP, eight FC-NVMe and one mixed exchange, a frame start
++                            every second cycle, with TYPE values one bit away and gaps among
++                            them, and counter reads while running
+ ==========================  =================================================================  ========
+ 
+ The seconds are run times in the simulator on this machine, without the build (about 4
+-minutes), and the random time is the mean of the two seeds. All twelve runs take about 1.9 s
++minutes), and the random time is the mean of the two seeds. All fourteen runs take about 2 s
+ together. The resets and workload runs also pass in the four-state simulator
+ (``tools/fourstate.sh``), in under a second together, and so did all twelve in a trial there.
+ 
++FC-NVMe runs
++------------
++
++Release 1.1 takes TYPE 0x08 and 0x28 as candidates, and the model follows it. TYPE is not
++part of the exchange key, so the runs give one key frames of both types and expect one
++exchange. Each exchange has the TYPE of its data frames (``type_code``), which a run can
++change between frames. A frame of another TYPE is sent with the key, SEQ_CNT and offset that
++the next frame of its exchange will carry, so it must neither disturb nor break the session
++around it.
++
++Besides the model, both runs keep checks of their own that do not use the model's candidate
++rule. ``+test=nvme`` writes down the descriptor that each group of frames must give (tag,
++frame count, byte count, reason, placed, address, set, way and CRC flag) and compares the
++taken descriptors with that list. It also reads the counters before and after and checks
++how far ``RX_FRAMES``, ``CANDIDATES``, ``PLACED``, ``OPENED``, ``CRC_ERRORS``, ``TIMEOUTS``,
++``OVERRUNS``, ``CONTRACT_ERRORS`` and ``DESCRIPTORS`` rose. ``+test=nvme_mixed`` checks that
++every frame of a burst started two cycles after the one before, that the unplaced descriptors
++are exactly the frames of another TYPE and that the placed descriptors cover every other
++frame, and how far ``RX_FRAMES``, ``CANDIDATES`` and ``PLACED`` rose.
++
++On release 1.0's ``lro_parse`` both runs fail. With the model also put back to TYPE 0x08,
++so that it agrees with that RTL, the runs still fail on their own lists, bursts and counters.
++
+ Protocol counterexamples
+ ------------------------
+ 
 diff --git a/tb/caprera_lro_tb.sv b/tb/caprera_lro_tb.sv
-index 72be812..cef8576 100644
+index 72be812..987dd99 100644
 --- a/tb/caprera_lro_tb.sv
 +++ b/tb/caprera_lro_tb.sv
 @@ -166,6 +166,9 @@ module caprera_lro_tb;
@@ -42,7 +108,7 @@ index 72be812..cef8576 100644
        default:     bench_fail($sformatf("unknown test %s", test_name));
      endcase
    endtask
-@@ -2321,6 +2327,386 @@ module caprera_lro_tb;
+@@ -2321,6 +2327,395 @@ module caprera_lro_tb;
      check_counters();
    endtask
  
@@ -171,6 +237,7 @@ index 72be812..cef8576 100644
 +                               item.placed, item.address, item.set, item.way));
 +      end
 +    end
++    $display("%s: %0d descriptors compared with the list", what, wanted.size());
 +    wanted_from = desc_log.size();
 +    wanted.delete();
 +  endtask
@@ -233,7 +300,7 @@ index 72be812..cef8576 100644
 +    wait_quiet();
 +    check_wanted("FC-NVMe sessions");
 +
-+    // a CRC error and an idle FC-NVMe session, then a vlan_nvme one closed at 255 frames
++    // a CRC error and an idle FC-NVMe session, then a tagged one closed at 255 frames
 +    session_frame(nvme, two_beat_frame(nvme));
 +    frame = two_beat_frame(nvme);
 +    frame.bad_crc = 1;
@@ -253,7 +320,7 @@ index 72be812..cef8576 100644
 +    session_close(REASON_END);
 +    wait_quiet();
 +    reg_write(REG_SIZE_LIMIT, 'h10000);
-+    check_wanted("255 vlan_nvme FC-NVMe frames");
++    check_wanted("255 tagged FC-NVMe frames");
 +
 +    // TYPE one bit away from FCP and from FC-NVMe, with the exchange's key, inside an open
 +    // session of that exchange. The one bit that turns one type into the other keeps a candidate.
@@ -338,6 +405,8 @@ index 72be812..cef8576 100644
 +    fc_frame    frame;
 +    int         first_start;
 +    int         position;
++    int         fill;
++    bit         end_sequence;
 +    other_types = 0;
 +    first_start = rx_starts.size();
 +    for (int index = 0; index < count; index++) begin
@@ -358,8 +427,10 @@ index 72be812..cef8576 100644
 +        exchange.next_ro = exchange.next_ro + 32'd16;
 +      else if (rng.chance(3))
 +        exchange.seq_cnt = exchange.seq_cnt + 16'd2;
-+      frame = one_beat ? data_frame(exchange, 1, rng.chance(6), rng.range(0, 3))
-+                       : two_beat_frame(exchange, rng.chance(6));
++      // one draw per statement, because simulators order the arguments of a call differently
++      end_sequence = rng.chance(6);
++      fill         = rng.range(0, 3);
++      frame = one_beat ? data_frame(exchange, 1, end_sequence, fill) : two_beat_frame(exchange, end_sequence);
 +      send(frame);
 +      sent_frames++;
 +      sent_candidates++;
@@ -380,6 +451,7 @@ index 72be812..cef8576 100644
 +    int         other_types;
 +    int         unplaced;
 +    int         placed_frames;
++    int         reads;
 +    bit         burst_done;
 +
 +    reg_write(REG_TIMEOUT, 64);
@@ -398,10 +470,13 @@ index 72be812..cef8576 100644
 +          line_rate_burst(pool, round == 0 ? 400 : 200, round == 1, other_types);
 +          burst_done = 1;
 +        end
++        // The reads draw nothing from the generator, so the traffic is the same in every simulator.
 +        begin
++          reads = 0;
 +          while (!burst_done) begin
-+            wait_cycles(rng.range(80, 200));
-+            reg_check(8'(rng.range(REG_RX_FRAMES, REG_OPENED)));
++            wait_cycles(150);
++            reg_check(8'(REG_RX_FRAMES + reads % 5));
++            reads++;
 +          end
 +        end
 +      join
@@ -429,7 +504,7 @@ index 72be812..cef8576 100644
    // BENCH SELF-CHECK
    // The CRC against the standard check value, and the parser of the model against the builder.
    task automatic self_check();
-@@ -2343,6 +2729,7 @@ module caprera_lro_tb;
+@@ -2343,6 +2738,7 @@ module caprera_lro_tb;
      for (int trial = 0; trial < 40; trial++) begin
        exchange      = new_exchange(trial % 4);
        exchange.vlan = trial % 3 == 0;
