@@ -342,3 +342,9 @@ already in the layout, and macros, pins and outline stay unchanged. The result i
 as a third level, ``caprera_lro_nvme``, under the locked limits of the kit-update level. The
 release 1.0 sources stay as they are, and the RTL and testbench change is kept as a patch
 (``eco/nvme.patch``) that the build applies to a copy of the sources.
+
+In the gate netlist the change needs no new gate. TYPE 0x08 and 0x28 differ only in bit 5, so
+the 1.1 test is the 1.0 test with that bit read as zero. The bit reaches the registered flag
+through two AND3 inputs, one for frames with and one without a VLAN tag, and both are tied high
+from one spare INVx1 whose input is on its cluster's tie-low net. Only M1 to M4 and the vias
+between them change (run 023).
