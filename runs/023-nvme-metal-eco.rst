@@ -92,6 +92,30 @@ passed and only the missing record row: setup +10.1 ps, hold +4.2 ps, drop 2.12%
 193.52 mW, the kit-update ECO's figures to the last digit but power (+0.0001 mW). The sign-off of
 record is run 024.
 
+FC-NVMe runs
+------------
+
+The patched bench adds ``+test=nvme`` (sessions of FC-NVMe exchanges opened, extended, broken and
+closed, TYPE values one bit from 0x08 and 0x28, one key with both types, aggregation off, with
+descriptors and counters checked against lists of their own) and ``+test=nvme_mixed`` (FCP and
+FC-NVMe frames back to back at a start every second cycle). In the simulator, at commit b7bba2d:
+
+===========================================  ===============================================
+run                                          result
+===========================================  ===============================================
+``make nvme-directed``, patched RTL          6 of 6 pass, the two new runs included
+``make nvme-directed``, release 1.1 netlist  6 of 6 pass
+``make nvme-tests-on-1.0``, 1.0 RTL          both new runs fail, the four others pass
+``make nvme-tests-on-1.0``, 1.0 ECO netlist  both new runs fail, the four others pass
+===========================================  ===============================================
+
+On release 1.0 each new run fails at its first FC-NVMe frame, for example ``ERROR cycle 1273:
+unexpected descriptor addr=0000000000000000 bytes=85 frames=1``: the frame passes unplaced with a
+descriptor of its own. In Verilator, which the sign-off bench uses, the patched bench passed its 14
+runs on the patched RTL with the workload's five figures unchanged (1000, 500, 1000, 16, 12), and
+the two new runs failed on release 1.0's RTL. The target's own check was seen to fail once, with the
+patched RTL given in place of release 1.0's: each of the four runs was reported as not failing.
+
 What was not done
 -----------------
 
