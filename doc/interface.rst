@@ -4,8 +4,8 @@ Caprera-LRO interface specification
 Caprera-LRO sits between one 400GbE MAC and the host write engine. It takes every
 received frame on a 512-bit stream, passes every beat through to the payload stream
 exactly 16 cycles later, places the payload of FCP data frames of installed exchanges
-(FCP and FC-NVMe data frames from release 1.1) at host addresses, and reports every frame in exactly one descriptor. In-order frames
-of one exchange share one descriptor.
+(FCP and FC-NVMe data frames from release 1.1) at host addresses, and reports every
+frame in exactly one descriptor. In-order frames of one exchange share one descriptor.
 
 This document specifies what is seen at the ports and registers. The cycle numbers,
 counts and bit positions given here are the ones the testbench and the reference model
