@@ -112,3 +112,50 @@ the interface specification. No requirement was eased.
      - moderate
      - Two more flops without asynchronous clear after each reset synchronizer.
      - bench ``resets``, crossings check
+
+Release 1.1
+-----------
+
+The release 1.1 change (FC-NVMe data frames as candidates, taken as a metal-only ECO) was reviewed
+in the same way, from the requirements, the plan and the interface specification. Going through
+all 256 TYPE values showed that "0x08 or 0x28" and "0x08 with bit 5 read as zero" accept the same
+two values, so the tied pins carry the 1.1 rule exactly. No serious fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1.1-1
+     - The sentences on matching across the two types and on counters were not limited to
+       release 1.1, so a 1.0 frame with TYPE 0x28 on an installed key could be read as a
+       candidate that extends an FCP session.
+     - minor
+     - The interface specification gives each release's outcome for such a frame.
+     - bench ``nvme`` on release 1.0 (``make nvme-tests-on-1.0``)
+   * - DR-1.1-2
+     - The plan's "one more compare, ORed into the flag" could be read as making every TYPE
+       0x28 frame a candidate, whatever its R_CTL, and did not say that the tied pins carry
+       the inverse of TYPE bit 5.
+     - minor
+     - The plan states that only the TYPE term changes, how the bit reaches the flag and why
+       the pins are tied high, and names the equivalence proof.
+     - ``make nvme-equivalence``, sign-off ``equiv`` and ``rtl``
+   * - DR-1.1-3
+     - ``ID`` reads the same in both releases, so software cannot tell a 1.0 part, on which
+       FC-NVMe exchanges take table ways and are never placed.
+     - minor
+     - No register may be added; the specification and the integration notes say that the
+       release comes from the part's hand-off database.
+     - integration notes, section Release 1.1
+   * - DR-1.1-4
+     - A stray frame of the other type on an installed key is placed in that exchange's
+       buffer in 1.1, where 1.0 passed it unplaced.
+     - none
+     - TYPE is not kept with an exchange and no state may be added; the behaviour is stated
+       in the specification and the integration notes.
+     - bench ``nvme`` (one key with both types)

@@ -151,6 +151,13 @@ kit-update layout (run 023):
   from V4 up are those of the kit-update layout, as the sign-off configuration holds them.
 - Slack, drop and power stay those of the kit-update layout.
 
+The ``ID`` register reads the same in both releases, so the chip team must record which database a
+part was built from: ``build/handoff/eco`` is release 1.0 with the updated kit, and
+``build/handoff/nvme`` is release 1.1. Software that installs FC-NVMe exchanges on a release 1.0
+part gets every frame of them unplaced, and those exchanges still take ways of the table. Note also
+that release 1.1 places a stray frame of the other type that carries an installed exchange's key
+in that exchange's buffer, because TYPE is not kept with an exchange.
+
 Spare gates
 -----------
 

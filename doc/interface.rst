@@ -122,11 +122,19 @@ key is {S_ID, OX_ID, RX_ID}, 56 bits.
 
 TYPE only decides whether a frame is a candidate. It is not part of the exchange key, the
 table entry or the session state, and a frame is never compared with a session on its
-TYPE. In release 1.1 a key seen in frames of both types is therefore one exchange. A frame
-of either type matches, extends, breaks and closes a session that a frame of the other
-type opened, under the rules of Sessions, and an install or remove acts on the frames of
-both types. The counters count FC-NVMe frames as they count FCP frames (for example
+TYPE. In release 1.0 a frame with TYPE 0x28 is a non-candidate like any other: it is
+unplaced, has a descriptor of its own and is counted as such, whatever its key. In
+release 1.1 a key seen in frames of both types is one exchange. A frame of either type
+matches, extends, breaks and closes a session that a frame of the other type opened,
+under the rules of Sessions, and an install or remove acts on the frames of both types.
+In release 1.1 the counters count FC-NVMe frames as they count FCP frames (for example
 ``CANDIDATES``, ``PLACED`` and ``OPENED``), and no counter tells the two types apart.
+Because TYPE is not kept with an exchange, a stray FC-NVMe frame on the key of an installed
+FCP exchange (or the reverse) is placed in that exchange's buffer in release 1.1, where
+release 1.0 passed it unplaced.
+
+No register tells the releases apart: ``ID`` reads the same in both. Software and benches
+take the release from the part's hand-off database, which the integration notes name.
 
 FC CRC
 ~~~~~~

@@ -333,8 +333,9 @@ non-candidate. The interface specification gives the rule in its section Frame f
 TYPE enters only the candidate flag that ``lro_parse`` registers at a frame's first beat. It
 is not in the exchange key, the lookup or the session compare, so a key that arrives with both
 types is one exchange and its frames share sessions. The counters see an FC-NVMe frame as an
-FCP one. The change is one more 8-bit compare on the TYPE byte, ORed into the flag. No port,
-register or pipeline stage is added.
+FCP one. In the RTL the TYPE term of the flag accepts 0x28 beside 0x08, and the flag's other
+terms (R_CTL, DF_CTL, the offset bit and the EtherType) are unchanged, so an FC-NVMe frame with
+another R_CTL stays a non-candidate. No port, register or pipeline stage is added.
 
 We take the change as a metal-only ECO on the kit-update database. Every cell, tap, fill and
 decap keeps its master and place, the new gates are wired from the spare cells and tie cells
@@ -343,8 +344,11 @@ as a third level, ``caprera_lro_nvme``, under the locked limits of the kit-updat
 release 1.0 sources stay as they are, and the RTL and testbench change is kept as a patch
 (``eco/nvme.patch``) that the build applies to a copy of the sources.
 
-In the gate netlist the change needs no new gate. TYPE 0x08 and 0x28 differ only in bit 5, so
-the 1.1 test is the 1.0 test with that bit read as zero. The bit reaches the registered flag
-through two AND3 inputs, one for frames with and one without a VLAN tag, and both are tied high
-from one spare INVx1 whose input is on its cluster's tie-low net. Only M1 to M4 and the vias
-between them change (run 023).
+In the gate netlist the change adds no logic. TYPE 0x08 and 0x28 differ only in bit 5, so the
+1.1 test is the 1.0 test with that bit read as zero. The bit reaches the registered flag as its
+inverse (the QN of the registered data bit) at two AND3 inputs, one for frames with and one
+without a VLAN tag. Reading the bit as zero means a 1 at those inputs, so both are tied high. The
+constant comes from one spare INVx1 whose input is on its cluster's tie-low net, which serves as a
+tie-high cell. Only M1 to M4 and the vias between them change (run 023). The equivalence check of
+the routed netlist with the patched RTL (``make nvme-equivalence``, and sign-off's ``equiv`` and
+``rtl`` checks) proves the rewired netlist right.
