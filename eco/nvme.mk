@@ -106,8 +106,8 @@ nvme-equivalence: $(NVME_BUILD)/final.def
 
 # NETLIST SIMULATIONS
 # The scan shift and the four-state runs on the routed netlist, with the patched bench, which adds
-# FC-NVMe traffic to the reset run.
-SIMS_TESTS_nvme = resets nvme_mixed
+# the FC-NVMe run (directed, mixed and random traffic) to the reset run.
+SIMS_TESTS_nvme = resets nvme
 $(eval $(call netlist_level,nvme,$(NVME_BUILD)/final.v,$(NVME_SRC)))
 
 # FC-NVMe TESTS

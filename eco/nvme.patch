@@ -1,15 +1,13 @@
 diff --git a/design.json b/design.json
-index 54d26a5..f937533 100644
+index 54d26a5..15b67ab 100644
 --- a/design.json
 +++ b/design.json
-@@ -62,7 +62,9 @@
+@@ -62,7 +62,7 @@
        "+test=contract",
        "+test=protocol",
        "+test=random +seed=1",
 -      "+test=random +seed=2"
-+      "+test=random +seed=2",
-+      "+test=nvme",
-+      "+test=nvme_mixed"
++      "+test=nvme +seed=2"
      ]
    },
    "spec": "doc/plan.rst",
@@ -27,30 +25,51 @@ index 0cad3da..08ce356 100644
                     && offset_present;
  
 diff --git a/tb/README.rst b/tb/README.rst
-index 704fe0f..7e3940f 100644
+index 704fe0f..c34707e 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -120,13 +120,45 @@ run                         what it covers
+@@ -65,9 +65,9 @@ knows for every frame the cycle in which each of its descriptors reaches the ord
+ one-beat frame that took an entry or broke the start rule, so it can tell in each cycle
+ whether the chosen close acts or is held back and chosen again. An install close marks the
+ sessions of its way and set in cycle w + 2, and a session that a frame holds then closes at
+-that frame's E. Each run prints how many closes were held back: 39 in the ordering run, 32
+-and 7 in the random runs, 5 in the protocol run, 3 in the closes run and 1 in the registers
+-run.
++that frame's E. Each run prints how many closes were held back: 39 in the ordering run, 32 in
++the random run, 19 in the three parts of the FC-NVMe run, 5 in the protocol run, 3 in the
++closes run and 1 in the registers run.
+ 
+ Runs
+ ----
+@@ -120,12 +120,70 @@ run                         what it covers
                              during traffic, TIMEOUT from 1 up, sequence gaps, CRC errors,
                              overruns and contract violations, ``desc_ready`` random or in
                              bursts, counter reads while running
-+``+test=nvme``              release 1.1: FC-NVMe sessions that open, extend, break by offset,  0.04
-+                            SEQ_CNT and SEQ_ID, and close by End_Sequence, CRC error, timeout
-+                            and 255 frames, tagged and untagged, one-beat frames among them;
-+                            every TYPE one bit away from 0x08 and from 0x28 inside an open
-+                            session of its key; one key with both types; aggregation off
-+``+test=nvme_mixed``        release 1.1: 400 two-beat and then 200 mostly one-beat frames of   0.05
-+                            seven FCP, eight FC-NVMe and one mixed exchange, a frame start
-+                            every second cycle, with TYPE values one bit away and gaps among
-+                            them, and counter reads while running
++``+test=nvme +seed=N``      release 1.1, in three parts that each start as after power-up      0.47
++                            (see FC-NVMe runs). The directed part has FC-NVMe sessions that
++                            open, extend, break by offset, SEQ_CNT and SEQ_ID, and close by
++                            End_Sequence, CRC error, timeout and 255 frames, tagged and
++                            untagged, with one-beat frames among them. It also sends every
++                            TYPE one bit away from 0x08 and from 0x28 inside an open session
++                            of its key, one key with both types, and aggregation off. The
++                            line-rate part sends 400 two-beat and then 200 mostly one-beat
++                            frames of seven FCP, eight FC-NVMe and one mixed exchange, a
++                            frame start every second cycle, with TYPE values one bit away and
++                            gaps among them, and reads counters while running. The random
++                            part is ``+test=random`` with each exchange FCP or FC-NVMe at
++                            random and 4 % of the frames of a TYPE one bit away
  ==========================  =================================================================  ========
  
- The seconds are run times in the simulator on this machine, without the build (about 4
+-The seconds are run times in the simulator on this machine, without the build (about 4
 -minutes), and the random time is the mean of the two seeds. All twelve runs take about 1.9 s
-+minutes), and the random time is the mean of the two seeds. All fourteen runs take about 2 s
- together. The resets and workload runs also pass in the four-state simulator
- (``tools/fourstate.sh``), in under a second together, and so did all twelve in a trial there.
- 
+-together. The resets and workload runs also pass in the four-state simulator
+-(``tools/fourstate.sh``), in under a second together, and so did all twelve in a trial there.
++The seconds are run times in the simulator on this machine, without the build (about 9
++minutes). All twelve runs take about 3 s together. The resets and workload runs also pass in
++the four-state simulator (``tools/fourstate.sh``), in under a second together, and so did the
++twelve runs of release 1.0 in a trial there. ``+test=nvme +seed=2`` passes there on the RTL and
++on the routed release 1.1 netlist, in 0.5 s and 3.8 s.
++
 +FC-NVMe runs
 +------------
 +
@@ -61,27 +80,72 @@ index 704fe0f..7e3940f 100644
 +the next frame of its exchange will carry, so it must neither disturb nor break the session
 +around it.
 +
-+Besides the model, both runs keep checks of their own that do not use the model's candidate
-+rule. ``+test=nvme`` writes down the descriptor that each group of frames must give (tag,
-+frame count, byte count, reason, placed, address, set, way and CRC flag) and compares the
-+taken descriptors with that list. It also reads the counters before and after and checks
-+how far ``RX_FRAMES``, ``CANDIDATES``, ``PLACED``, ``OPENED``, ``CRC_ERRORS``, ``TIMEOUTS``,
-+``OVERRUNS``, ``CONTRACT_ERRORS`` and ``DESCRIPTORS`` rose. ``+test=nvme_mixed`` checks that
-+every frame of a burst started two cycles after the one before, that the unplaced descriptors
-+are exactly the frames of another TYPE and that the placed descriptors cover every other
-+frame, and how far ``RX_FRAMES``, ``CANDIDATES`` and ``PLACED`` rose.
++``+test=nvme`` plays three parts in one run, so that the bench stays at twelve runs. Between
++two parts, ``restart`` waits until the link is quiet and checks that every frame of the part
++was in exactly one descriptor. It then asserts both resets and repeats the start-up of time
++zero (``start_up``). The generators are seeded again from ``+seed``, the model is made anew,
++both resets are held for 40 cycles and released in the same order, the run waits for the
++table sweep and sends one frame on the idle link. The descriptor log, the lists of expected
++descriptors and the counter baselines are emptied beforehand. After the start-up the run
++reads ``CONTROL``, ``TIMEOUT``, ``SIZE_LIMIT`` and every counter, which must all show their
++reset values again. The errors of every part count toward the run's result, and the held
++closes of the parts are added up. ``+test=nvme_mixed`` runs the line-rate part alone.
 +
-+On release 1.0's ``lro_parse`` both runs fail. With the model also put back to TYPE 0x08,
-+so that it agrees with that RTL, the runs still fail on their own lists, bursts and counters.
++The random part takes its seed from ``+seed``, so the run with ``+seed=2`` keeps a second
++seed of random traffic beside ``+test=random +seed=1``. Its traffic is not the same as that
++of ``+test=random`` with the same seed, because the types of the exchanges and the frames of
++another TYPE are drawn as well. A frame of another TYPE takes the key of an exchange, and the
++exchange's SEQ_CNT, SEQ_ID and offset are put back after it, as in the directed part.
 +
++Besides the model, the directed and the line-rate parts keep checks of their own that do not
++use the model's candidate rule. The directed part writes down the descriptor that each group of
++frames must give (tag, frame count, byte count, reason, placed, address, set, way and CRC flag)
++and compares the taken descriptors with that list. It also reads the counters before and after
++and checks how far ``RX_FRAMES``, ``CANDIDATES``, ``PLACED``, ``OPENED``, ``CRC_ERRORS``,
++``TIMEOUTS``, ``OVERRUNS``, ``CONTRACT_ERRORS`` and ``DESCRIPTORS`` rose. The line-rate part
++checks that every frame of a burst started two cycles after the one before, that the unplaced
++descriptors are exactly the frames of another TYPE and that the placed descriptors cover every
++other frame, and how far ``RX_FRAMES``, ``CANDIDATES`` and ``PLACED`` rose.
++
++On release 1.0's RTL and on the kit-update ECO's netlist, ``+test=nvme +seed=2`` and
++``+test=nvme_mixed`` fail in the four-state simulator, and ``+test=nvme +seed=2`` fails in
++Verilator on release 1.0's RTL. The random part alone fails on release 1.0's RTL as well, in
++the four-state simulator with seeds 1 and 2, which was tried in a copy of the bench that calls
++it alone. With the model also put back to TYPE 0x08, so that it agrees with that RTL, the
++directed and line-rate parts still fail on their own lists, bursts and counters.
+ 
  Protocol counterexamples
  ------------------------
+@@ -271,9 +329,11 @@ the generated tasks in ``build/``:
+ Coverage and mutants
+ --------------------
  
+-The sign-off command measures both over the twelve runs. Besides the default draw of mutants
+-we ran a second one (``--seed 2``). The figures are from ``signoff run --only bench,coverage``
+-and ``--only mutants`` on this bench:
++The sign-off command measures both over the twelve runs. The figures below were taken on
++release 1.0's run list, with two random seeds and no FC-NVMe run, and have not been measured
++again on the release 1.1 list. Besides the default draw of mutants we ran a second one
++(``--seed 2``). The figures are from ``signoff run --only bench,coverage`` and ``--only
++mutants`` on this bench:
+ 
+ ============================  ==================  ==================
+ measure                       default draw        second draw
 diff --git a/tb/caprera_lro_tb.sv b/tb/caprera_lro_tb.sv
-index 72be812..987dd99 100644
+index 72be812..2994bb7 100644
 --- a/tb/caprera_lro_tb.sv
 +++ b/tb/caprera_lro_tb.sv
-@@ -166,6 +166,9 @@ module caprera_lro_tb;
+@@ -90,6 +90,9 @@ module caprera_lro_tb;
+   lro_random  noise       = null;
+   int         num_sessions = NUM_SESSIONS;
+   int         next_tag    = 1;
++  int         held_back_before = 0;  // held closes of the earlier parts of a run
++  int         random_nvme     = 0;   // FC-NVMe and other-TYPE frames of the mixed random traffic
++  int         random_other    = 0;
+ 
+   // core reset request, applied by the cycle loop
+   logic       rst_n_next  = 1'b0;
+@@ -166,6 +169,9 @@ module caprera_lro_tb;
    // start of the run's own sequence, after the reset and the first frame
    event       run_started;
  
@@ -91,7 +155,7 @@ index 72be812..987dd99 100644
    function automatic void bench_fail(string message);
      bench_errors++;
      if (bench_errors <= 30)
-@@ -439,6 +442,7 @@ module caprera_lro_tb;
+@@ -439,6 +445,7 @@ module caprera_lro_tb;
      taken = checking && seen_desc_valid === 1'b1 && desc_ready === 1'b1;
      if (taken) begin
        model.take(cycle, seen_desc_data, present_since, last_ready_low, last_take);
@@ -99,19 +163,140 @@ index 72be812..987dd99 100644
        if (twin != null)
          twin.take(cycle, seen_desc_data, present_since, last_ready_low, last_take);
        last_take = cycle;
-@@ -756,6 +760,8 @@ module caprera_lro_tb;
+@@ -462,7 +469,8 @@ module caprera_lro_tb;
+     finished = 1;
+     total    = bench_errors + (model != null ? model.errors : 0);
+     if (model != null)
+-      $display("timeout and install closes held back for a frame's descriptor: %0d", model.held_back);
++      $display("timeout and install closes held back for a frame's descriptor: %0d",
++               held_back_before + model.held_back);
+     $display("FIGURE cycles %0d", cycle);
+     if (total == 0) begin
+       $display("BENCH PASS");
+@@ -756,6 +764,8 @@ module caprera_lro_tb;
        "contract":  test_contract();
        "protocol":  test_protocol();
        "random":    test_random();
-+      "nvme":      test_nvme();
++      "nvme":      test_nvme_all();
 +      "nvme_mixed": test_nvme_mixed();
        default:     bench_fail($sformatf("unknown test %s", test_name));
      endcase
    endtask
-@@ -2321,6 +2327,395 @@ module caprera_lro_tb;
-     check_counters();
+@@ -773,8 +783,13 @@ module caprera_lro_tb;
+     wait_cycles(8);
    endtask
  
+-  task automatic random_frame(ref fc_exchange pool[$], input int long_percent, output fc_frame frame);
++  task automatic random_frame(ref fc_exchange pool[$], input int long_percent, output fc_frame frame,
++                              input bit mixed_types = 0);
+     fc_exchange exchange;
++    bit [15:0] saved_cnt;
++    bit [7:0]  saved_id;
++    bit [31:0] saved_ro;
++    int position;
+     int kind;
+     int beats;
+     int payload;
+@@ -788,7 +803,9 @@ module caprera_lro_tb;
+     end
+     if (kind < 20) begin
+       exchange = new_exchange(0);
+-      frame    = data_frame(exchange, rng.range(1, 300));
++      if (mixed_types)
++        exchange.type_code = rng.chance(50) ? TYPE_NVME : TYPE_FCP;
++      frame = data_frame(exchange, rng.range(1, 300));
+       return;
+     end
+     header = exchange.vlan ? 64 : 60;
+@@ -814,7 +831,26 @@ module caprera_lro_tb;
+       exchange.seq_cnt = exchange.seq_cnt + 16'd2;
+     else if (kind < 29)
+       exchange.seq_id = exchange.seq_id + 8'd1;
++    // A TYPE one bit away from the exchange's, but not the bit between FCP and FC-NVMe. The
++    // exchange is put back, so that its session continues around the frame.
++    if (mixed_types && kind >= 37 && kind < 41) begin
++      saved_cnt = exchange.seq_cnt;
++      saved_id  = exchange.seq_id;
++      saved_ro  = exchange.next_ro;
++      frame     = data_frame(exchange, payload, 0, fill);
++      exchange.seq_cnt = saved_cnt;
++      exchange.seq_id  = saved_id;
++      exchange.next_ro = saved_ro;
++      position = rng.range(0, 6);
++      if (position >= 5)
++        position++;
++      frame.type_code = exchange.type_code ^ (8'd1 << position);
++      random_other++;
++      return;
++    end
+     frame = data_frame(exchange, payload, rng.chance(7), fill);
++    if (frame.type_code == TYPE_NVME)
++      random_nvme++;
+     if (kind >= 29 && kind < 33)
+       frame.bad_crc = 1;
+     if (kind >= 33 && kind < 35)
+@@ -838,7 +874,7 @@ module caprera_lro_tb;
+   // The one case kept out is a contract violator within a few cycles of an install, because
+   // the specification does not say whether its lookup delays the table write.
+   task automatic random_traffic(ref fc_exchange pool[$], input int count, input int long_percent,
+-                                input int install_percent);
++                                input int install_percent, input bit mixed_types = 0);
+     fc_frame frame;
+     fc_frame contract_frame;
+     fc_exchange exchange;
+@@ -848,7 +884,7 @@ module caprera_lro_tb;
+     int last_install;
+     last_install = -100;
+     for (int index = 0; index < count; index++) begin
+-      random_frame(pool, long_percent, frame);
++      random_frame(pool, long_percent, frame, mixed_types);
+       frame.build(rng);
+       gap = rng.chance(55) ? 0 : (rng.chance(70) ? rng.range(1, 4) : rng.range(5, 40));
+ 
+@@ -877,7 +913,7 @@ module caprera_lro_tb;
+ 
+       // a contract violation now and then: a one-beat frame and another start one cycle later
+       if (frame.beats() == 1 && rng.chance(10) && xi_queue.size() == 0 && cycle > last_install + 40) begin
+-        random_frame(pool, 0, contract_frame);
++        random_frame(pool, 0, contract_frame, mixed_types);
+         contract_frame.build(rng);
+         send_at(contract_frame, start + 1);
+       end
+@@ -2293,7 +2329,7 @@ module caprera_lro_tb;
+   endtask
+ 
+   // RANDOM TRAFFIC
+-  task automatic test_random();
++  task automatic test_random(bit mixed_types = 0);
+     fc_exchange pool[$];
+     bit         traffic_done;
+ 
+@@ -2301,12 +2337,15 @@ module caprera_lro_tb;
+     if (rng.chance(50))
+       reg_write(REG_SIZE_LIMIT, MAX_DATA_FIELD + rng.range(100, 3000));
+     install_pool(pool, 24, 4);
++    if (mixed_types)
++      foreach (pool[index])
++        pool[index].type_code = rng.chance(50) ? TYPE_NVME : TYPE_FCP;
+     ready_mode = rng.chance(50) ? 2 : 3;
+     ready_duty = rng.range(60, 95);
+     traffic_done = 0;
+     fork
+       begin
+-        random_traffic(pool, 1000, 8, 2);
++        random_traffic(pool, 1000, 8, 2, mixed_types);
+         traffic_done = 1;
+       end
+       begin
+@@ -2319,6 +2358,407 @@ module caprera_lro_tb;
+     ready_mode = 1;
+     wait_quiet();
+     check_counters();
++    if (mixed_types)
++      $display("random traffic: %0d FC-NVMe frames of open exchanges, %0d of a TYPE one bit away", random_nvme,
++               random_other);
++  endtask
++
 +  // FC-NVME DATA FRAMES
 +  // Besides the model, these runs compare the taken descriptors with lists written from the
 +  // frames they send, so that a rule the model and the design share is still seen.
@@ -501,10 +686,17 @@ index 72be812..987dd99 100644
 +    check_counters();
 +  endtask
 +
++  // Every FC-NVMe part in one run, each from a clean start. The random part takes +seed.
++  task automatic test_nvme_all();
++    test_nvme();
++    restart();
++    test_nvme_mixed();
++    restart();
++    test_random(1);
+   endtask
+ 
    // BENCH SELF-CHECK
-   // The CRC against the standard check value, and the parser of the model against the builder.
-   task automatic self_check();
-@@ -2343,6 +2738,7 @@ module caprera_lro_tb;
+@@ -2343,6 +2783,7 @@ module caprera_lro_tb;
      for (int trial = 0; trial < 40; trial++) begin
        exchange      = new_exchange(trial % 4);
        exchange.vlan = trial % 3 == 0;
@@ -512,6 +704,112 @@ index 72be812..987dd99 100644
        frame         = data_frame(exchange, rng.range(1, 300), trial % 2, trial % 4);
        frame.bad_crc = trial % 5 == 0;
        frame.build(rng);
+@@ -2365,18 +2806,14 @@ module caprera_lro_tb;
+     next_tag = 1;
+   endtask
+ 
+-  // MAIN
+-  initial begin
+-    void'($value$plusargs("test=%s", test_name));
+-    void'($value$plusargs("seed=%d", seed));
+-    void'($value$plusargs("cycles=%d", cycle_limit));
++  // START-UP
++  // The same sequence at time zero and between the parts of one run: a fresh generator and
++  // model, both resets asserted, the table sweep, and one frame on an idle link.
++  task automatic start_up();
+     rng   = new(64'(seed) * 64'h100000001B3 + 64'h5EED);
+     noise = new(64'(seed) ^ 64'hC0FFEE);
+     model = new(NUM_SESSIONS);
+     model.trace = $test$plusargs("trace");
+-    loopback    = $test$plusargs("loopback");
+-    dump        = $test$plusargs("dump");
+-    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+     self_check();
+ 
+     // both resets from the start
+@@ -2397,6 +2834,82 @@ module caprera_lro_tb;
+     // on an idle link the first frame after the reset is kept
+     send(other_frame(60));
+     wait_quiet();
++  endtask
++
++  // RESTART
++  // Ends one part of a run and starts the next as after power-up. The part's model is judged
++  // and its errors kept, then the bench state that a part leaves behind is cleared.
++  task automatic restart();
++    wait_quiet();
++    model.check_coverage();
++    checking   = 0;
++    rst_n_next = 1'b0;
++    reg_rst_n  = 1'b0;
++    wait_cycles(2);
++    bench_errors     += model.errors;
++    held_back_before += model.held_back;
++
++    // stimulus and sink
++    rx_queue.delete();
++    rx_queue_at.delete();
++    rx_queue_gap.delete();
++    rx_starts.delete();
++    xi_queue.delete();
++    xi_queue_first.delete();
++    xi_queue_at.delete();
++    xi_taken.delete();
++    next_tag        = 1;
++    ready_mode      = 1;
++    ready_duty      = 70;
++    ready_burst     = 0;
++    prev_desc_valid = 0;
++    prev_desc_taken = 0;
++    prev_desc_data  = '0;
++    present_since   = 0;
++    last_ready_low  = 0;
++    last_take       = -100;
++    write_waiting   = 0;
++    write_timed     = 0;
++    twin            = null;
++    model_write_at  = -1;
++    twin_write_at   = -1;
++
++    // descriptor lists and counter baselines
++    desc_log.delete();
++    wanted.delete();
++    wanted_from        = 0;
++    session_first      = null;
++    session_owner      = null;
++    session_frames     = 0;
++    session_bytes      = 0;
++    session_bad_crc    = 0;
++    sent_frames        = 0;
++    sent_candidates    = 0;
++    sessions_closed    = 0;
++    timeouts_seen      = 0;
++    crc_errors_sent    = 0;
++    descriptors_before = 0;
++    foreach (counters_before[index])
++      counters_before[index] = 0;
++
++    start_up();
++
++    // the registers that a part wrote are back at their reset values
++    reg_check(REG_CONTROL);
++    reg_check(REG_TIMEOUT);
++    reg_check(REG_SIZE_LIMIT);
++    check_counters();
++  endtask
++
++  // MAIN
++  initial begin
++    void'($value$plusargs("test=%s", test_name));
++    void'($value$plusargs("seed=%d", seed));
++    void'($value$plusargs("cycles=%d", cycle_limit));
++    loopback = $test$plusargs("loopback");
++    dump     = $test$plusargs("dump");
++    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
++    start_up();
+ 
+     -> run_started;
+     run_test();
 diff --git a/tb/lro_model_pkg.sv b/tb/lro_model_pkg.sv
 index 0e8347b..43a0729 100644
 --- a/tb/lro_model_pkg.sv
@@ -582,7 +880,7 @@ index 53f7562..3aa0640 100644
  
      function void put16(int offset, bit [15:0] value);
 diff --git a/tb/run.sh b/tb/run.sh
-index ed1fc58..6a0abb2 100755
+index ed1fc58..42305fb 100755
 --- a/tb/run.sh
 +++ b/tb/run.sh
 @@ -20,7 +20,7 @@ cells=(sim/cells/*.sv)
@@ -590,7 +888,7 @@ index ed1fc58..6a0abb2 100755
  runs=("+test=workload" "+test=closes" "+test=crc" "+test=overrun" "+test=ordering" "+test=install"
        "+test=resets" "+test=registers" "+test=contract" "+test=protocol" "+test=random +seed=1"
 -      "+test=random +seed=2")
-+      "+test=random +seed=2" "+test=nvme" "+test=nvme_mixed")
++      "+test=nvme +seed=2")
  if [ $# -gt 0 ]; then
    runs=("$@")
  fi
