@@ -95,26 +95,34 @@ record is run 024.
 FC-NVMe runs
 ------------
 
-The patched bench adds ``+test=nvme`` (sessions of FC-NVMe exchanges opened, extended, broken and
-closed, TYPE values one bit from 0x08 and 0x28, one key with both types, aggregation off, with
-descriptors and counters checked against lists of their own) and ``+test=nvme_mixed`` (FCP and
-FC-NVMe frames back to back at a start every second cycle). In the simulator, at commit b7bba2d:
+The patched bench adds ``+test=nvme``. It runs, each from a restart of both resets, a directed
+part (sessions of FC-NVMe exchanges opened, extended, broken and closed, TYPE values one bit from
+0x08 and 0x28, one key with both types, aggregation off, with descriptors and counters checked
+against lists of their own), a mixed part (FCP and FC-NVMe frames back to back at a start every
+second cycle, also callable alone as ``+test=nvme_mixed``) and random traffic in which each
+exchange is FCP or FC-NVMe and about 4% of frames carry a TYPE one bit away. The sign-off bench
+allows twelve runs, so ``+test=nvme +seed=2`` takes the place of the plain second random seed. In
+the simulator, at commit f2d88b9:
 
 ===========================================  ===============================================
 run                                          result
 ===========================================  ===============================================
-``make nvme-directed``, patched RTL          6 of 6 pass, the two new runs included
+``make nvme-directed``, patched RTL          6 of 6 pass, ``nvme`` and ``nvme_mixed`` included
 ``make nvme-directed``, release 1.1 netlist  6 of 6 pass
-``make nvme-tests-on-1.0``, 1.0 RTL          both new runs fail, the four others pass
-``make nvme-tests-on-1.0``, 1.0 ECO netlist  both new runs fail, the four others pass
+``make nvme-tests-on-1.0``, 1.0 RTL          ``nvme`` and ``nvme_mixed`` fail, the four others pass
+``make nvme-tests-on-1.0``, 1.0 ECO netlist  ``nvme`` and ``nvme_mixed`` fail, the four others pass
+``make netlist-sims-nvme``                   33 of 33 scan items; four-state ``resets`` and
+                                             ``nvme`` pass (18,999 cycles checked)
 ===========================================  ===============================================
 
-On release 1.0 each new run fails at its first FC-NVMe frame, for example ``ERROR cycle 1273:
+On release 1.0 each run fails at its first FC-NVMe frame, for example ``ERROR cycle 1273:
 unexpected descriptor addr=0000000000000000 bytes=85 frames=1``: the frame passes unplaced with a
-descriptor of its own. In Verilator, which the sign-off bench uses, the patched bench passed its 14
-runs on the patched RTL with the workload's five figures unchanged (1000, 500, 1000, 16, 12), and
-the two new runs failed on release 1.0's RTL. The target's own check was seen to fail once, with the
-patched RTL given in place of release 1.0's: each of the four runs was reported as not failing.
+descriptor of its own. The random part alone also fails on 1.0 (seeds 1 and 2) and passes on 1.1
+(seeds 1 to 5). In Verilator, which the sign-off bench uses, the patched bench passed its twelve
+runs on the patched RTL in 3.0 s with the workload's five figures unchanged (1000, 500, 1000, 16,
+12), and ``+test=nvme +seed=2`` failed on release 1.0's RTL. The target's own check was seen to fail
+once, with the patched RTL given in place of release 1.0's: each of the four runs was reported as
+not failing.
 
 What was not done
 -----------------

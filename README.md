@@ -64,8 +64,9 @@ the table. Runs 016 to 018 are on commit dc22b0f.
 - The equivalence checker gave no answer on the frozen netlist against the release 1.1 RTL (787 s),
   so the release 1.1 ECO finds its pins from the netlist by reading bit 5 of TYPE as zero in the
   candidate register's cone; the routed result is then proved equal to the patched RTL (run 023).
-- The testbench's random runs send FCP traffic only; FC-NVMe frames come from the two directed
-  runs and from the reference model's own random traffic.
+- The release 1.1 bench keeps twelve runs, the most the sign-off bench takes: its second random
+  seed drives mixed FCP and FC-NVMe traffic inside `+test=nvme`, so plain FCP random traffic runs
+  with one seed there, against two at release 1.0.
 - Spare gates are scarce: 19 clusters, none in the upper west arm, 39% of the logic within 15 um of
   one (integration notes, section Spare gates).
 - Three mutants survive (25, 30, 90); `tb/README.rst` names the lines and the reasons.
