@@ -41,8 +41,8 @@ fourstate:
 quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/quick -j $(SIGNOFF_CORES)
 
-# The release 1.1 level has a bench and RTL of its own, in the patched copy.
-quick-nvme: nvme-src
+# The release 1.1 level has a bench and RTL of its own, in the patched copy, and reads the updated kit.
+quick-nvme: nvme-src kit
 	signoff run signoff/caprera_lro_nvme.toml --only lock,design,bench,coverage,mutants --out build/signoff/quick-nvme -j $(SIGNOFF_CORES)
 
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
