@@ -37,3 +37,22 @@ caprera_lro_eco,setup_slack_ns,0.010115
 caprera_lro_eco,synth_cells,58946
 caprera_lro_eco,timed_endpoints,77188
 caprera_lro_eco,wire_length_um,629525
+caprera_lro_nvme,bench_cycles,4427
+caprera_lro_nvme,bench_descriptor_latency_max_cycles,12
+caprera_lro_nvme,bench_descriptors_per_kcycle,1000
+caprera_lro_nvme,bench_frame_starts_per_kcycle,500
+caprera_lro_nvme,bench_payload_beats_per_kcycle,1000
+caprera_lro_nvme,bench_payload_latency_cycles,16
+caprera_lro_nvme,cell_area_um2,13158.6
+caprera_lro_nvme,core_area_um2,46294.4
+caprera_lro_nvme,die_area_um2,48212
+caprera_lro_nvme,excepted_endpoints,2094
+caprera_lro_nvme,exceptions,16
+caprera_lro_nvme,hold_slack_ns,0.004214
+caprera_lro_nvme,max_delays_ns,0.711
+caprera_lro_nvme,period_ns,0.711
+caprera_lro_nvme,power_mw,193.523
+caprera_lro_nvme,setup_slack_ns,0.010115
+caprera_lro_nvme,synth_cells,58690
+caprera_lro_nvme,timed_endpoints,77188
+caprera_lro_nvme,wire_length_um,629541
