@@ -151,6 +151,12 @@ kit-update layout (run 023):
   from V4 up are those of the kit-update layout, as the sign-off configuration holds them.
 - Slack, drop and power stay those of the kit-update layout.
 
+.. figure:: nvme_eco.png
+
+   The rewired area of run 023, drawn by ``make nvme-picture`` from the release 1.1 DEF, with
+   wiring on M1 to M4: the new constant net in green, the two nets that lost a pin in yellow, the
+   tied AND3 gates in magenta and spare cluster 5 in cyan. The area is 24 x 14 um.
+
 The ``ID`` register reads the same in both releases, so the chip team must record which database a
 part was built from: ``build/handoff/eco`` is release 1.0 with the updated kit, and
 ``build/handoff/nvme`` is release 1.1. Software that installs FC-NVMe exchanges on a release 1.0

@@ -134,3 +134,13 @@ nvme-tests-on-1.0: $(NVME_DESIGN_JSON) $(ECO_BUILD)/final.v
 	@grep -Eq "^8 passed, 4 failed$$" $(NVME_BUILD)/directed_1.0.txt \
 	  || { echo "nvme-tests-on-1.0: expected the other runs to pass and the four new ones to fail"; exit 1; }
 	@echo "nvme-tests-on-1.0: both FC-NVMe runs fail on release 1.0's RTL and netlist, the other runs pass"
+
+# PICTURE
+# The rewired area: the new constant net, the two nets that lost a pin, the tied gates and cluster 5.
+.PHONY: nvme-picture
+nvme-picture: $(NVME_BUILD)/eco.png
+
+$(NVME_BUILD)/eco.png: $(NVME_BUILD)/final.def $(FLOW_ROOT)/eco/nvme_picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  $(VIEWER_EXE) -exit $(FLOW_ROOT)/eco/nvme_picture.tcl < /dev/null > $(NVME_BUILD)/picture.log 2>&1 \
+	  && test -s $@ || { tail -20 $(NVME_BUILD)/picture.log; exit 1; }
