@@ -110,3 +110,33 @@ writes ``build/measure/layers.txt``. It fails when a routed layer's share rises 
 factor, when the total does not follow the mix of the factors, when the probes leave over 0.5% of
 the total unresolved, or when the estimate against extraction moves by more than the spread of the
 factors. ``tests/test_measure.py`` plants each fault in hand-written SPEF files.
+
+Release 1.1 metal-only ECO
+==========================
+
+Release 1.1 makes FC-NVMe data frames (TYPE 0x28) aggregation candidates beside FCP ones. The RTL
+and testbench change is ``nvme.patch``; ``make nvme`` applies it to a copy of the sources in
+``build/nvme/src`` and takes the change as a metal-only ECO on the kit-update ECO's routed database,
+so every cell keeps its master and place. The steps are:
+
+- ``nvme_design.py`` writes ``build/nvme/design.json``, the design description of the copy.
+- The patched RTL is synthesized with the flow's script and settings (``build/nvme/synth``); that
+  netlist is the reference of the sign-off's equivalence check.
+- ``nvme_patch.py`` works out the patch on the frozen netlist. In the fan-in cone of each register
+  named in ``NVME_REGISTERS`` it sets the registers of ``NVME_FORCED`` to their values and finds
+  every gate pin whose signal then depends on those registers alone; each such pin takes the
+  constant it then carries. A constant 0 comes from the tie-low cell of the nearest spare cluster,
+  a 1 from a free spare gate whose output is 1 with its inputs tied low. The script stops when a
+  changed gate also drives another register or a port, which would need a copy of that gate.
+- ``nvme.tcl`` times the start with the updated kit and writes the shapes of the pins to cut.
+- ``nvme_cut.py`` removes the wires and vias that touch those pins from a copy of the start DEF, so
+  that the old nets keep every other wire.
+- ``nvme_route.tcl`` reads that DEF, rewires the pins to the spares, routes the new nets with the
+  global router kept below M4, and extracts, times and writes DEF, database, netlist and SPEF.
+- ``nvme_masks.py`` compares the result with the start: every component must keep its master,
+  place and orientation, and the table gives the shapes removed and added on each layer.
+- The flow's stream step merges the GDS.
+
+``make nvme-equivalence`` proves the routed netlist equal to the patched RTL, ``make nvme-checks``
+runs the kit-update ECO's own checks on it, and ``make nvme-directed`` and ``make
+nvme-tests-on-1.0`` run the FC-NVMe tests. Run 023 has the result.
