@@ -94,8 +94,9 @@ at full size through detailed routing, the early sign-off on the placed design, 
 SLVT and flow-result checks, the scan shift simulation, the equivalence of the routed netlist with
 the RTL, the kit update with the ECO stage, its own checks and the kit update's measurement by
 layer, the release 1.1 ECO with its checks, equivalence proof and FC-NVMe runs, and the scan shift
-and four-state simulations of every level's netlist with their planted faults. The whole sign-off
-is not part of CI; `make signoff` runs it.
+and four-state simulations of every level's netlist with their planted faults. `.ci/run` on a
+clean clone of commit dddf437 with an empty HOME passed here in 22 minutes, with a sign-off run
+sharing the machine. The whole sign-off is not part of CI; `make signoff` runs it.
 Other targets:
 
 | target | does |
