@@ -18,9 +18,12 @@ south-east, and the pin edges named.
 layout (`caprera_lro`), the kit-update ECO on it (`caprera_lro_eco`), and the release 1.1
 metal-only ECO on that (`caprera_lro_nvme`), which makes FC-NVMe data frames aggregation
 candidates. **Release 1.0 is commit e248ded**: `signoff run --release` gave SIGNOFF PASS at both
-of its levels in run 020, from a clean checkout with an empty build folder. Release 1.1 is made by
-run 024, recorded below once it has run. The sign-off of record for the first two levels is run
-017 (commit dc22b0f); the release 1.1 level's is run 024.
+of its levels in run 020, from a clean checkout with an empty build folder. **Release 1.1 is commit
+758f33d**: `make signoff SIGNOFF_ARGS=--release` from a clean checkout gave SIGNOFF PASS at all
+three levels (29, 30 and 30 checks passed, every figure equal to its record), with the scan shift
+and four-state simulations of every netlist and the FC-NVMe runs passing (run 024). The sign-off
+of record for the first two levels is run 017 (commit dc22b0f); the release 1.1 level's record
+was written on commit f2d88b9's files and committed as 758f33d. Later commits add documents only.
 
 ## Targets and results
 
@@ -43,8 +46,8 @@ the table. Runs 016 to 018 are on commit dc22b0f.
 | signal layers | M1 to M7 | M1 to M7 (M8, M9 supply only) | as the flow | as the flow | checks/floorplan_check.py |
 | router violations | 0 | 0 | 0 | 0 | runs 016, 018, 023 |
 | global-route overflow | none named; 0 wanted | 36 tracks on 36 edges, horizontal M6 over and beside the payload-delay macros | incremental route on 2,351 nets | incremental route on 1 net | runs 016, 021, 023 |
-| static IR drop per rail | at most 3% | 1.98% VDD, 2.12% VSS, bumps as 20 um pads | 2.12% | 2.12% | runs 017, 020, 024 |
-| power on the workload | none | 193.1 mW at TT | 193.5 mW at TT | 193.5 mW at TT | runs 017, 024 |
+| static IR drop per rail | at most 3% | 1.98% VDD, 2.12% VSS, bumps as 20 um pads | 2.04% VDD, 2.12% VSS | 2.04% VDD, 2.12% VSS | runs 017, 020, 024 |
+| power on the workload | none | 193.1 mW at TT | 193.5 mW at TT | 193.5 mW at TT | runs 017, 020, 024 |
 | register port clock | 200 MHz, asynchronous | constrained, crossings bounded to 711 ps | as the flow | as the flow | constraints/func.sdc |
 | payload latency | exactly 16 cycles | 16 | same netlist function | 16 | bench `+test=workload` |
 | descriptor latency | at most 22 cycles | 12 | -- | 12 | bench `+test=workload` |
