@@ -23,7 +23,8 @@ of its levels in run 020, from a clean checkout with an empty build folder. **Re
 three levels (29, 30 and 30 checks passed, every figure equal to its record), with the scan shift
 and four-state simulations of every netlist and the FC-NVMe runs passing (run 024). The sign-off
 of record for the first two levels is run 017 (commit dc22b0f); the release 1.1 level's record
-was written on commit f2d88b9's files and committed as 758f33d. Later commits add documents only.
+was written on commit f2d88b9's files and committed as 758f33d. Later commits add documents, the
+change's picture and the make target that draws it (`make nvme-picture`).
 
 ## Targets and results
 
