@@ -16,6 +16,7 @@ PNR_CTS_ARGS ?= -max_skew 30
 # extracted layout after detailed routing.
 TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PNR_LAYER_PARASITICS ?= $(TOOLS_DIR)/layer_parasitics.tcl
+PNR_KIT_PARASITICS ?= $(TOOLS_DIR)/kit_parasitics.tcl
 PNR_ROUTE_REPAIR ?= $(TOOLS_DIR)/route_repair.tcl
 
 # SIMULATION
