@@ -483,7 +483,7 @@ def breakdown(report, level, config, lefs, clock_ports):
             continue
         cell, internal, *_ = instances[name]
         group = groups.setdefault(MACRO_GROUPS[cell], {"cell": cell, "count": 0, "clock_w": 0.0, "saving_w": 0.0,
-                                                      "duties": defaultdict(list), "pins": 0})
+                                                      "pins": 0, "enables": {}})
         group["count"] += 1
         clock_w = 0.0
         for pin, energy in energies[cell].items():
@@ -493,12 +493,18 @@ def breakdown(report, level, config, lefs, clock_ports):
             power = energy * density / 2
             _, duty = pin_activity(activity, f"{name}.{CLOCK_ENABLES[pin]}")
             clock_w += power
+            saving = power - energy * core_rate * duty
             group["pins"] += 1
-            group["saving_w"] += power - energy * core_rate * duty
-            group["duties"][CLOCK_ENABLES[pin]].append(duty)
+            group["saving_w"] += saving
+            enable = group["enables"].setdefault(CLOCK_ENABLES[pin], {"duties": [], "pins": 0, "clock_w": 0.0, "saving_w": 0.0})
+            enable["duties"].append(duty)
+            enable["pins"] += 1
+            enable["clock_w"] += power
+            enable["saving_w"] += saving
         for pin in OTHER_ENABLES:
             if any(pin == key.split("[")[0] for key in netlist[name][1]):
-                group["duties"][pin].append(pin_activity(activity, f"{name}.{pin}")[1])
+                enable = group["enables"].setdefault(pin, {"duties": [], "pins": 0})
+                enable["duties"].append(pin_activity(activity, f"{name}.{pin}")[1])
         if clock_w > internal * (1 + 1e-6):
             raise BreakdownError(f"{name}: clock-pin power {clock_w * 1e3:.4f} mW exceeds its internal power "
                                  f"{internal * 1e3:.4f} mW")
@@ -609,10 +615,13 @@ def breakdown(report, level, config, lefs, clock_ports):
     for group in order:
         data = groups[group]
         first = True
-        for pin, duties in data["duties"].items():
-            tail = f"{data['pins']:>10} {data['clock_w'] * 1e3:>9.2f} {data['saving_w'] * 1e3:>9.2f}" if first else ""
+        for pin, enable in data["enables"].items():
+            duties = enable["duties"]
+            tail = ""
+            if enable["pins"]:
+                tail = f"{enable['pins']:>10} {enable['clock_w'] * 1e3:>9.2f} {enable['saving_w'] * 1e3:>9.2f}"
             lines.append(f"{group if first else '':<16} {pin:<7} {sum(duties) / len(duties):>6.1%} {min(duties):>6.1%} "
-                         f"{max(duties):>6.1%} {tail}")
+                         f"{max(duties):>6.1%} {tail}".rstrip())
             first = False
         saving_mw += data["saving_w"] * 1e3
     lines.append(f"{'all macros':<16} {'':<7} {'':>6} {'':>6} {'':>6} {sum(g['pins'] for g in groups.values()):>10} "
