@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the flow's routed result to no router violation and no negative slack, unless listed."""
+"""Hold a routed result to no router violation and no negative slack, unless listed, and at the respin level to no global-route overflow."""
 import argparse
 import re
 import sys
@@ -7,8 +7,12 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# Keys of signoff/pending that excuse an item of this check.
-KEYS = {"drc": "flow_drc", "setup": "flow_setup", "hold": "flow_hold"}
+# Keys of signoff/pending that excuse an item of this check, by level. The release 2.0 level holds
+# router violations and global-route overflow to 0 with no excuse, as its plan requires.
+KEYS = {
+    "flow": {"drc": "flow_drc", "setup": "flow_setup", "hold": "flow_hold"},
+    "respin": {"setup": "respin_setup", "hold": "respin_hold"},
+}
 
 
 def pending_keys(path):
@@ -25,6 +29,18 @@ def router_violations(report, log):
     if not counts:
         raise ValueError(f"{log}: no count of violations from detailed routing")
     return max(markers, int(counts[-1]))
+
+
+def overflow(log):
+    """Overflow of the last global route in a log: the total of its final congestion report."""
+    text = log.read_text()
+    reports = text.split("Final congestion report")
+    if len(reports) < 2:
+        raise ValueError(f"{log}: no final congestion report of global routing")
+    total = re.search(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$", reports[-1], re.MULTILINE)
+    if not total:
+        raise ValueError(f"{log}: the last congestion report has no Total row")
+    return int(total.group(3))
 
 
 def slacks(report):
@@ -45,13 +61,19 @@ def main():
     parser.add_argument("--log", default="build/flow/logs/asap7/caprera_lro/base/5_2_route.log",
                         help="log of detailed routing, whose last count of violations is the final one")
     parser.add_argument("--timing", default="build/flow/route_timing.txt", help="timing summary of the routed database")
+    parser.add_argument("--grt-log", default="build/flow/logs/asap7/caprera_lro/base/5_1_grt.log",
+                        help="log of global routing, read at the respin level")
     parser.add_argument("--pending", default=str(ROOT / "signoff/pending"))
+    parser.add_argument("--level", choices=sorted(KEYS), default="flow",
+                        help="respin also holds global-route overflow to 0, and excuses neither it nor a router violation")
     args = parser.parse_args()
 
     results = []
+    keys = KEYS[args.level]
     try:
         listed = pending_keys(Path(args.pending))
         count = router_violations(Path(args.drc), Path(args.log))
+        tracks = overflow(Path(args.grt_log)) if args.level == "respin" else None
         slack = slacks(Path(args.timing))
     except (OSError, ValueError) as error:
         print(f"FAIL read: {error}")
@@ -59,12 +81,14 @@ def main():
         return 1
 
     def report(item, passed, words):
-        excused = not passed and KEYS[item] in listed
+        excused = not passed and keys.get(item) in listed
         results.append(passed or excused)
         verdict = "PASS" if passed else ("OPEN" if excused else "FAIL")
-        print(f"{verdict} {item}: {words}" + (f" (listed as {KEYS[item]})" if excused else ""))
+        print(f"{verdict} {item}: {words}" + (f" (listed as {keys[item]})" if excused else ""))
 
     report("drc", count == 0, f"{count} router violations after detailed routing")
+    if tracks is not None:
+        report("overflow", tracks == 0, f"{tracks} tracks of global-route overflow")
     report("setup", slack["setup"] >= 0, f"setup WNS {slack['setup']:.1f} ps at the slow corner")
     report("hold", slack["hold"] >= 0, f"hold WNS {slack['hold']:.1f} ps at the fast corner")
 
