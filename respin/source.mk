@@ -10,10 +10,11 @@ RESPIN_FILES = $(addprefix $(RESPIN_SRC)/,$(call design_field,d["files"]))
 .PHONY: respin-src
 respin-src: $(RESPIN_DESIGN_JSON)
 
-$(RESPIN_DESIGN_JSON): $(NVME_DESIGN_JSON) $(RESPIN_PATCH_FILE)
+$(RESPIN_DESIGN_JSON): $(NVME_DESIGN_JSON) $(RESPIN_PATCH_FILE) $(FLOW_ROOT)/respin/power_clocks.py
 	rm -rf $(RESPIN_SRC) && mkdir -p $(RESPIN_SRC)
 	cp -r $(NVME_SRC)/. $(RESPIN_SRC)/
 	patch -p1 --quiet --no-backup-if-mismatch -d $(RESPIN_SRC) < $(RESPIN_PATCH_FILE)
+	$(PYTHON) $(FLOW_ROOT)/respin/power_clocks.py $(RESPIN_SRC) --reference $(NVME_SRC)
 	$(PYTHON) $(FLOW_ROOT)/eco/nvme_design.py $(RESPIN_SRC)/design.json --prefix $(patsubst $(FLOW_ROOT)/%,%,$(RESPIN_SRC)) \
 	  --out $@
 
