@@ -136,6 +136,10 @@ release 1.0 passed it unplaced.
 No register tells the releases apart: ``ID`` reads the same in both. Software and benches
 take the release from the part's hand-off database, which the integration notes name.
 
+Release 2.0 has the function of release 1.1. Every output carries in every cycle the value
+that release 1.1 gives, whether its valid is high or not (``pay_tdata`` and ``desc_data``
+included), and ``ID`` reads the same in all three releases.
+
 FC CRC
 ~~~~~~
 
@@ -457,6 +461,9 @@ synchronizers are bypassed. With ``scan_en`` = 1, the 16 chains shift from ``sca
 ``scan_out`` at up to 100 MHz on both clocks. Each chain holds flops of one clock only,
 and a chain's output is inverted with respect to its input when it holds an odd number
 of inverting scan flops (chain lengths and polarities are given with the netlist).
+
+From release 2.0 the macro clocks are gated by their accesses (see the design plan), and
+``scan_en`` = 1 opens every one of these gates, as it opens the other clock gates.
 
 Throughput figures
 ------------------

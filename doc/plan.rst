@@ -352,3 +352,45 @@ constant comes from one spare INVx1 whose input is on its cluster's tie-low net,
 tie-high cell. Only M1 to M4 and the vias between them change (run 023). The equivalence check of
 the routed netlist with the patched RTL (``make nvme-equivalence``, and sign-off's ``equiv`` and
 ``rtl`` checks) proves the rewired netlist right.
+
+Release 2.0: macro clock gates
+------------------------------
+
+Release 2.0 has the function of release 1.1. The kit's macro models charge every clock edge
+at a macro pin whatever its enables do, and on the release 1.0 layout the macros' Liberty
+power is 108.5 mW of the workload power (run 010). The release 2.0 RTL therefore clocks each
+macro port only in the cycles in which it is accessed. The change is a second patch
+(``respin/power.patch``) on release 1.1's copy of the sources, and ``make respin-src``
+applies it.
+
+Each memory wrapper gates its own macro, with one ``lro_clock_gate`` for each clock pin, 28
+in all:
+
+========================  =========  =====  ==============================================
+macro                     pin        gates  enable, as the macro pin sees it
+========================  =========  =====  ==============================================
+``fakeram_256x64``        ``clk``    4      ``ce_in``: lookup read, install or remove write, table clear
+``fakeram_256x128``       ``clk``    4      ``ce_in``: lookup read, install write
+``fakeregfile_64x64``     ``wclk``   8      ``wen_in``: a beat in cycle 1
+``fakeregfile_64x64``     ``rclk``   8      ``ren_in``: a beat in cycle 14
+``fakeregfile_128x64``    ``wclk``   2      ``wen_in``: a descriptor written into the reorder buffer
+``fakeregfile_128x64``    ``rclk``   2      ``ren_in``: a written slot waiting to be read
+========================  =========  =====  ==============================================
+
+A gate takes exactly the enable that its macro pin already has. On an edge with that enable
+low a macro does nothing: no stored word changes and the read data holds. A gated edge
+therefore changes no macro output, and every output of the block carries in every cycle the
+value that release 1.1 gives, whether its valid is high or not. The payload still leaves
+exactly 16 cycles after it enters.
+
+Every enable is decoded from flops in the cycle before its edge: the input register's valid
+bit, a keep stage of the payload delay, the reorder buffer's slot counters, and the lookup,
+clear and install state of the exchange table. The macro's own enable input has the same
+path and is timed already, and the gate's enable setup is timed as for any clock gate.
+``scan_en`` opens every gate, so in shift the macros are clocked on every edge as they are
+in release 1.x.
+
+``respin/power_clocks.py``, which ``make respin-src`` runs, checks in the patched RTL that
+every macro clock pin comes from such a gate with its own enable and that the testbench files
+are those of release 1.1. ``tests/test_respin_patch.py`` shows it failing on a patch that
+leaves a macro on ``clk``.
