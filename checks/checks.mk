@@ -1,16 +1,17 @@
 # NETLIST SIMULATIONS OF EACH LEVEL
 # The scan shift through every chain and the four-state runs of the testbench, on the routed
 # netlist of each sign-off level. A level is added by one line:
-#   $(eval $(call netlist_level,NAME,NETLIST,SOURCE))
-# SOURCE is the folder that holds the bench and RTL of that level. The netlists are judged as
-# they stand, so the targets that write them must run first.
+#   $(eval $(call netlist_level,NAME,NETLIST,SOURCE[,CHAINS]))
+# SOURCE is the folder that holds the bench and RTL of that level, and CHAINS a chain record of
+# its own where the level's flops differ from the flow's. The netlists are judged as they stand,
+# so the targets that write them must run first.
 SIMS_DIR ?= $(FLOW_ROOT)/build/sims
 SIMS_CHAINS ?= $(RESULTS)/scan_chains.txt
 SIMS_THREADS ?= 2
 SIMS_VERILATOR ?= $(SCAN_VERILATOR)
 SIMS_TESTS ?= resets workload
 
-sims_scan = FLOW_HOME=$(FLOW_HOME) $(PYTHON) $(FLOW_ROOT)/checks/scan_shift.py $(1) --chains $(SIMS_CHAINS) \
+sims_scan = FLOW_HOME=$(FLOW_HOME) $(PYTHON) $(FLOW_ROOT)/checks/scan_shift.py $(1) --chains $(or $(5),$(SIMS_CHAINS)) \
   --work $(2) --threads $(SIMS_THREADS) --verilator "$(SIMS_VERILATOR)"
 sims_fourstate = FLOW_HOME=$(FLOW_HOME) $(run_fourstate) --netlist $(1) --out $(2) --source $(3) \
   $(foreach test,$(4),--run +test=$(test))
@@ -24,8 +25,8 @@ define netlist_level
 netlist-sims: netlist-sims-$(1)
 netlist-sims-$(1): netlist-scan-$(1) netlist-fourstate-$(1)
 
-netlist-scan-$(1): $(2) $$(SIMS_CHAINS)
-	$$(call sims_scan,$(2),$$(SIMS_DIR)/$(1)/scan)
+netlist-scan-$(1): $(2) $$(or $(4),$$(SIMS_CHAINS))
+	$$(call sims_scan,$(2),$$(SIMS_DIR)/$(1)/scan,,,$(4))
 
 netlist-fourstate-$(1): $(2)
 	$$(call sims_fourstate,$(2),$$(SIMS_DIR)/$(1)/fourstate,$(3),$$(or $$(SIMS_TESTS_$(1)),$$(SIMS_TESTS)))
