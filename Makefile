@@ -11,7 +11,10 @@ include eco/kit.mk
 include eco/eco.mk
 include checks/checks.mk
 include checks/spares.mk
+include checks/power.mk
 include eco/nvme.mk
+include respin/source.mk
+include respin/layout.mk
 include flow/handoff.mk
 
 SIGNOFF_CONFIG := signoff/caprera_lro.toml

@@ -7,6 +7,7 @@ NUM_SESSIONS ?= 48
 NUM_CORES ?= 4
 FLOW_CPUS ?=
 FLOW_HOME ?= /opt/orfs/flow
+FLOW_CONFIG ?= $(FLOW_DIR)/config.mk
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VIEWER_EXE ?= $(shell command -v openroad)
 pin_cpus = $(if $(FLOW_CPUS),taskset -c $(FLOW_CPUS))
@@ -25,18 +26,19 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*
 SYNTH_DONT_USE = $(FLOW_DONT_USE) SDF*
 MACRO_NAMES = fakeram_256x64 fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64
 SLOW_STDCELL_LIBS = $(foreach vt,L R SL,$(filter-out %FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_*)))
-SYNTH_LIBS = $(SLOW_STDCELL_LIBS) $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+SYNTH_STDCELL_LIBS ?= $(SLOW_STDCELL_LIBS)
+SYNTH_LIBS = $(SYNTH_STDCELL_LIBS) $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
 # STAGE KEYS
 # A stage runs again only when the content of its inputs changes. Its key holds a hash of its input
 # files and settings and is rewritten only when that hash moves, so make can go by the key's date.
-# Of flow/config.mk a stage reads only the sections up to its own, ending before the section named
+# Of the flow configuration a stage reads only the sections up to its own, ending before the section named
 # in the fifth argument, so a late setting does not run the early stages again.
 KEYS = $(FLOW_BUILD)/keys
 define stage_key
 $(KEYS)/$(1).key: $(4) FORCE
 	@mkdir -p $$(@D)
-	@{ printf '%s\n' '$(3)'; sed '/^# $(5)$$$$/,$$$$d' $(FLOW_DIR)/config.mk | sha256sum; sha256sum $(2); } > $$@.new
+	@{ printf '%s\n' '$(3)'; sed '/^# $(5)$$$$/,$$$$d' $(FLOW_CONFIG) | sha256sum; sha256sum $(2); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
@@ -66,7 +68,7 @@ $(SYNTH_DIR)/synth.v: $(KEYS)/synth.key
 # LAYOUT
 RESULTS = $(FLOW_BUILD)/results/asap7/$(DESIGN_TOP)/base
 ORFS = $(pin_cpus) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) FLOW_DIR=$(FLOW_DIR) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) \
   FLOW_SDC=$(FLOW_SDC) FLOW_NETLIST=$(SYNTH_DIR)/synth.v NUM_CORES=$(NUM_CORES) \
   OPENROAD_EXE=$(PNR_EXE) PNR_CTS_ARGS='$(PNR_CTS_ARGS)' DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   PNR_LAYER_PARASITICS=$(PNR_LAYER_PARASITICS) PNR_ROUTE_REPAIR=$(PNR_ROUTE_REPAIR)
@@ -83,7 +85,7 @@ mode_timing = rm -f $(FLOW_BUILD)/$(1)_modes.txt && $(foreach mode,$(MODE_SDCS),
   MODE_NAME=$(word 1,$(subst :, ,$(mode))) MODE_SDC=$(word 2,$(subst :, ,$(mode))) STAGE_REPORT=$(FLOW_BUILD)/$(1)_modes.txt > /dev/null &&) true
 
 FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_DIR)/,dont_use.tcl floorplan.tcl macros.tcl pins.tcl scan_swap.tcl tapcell.tcl pdn.tcl) \
-  $(PNR_LAYER_PARASITICS)
+  $(PNR_LAYER_PARASITICS) $(FLOW_EXTRA_SCRIPTS)
 PLACE_SCRIPTS = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl place_repair.tcl spare_cells.tcl report_timing.tcl)
 CTS_SCRIPTS = $(addprefix $(FLOW_DIR)/,post_cts.tcl report_timing.tcl)
 FINAL_SCRIPTS = $(addprefix $(FLOW_DIR)/,final_report.tcl)

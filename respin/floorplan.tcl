@@ -1,0 +1,2 @@
+source $::env(RESPIN_DIR)/macros.tcl
+source $::env(RESPIN_DIR)/pins.tcl
