@@ -1,7 +1,8 @@
 # RELEASE 2.0 CHECKS
 # The own checks, netlist simulations and macro clock skew of the respin. The level's sign-off files
-# are those that the ECO stage writes in build/respin, and the flow's until they exist. Every target
-# reads the files as they stand and prints the layout it read.
+# are those that the closing ECO writes in build/respin, and the flow's until they exist. The flow's
+# files have no rule here, so a missing one stops make; the ECO's are brought up to date by their own
+# rule first. Every target prints the layout it read.
 RESPIN_CHECKS_DIR ?= $(FLOW_ROOT)/build/checks-respin
 RESPIN_FINAL = $(if $(wildcard $(RESPIN_BUILD)/final.def),$(RESPIN_BUILD),$(RESPIN_FLOW))
 RESPIN_DEF = $(RESPIN_FINAL)/final.def
