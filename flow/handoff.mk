@@ -1,11 +1,13 @@
 # HAND-OFF VIEWS
-# Views of the three databases: base, the signed-off layout of the flow; eco, the kit-update ECO's
-# layout timed and extracted with the updated kit; and nvme, the release 1.1 metal-only ECO on it, with
-# the same kit. They are taken from the databases as they stand, so run make final, make eco and make
-# nvme first. Nothing here starts a layout step.
+# Views of the four databases: base, the signed-off layout of the flow; eco, the kit-update ECO's
+# layout timed and extracted with the updated kit; nvme, the release 1.1 metal-only ECO on it, with
+# the same kit; and respin, the release 2.0 layout in RESPIN_BUILD after its closing ECO, built and
+# timed with the updated kit alone. They are taken from the databases as they stand, so run make
+# final, make eco, make nvme and make respin first. A database older than its own inputs is brought
+# up to date by the rule that writes it.
 HANDOFF_DIR ?= $(FLOW_ROOT)/build/handoff
 HANDOFF_THREADS ?= 2
-HANDOFF_DATABASES = base eco nvme
+HANDOFF_DATABASES = base eco nvme respin
 
 MACRO_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 FAST_STDCELL_LIBS = $(foreach vt,L R SL,$(filter-out %FAKE.lib %250407.lib.gz,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_FF_nldm_*)))
@@ -17,12 +19,18 @@ HANDOFF_LIBS_eco_slow = $(foreach f,$(SLOW_STDCELL_LIBS),$(KIT_DIR)/lib/$(notdir
 HANDOFF_LIBS_eco_fast = $(foreach f,$(FAST_STDCELL_LIBS),$(KIT_DIR)/lib/$(notdir $(f))) $(MACRO_LIBS)
 HANDOFF_LIBS_nvme_slow = $(HANDOFF_LIBS_eco_slow)
 HANDOFF_LIBS_nvme_fast = $(HANDOFF_LIBS_eco_fast)
+# The respin reads the kit's Liberty as its flow did. Every list is expanded when a recipe runs, so
+# after the kit is brought up to date.
+HANDOFF_LIBS_respin_slow = $(wildcard $(KIT_DIR)/lib/*_SS_nldm_*) $(MACRO_LIBS)
+HANDOFF_LIBS_respin_fast = $(wildcard $(KIT_DIR)/lib/*_FF_nldm_*) $(MACRO_LIBS)
 HANDOFF_RULES_base = $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_RULES_eco = $(KIT_DIR)/rcx_patterns.rules
 HANDOFF_RULES_nvme = $(KIT_DIR)/rcx_patterns.rules
+HANDOFF_RULES_respin = $(KIT_DIR)/rcx_patterns.rules
 HANDOFF_KIT_base =
 HANDOFF_KIT_eco = $(KIT_DIR)/kit.json
 HANDOFF_KIT_nvme = $(KIT_DIR)/kit.json
+HANDOFF_KIT_respin = $(KIT_DIR)/kit.json
 
 HANDOFF_ODB_base = $(RESULTS)/6_final.odb
 HANDOFF_DEF_base = $(FLOW_BUILD)/final.def
@@ -36,20 +44,39 @@ HANDOFF_ODB_nvme = $(NVME_BUILD)/final.odb
 HANDOFF_DEF_nvme = $(NVME_BUILD)/final.def
 HANDOFF_GDS_nvme = $(NVME_BUILD)/final.gds
 HANDOFF_V_nvme = $(NVME_BUILD)/final.v
+HANDOFF_ODB_respin = $(RESPIN_BUILD)/eco/final.odb
+HANDOFF_DEF_respin = $(RESPIN_BUILD)/final.def
+HANDOFF_GDS_respin = $(RESPIN_BUILD)/final.gds
+HANDOFF_V_respin = $(RESPIN_BUILD)/final.v
+
+# The closing ECO writes its database along with final.def.
+$(RESPIN_BUILD)/eco/final.odb: $(RESPIN_BUILD)/final.def
 
 handoff_session = $(pin_cpus) $(PNR_EXE) -threads $(HANDOFF_THREADS) -exit $(FLOW_DIR)/$(1) < /dev/null > $(2).log 2>&1 \
   || { tail -20 $(2).log; exit 1; }
 
 .PHONY: handoff scan-check $(addprefix handoff-,$(HANDOFF_DATABASES))
 
-# The ECOs change no pin, obstruction or outline, so their abstracts must equal the base's.
+# The ECOs change no pin, obstruction or outline, and the respin keeps release 1.0's outline and pins,
+# so every abstract must equal the base's.
 handoff: $(addprefix handoff-,$(HANDOFF_DATABASES))
 	$(PYTHON) $(FLOW_DIR)/handoff_compare.py $(HANDOFF_DIR)/base/$(DESIGN_TOP).lef $(HANDOFF_DIR)/eco/$(DESIGN_TOP).lef
 	$(PYTHON) $(FLOW_DIR)/handoff_compare.py $(HANDOFF_DIR)/base/$(DESIGN_TOP).lef $(HANDOFF_DIR)/nvme/$(DESIGN_TOP).lef
+	$(PYTHON) $(FLOW_DIR)/handoff_compare.py $(HANDOFF_DIR)/base/$(DESIGN_TOP).lef $(HANDOFF_DIR)/respin/$(DESIGN_TOP).lef
 
-# The timing views must not count the driving cell of the block's own SDC into their arcs. The ECO
-# keeps the flow's constraints.
+# The timing views must not count the driving cell of the block's own SDC into their arcs. The ECOs
+# keep the flow's constraints. The respin's port budgets were resolved on its own clock tree, so its
+# views take its flow's SDC.
+HANDOFF_SDC_base = $(HANDOFF_DIR)/views.sdc
+HANDOFF_SDC_eco = $(HANDOFF_DIR)/views.sdc
+HANDOFF_SDC_nvme = $(HANDOFF_DIR)/views.sdc
+HANDOFF_SDC_respin = $(HANDOFF_DIR)/respin/work/views.sdc
+
 $(HANDOFF_DIR)/views.sdc: $(RESULTS)/6_final.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/respin/work/views.sdc: $(RESPIN_RESULTS)/6_final.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -78,7 +105,7 @@ $$(HANDOFF_$(1)).lef: $(HANDOFF_DIR)/$(1)/work/abstract.lef $(HANDOFF_DEF_$(1)) 
 # ONE SDC A MODE
 $$(HANDOFF_$(1))_%.sdc: $(FLOW_ROOT)/constraints/%.sdc $(HANDOFF_ODB_$(1)) $$(HANDOFF_$(1))_slow.spef $$(HANDOFF_$(1))_fast.spef $(FLOW_DIR)/handoff_sdc.tcl
 	mkdir -p $(HANDOFF_DIR)/$(1)/work
-	env HANDOFF_SLOW_LIBS="$(HANDOFF_LIBS_$(1)_slow)" HANDOFF_FAST_LIBS="$(HANDOFF_LIBS_$(1)_fast)" HANDOFF_ODB=$(HANDOFF_ODB_$(1)) \
+	env HANDOFF_SLOW_LIBS="$$(HANDOFF_LIBS_$(1)_slow)" HANDOFF_FAST_LIBS="$$(HANDOFF_LIBS_$(1)_fast)" HANDOFF_ODB=$(HANDOFF_ODB_$(1)) \
 	  HANDOFF_SLOW_SPEF=$$(HANDOFF_$(1))_slow.spef HANDOFF_FAST_SPEF=$$(HANDOFF_$(1))_fast.spef HANDOFF_MODE_SDC=$$< HANDOFF_SDC_OUT=$$@ \
 	  $$(call handoff_session,handoff_sdc.tcl,$(HANDOFF_DIR)/$(1)/work/$$*_sdc)
 endef
@@ -87,11 +114,11 @@ handoff_lef_slow = abstract.lef
 handoff_lef_fast =
 
 define handoff_corner
-$$(HANDOFF_$(1))_$(2).lib $$(HANDOFF_$(1))_$(2).spef $(if $(handoff_lef_$(2)),$(HANDOFF_DIR)/$(1)/work/$(handoff_lef_$(2))) &: $(HANDOFF_ODB_$(1)) $(HANDOFF_KIT_$(1)) $(HANDOFF_DIR)/views.sdc $(FLOW_DIR)/handoff.tcl
+$$(HANDOFF_$(1))_$(2).lib $$(HANDOFF_$(1))_$(2).spef $(if $(handoff_lef_$(2)),$(HANDOFF_DIR)/$(1)/work/$(handoff_lef_$(2))) &: $(HANDOFF_ODB_$(1)) $(HANDOFF_KIT_$(1)) $(HANDOFF_SDC_$(1)) $(FLOW_DIR)/handoff.tcl
 	mkdir -p $(HANDOFF_DIR)/$(1)/work
 	rm -f $$(HANDOFF_$(1))_$(2).lib $$(HANDOFF_$(1))_$(2).spef
-	env HANDOFF_CORNER=$(2) HANDOFF_LIBS="$(HANDOFF_LIBS_$(1)_$(2))" HANDOFF_ODB=$(HANDOFF_ODB_$(1)) \
-	  HANDOFF_SDC=$(HANDOFF_DIR)/views.sdc HANDOFF_RULES=$(HANDOFF_RULES_$(1)) HANDOFF_OUT=$$(HANDOFF_$(1)) \
+	env HANDOFF_CORNER=$(2) HANDOFF_LIBS="$$(HANDOFF_LIBS_$(1)_$(2))" HANDOFF_ODB=$(HANDOFF_ODB_$(1)) \
+	  HANDOFF_SDC=$(HANDOFF_SDC_$(1)) HANDOFF_RULES=$(HANDOFF_RULES_$(1)) HANDOFF_OUT=$$(HANDOFF_$(1)) \
 	  HANDOFF_LEF=$(if $(handoff_lef_$(2)),$(HANDOFF_DIR)/$(1)/work/$(handoff_lef_$(2))) \
 	  $$(call handoff_session,handoff.tcl,$(HANDOFF_DIR)/$(1)/work/$(2))
 	grep '^handoff $(2):' $(HANDOFF_DIR)/$(1)/work/$(2).log
