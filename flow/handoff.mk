@@ -52,6 +52,14 @@ HANDOFF_V_respin = $(RESPIN_BUILD)/final.v
 # The closing ECO writes its database along with final.def.
 $(RESPIN_BUILD)/eco/final.odb: $(RESPIN_BUILD)/final.def
 
+# RESPIN_BUILD can name a trial layout, whose files may be newer than the respin's. Its name is kept
+# in the views' folder, and every view of the respin is written again when it changes.
+HANDOFF_SOURCE_respin = $(HANDOFF_DIR)/respin/work/source.txt
+
+$(HANDOFF_SOURCE_respin): FORCE
+	@mkdir -p $(@D)
+	@echo "$(RESPIN_BUILD)" | cmp -s - $@ || echo "$(RESPIN_BUILD)" > $@
+
 handoff_session = $(pin_cpus) $(PNR_EXE) -threads $(HANDOFF_THREADS) -exit $(FLOW_DIR)/$(1) < /dev/null > $(2).log 2>&1 \
   || { tail -20 $(2).log; exit 1; }
 
@@ -76,7 +84,7 @@ $(HANDOFF_DIR)/views.sdc: $(RESULTS)/6_final.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/respin/work/views.sdc: $(RESPIN_RESULTS)/6_final.sdc
+$(HANDOFF_DIR)/respin/work/views.sdc: $(RESPIN_RESULTS)/6_final.sdc $(HANDOFF_SOURCE_respin)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -90,11 +98,11 @@ HANDOFF_VIEWS_$(1) = $$(addprefix $$(HANDOFF_$(1)),.gds .lef .v _slow.lib _fast.
 handoff-$(1): $$(HANDOFF_VIEWS_$(1))
 	$$(PYTHON) $(FLOW_DIR)/handoff_check.py $(HANDOFF_DIR)/$(1) --top $(DESIGN_TOP) --def $(HANDOFF_DEF_$(1))
 
-$$(HANDOFF_$(1)).gds: $(HANDOFF_GDS_$(1))
+$$(HANDOFF_$(1)).gds: $(HANDOFF_GDS_$(1)) $(HANDOFF_SOURCE_$(1))
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$$(HANDOFF_$(1)).v: $(HANDOFF_V_$(1))
+$$(HANDOFF_$(1)).v: $(HANDOFF_V_$(1)) $(HANDOFF_SOURCE_$(1))
 	mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -114,7 +122,7 @@ handoff_lef_slow = abstract.lef
 handoff_lef_fast =
 
 define handoff_corner
-$$(HANDOFF_$(1))_$(2).lib $$(HANDOFF_$(1))_$(2).spef $(if $(handoff_lef_$(2)),$(HANDOFF_DIR)/$(1)/work/$(handoff_lef_$(2))) &: $(HANDOFF_ODB_$(1)) $(HANDOFF_KIT_$(1)) $(HANDOFF_SDC_$(1)) $(FLOW_DIR)/handoff.tcl
+$$(HANDOFF_$(1))_$(2).lib $$(HANDOFF_$(1))_$(2).spef $(if $(handoff_lef_$(2)),$(HANDOFF_DIR)/$(1)/work/$(handoff_lef_$(2))) &: $(HANDOFF_ODB_$(1)) $(HANDOFF_KIT_$(1)) $(HANDOFF_SDC_$(1)) $(HANDOFF_SOURCE_$(1)) $(FLOW_DIR)/handoff.tcl
 	mkdir -p $(HANDOFF_DIR)/$(1)/work
 	rm -f $$(HANDOFF_$(1))_$(2).lib $$(HANDOFF_$(1))_$(2).spef
 	env HANDOFF_CORNER=$(2) HANDOFF_LIBS="$$(HANDOFF_LIBS_$(1)_$(2))" HANDOFF_ODB=$(HANDOFF_ODB_$(1)) \
