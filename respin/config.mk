@@ -33,7 +33,7 @@ export TAPCELL_TCL = $(RESPIN_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MACRO_HALO = 2.0
 export TAP_DISTANCE = 30
-export SPARE_REACH = 26
+export SPARE_REACH = 25
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -42,16 +42,18 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(RESPIN_DIR)/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(RESPIN_DIR)/place_repair.tcl
 export SCAN_CHAINS = 16
-export PLACE_DENSITY = 0.64
+# The updated kit's smallest XOR2 is x2, so the session table's match logic is larger than in
+# release 1.0; at 0.64 and 0.62 its logic overflowed global routing there by up to 30 tracks.
+export PLACE_DENSITY = 0.58
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export DONT_BUFFER_PORTS = 0
 
 # CLOCK TREE
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export POST_CTS_TCL = $(RESPIN_DIR)/post_cts.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} $(PNR_CTS_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 14
 export SETUP_SLACK_MARGIN = 5
 
 # ROUTE

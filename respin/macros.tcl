@@ -90,22 +90,24 @@ place_row [expr {$core_west + $back}] $core_north [list \
   [list [list [lindex $states 3]] R0 0]]
 
 # PAYLOAD DELAY
-# The eight slices stand in slice order on the south core edge of the south-west quadrant, between
-# the parser and the pay_* pins, in pairs that face a channel. Release 1.0 had 14 um of rows under
-# them, and the receive data fanned east over the row on M6 alone, which overflowed global routing.
-# With the row on the edge, the write data come down into the channels from the rows north of the
-# row, where M2, M4 and M6 are free, the read data leave north to the output registers, and only
-# the vertical M5 and M7 wires to the pay_* pins cross the macros.
+# The eight slices stand in slice order on the south core edge where the arms meet, between the
+# parser and the pay_* pins. Release 1.0 had 14 um of rows under them, and the receive data fanned
+# east over the row on M6 alone, which overflowed global routing. With the row on the edge, the write
+# data come down into the channels from the rows north of the row, where M2, M4 and M6 are free, the
+# read data leave north to the output registers, and only the vertical M5 and M7 wires to the pay_*
+# pins cross the macros. Slice 0 faces west, to the receive input register beside the rx_* pins that
+# carry its bytes, which lie lowest on the west edge; slice 7 faces the open rows east of the row,
+# and the others face each other in pairs across a channel.
 set slice_width [macro_width [lindex $slices 0]]
-set slice_channel 12.0
-set slice_span [expr {8 * $slice_width + 4 * $slice_channel + 3 * $back}]
-set slice_west [expr {$notch_x - $halo - $slice_span}]
+set slice_channel 11.0
+set slice_west [expr {$core_west + 28.0}]
 set edge_room 0.1
 set slice_top [expr {$core_south + $edge_room + 0.024 + [macro_height [lindex $slices 0]]}]
-set entries {}
-foreach {even odd} $slices {
-  lappend entries [list [list $even] MY $slice_channel] [list [list $odd] R0 $back]
+set entries [list [list [list [lindex $slices 0]] R0 $back]]
+foreach {odd even} [lrange $slices 1 6] {
+  lappend entries [list [list $odd] MY $slice_channel] [list [list $even] R0 $back]
 }
+lappend entries [list [list [lindex $slices 7]] MY 0]
 place_row $slice_west $slice_top $entries
 
 # DESCRIPTOR REORDER BUFFER

@@ -83,9 +83,7 @@ proc nearest_spot {pieces width px py} {
     if {$x + $width > $x1} {
       continue
     }
-    set dx [expr {double($x + $width / 2 - $px)}]
-    set dy [expr {double($y - $py)}]
-    set distance [expr {$dx * $dx + $dy * $dy}]
+    set distance [expr {abs($x + $width / 2 - $px) + abs($y - $py)}]
     if {$best_distance < 0 || $distance < $best_distance} {
       set best_distance $distance
       set best [list $x $y $orient $piece]
@@ -96,8 +94,9 @@ proc nearest_spot {pieces width px py} {
 
 # CLUSTER SITES
 # A grid first, then a cluster at every row point that is still further than the reach from all of
-# them, so that every row site lies within the reach of a cluster.
-set pitch [ord::microns_to_dbu [expr {$spare_reach_um * 1.2}]]
+# them, so that every row site lies within the reach of a cluster. Reach is rectilinear, as an ECO
+# wire runs.
+set pitch [ord::microns_to_dbu $spare_reach_um]
 set reach [ord::microns_to_dbu $spare_reach_um]
 set core [$block getCoreArea]
 set wanted {}
@@ -130,7 +129,7 @@ foreach point $wanted {
     continue
   }
   lassign $spot x y
-  if {hypot($x + $cluster_width / 2 - $px, $y - $py) > $pitch} {
+  if {abs($x + $cluster_width / 2 - $px) + abs($y - $py) > $pitch} {
     continue
   }
   take_spot $spot
@@ -160,14 +159,14 @@ while {$uncovered} {
       set near 0
       foreach spot $spots {
         lassign $spot sx sy
-        if {hypot($sx + $cluster_width / 2 - $x, $sy - $y) <= $reach} {
+        if {abs($sx + $cluster_width / 2 - $x) + abs($sy - $y) <= $reach} {
           set near 1
           break
         }
       }
       if {!$near && ![dict exists $unreachable "$x $y"]} {
         set spot [nearest_spot $pieces $cluster_width $x $y]
-        if {$spot eq "" || hypot([lindex $spot 0] + $cluster_width / 2 - $x, [lindex $spot 1] - $y) > $reach} {
+        if {$spot eq "" || abs([lindex $spot 0] + $cluster_width / 2 - $x) + abs([lindex $spot 1] - $y) > $reach} {
           dict set unreachable "$x $y" 1
           continue
         }
