@@ -15,7 +15,9 @@ include checks/power.mk
 include eco/nvme.mk
 include respin/source.mk
 include respin/layout.mk
+include checks/respin.mk
 include flow/handoff.mk
+include respin/picture.mk
 
 SIGNOFF_CONFIG := signoff/caprera_lro.toml
 SIGNOFF_CORES ?= 8
@@ -64,8 +66,9 @@ eco-checks: $(ECO_BUILD)/final.def
 	$(PYTHON) checks/eco_check.py $(ECO_BUILD)/final.def --start $(ECO_START)/6_final.def --banned $(KIT_DIR)/dont_use.txt
 
 # CONTINUOUS INTEGRATION
-ci: pytest quick quick-nvme fourstate final early checks scan-check equivalence eco eco-checks kit-measure \
-  nvme nvme-checks nvme-equivalence nvme-directed nvme-tests-on-1.0 netlist-sims netlist-sims-faults
+ci: pytest quick quick-nvme quick-respin fourstate final early checks scan-check equivalence eco eco-checks kit-measure \
+  nvme nvme-checks nvme-equivalence nvme-directed nvme-tests-on-1.0 respin respin-checks respin-directed \
+  netlist-sims netlist-sims-faults
 
 # OWN CHECKS ON THE RELEASE 1.1 ECO
 # The kit-update ECO's checks hold too, and no cell may differ from its layout.
@@ -73,20 +76,31 @@ nvme-checks: $(NVME_BUILD)/final.def
 	$(PYTHON) checks/eco_check.py $(NVME_BUILD)/final.def --start $(ECO_BUILD)/final.def --banned $(KIT_DIR)/dont_use.txt
 
 # WHOLE SIGN-OFF
-# Every database from the committed files: the flow's layout, the kit-update ECO on it, and the release
-# 1.1 ECO on that. The own checks, the netlist simulations of every level and the FC-NVMe runs
-# (which must fail on release 1.0 and pass on the release 1.1 netlist) run first; each level is
-# then signed off, the later ones also when an earlier one fails, and make fails if any does.
-# SIGNOFF_ARGS passes --record or --release.
+# Every database from the committed files: the flow's layout, the kit-update ECO on it, the release
+# 1.1 ECO on that, and the release 2.0 respin. The own checks, the netlist simulations of every level
+# and the FC-NVMe runs (which must fail on release 1.0 and pass on the release 1.1 and 2.0 netlists)
+# run first. The four levels are then signed off side by side, each on its share of the cores and
+# with its own log, and make fails if any of them fails. SIGNOFF_ARGS passes --record or --release.
 SIGNOFF_ECO_CONFIG := signoff/caprera_lro_eco.toml
 SIGNOFF_NVME_CONFIG := signoff/caprera_lro_nvme.toml
+SIGNOFF_RESPIN_CONFIG := signoff/caprera_lro_respin.toml
+SIGNOFF_LEVELS = $(SIGNOFF_CONFIG) $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_NVME_CONFIG) $(SIGNOFF_RESPIN_CONFIG)
+SIGNOFF_LEVEL_CORES ?= 3
+SIGNOFF_LOGS = $(FLOW_ROOT)/build/signoff-logs
 SIGNOFF_ARGS ?=
 
-signoff: checks eco eco-checks nvme nvme-checks
+signoff: checks eco eco-checks nvme nvme-checks respin respin-checks
 	status=0; \
 	$(MAKE) --no-print-directory netlist-sims || status=1; \
-	$(MAKE) --no-print-directory nvme-directed nvme-tests-on-1.0 || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	signoff run $(SIGNOFF_NVME_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory nvme-directed nvme-tests-on-1.0 respin-directed || status=1; \
+	mkdir -p $(SIGNOFF_LOGS); \
+	for config in $(SIGNOFF_LEVELS); do \
+	  signoff run $$config -j $(SIGNOFF_LEVEL_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$(basename $$config .toml).log 2>&1 & \
+	done; \
+	for config in $(SIGNOFF_LEVELS); do \
+	  wait -n || status=1; \
+	done; \
+	for config in $(SIGNOFF_LEVELS); do \
+	  echo "== $$config"; tail -3 $(SIGNOFF_LOGS)/$$(basename $$config .toml).log; \
+	done; \
 	exit $$status
