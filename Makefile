@@ -79,13 +79,15 @@ nvme-checks: $(NVME_BUILD)/final.def
 # Every database from the committed files: the flow's layout, the kit-update ECO on it, the release
 # 1.1 ECO on that, and the release 2.0 respin. The own checks, the netlist simulations of every level
 # and the FC-NVMe runs (which must fail on release 1.0 and pass on the release 1.1 and 2.0 netlists)
-# run first. The four levels are then signed off side by side, each on its share of the cores and
-# with its own log, and make fails if any of them fails. SIGNOFF_ARGS passes --record or --release.
+# run first. The levels are then signed off side by side, each with its own log, and make fails if
+# any of them fails. One level's run at four threads peaks at about 11 GB, so three run at once and
+# the fourth takes the first free place. SIGNOFF_ARGS passes --record or --release.
 SIGNOFF_ECO_CONFIG := signoff/caprera_lro_eco.toml
 SIGNOFF_NVME_CONFIG := signoff/caprera_lro_nvme.toml
 SIGNOFF_RESPIN_CONFIG := signoff/caprera_lro_respin.toml
 SIGNOFF_LEVELS = $(SIGNOFF_CONFIG) $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_NVME_CONFIG) $(SIGNOFF_RESPIN_CONFIG)
-SIGNOFF_LEVEL_CORES ?= 3
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_LEVEL_CORES ?= 4
 SIGNOFF_LOGS = $(FLOW_ROOT)/build/signoff-logs
 SIGNOFF_ARGS ?=
 
@@ -93,13 +95,10 @@ signoff: checks eco eco-checks nvme nvme-checks respin respin-checks
 	status=0; \
 	$(MAKE) --no-print-directory netlist-sims || status=1; \
 	$(MAKE) --no-print-directory nvme-directed nvme-tests-on-1.0 respin-directed || status=1; \
-	mkdir -p $(SIGNOFF_LOGS); \
-	for config in $(SIGNOFF_LEVELS); do \
-	  signoff run $$config -j $(SIGNOFF_LEVEL_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$(basename $$config .toml).log 2>&1 & \
-	done; \
-	for config in $(SIGNOFF_LEVELS); do \
-	  wait -n || status=1; \
-	done; \
+	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); \
+	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_PARALLEL) -I {} sh -c \
+	  'signoff run {} -j $(SIGNOFF_LEVEL_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$(basename {} .toml).log 2>&1' \
+	  || status=1; \
 	for config in $(SIGNOFF_LEVELS); do \
 	  echo "== $$config"; tail -3 $(SIGNOFF_LOGS)/$$(basename $$config .toml).log; \
 	done; \

@@ -86,8 +86,8 @@ mode_timing = rm -f $(FLOW_BUILD)/$(1)_modes.txt && $(foreach mode,$(MODE_SDCS),
 
 FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_DIR)/,dont_use.tcl floorplan.tcl macros.tcl pins.tcl scan_swap.tcl tapcell.tcl pdn.tcl) \
   $(PNR_LAYER_PARASITICS) $(FLOW_EXTRA_SCRIPTS)
-PLACE_SCRIPTS = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl place_repair.tcl spare_cells.tcl report_timing.tcl)
-CTS_SCRIPTS = $(addprefix $(FLOW_DIR)/,post_cts.tcl report_timing.tcl)
+PLACE_SCRIPTS = $(addprefix $(FLOW_DIR)/,scan_stitch.tcl place_repair.tcl spare_cells.tcl report_timing.tcl) $(FLOW_EXTRA_SCRIPTS)
+CTS_SCRIPTS = $(addprefix $(FLOW_DIR)/,post_cts.tcl report_timing.tcl) $(FLOW_EXTRA_SCRIPTS)
 FINAL_SCRIPTS = $(addprefix $(FLOW_DIR)/,final_report.tcl)
 
 # FLOORPLAN
