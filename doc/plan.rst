@@ -394,3 +394,86 @@ in release 1.x.
 every macro clock pin comes from such a gate with its own enable and that the testbench files
 are those of release 1.1. ``tests/test_respin_patch.py`` shows it failing on a patch that
 leaves a macro on ``clk``.
+
+Release 2.0: floorplan
+----------------------
+
+The respin is placed and routed anew on the updated kit, in release 1.0's outline and with its
+pins copied shape for shape (``respin/config.mk``, ``respin/pins.tcl``). The tag and state SRAMs
+and the reorder buffer keep their regions. The payload-delay row, the spare clusters, the repair
+margins and one partial blockage change.
+
+In release 1.0 the eight payload-delay slices stand in one row with about 14 um of rows under
+them, and their layouts obstruct M1 to M4. The receive data enter west of slice 0 and fan east
+over the row to every slice beyond, on M6 alone, which left 36 tracks of global-route overflow
+over the slices (run 021). ``respin/macros.tcl`` keeps the slices in release 1.0's order and x,
+between the parser and the ``pay_*`` pins, but stands the row on the south core edge, 0.1 um above
+it. The write data then come down into the channels from the rows north of the row, where M2, M4
+and M6 are free, and no longer cross one slice to reach the next. Each channel also stands over the
+``pay_*`` pins of the slices that face it, so the output registers reach them straight down.
+
+======  ==================================  =========================================
+slices  pins face                           orientation
+======  ==================================  =========================================
+0       west, the receive input register    flipped north to south (``MX``)
+1       the channel east of slice 0         as drawn (``R0``)
+2, 3    each other across a channel         2 mirrored east to west (``MY``), 3 as drawn
+4, 5    each other across a channel         4 mirrored, 5 as drawn
+6, 7    each other across a channel         6 mirrored, 7 as drawn
+======  ==================================  =========================================
+
+Slice 0 faces west because the ``rx_*`` pins that carry its bytes lie lowest on the west edge,
+beside the receive input register, so its write data need not cross it. Flipped north to south,
+it has its read data pins at the top of its pin edge, from where they reach its ``pay_*`` pins over
+the slice. The channels are 9 um wide and slices that stand back to back are 0.12 um apart, which
+keeps the M4 spacing between their obstructions after ``place_macro`` moves a macro onto the M5
+track grid. The row is 8 x 8.36 + 4 x 9 + 3 x 0.12 = 103.24 um long and ends one 2 um halo west of
+the notch, so it spans x = 29.2 to 132.4 um and y = 2.3 to 30.3 um.
+
+Every spare cluster is one row piece of nine RVT cells, 3.83 um wide (1.04 um2): ``NAND2x1``,
+``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``INVx1``, ``BUFx2``, ``TIEHIx1``, ``TIELOx1`` and the
+design's mux-D scan flop ``SDFHx1``. The gate inputs and the flop's ``D`` are tied low by the
+cluster's own ``TIELOx1``, the flop's ``SE`` is on ``scan_en`` and its ``CLK`` on ``clk``.
+``respin/spare_cells.tcl`` places the clusters firm once the taps are in, before the first
+placement, so that the scan stitcher puts each spare flop on a chain after global placement and
+the clock tree takes its clock pin as a sink. A metal ECO that uses the flop then rewires only
+``D`` and ``Q``, and scan stays full.
+
+The clusters stand on the nearest free row piece to every point of a 25 um grid over the core,
+more than 2.5 um from a macro. A further cluster goes wherever a row point (on a 2 um step) still
+lies more than 25 um of rectilinear wire from every cluster, so the arms and the macro channels
+are covered. The check holds every logic cell within 30 um (``make respin-spare-inventory``).
+Placement aims 5 um inside that bound because the check measures from each cell's centre to the
+mean of its cluster's cells, not from row points. ``make respin`` placed 58 clusters with no row
+point beyond 25 um (run 026). They take 60 um2, about 0.3 points of utilization, since a point is
+about 209 um2 of the 20,863 um2 of free rows. Utilization is measured as in release 1.0, spare cells
+included, and must stay within a point of 63%.
+
+The respin keeps more slack than release 1.0 for later metal ECOs. Setup and hold slack of at
+least 7 ps (1% of 711 ps) at every mode and corner are goals of the level's locked limits
+(``signoff/caprera_lro_respin.limits.toml``). The flow repairs to wider margins and the closing
+ECO of ``make respin`` repairs what is left on the routed database:
+
+============================  ======  ======  ====================================
+repair                        setup   hold    set in
+============================  ======  ======  ====================================
+clock tree and routing        5 ps    14 ps   ``respin/config.mk``
+closing ECO                   9 ps    9 ps    ``respin/layout.mk``
+sign-off goal                 7 ps    7 ps    the level's limits
+============================  ======  ======  ====================================
+
+The updated kit's smallest XOR2 is x2, so the session table's match logic is larger than in
+release 1.0. It packs below the notch, where every route between the arms passes, together with
+the table's hundred clock gates. Three settings are there to keep global routing within the
+platform's reserve:
+
+- Placement density is 0.58. At 0.64 and 0.62 the session table's logic overflowed global routing.
+- A soft partial blockage from (143, 48) to (170, 68) um (``respin/blockages.tcl``, set by
+  ``SESSION_BLOCKAGE``) lets the placer fill at most 50% of those rows, so that M2, M4 and M6 keep
+  their reserve. Legalization may still use the rows, and the taps and spare clusters under it
+  stay.
+- ``respin/post_cts.tcl`` clears the double spacing that the tree builder gives every level of a
+  gated branch, so only the trunks from the clock ports keep it.
+
+Global-route overflow must be 0 (``flow_results.py --level respin``), and no router violation is
+excused.
