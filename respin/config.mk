@@ -34,6 +34,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MACRO_HALO = 2.0
 export TAP_DISTANCE = 30
 export SPARE_REACH = 25
+# Cells in the box of the congestion that global routing met below the notch (x, y in um)
+export SESSION_BLOCKAGE = 143 48 170 68
+export SESSION_BLOCKAGE_DENSITY = 50
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

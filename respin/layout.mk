@@ -4,7 +4,7 @@
 RESPIN_FLOW = $(RESPIN_BUILD)/flow
 RESPIN_RESULTS = $(RESPIN_FLOW)/results/asap7/$(DESIGN_TOP)/base
 RESPIN_CONFIG = $(FLOW_ROOT)/respin/config.mk
-RESPIN_SCRIPTS = $(addprefix $(FLOW_ROOT)/respin/,floorplan.tcl macros.tcl pins.tcl tapcell.tcl spare_cells.tcl place_repair.tcl post_cts.tcl)
+RESPIN_SCRIPTS = $(addprefix $(FLOW_ROOT)/respin/,floorplan.tcl macros.tcl pins.tcl tapcell.tcl spare_cells.tcl place_repair.tcl post_cts.tcl blockages.tcl)
 RESPIN_STAGES = synth floorplan place cts grt route final flow-picture
 
 respin_flow = env RESPIN_PINS=$(FLOW_BUILD)/final.def $(MAKE) --no-print-directory -f $(FLOW_ROOT)/Makefile \

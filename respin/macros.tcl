@@ -34,7 +34,8 @@ proc macro_height {inst} {
   ord::dbu_to_microns [[$inst getMaster] getHeight]
 }
 
-# Every macro has its pins on M4 along its west side, so MY turns them to the east. Macros only mirror.
+# Every macro has its pins on M4 along its west side, so MY and R180 turn them to the east. Macros only
+# mirror.
 # Each macro also moves west by less than an M5 pitch, so that an M5 track runs 0.012 um outside the
 # edge with its pins and none over them. With a track over its pins, the router's M4 wire ends there
 # broke the spacing to the supply rails of fakeregfile_128x64, which stop 0.048 um from that edge.
@@ -43,8 +44,9 @@ proc place {inst x y orient} {
   set tracks [$grid getGridX]
   set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
   set width [[$inst getMaster] getWidth]
-  set outside [ord::microns_to_dbu [expr {$orient eq "MY" ? 0.012 : -0.012}]]
-  set edge [expr {[ord::microns_to_dbu $x] + ($orient eq "MY" ? $width : 0) + $outside}]
+  set east [expr {$orient in {MY R180}}]
+  set outside [ord::microns_to_dbu [expr {$east ? 0.012 : -0.012}]]
+  set edge [expr {[ord::microns_to_dbu $x] + ($east ? $width : 0) + $outside}]
   set track [expr {[lindex $tracks 0] + $pitch * int(floor(double($edge - [lindex $tracks 0]) / $pitch))}]
   set x [expr {$x - [ord::dbu_to_microns [expr {$edge - $track}]]}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
@@ -90,24 +92,26 @@ place_row [expr {$core_west + $back}] $core_north [list \
   [list [list [lindex $states 3]] R0 0]]
 
 # PAYLOAD DELAY
-# The eight slices stand in slice order on the south core edge where the arms meet, between the
-# parser and the pay_* pins. Release 1.0 had 14 um of rows under them, and the receive data fanned
-# east over the row on M6 alone, which overflowed global routing. With the row on the edge, the write
-# data come down into the channels from the rows north of the row, where M2, M4 and M6 are free, the
-# read data leave north to the output registers, and only the vertical M5 and M7 wires to the pay_*
-# pins cross the macros. Slice 0 faces west, to the receive input register beside the rx_* pins that
-# carry its bytes, which lie lowest on the west edge; slice 7 faces the open rows east of the row,
-# and the others face each other in pairs across a channel.
+# The eight slices keep release 1.0's order and x, between the parser and the pay_* pins, but stand
+# on the south core edge. Release 1.0 had 14 um of rows under them, and the receive data fanned east
+# over the row on M6 alone, which overflowed global routing. On the edge, the write data come down
+# into the channels from the rows north of the row, where M2, M4 and M6 are free, and each channel
+# stands over the pay_* pins of the slices that face it, so the output registers reach them straight
+# down. Slice 0 faces west instead, to the receive input register beside the rx_* pins that carry
+# its bytes, which lie lowest on the west edge, so its write data no longer cross it. It is also
+# flipped north to south, which puts its read data pins at the top of its edge, from where they
+# reach its pay_* pins east of it over the slice rather than under it.
 set slice_width [macro_width [lindex $slices 0]]
-set slice_channel 11.0
-set slice_west [expr {$core_west + 28.0}]
+set slice_channel 9.0
+set slice_span [expr {8 * $slice_width + 4 * $slice_channel + 3 * $back}]
+set slice_west [expr {$notch_x - $halo - $slice_span}]
 set edge_room 0.1
 set slice_top [expr {$core_south + $edge_room + 0.024 + [macro_height [lindex $slices 0]]}]
-set entries [list [list [list [lindex $slices 0]] R0 $back]]
-foreach {odd even} [lrange $slices 1 6] {
-  lappend entries [list [list $odd] MY $slice_channel] [list [list $even] R0 $back]
+set entries {}
+foreach {even odd} $slices {
+  set orient [expr {$even eq [lindex $slices 0] ? "MX" : "MY"}]
+  lappend entries [list [list $even] $orient $slice_channel] [list [list $odd] R0 $back]
 }
-lappend entries [list [list [lindex $slices 7]] MY 0]
 place_row $slice_west $slice_top $entries
 
 # DESCRIPTOR REORDER BUFFER
