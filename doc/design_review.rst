@@ -159,3 +159,82 @@ two values, so the tied pins carry the 1.1 rule exactly. No serious fault was fo
      - TYPE is not kept with an exchange and no state may be added; the behaviour is stated
        in the specification and the integration notes.
      - bench ``nvme`` (one key with both types)
+
+Release 2.0
+-----------
+
+The release 2.0 respin (release 1.1's function with the macro clock gates, built anew on the
+updated kit) was reviewed in the same way, from the requirements, the design plan and the
+interface specification, before its layout was signed off. The review also worked the cycle-4
+SRAM read with a clock-gate offset (about 460 ps of slack remain) and the room for the gates and
+spare clusters in the fixed outline, and found no fault there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-2.0-1
+     - The power goal was set before any breakdown of the block's power. Worked from the
+       workload at full rate throughout, gating saved 22.7 to 30.3 mW and left 4.2 mW for all
+       that the respin adds (the gates, the spare cells, the raised wire capacitance).
+     - serious
+     - The breakdown of release 1.0's flow layout comes first: ``power_mw`` 193.14, of which
+       the macros' clock pins take 105.94 mW. Gating every macro clock by its access is
+       estimated to save 71.5 mW, to about 121.6 mW. The goal is at most 140 mW, a goal of the
+       level's locked limits, which no single group's gating meets.
+     - run 025 (``make power-breakdown``), the respin's sign-off power check (run 027)
+   * - DR-2.0-2
+     - A metal ECO that needs one state bit takes the nearest spare flop. A flop without scan
+       cannot join a chain by a metal change, so the block would ship a flop outside scan, and a
+       clock pin that was no sink when the tree was built hangs unbalanced on a leaf, against the
+       hold margin kept for ECOs.
+     - serious
+     - Every spare cluster holds the design's mux-D scan flop with ``D`` tied low, stitched
+       into a chain and clocked from the tree. An ECO rewires only ``D`` and ``Q``.
+     - ``make netlist-sims-respin`` (scan shift through every chain with the spare flops in),
+       ``make respin-spare-inventory`` (every spare flop's chain, tie and clock leaf)
+   * - DR-2.0-3
+     - A mutant that holds a macro clock enable high changes only power, and the locked
+       testbench cannot gain a test for it. A mutant that stops a needed clock corrupts data
+       that the tests check.
+     - moderate
+     - The mutants check runs on the respin's RTL. A survivor in the new RTL is answered by an
+       assertion in the power patch or a bench file of its own, never by an edit of a locked
+       file, or else listed. ``respin/power_clocks.py`` holds every macro clock pin to a gate
+       on the enable that the pin already has, and the bench files to release 1.1's.
+     - mutants check of the respin level (``make quick-respin``), ``make respin-src``
+   * - DR-2.0-4
+     - A respin that routed with +2 ps of setup, +3 ps of hold, logic 45 um from a spare cluster
+       and overflow absorbed by detailed routing would have passed the locked limits. Release
+       1.0 has hold +4.2 ps after the kit-update ECO and logic 114.5 um from a cluster.
+     - serious
+     - Setup and hold slack of at least 7 ps are goals of the level's locked limits. Global-route
+       overflow 0 and every logic cell within 30 um of a cluster are project checks that fail
+       above their bound, and are listed as open until they pass.
+     - the sign-off goals (run 027), ``make respin-checks`` (``flow_results.py --level respin``
+       and the spare inventory)
+
+Where the findings stand on the layout of run 026:
+
+- DR-2.0-1. Run 025 is the breakdown before the respin: 193.14 mW, and about 121.6 mW estimated
+  with all four groups gated. The respin's own figure is the sign-off power check of run 027.
+- DR-2.0-2. Closed. ``make netlist-sims-respin`` traced all 18,070 scan flops and shifted every
+  chain through its recorded length with the 58 spare flops in it (33 of 33 scan items).
+  ``make respin-spare-inventory`` found 58 clusters with all nine kinds, and every spare flop on a
+  ``clk`` chain, with ``D`` tied low in its own cluster and its clock 7 to 9 buffers below ``clk``.
+- DR-2.0-3. Closed. The mutants check of ``make quick-respin`` caught 29 of 30 mutants in the
+  default draw and 20 of 20 in the control logic. The survivor is mutant 25 (``read_valid_q``
+  reset to 1 in ``rtl/lro_order.sv``), which survives release 1.0's bench in the same way, and no
+  mutant in the lines of the power patch survives. In the second draw (``--seed 2``) the one
+  mutant on a net that the patch adds, the gated clock of a tag SRAM stuck at 0, is caught by the
+  contract run. The testbench notes list the survivors.
+- DR-2.0-4. Open for global-route overflow. ``make respin-checks`` fails on 2 tracks of overflow
+  (the Total line of the global route's final congestion report, on M6), on two gcell edges at the
+  pin edge of payload-delay slice 2 (x = 62.7 to 63.3 um, y = 12.5 to 14.8 um, 7 tracks used of
+  6). Its other items pass: every logic cell lies within 24.9 um of a cluster, detailed routing
+  ends with 0 violations, and the flow's routed timing gives setup +11.8 ps and hold +15.2 ps.

@@ -241,3 +241,108 @@ nearest cluster can be up to 114.5 um from the logic it joins, and every input a
 connected to it needs that much wire, plus the router's detours around the macros. Logic in the
 upper half of the west arm takes its gates from the band at y = 77 um, up to 100 um south of it, so
 a change there must be timed with wire of that length on each connection to a spare gate.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of release 1.1's function on the updated kit alone, with every macro
+clock gated by its access (the design plan, sections Release 2.0). Port behaviour stays as it is:
+every output carries release 1.1's value in every cycle, and the interface specification gives
+no new rule. The layout of run 026 is built by ``make respin`` into ``build/respin``.
+
+What the chip floorplan sees does not change. The outline, the pins with their shapes, layers and
+places, and the pin order are release 1.0's, which the level's sign-off configuration holds to
+release 1.0's layout. ``make handoff`` fails unless the respin's LEF abstract equals the base's.
+On the layout of run 026, ``make handoff-respin`` passed its 21 items and the comparison found the
+two abstracts equal (268.92 x 179.28 um, 1,613 pins with 1,709 shapes, 40 obstructions on 20
+layers). The port budgets and the supply grid are unchanged.
+
+What changes is inside the views:
+
+- The netlist, Liberty views, SPEF and SDC are new. The Liberty views are written from the updated
+  kit's Liberty at the slow and the fast corner, the SPEF with its extraction rules, and the SDC
+  from the respin flow's own constraints, whose port budgets were resolved on the respin's clock
+  tree.
+- Every one of the 28 macro clock pins is driven by an ``lro_clock_gate`` that its own access
+  enables, so a macro is clocked only in the cycles in which it is read or written. ``scan_en``
+  opens every gate, so in shift the macros are clocked on every edge as in release 1.x. No clock
+  port or clock constraint changes.
+
+The clock tree balances the gated macro clock pins with the registers that launch into them and
+capture from them. ``make respin-macro-skew`` on the layout of run 026 gave the differences below
+(macro clock pin arrival less register clock pin arrival, latest rising at SS and earliest at FF,
+in ps). Every difference lies within 13.8 ps, where release 1.0's ungated macros lay within
+16.2 ps (``make macro-skew-flow``, in the checks notes).
+
+===============  =====  =======  =====  ==========  ========  =======  ========  =======
+group            clock  side     pairs  macro pin   SS worst  SS mean  FF worst  FF mean
+===============  =====  =======  =====  ==========  ========  =======  ========  =======
+payload delay    wclk   launch   576    314.3       -13.4     -4.7     -12.9     -7.4
+payload delay    rclk   launch   56     316.3       -12.3     -4.9     -8.4      -3.8
+payload delay    rclk   capture  512    316.3       -12.3     -0.3     -10.1     -3.3
+tag              clk    launch   660    318.7       -10.1     0.9      -8.6      -0.7
+tag              clk    capture  256    318.7       8.3       2.3      5.7       2.3
+state            clk    launch   648    318.0       -13.8     -0.1     -9.4      -1.3
+state            clk    capture  512    318.0       11.3      1.5      8.9       2.5
+reorder buffer   wclk   launch   146    312.7       -9.9      -5.7     -9.0      -2.0
+reorder buffer   rclk   launch   34     314.7       -4.4      -2.9     -6.3      -5.8
+reorder buffer   rclk   capture  256    314.7       -5.8      -2.8     -7.9      -4.6
+===============  =====  =======  =====  ==========  ========  =======  ========  =======
+
+The macro pin column is the mean SS arrival at the group's clock pins. The checks notes describe
+how the pairs are found.
+
+Test changes with the spare flops. Chains 0 to 14 now hold 1,200 flops each, the 58 spare flops
+among them (1,197 in release 1.x, and 1,184 on one chain), and chain 15 keeps its 70. Every chain
+length is even, so no chain output is inverted. The chain record of the layout (``scan_chains.txt``
+in ``build/respin/flow/results/asap7/caprera_lro/base``) gives the order, and test patterns must
+be made from it. ``make netlist-sims-respin`` on the netlist of run 026 traced all 18,070 scan
+flops on their chains, shifted every chain through its recorded length with none inverting, passed
+the four-state runs ``resets``, ``nvme`` and ``workload``, and found the 58 spare flops in both the
+netlist and the record.
+
+Spare cells of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The respin places spare clusters over the whole core, the arms and the macro channels included
+(the design plan, section Release 2.0: floorplan). Each cluster holds one each of ``NAND2x1``,
+``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``INVx1``, ``BUFx2``, ``TIEHIx1`` and ``SDFHx1`` (all RVT),
+with its gate inputs and the flop's ``D`` on tie-low cells of its own. A gate is named
+``spare_<n>_<kind>`` (``spare_12_nand2x1``). The spare flop is a scan flop on a chain with its
+clock from the tree, so a metal ECO that takes it rewires only ``D`` and ``Q`` and the block stays
+fully scanned. Figures of ``make respin-spare-inventory`` on the layout of run 026:
+
+=====================================  ==================================================
+figure                                 release 2.0
+=====================================  ==================================================
+clusters                               58, each with all nine kinds
+tie-low cells                          696, 12 a cluster
+free gates and flops                   all
+logic cells                            84,201
+within 15 um                           74.3%
+median                                 11.5 um
+90th / 99th percentile                 18.5 um / 22.8 um
+largest                                24.9 um (bound 30 um)
+spare flops on chains                  58 on 11 of the 15 ``clk`` chains
+clock depth of a spare flop            7 to 9 buffers from ``clk``
+=====================================  ==================================================
+
+Each cluster's own ``TIELOx1`` still holds the NAND2, INV and BUF inputs. Timing repair gave each
+input of the NOR2, AOI22 and OAI22 gates and the flop's ``D`` a tie cell of its own
+(``spare_<n>_<gate>_<k>``, marked in the DEF as added by timing repair), as in release 1.0. No
+spare cell is used in the layout of run 026.
+
+Distances are rectilinear wire from a cell's centre to the mean of its cluster's cells, as for
+release 1.0 above, where the largest was 114.5 um. The farthest cell is
+``u_session.g_entry[21].tag[15]$_DFF_P_`` at (226.56, 27.13) um, 24.9 um from cluster 45. The
+tables, each cluster's place and each spare flop's chain, position, tie and clock leaf are in
+``build/checks-respin/spares.txt``.
+
+Views to take
+~~~~~~~~~~~~~
+
+**For release 2.0, take the views in** ``build/handoff/respin``, which ``make handoff`` writes from
+the closing ECO's database in ``build/respin``. The folder keeps the name of the layout that its
+views came from (``work/source.txt``), and must name ``build/respin``. ``ID`` reads the same in all
+three releases, so the chip team must record which database a part was built from:
+``build/handoff/nvme`` is release 1.1 and ``build/handoff/respin`` release 2.0.

@@ -446,8 +446,9 @@ are covered. The check holds every logic cell within 30 um (``make respin-spare-
 Placement aims 5 um inside that bound because the check measures from each cell's centre to the
 mean of its cluster's cells, not from row points. ``make respin`` placed 58 clusters with no row
 point beyond 25 um (run 026). They take 60 um2, about 0.3 points of utilization, since a point is
-about 209 um2 of the 20,863 um2 of free rows. Utilization is measured as in release 1.0, spare cells
-included, and must stay within a point of 63%.
+about 211 um2 of the respin's 21,067 um2 of free rows. Utilization is measured as in release 1.0,
+spare cells included, and must stay within a point of 63%. ``make respin-checks`` measured 63.8% on
+the layout of run 026.
 
 The respin keeps more slack than release 1.0 for later metal ECOs. Setup and hold slack of at
 least 7 ps (1% of 711 ps) at every mode and corner are goals of the level's locked limits
@@ -476,4 +477,5 @@ platform's reserve:
   gated branch, so only the trunks from the clock ports keep it.
 
 Global-route overflow must be 0 (``flow_results.py --level respin``), and no router violation is
-excused.
+excused. The layout of run 026 ends global routing with 2 tracks over on M6, at the pin edge of
+slice 2, which the design review lists as open.
