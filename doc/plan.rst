@@ -403,14 +403,14 @@ pins copied shape for shape (``respin/config.mk``, ``respin/pins.tcl``). The tag
 and the reorder buffer keep their regions. The payload-delay row, the spare clusters, the repair
 margins and one partial blockage change.
 
-In release 1.0 the eight payload-delay slices stand in one row with about 14 um of rows under
-them, and their layouts obstruct M1 to M4. The receive data enter west of slice 0 and fan east
-over the row to every slice beyond, on M6 alone, which left 36 tracks of global-route overflow
-over the slices (run 021). ``respin/macros.tcl`` keeps the slices in release 1.0's order and x,
-between the parser and the ``pay_*`` pins, but stands the row on the south core edge, 0.1 um above
-it. The write data then come down into the channels from the rows north of the row, where M2, M4
-and M6 are free, and no longer cross one slice to reach the next. Each channel also stands over the
-``pay_*`` pins of the slices that face it, so the output registers reach them straight down.
+In release 1.0 the eight payload-delay slices stand in one row with about 14 um of rows under them,
+and their layouts obstruct M1 to M4. The receive data enter west of slice 0 and fan east over the
+row to every slice beyond, on M6 alone, which left 36 tracks of global-route overflow, mostly over
+the slices (run 021). ``respin/macros.tcl`` keeps the slices in release 1.0's order and x, between
+the parser and the ``pay_*`` pins, but stands the row on the south core edge, 0.1 um above it. The
+write data then come down into the channels from the rows north of the row, where M2, M4 and M6 are
+free, and no longer cross one slice to reach the next. Each channel also stands over the ``pay_*``
+pins of the slices that face it, so the output registers reach them straight down.
 
 ======  ==================================  =========================================
 slices  pins face                           orientation
@@ -450,10 +450,10 @@ about 211 um2 of the respin's 21,067 um2 of free rows. Utilization is measured a
 spare cells included, and must stay within a point of 63%. ``make respin-checks`` measured 63.8% on
 the layout of run 026.
 
-The respin keeps more slack than release 1.0 for later metal ECOs. Setup and hold slack of at
-least 7 ps (1% of 711 ps) at every mode and corner are goals of the level's locked limits
-(``signoff/caprera_lro_respin.limits.toml``). The flow repairs to wider margins and the closing
-ECO of ``make respin`` repairs what is left on the routed database:
+The respin must keep more slack than release 1.0 did, for later metal ECOs. Setup and hold slack of
+at least 7 ps (1% of 711 ps) at every mode and corner are goals of the level's locked limits
+(``signoff/caprera_lro_respin.limits.toml``). The flow repairs to wider margins and the closing ECO
+of ``make respin`` repairs what is left on the routed database:
 
 ============================  ======  ======  ====================================
 repair                        setup   hold    set in
