@@ -79,9 +79,9 @@ nvme-checks: $(NVME_BUILD)/final.def
 # Every database from the committed files: the flow's layout, the kit-update ECO on it, the release
 # 1.1 ECO on that, and the release 2.0 respin. The own checks, the netlist simulations of every level
 # and the FC-NVMe runs (which must fail on release 1.0 and pass on the release 1.1 and 2.0 netlists)
-# run first. The levels are then signed off side by side, each with its own log, and make fails if
-# any of them fails. One level's run at four threads peaks at about 11 GB, so three run at once and
-# the fourth takes the first free place. SIGNOFF_ARGS passes --record or --release.
+# run first, and one that fails fails make at the end, after the sign-off. The levels are signed off
+# side by side, each with its own log, and make fails if any of them fails. One level's run at four
+# threads peaks at about 11 GB, so three run at once and the fourth takes the first free place. SIGNOFF_ARGS passes --record or --release.
 SIGNOFF_ECO_CONFIG := signoff/caprera_lro_eco.toml
 SIGNOFF_NVME_CONFIG := signoff/caprera_lro_nvme.toml
 SIGNOFF_RESPIN_CONFIG := signoff/caprera_lro_respin.toml
@@ -91,8 +91,11 @@ SIGNOFF_LEVEL_CORES ?= 4
 SIGNOFF_LOGS = $(FLOW_ROOT)/build/signoff-logs
 SIGNOFF_ARGS ?=
 
-signoff: checks eco eco-checks nvme nvme-checks respin respin-checks
+signoff: final eco nvme respin
 	status=0; \
+	for check in checks eco-checks nvme-checks respin-checks; do \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check failed"; }; \
+	done; \
 	$(MAKE) --no-print-directory netlist-sims || status=1; \
 	$(MAKE) --no-print-directory nvme-directed nvme-tests-on-1.0 respin-directed || status=1; \
 	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); \

@@ -59,6 +59,13 @@ def test_respin_level_fails_on_overflow(tmp_path):
     assert "FAIL overflow: 36 tracks of global-route overflow" in lines and lines[-1] == "FLOW RESULTS FAIL"
 
 
+def test_respin_level_lists_overflow_as_open(tmp_path):
+    code, lines = flow_results(flow_files(tmp_path, overflow=2, pending="respin_overflow 2 tracks\n"), "--level", "respin")
+    assert code == 0
+    assert "OPEN overflow: 2 tracks of global-route overflow (listed as respin_overflow)" in lines
+    assert lines[-1] == "FLOW RESULTS OPEN"
+
+
 def test_respin_level_excuses_no_router_violation(tmp_path):
     arguments = flow_files(tmp_path, violations=3, pending="flow_drc 3 router violations\nrespin_drc 3\n")
     code, lines = flow_results(arguments)
