@@ -33,7 +33,7 @@ respin: kit respin-src $(FLOW_BUILD)/final.def
 	$(respin_flow) final
 	$(MAKE) --no-print-directory $(RESPIN_BUILD)/final.gds
 
-$(RESPIN_BUILD)/final.def: $(RESPIN_FLOW)/final.def $(ECO_SCRIPTS) $(ECO_SDCS)
+$(RESPIN_BUILD)/final.def: $(RESPIN_FLOW)/final.def $(ECO_SCRIPTS) $(ECO_SDCS) $(FLOW_ROOT)/respin/sign_off_def.py
 	mkdir -p $(RESPIN_ECO)
 	$(respin_eco_env) $(pin_cpus) $(PNR_EXE) -exit $(FLOW_ROOT)/eco/eco.tcl > $(RESPIN_ECO)/eco.log 2>&1 \
 	  || { tail -20 $(RESPIN_ECO)/eco.log; exit 1; }
@@ -42,7 +42,7 @@ $(RESPIN_BUILD)/final.def: $(RESPIN_FLOW)/final.def $(ECO_SCRIPTS) $(ECO_SDCS)
 	  cat $(RESPIN_ECO)/figures_new_kit.txt; } > $(RESPIN_ECO)/figures.txt
 	cat $(RESPIN_ECO)/figures.txt $(RESPIN_ECO)/changes.txt
 	cp $(RESPIN_ECO)/final.v $(RESPIN_ECO)/final.spef $(RESPIN_BUILD)/
-	cp $(RESPIN_ECO)/final.def $@
+	$(PYTHON) $(FLOW_ROOT)/respin/sign_off_def.py $(RESPIN_ECO)/final.def --out $@
 
 $(RESPIN_BUILD)/final.v $(RESPIN_BUILD)/final.spef: $(RESPIN_BUILD)/final.def
 
