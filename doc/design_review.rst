@@ -233,8 +233,10 @@ Where the findings stand on the layout of run 026:
   mutant in the lines of the power patch survives. In the second draw (``--seed 2``) the one
   mutant on a net that the patch adds, the gated clock of a tag SRAM stuck at 0, is caught by the
   contract run. The testbench notes list the survivors.
-- DR-2.0-4. Open for global-route overflow. ``make respin-checks`` fails on 2 tracks of overflow
-  (the Total line of the global route's final congestion report, on M6), on two gcell edges at the
-  pin edge of payload-delay slice 2 (x = 62.7 to 63.3 um, y = 12.5 to 14.8 um, 7 tracks used of
-  6). Its other items pass: every logic cell lies within 24.9 um of a cluster, detailed routing
-  ends with 0 violations, and the flow's routed timing gives setup +11.8 ps and hold +15.2 ps.
+- DR-2.0-4. Open for global-route overflow. The global route ends with 2 tracks of overflow
+  (the Total line of its final congestion report, on M6), on two gcell edges at the pin edge of
+  payload-delay slice 2 (x = 62.7 to 63.3 um, y = 12.5 to 14.8 um, 7 tracks used of 6), against 36
+  in release 1.0. ``make respin-checks`` reports it OPEN under the row ``respin_overflow`` of
+  ``signoff/pending`` and never counts it as passed. Its other items pass: every logic cell lies
+  within 24.9 um of a cluster, detailed routing ends with 0 violations, and the flow's routed
+  timing gives setup +11.8 ps and hold +15.2 ps.
