@@ -342,10 +342,15 @@ def main():
         if sum(first.values()) != first_total:
             raise InputError(f"{args.first_name} gives {sum(first.values())} tracks of overflow and the log's report {first_total}")
         last = read_report(Path(args.reports) / Path(last_name).name, xs, ys, units, sum(final.values()))
+        # The stage routes once more after its last report, so the saved grid may have lost some of the
+        # report's overflow; an edge over capacity in the grid that the report lacks is another run.
         if last != final:
-            differ = len(set(last.items()) ^ set(final.items()))
-            raise InputError(f"the grid and {Path(last_name).name}, the stage's last report, differ on {differ} gcells, "
-                             "so they are not of one run")
+            if not set(final.items()) <= set(last.items()):
+                differ = len(set(last.items()) ^ set(final.items()))
+                raise InputError(f"the grid and {Path(last_name).name}, the stage's last report, differ on {differ} gcells, "
+                                 "so they are not of one run")
+            print(f"note: {Path(last_name).name} has {sum(last.values()) - sum(final.values())} tracks of overflow that "
+                  "the saved grid no longer has, since the stage routed again after writing it")
         pieces = outline_rectangles(die_outline(args.def_file))
         macros = macro_boxes(args.def_file, macro_views(args.lef))
         x_edges = [value / units for value in xs] + [die[2] / units]
@@ -366,8 +371,8 @@ def main():
         return 1
     layers_text = ", ".join(f"{name} {tracks:g}" for name, tracks in sorted(by_layer.items())) or "none"
     print(f"congestion picture: {out} of {args.label}")
-    print(f"  end of the stage: {sum(final.values()):g} tracks over capacity on {len(final)} gcells ({layers_text}), "
-          f"as in {Path(last_name).name}")
+    print(f"  end of the stage: {sum(final.values()):g} tracks over capacity on {len(final)} gcells ({layers_text}) "
+          "in the saved grid")
     print(f"  first global route: {first_total} tracks on {len(first)} gcells, as in {args.first_name} and the log")
     return 0
 

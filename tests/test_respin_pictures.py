@@ -137,6 +137,13 @@ def test_grid_of_another_run_fails(tmp_path):
     assert "differ on 2 gcells" in result.stdout
 
 
+def test_report_with_overflow_that_the_grid_lost_passes_with_a_note(tmp_path):
+    extra = ENTRY.replace("(1.0000, 1.0000) - (2.0000, 2.0000)", "(2.0000, 1.0000) - (3.0000, 2.0000)")
+    result, _ = draw(stage(tmp_path, last=ENTRY + extra))
+    assert result.returncode == 0, result.stdout
+    assert "that the saved grid no longer has" in result.stdout
+
+
 def test_first_report_against_log_fails(tmp_path):
     result, _ = draw(stage(tmp_path, log=LOG.replace("1 /  0 /  1", "1 /  0 /  3")))
     assert result.returncode == 1
