@@ -71,3 +71,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances
 023-nvme-metal-eco,b7bba2d,nvme,4.2,0.0,3.3,,0,13159,81367
 024-release-1.1,758f33d,signoff,10.1,0.0,4.2,,0,13159,81367
 025-power-breakdown,e248ded,power,,,,,,,81345
+026-respin-layout,35979b8,respin,10.8,0.0,14.4,2,0,13436,83622
