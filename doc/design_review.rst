@@ -219,10 +219,14 @@ spare clusters in the fixed outline, and found no fault there.
      - the sign-off goals (run 027), ``make respin-checks`` (``flow_results.py --level respin``
        and the spare inventory)
 
-Where the findings stand on the layout of run 026:
+Where the findings stand on the layout of run 026 and its sign-off record, run 027:
 
-- DR-2.0-1. Run 025 is the breakdown before the respin: 193.14 mW, and about 121.6 mW estimated
-  with all four groups gated. The respin's own figure is the sign-off power check of run 027.
+- DR-2.0-1. Closed. Run 025 is the breakdown before the respin: 193.14 mW, and about 121.6 mW
+  estimated with all four groups gated. The respin's sign-off record (run 027) gives ``power_mw``
+  122.20 against the goal of at most 140 mW. The breakdown after (``make power-breakdown
+  POWER_LEVEL=caprera_lro_respin POWER_REPORT=build/signoff/caprera_lro_respin``) puts the macro
+  clock pins at 34.43 mW, from 105.94 mW, as run 025 estimated. Flops, clock tree and logic rose
+  by 0.57 mW together.
 - DR-2.0-2. Closed. ``make netlist-sims-respin`` traced all 18,070 scan flops and shifted every
   chain through its recorded length with the 58 spare flops in it (33 of 33 scan items).
   ``make respin-spare-inventory`` found 58 clusters with all nine kinds, and every spare flop on a
@@ -238,5 +242,6 @@ Where the findings stand on the layout of run 026:
   payload-delay slice 2 (x = 62.7 to 63.3 um, y = 12.5 to 14.8 um, 7 tracks used of 6), against 36
   in release 1.0. ``make respin-checks`` reports it OPEN under the row ``respin_overflow`` of
   ``signoff/pending`` and never counts it as passed. Its other items pass: every logic cell lies
-  within 24.9 um of a cluster, detailed routing ends with 0 violations, and the flow's routed
-  timing gives setup +11.8 ps and hold +15.2 ps.
+  within 24.9 um of a cluster and detailed routing ends with 0 violations. The slack goals are met:
+  the sign-off record gives setup +9.5 ps (mode ``func`` at SS) and hold +14.9 ps (both modes at
+  FF), against 7 ps.

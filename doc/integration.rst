@@ -263,6 +263,9 @@ What changes is inside the views:
   kit's Liberty at the slow and the fast corner, the SPEF with its extraction rules, and the SDC
   from the respin flow's own constraints, whose port budgets were resolved on the respin's clock
   tree.
+- Workload power at TT is 122.20 mW (``power_mw`` of the sign-off record, run 027), against
+  193.52 mW for release 1.1 (run 024). Setup slack is +9.5 ps at SS and hold slack +14.9 ps at FF,
+  against +10.1 ps and +4.2 ps for release 1.1.
 - Every one of the 28 macro clock pins is driven by an ``lro_clock_gate`` that its own access
   enables, so a macro is clocked only in the cycles in which it is read or written. ``scan_en``
   opens every gate, so in shift the macros are clocked on every edge as in release 1.x. No clock
