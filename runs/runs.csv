@@ -72,3 +72,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances
 024-release-1.1,758f33d,signoff,10.1,0.0,4.2,,0,13159,81367
 025-power-breakdown,e248ded,power,,,,,,,81345
 026-respin-layout,35979b8,respin,10.8,0.0,14.4,2,0,13436,83622
+027-respin-signoff-record,af68166,signoff,9.5,0.0,14.9,2,0,13436,83622

@@ -56,3 +56,22 @@ caprera_lro_nvme,setup_slack_ns,0.010115
 caprera_lro_nvme,synth_cells,58690
 caprera_lro_nvme,timed_endpoints,77188
 caprera_lro_nvme,wire_length_um,629541
+caprera_lro_respin,bench_cycles,4427
+caprera_lro_respin,bench_descriptor_latency_max_cycles,12
+caprera_lro_respin,bench_descriptors_per_kcycle,1000
+caprera_lro_respin,bench_frame_starts_per_kcycle,500
+caprera_lro_respin,bench_payload_beats_per_kcycle,1000
+caprera_lro_respin,bench_payload_latency_cycles,16
+caprera_lro_respin,cell_area_um2,13435.5
+caprera_lro_respin,core_area_um2,46294.4
+caprera_lro_respin,die_area_um2,48212
+caprera_lro_respin,excepted_endpoints,2094
+caprera_lro_respin,exceptions,16
+caprera_lro_respin,hold_slack_ns,0.014897
+caprera_lro_respin,max_delays_ns,0.711
+caprera_lro_respin,period_ns,0.711
+caprera_lro_respin,power_mw,122.2
+caprera_lro_respin,setup_slack_ns,0.009524
+caprera_lro_respin,synth_cells,58005
+caprera_lro_respin,timed_endpoints,77360
+caprera_lro_respin,wire_length_um,669051
