@@ -14,17 +14,38 @@ database: the L outline of 268.92 x 179.28 um with M6 and M7 wiring shown, the t
 in the west arm, the eight payload-delay macros where the arms meet, the reorder buffer in the
 south-east, and the pin edges named.
 
-**Status.** Three databases are built from the committed files by `make signoff`: the flow's
-layout (`caprera_lro`), the kit-update ECO on it (`caprera_lro_eco`), and the release 1.1
-metal-only ECO on that (`caprera_lro_nvme`), which makes FC-NVMe data frames aggregation
-candidates. **Release 1.0 is commit e248ded**: `signoff run --release` gave SIGNOFF PASS at both
-of its levels in run 020, from a clean checkout with an empty build folder. **Release 1.1 is commit
-758f33d**: `make signoff SIGNOFF_ARGS=--release` from a clean checkout gave SIGNOFF PASS at all
-three levels (29, 30 and 30 checks passed, every figure equal to its record), with the scan shift
-and four-state simulations of every netlist and the FC-NVMe runs passing (run 024). The sign-off
-of record for the first two levels is run 017 (commit dc22b0f); the release 1.1 level's record
-was written on commit f2d88b9's files and committed as 758f33d. Later commits add documents, the
-change's picture and the make target that draws it (`make nvme-picture`).
+**Status.** Four databases are built from the committed files by `make signoff`: the flow's
+layout (`caprera_lro`), the kit-update ECO on it (`caprera_lro_eco`), the release 1.1 metal-only
+ECO on that (`caprera_lro_nvme`), which makes FC-NVMe data frames aggregation candidates, and the
+release 2.0 respin (`caprera_lro_respin`), built anew on the updated kit with every macro clock
+gated by its access. **Release 1.0 is commit e248ded** (run 020). **Release 1.1 is commit 758f33d**
+(run 024). **Release 2.0 is not released yet**: its level's sign-off of record, run 027 on commit
+af68166's layout, gave SIGNOFF PASS (29 checks) with power 122.20 mW (goal at most 140), setup
++9.5 ps and hold +14.9 ps (goals at least 7 ps), but the clean-checkout `make signoff
+SIGNOFF_ARGS=--release` of the four levels has not been run, and its first global route keeps 2
+tracks of overflow (run 026). A local `.ci/run` on a clean clone of commit 03db849 with an empty HOME
+passed in 30 minutes, beside a sign-off run.
+
+![Release 2.0 layout](doc/respin_layout.png)
+
+The release 2.0 layout of run 026, drawn by `make respin-picture`: the payload-delay slices stand on
+the south core edge at release 1.0's x, slice 0 facing west. Its global-route map
+(`make respin-congestion-picture`) is `doc/respin_congestion.png`.
+
+### Release 2.0 at a glance
+
+| target | goal | release 2.0 | source |
+|---|---|---|---|
+| sign-off setup and hold, both modes, every corner | at least +7 ps | setup +9.5 ps (func, SS), hold +14.9 ps (FF) | run 027 |
+| power on the workload at TT | at most 140 mW | 122.20 mW (193.14 mW in release 1.0; macro clock pins 34.43 mW from 105.94) | runs 025, 027 |
+| global-route overflow, first route | 0 | 2 tracks at slice 2's write-data pin edge, open (`respin_overflow`) | run 026 |
+| router violations | 0 | 0 | run 026 |
+| utilization | 63% +/- 1 | 63.8% | `make respin-checks` |
+| SLVT share, banned cells | at most 35%, none | 10.3%, none | `make respin-checks` |
+| spare cells | every logic cell within 30 um | 58 clusters of nine kinds with a scan flop each, largest distance 24.9 um | `make respin-spare-inventory` |
+| outline, pins, pin order, LEF abstract | unchanged | unchanged (sign-off `frozen`, `make handoff`) | run 027 |
+| workload figures | 1000, 500, 1000, 16, at most 22 | 1000, 500, 1000, 16, 12 | run 027 |
+| scan | 16 chains, full scan | 16 chains with the 58 spare flops, 33 of 33 shift items | `make netlist-sims-respin` |
 
 ## Targets and results
 
@@ -57,6 +78,13 @@ the table. Runs 016 to 018 are on commit dc22b0f.
 
 ### Open items
 
+- Release 2.0 has no release run yet: `make signoff SIGNOFF_ARGS=--release` of the four levels from
+  a clean checkout was started and stopped, for lack of time, before it finished.
+- Release 2.0's first global route keeps 2 tracks of overflow on two M6 gcell edges at slice 2's
+  write-data pin edge (capacity 6, usage 7); the stage's later routes clear them and detailed
+  routing is clean. Sixteen macro plans and settings were tried (run 026); the row stands open in
+  `signoff/pending`.
+
 - The locked limits give the planned size `cells` as 120,000, a figure of the synthesized and
   placed design at NUM_SESSIONS = 48; the specification's estimate of about 85,000 placed
   instances is not reached (81,345) because NUM_SESSIONS is at the top of its range.
@@ -71,8 +99,8 @@ the table. Runs 016 to 018 are on commit dc22b0f.
 - The release 1.1 bench keeps twelve runs, the most the sign-off bench takes: its second random
   seed drives mixed FCP and FC-NVMe traffic inside `+test=nvme`, so plain FCP random traffic runs
   with one seed there, against two at release 1.0.
-- Spare gates are scarce: 19 clusters, none in the upper west arm, 39% of the logic within 15 um of
-  one (integration notes, section Spare gates).
+- Releases 1.0 and 1.1 have scarce spare gates: 19 clusters, none in the upper west arm (integration
+  notes, section Spare gates); release 2.0 designs them in.
 - Three mutants survive (25, 30, 90); `tb/README.rst` names the lines and the reasons.
 - The counters' wrap at 2^32 runs only in the project's own bench (`tb/lro_wrap_tb.sv`), not in
   the sign-off command's bench.
