@@ -88,7 +88,7 @@ the table. Runs 016 to 018 are on commit dc22b0f.
 - The locked limits give the planned size `cells` as 120,000, a figure of the synthesized and
   placed design at NUM_SESSIONS = 48; the specification's estimate of about 85,000 placed
   instances is not reached (81,345) because NUM_SESSIONS is at the top of its range.
-- Global-route overflow is 36 tracks, not 0: horizontal M6 edges over and beside the payload-delay
+- Release 1.0's global-route overflow is 36 tracks, not 0: horizontal M6 edges over and beside the payload-delay
   macros, whose layouts leave M6 as the only horizontal layer across them (run 021); every edge
   has free tracks beyond the 25% reserve, and detailed routing is clean.
 - Hold at the fast corner in the ECO layouts is thin (+3.3 ps in the ECOs' own timing, +4.2 ps
