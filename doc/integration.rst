@@ -250,6 +250,13 @@ clock gated by its access (the design plan, sections Release 2.0). Port behaviou
 every output carries release 1.1's value in every cycle, and the interface specification gives
 no new rule. The layout of run 026 is built by ``make respin`` into ``build/respin``.
 
+**Release 2.0 is commit 179ae5e.** ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of
+it gave SIGNOFF PASS at all four levels, with every figure equal to its record, the own checks, the
+netlist simulations and the FC-NVMe runs passing (run 028). One goal of the release is not met: the
+first global route of the respin leaves 2 tracks of overflow on M6 next to the pins of an
+east-facing payload-delay slice (runs 026 and 029); the stage's later routes clear them, and
+detailed routing ends with no violation. Nothing of it reaches the views.
+
 What the chip floorplan sees does not change. The outline, the pins with their shapes, layers and
 places, and the pin order are release 1.0's, which the level's sign-off configuration holds to
 release 1.0's layout. ``make handoff`` fails unless the respin's LEF abstract equals the base's.

@@ -73,4 +73,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances
 025-power-breakdown,e248ded,power,,,,,,,81345
 026-respin-layout,35979b8,respin,10.8,0.0,14.4,2,0,13436,83622
 027-respin-signoff-record,af68166,signoff,9.5,0.0,14.9,2,0,13436,83622
+028-release-2.0,179ae5e,signoff,9.5,0.0,14.9,2,0,13436,83622
 029-overflow-tries,179ae5e,grt,9.9,0.0,,1,,,82276

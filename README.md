@@ -19,12 +19,13 @@ layout (`caprera_lro`), the kit-update ECO on it (`caprera_lro_eco`), the releas
 ECO on that (`caprera_lro_nvme`), which makes FC-NVMe data frames aggregation candidates, and the
 release 2.0 respin (`caprera_lro_respin`), built anew on the updated kit with every macro clock
 gated by its access. **Release 1.0 is commit e248ded** (run 020). **Release 1.1 is commit 758f33d**
-(run 024). **Release 2.0 is not released yet**: its level's sign-off of record, run 027 on commit
-af68166's layout, gave SIGNOFF PASS (29 checks) with power 122.20 mW (goal at most 140), setup
-+9.5 ps and hold +14.9 ps (goals at least 7 ps), but the clean-checkout `make signoff
-SIGNOFF_ARGS=--release` of the four levels has not been run, and its first global route keeps 2
-tracks of overflow (run 026). A local `.ci/run` on a clean clone of commit 03db849 with an empty HOME
-passed in 30 minutes, beside a sign-off run.
+(run 024). **Release 2.0 is commit 179ae5e** (run 028): `make signoff SIGNOFF_ARGS=--release`
+from a clean checkout gave SIGNOFF PASS at all four levels in 101 minutes, with power 122.20 mW
+(goal at most 140), setup +9.5 ps and hold +14.9 ps (goals at least 7 ps) at the respin level, the
+own checks, netlist simulations and FC-NVMe runs passing, and every figure equal to its record (the
+respin's record is run 027). One goal of release 2.0 is open: its first global route keeps 2
+tracks of overflow (runs 026 and 029). A local `.ci/run` on a clean clone of commit 03db849 with an
+empty HOME passed in 30 minutes, beside a sign-off run.
 
 ![Release 2.0 layout](doc/respin_layout.png)
 
@@ -36,14 +37,14 @@ the south core edge at release 1.0's x, slice 0 facing west. Its global-route ma
 
 | target | goal | release 2.0 | source |
 |---|---|---|---|
-| sign-off setup and hold, both modes, every corner | at least +7 ps | setup +9.5 ps (func, SS), hold +14.9 ps (FF) | run 027 |
-| power on the workload at TT | at most 140 mW | 122.20 mW (193.14 mW in release 1.0; macro clock pins 34.43 mW from 105.94) | runs 025, 027 |
-| global-route overflow, first route | 0 | 2 tracks at slice 2's write-data pin edge, open (`respin_overflow`) | run 026 |
+| sign-off setup and hold, both modes, every corner | at least +7 ps | setup +9.5 ps (func, SS), hold +14.9 ps (FF) | runs 027, 028 |
+| power on the workload at TT | at most 140 mW | 122.20 mW (193.14 mW in release 1.0; macro clock pins 34.43 mW from 105.94) | runs 025, 027, 028 |
+| global-route overflow, first route | 0 | 2 tracks at slice 2's write-data pin edge, open (`respin_overflow`); four more tries gave 1 to 9 | runs 026, 029 |
 | router violations | 0 | 0 | run 026 |
 | utilization | 63% +/- 1 | 63.8% | `make respin-checks` |
 | SLVT share, banned cells | at most 35%, none | 10.3%, none | `make respin-checks` |
 | spare cells | every logic cell within 30 um | 58 clusters of nine kinds with a scan flop each, largest distance 24.9 um | `make respin-spare-inventory` |
-| outline, pins, pin order, LEF abstract | unchanged | unchanged (sign-off `frozen`, `make handoff`) | run 027 |
+| outline, pins, pin order, LEF abstract | unchanged | unchanged (sign-off `frozen`, `make handoff`) | runs 027, 028 |
 | workload figures | 1000, 500, 1000, 16, at most 22 | 1000, 500, 1000, 16, 12 | run 027 |
 | scan | 16 chains, full scan | 16 chains with the 58 spare flops, 33 of 33 shift items | `make netlist-sims-respin` |
 
@@ -78,12 +79,12 @@ the table. Runs 016 to 018 are on commit dc22b0f.
 
 ### Open items
 
-- Release 2.0 has no release run yet: `make signoff SIGNOFF_ARGS=--release` of the four levels from
-  a clean checkout was started and stopped, for lack of time, before it finished.
 - Release 2.0's first global route keeps 2 tracks of overflow on two M6 gcell edges at slice 2's
   write-data pin edge (capacity 6, usage 7); the stage's later routes clear them and detailed
-  routing is clean. Sixteen macro plans and settings were tried (run 026); the row stands open in
-  `signoff/pending`.
+  routing is clean. Sixteen macro plans and settings were tried (run 026) and four more changes at
+  global route (run 029: 1, 9, 3 and 2 tracks). The tracks come from the write data of the
+  east-facing slices, which cross their own slice on M6 from the receive input register at the west
+  edge; the row stands open in `signoff/pending`.
 
 - The locked limits give the planned size `cells` as 120,000, a figure of the synthesized and
   placed design at NUM_SESSIONS = 48; the specification's estimate of about 85,000 placed
