@@ -1,9 +1,10 @@
-029 Release 2.0: four more tries at the last tracks of global-route overflow
-=========================================================================
+029 Release 2.0: five more tries at the last tracks of global-route overflow
+============================================================================
 
 Run 026's layout leaves 2 tracks of overflow in its first global route. This run reads where those
 tracks come from and tries five changes, each judged at global route only (``make respin-grt`` into
-a folder of its own, with a copy of ``respin/config.mk`` changed as the table says, four threads).
+a folder of its own at four threads, with a copy of ``respin/config.mk`` changed as the table says;
+the second and fifth tries add one hook script each, described below the table, and not kept).
 None reached 0 and none was taken: the layout of record stays run 026's.
 
 Cause, read from the route guides
