@@ -39,7 +39,7 @@ the south core edge at release 1.0's x, slice 0 facing west. Its global-route ma
 |---|---|---|---|
 | sign-off setup and hold, both modes, every corner | at least +7 ps | setup +9.5 ps (func, SS), hold +14.9 ps (FF) | runs 027, 028 |
 | power on the workload at TT | at most 140 mW | 122.20 mW (193.14 mW in release 1.0; macro clock pins 34.43 mW from 105.94) | runs 025, 027, 028 |
-| global-route overflow, first route | 0 | 2 tracks at slice 2's write-data pin edge, open (`respin_overflow`); five more tries gave 1 to 16 | runs 026, 029 |
+| global-route overflow, first route | 0 | 2 tracks at slice 2's write-data pin edge, open (`respin_overflow`); six more tries gave 1 to 40 | runs 026, 029 |
 | router violations | 0 | 0 | run 026 |
 | utilization | 63% +/- 1 | 63.8% | `make respin-checks` |
 | SLVT share, banned cells | at most 35%, none | 10.3%, none | `make respin-checks` |
@@ -81,8 +81,8 @@ the table. Runs 016 to 018 are on commit dc22b0f.
 
 - Release 2.0's first global route keeps 2 tracks of overflow on two M6 gcell edges at slice 2's
   write-data pin edge (capacity 6, usage 7); the stage's later routes clear them and detailed
-  routing is clean. Sixteen macro plans and settings were tried (run 026) and five more changes at
-  global route (run 029: 1, 9, 3, 2 and 16 tracks). The tracks come from the write data of the
+  routing is clean. Sixteen macro plans and settings were tried (run 026) and six more changes at
+  global route (run 029: 1, 9, 3, 2, 16 and 40 tracks). The tracks come from the write data of the
   east-facing slices, which cross their own slice on M6 from the receive input register at the west
   edge; the row stands open in `signoff/pending`.
 
