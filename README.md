@@ -24,8 +24,8 @@ from a clean checkout gave SIGNOFF PASS at all four levels in 101 minutes, with 
 (goal at most 140), setup +9.5 ps and hold +14.9 ps (goals at least 7 ps) at the respin level, the
 own checks, netlist simulations and FC-NVMe runs passing, and every figure equal to its record (the
 respin's record is run 027). One goal of release 2.0 is open: its first global route keeps 2
-tracks of overflow (runs 026 and 029). A local `.ci/run` on a clean clone of commit 03db849 with an
-empty HOME passed in 30 minutes, beside a sign-off run.
+tracks of overflow (runs 026 and 029). A local `.ci/run` on a clean clone of commit b4f1aae with an
+empty HOME passed in 33 minutes, beside global-route tries at four threads.
 
 ![Release 2.0 layout](doc/respin_layout.png)
 
