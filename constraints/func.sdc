@@ -1,5 +1,13 @@
 # CLOCKS
-set core_period 711
+# A level may give the core period in ps as CORE_PERIOD, a Tcl or environment variable; releases 1.0 to 2.0
+# give none and close at 711 ps. The port budgets below follow the same choice.
+if {[info exists ::CORE_PERIOD]} {
+    set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 711
+}
 set reg_period 5000
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
@@ -36,28 +44,40 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
+# Budgets in ps used outside the block by the neighbours on the core clock: the MAC's receive output, the
+# exchange manager, and host write for payload and descriptors. At 711 ps they are the interface's absolute
+# figures. At another period each neighbour keeps its share of the period (320, 390, 285 and 355 of 711 ps,
+# each rounded up to a tenth of a percent), rounded up to a whole ps.
+if {$core_period == 711} {
+    array set port_budget {rx 320 xi 390 pay 285 desc 355}
+} else {
+    foreach {name share} {rx 45.1 xi 54.9 pay 40.1 desc 50.0} {
+        set port_budget($name) [expr {int(ceil($share * $core_period / 100.0))}]
+    }
+}
+
 # receive
 set rx_ports [get_ports {rx_tvalid rx_tdata[*] rx_tkeep[*] rx_tlast rx_tuser[*]}]
-set_input_delay {*}$core -max 320 $rx_ports
+set_input_delay {*}$core -max $port_budget(rx) $rx_ports
 set_input_delay {*}$core -min 0 $rx_ports
 
 # exchange install
 set xi_in [get_ports {xi_valid xi_data[*] xi_first}]
-set_input_delay {*}$core -max 390 $xi_in
+set_input_delay {*}$core -max $port_budget(xi) $xi_in
 set_input_delay {*}$core -min 0 $xi_in
-set_output_delay {*}$core -max 390 [get_ports xi_ready]
+set_output_delay {*}$core -max $port_budget(xi) [get_ports xi_ready]
 set_output_delay {*}$core -min 0 [get_ports xi_ready]
 
 # payload
 set pay_ports [get_ports {pay_tvalid pay_tdata[*] pay_tkeep[*] pay_tlast pay_tuser[*] pay_tdest}]
-set_output_delay {*}$core -max 285 $pay_ports
+set_output_delay {*}$core -max $port_budget(pay) $pay_ports
 set_output_delay {*}$core -min 0 $pay_ports
 
 # descriptors
 set desc_out [get_ports {desc_valid desc_data[*]}]
-set_output_delay {*}$core -max 355 $desc_out
+set_output_delay {*}$core -max $port_budget(desc) $desc_out
 set_output_delay {*}$core -min 0 $desc_out
-set_input_delay {*}$core -max 355 [get_ports desc_ready]
+set_input_delay {*}$core -max $port_budget(desc) [get_ports desc_ready]
 set_input_delay {*}$core -min 0 [get_ports desc_ready]
 
 # REGISTER CLOCK PORTS

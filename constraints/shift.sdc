@@ -1,4 +1,12 @@
 # CLOCKS
+# The crossing bound is one core period, which a level may give in ps as CORE_PERIOD (see func.sdc).
+if {[info exists ::CORE_PERIOD]} {
+    set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 711
+}
 set shift_period 10000
 create_clock -name clk -period $shift_period [get_ports clk]
 create_clock -name reg_clk -period $shift_period [get_ports reg_clk]
@@ -70,8 +78,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # CLOCK CROSSINGS
 # The tester runs clk and reg_clk as separate clocks, and no chain crosses between them. The functional
 # crossings keep the bound that they have in func mode, so a crossing path stays within one core period.
-set_max_delay -ignore_clock_latency 711 -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay -ignore_clock_latency 711 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Hold between the two tester clocks has no fixed edge to check against, and the synchronizers absorb it.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
@@ -80,7 +88,7 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # RESETS
 # The reset synchronizers are bypassed here, so each reset reaches its own domain's flops directly. It stays an
 # asynchronous input with a bounded delay, and keeps the same bound as in func mode.
-set_max_delay -ignore_clock_latency 711 -from [get_ports {rst_n reg_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n reg_rst_n}]
 
 # An asynchronous reset has no clock edge for removal or hold.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
