@@ -16,6 +16,8 @@ include eco/nvme.mk
 include respin/source.mk
 include respin/layout.mk
 include checks/respin.mk
+include fast/source.mk
+include fast/layout.mk
 include flow/handoff.mk
 include respin/picture.mk
 

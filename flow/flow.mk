@@ -48,10 +48,11 @@ timed = start=$$(date +%s) && $(1) && echo "$(2) $$(( $$(date +%s) - $$start )) 
 FORCE:
 
 # SYNTHESIS
+# A level that gives the shared constraints a core period of its own (CORE_PERIOD, in ps) keys it here.
 SYNTH_DIR = $(FLOW_BUILD)/synth
 synth: $(SYNTH_DIR)/synth.v
 
-$(eval $(call stage_key,synth,$(DESIGN_JSON) $(DESIGN_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) $(SYNTH_LIBS),$(DESIGN_TOP) $(NUM_SESSIONS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE),,DESIGN))
+$(eval $(call stage_key,synth,$(DESIGN_JSON) $(DESIGN_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) $(SYNTH_LIBS),$(DESIGN_TOP) $(NUM_SESSIONS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE)$(if $(CORE_PERIOD), period $(CORE_PERIOD)),,DESIGN))
 
 $(SYNTH_DIR)/synth.v: $(KEYS)/synth.key
 	@test -n "$(DESIGN_TOP)" || { echo "synthesis: no top in $(DESIGN_JSON)"; exit 1; }

@@ -250,3 +250,15 @@ def test_macro_skew_fails(tmp_path, edit, message):
 def test_macro_skew_fails_without_parasitics(tmp_path):
     code, text = skew(tmp_path, skew_design(tmp_path / "t.def"), spef=False)
     assert code == 1 and "FAIL macro skew SS: cannot read the design" in text
+
+
+def test_fast_level_fails_on_overflow_listed_for_release_2_0(tmp_path):
+    code, lines = flow_results(flow_files(tmp_path, overflow=2, pending="respin_overflow 2 tracks\n"), "--level", "fast")
+    assert code == 1
+    assert "FAIL overflow: 2 tracks of global-route overflow" in lines and lines[-1] == "FLOW RESULTS FAIL"
+
+
+def test_fast_level_lists_overflow_as_open(tmp_path):
+    code, lines = flow_results(flow_files(tmp_path, overflow=3, pending="fast_overflow 3 tracks\n"), "--level", "fast")
+    assert code == 0
+    assert "OPEN overflow: 3 tracks of global-route overflow (listed as fast_overflow)" in lines
