@@ -16,6 +16,7 @@ include eco/nvme.mk
 include respin/source.mk
 include respin/layout.mk
 include checks/respin.mk
+include checks/path_record.mk
 include fast/source.mk
 include fast/layout.mk
 include flow/handoff.mk
