@@ -19,6 +19,9 @@ PNR_LAYER_PARASITICS ?= $(TOOLS_DIR)/layer_parasitics.tcl
 PNR_KIT_PARASITICS ?= $(TOOLS_DIR)/kit_parasitics.tcl
 PNR_ROUTE_REPAIR ?= $(TOOLS_DIR)/route_repair.tcl
 
+# The faster grade's estimates add the router's high effort, which its setup repair needs at 640 ps.
+PNR_FAST_PARASITICS ?= $(TOOLS_DIR)/fast_parasitics.tcl
+
 # SIMULATION
 # The four-state simulator runs the testbench with unknowns kept, which the two-state bench build cannot show.
 run_fourstate = tools/fourstate.sh
