@@ -1,17 +1,18 @@
 # RELEASE 3.0 LAYOUT
 # The flow's stages run again in build/fast/flow with release 2.0's configuration and hook scripts, on
 # the timing patch's sources and the updated kit alone, with the core period of 640 ps given to the
-# shared constraints. The pins are release 2.0's, which are release 1.0's.
+# shared constraints. The pins are release 2.0's, which are release 1.0's. Every stage's estimates
+# also raise the router's effort, without which setup repair left -26 ps after detailed routing.
 FAST_FLOW = $(FAST_BUILD)/flow
 FAST_RESULTS = $(FAST_FLOW)/results/asap7/$(DESIGN_TOP)/base
 FAST_CONFIG = $(FLOW_ROOT)/fast/config.mk
-FAST_SCRIPTS = $(RESPIN_SCRIPTS) $(RESPIN_CONFIG)
+FAST_SCRIPTS = $(RESPIN_SCRIPTS) $(RESPIN_CONFIG) $(PNR_KIT_PARASITICS)
 FAST_STAGES = synth floorplan place cts grt route final flow-picture
 FAST_PINS = $(RESPIN_BUILD)/final.def
 
 fast_flow = env CORE_PERIOD=$(FAST_PERIOD) RESPIN_PINS=$(FAST_PINS) $(MAKE) --no-print-directory -f $(FLOW_ROOT)/Makefile \
   FLOW_BUILD=$(FAST_FLOW) DESIGN_JSON=$(FAST_DESIGN_JSON) FLOW_CONFIG=$(FAST_CONFIG) \
-  FLOW_EXTRA_SCRIPTS="$(FAST_SCRIPTS) $(FAST_PINS)" PNR_LAYER_PARASITICS=$(PNR_KIT_PARASITICS) \
+  FLOW_EXTRA_SCRIPTS="$(FAST_SCRIPTS) $(FAST_PINS)" PNR_LAYER_PARASITICS=$(PNR_FAST_PARASITICS) \
   SYNTH_STDCELL_LIBS="$$(echo $(KIT_DIR)/lib/*_SS_nldm_*)" FLOW_DONT_USE="$(FLOW_DONT_USE) $$(echo $$(cat $(KIT_DIR)/dont_use.txt))" \
   CORE_PERIOD=$(FAST_PERIOD)
 
