@@ -19,6 +19,11 @@ mkdir -p "$out/logs"
 out=$(cd "$out" && pwd)
 cd "$source_root" || exit 1
 
+# The core clock's period of the source's design description
+period=$(python3 -c 'import json, sys
+clocks = json.load(open(sys.argv[1]))["clocks"]
+print(next(clock["period_ns"] for clock in clocks if clock["port"] == "clk"))' design.json) || { echo "directed: no clk period in design.json"; exit 1; }
+
 runs=("lro_wrap_tb +test=registers" "caprera_lro_tb +test=registers" "caprera_lro_tb +test=protocol"
       "caprera_lro_tb +test=resets")
 if [ -n "${DIRECTED_RUNS:-}" ]; then
@@ -93,7 +98,7 @@ for view in "${views[@]}"; do
     log="$out/logs/$name.log"
     start=$(date +%s.%N)
     timeout 900 poppy sim -f "$out/$view.f" "${options[@]}" --top "$top" --seed 1 --threads 1 \
-      --cache "$out/cache" $plusargs +period_ns=0.711 > "$log" 2>&1
+      --cache "$out/cache" $plusargs +period_ns="$period" > "$log" 2>&1
     status=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     last=$(grep -E 'BENCH (PASS|FAIL)' "$log" | tail -n 1)

@@ -23,8 +23,9 @@ done
 control=(xi_ready pay_tvalid pay_tlast pay_tdest desc_valid reg_ack)
 
 # A reset has acted when it has been held through this many rising edges of its clock. The
-# synchronizers take two and the registers behind them one more, so six leave a margin.
-reset_edges=6
+# synchronizers take two and the registers behind them one more, so four leave a margin. The bench
+# holds both resets for 40 core cycles, which at 640 ps see only five edges of the register clock.
+reset_edges=4
 
 if [ -z "$out" ]; then
   out="$root/build/fourstate"
@@ -147,6 +148,15 @@ endmodule
 EOF
 echo "$out/fourstate_watch.sv" >> "$out/files.f"
 
+# CORE CLOCK
+# The period of the source's own design description, so that a level at another speed grade
+# runs at its clock.
+design_json="$source_root/design.json"
+[ -f "$design_json" ] || design_json="$root/design.json"
+period=$(python3 -c 'import json, sys
+clocks = json.load(open(sys.argv[1]))["clocks"]
+print(next(clock["period_ns"] for clock in clocks if clock["port"] == "clk"))' "$design_json") || { echo "fourstate: no clk period in $design_json"; exit 1; }
+
 # RUNS
 # A run passes when the simulator exits 0, the bench's last verdict is BENCH PASS and the
 # watch found every control output known.
@@ -159,7 +169,7 @@ for run in "${runs[@]}"; do
   log="$out/logs/$name.log"
   start=$(date +%s.%N)
   timeout "${FOURSTATE_LIMIT:-300}" poppy sim -f "$out/files.f" "${options[@]}" --top fourstate_watch --seed 1 \
-    --threads "${FOURSTATE_THREADS:-1}" --cache "$out/cache" $run +period_ns=0.711 > "$log" 2>&1
+    --threads "${FOURSTATE_THREADS:-1}" --cache "$out/cache" $run +period_ns="$period" > "$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
