@@ -19,6 +19,7 @@ include checks/respin.mk
 include checks/path_record.mk
 include fast/source.mk
 include fast/layout.mk
+include checks/fast.mk
 include flow/handoff.mk
 include respin/picture.mk
 

@@ -20,19 +20,25 @@ respin-spare-inventory: $(RESPIN_DEF) $(RESPIN_CHAINS)
 	  --out $(RESPIN_CHECKS_DIR)/spares.txt
 
 # OWN CHECKS ON THE FINAL LAYOUT
-# Each check runs, and the target fails when any of them does.
-respin-checks: $(RESPIN_DEF) $(RESPIN_CHAINS)
-	@echo "respin layout $(RESPIN_DEF)"
+# Each check runs, and the target fails when any of them does. The recipe takes the level's name, its
+# final layout, chain record, flow folder and checks folder, and serves release 3.0 too.
+define layout_checks
+	@echo "$(1) layout $(2)"
 	@status=0; \
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON) checks/floorplan_check.py $(RESPIN_DEF) --config $(RESPIN_CONFIG) || status=1; \
-	$(PYTHON) checks/slvt_check.py $(RESPIN_DEF) || status=1; \
-	$(PYTHON) checks/banned_cells.py $(RESPIN_DEF) --banned $(KIT_DIR)/dont_use.txt || status=1; \
-	$(spare_inventory) $(RESPIN_DEF) --reach $(SPARE_REACH_UM) --kinds $(RESPIN_SPARE_KINDS) --chains $(RESPIN_CHAINS) \
-	  --out $(RESPIN_CHECKS_DIR)/spares.txt || status=1; \
-	$(PYTHON) checks/flow_results.py --level respin --drc $(RESPIN_REPORTS)/5_route_drc.rpt --log $(RESPIN_LOGS)/5_2_route.log \
-	  --grt-log $(RESPIN_LOGS)/5_1_grt.log --timing $(RESPIN_FLOW)/route_timing.txt || status=1; \
-	if [ $$status -eq 0 ]; then echo "RESPIN CHECKS PASS"; else echo "RESPIN CHECKS FAIL"; fi; \
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) checks/floorplan_check.py $(2) --config $(RESPIN_CONFIG) || status=1; \
+	$(PYTHON) checks/slvt_check.py $(2) || status=1; \
+	$(PYTHON) checks/banned_cells.py $(2) --banned $(KIT_DIR)/dont_use.txt || status=1; \
+	$(spare_inventory) $(2) --reach $(SPARE_REACH_UM) --kinds $(RESPIN_SPARE_KINDS) --chains $(3) \
+	  --out $(5)/spares.txt || status=1; \
+	$(PYTHON) checks/flow_results.py --level $(1) --drc $(4)/reports/asap7/$(DESIGN_TOP)/base/5_route_drc.rpt \
+	  --log $(4)/logs/asap7/$(DESIGN_TOP)/base/5_2_route.log --grt-log $(4)/logs/asap7/$(DESIGN_TOP)/base/5_1_grt.log \
+	  --timing $(4)/route_timing.txt || status=1; \
+	if [ $$status -eq 0 ]; then echo "$(shell echo $(1) | tr a-z A-Z) CHECKS PASS"; else echo "$(shell echo $(1) | tr a-z A-Z) CHECKS FAIL"; fi; \
 	exit $$status
+endef
+
+respin-checks: $(RESPIN_DEF) $(RESPIN_CHAINS)
+	$(call layout_checks,respin,$(RESPIN_DEF),$(RESPIN_CHAINS),$(RESPIN_FLOW),$(RESPIN_CHECKS_DIR))
 
 # NETLIST SIMULATIONS
 # The respin's flops are its own, spare flops included, so it takes its own chain record. The
