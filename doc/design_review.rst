@@ -245,3 +245,72 @@ Where the findings stand on the layout of run 026 and its sign-off record, run 0
   within 24.9 um of a cluster and detailed routing ends with 0 violations. The slack goals are met:
   the sign-off record gives setup +9.5 ps (mode ``func`` at SS) and hold +14.9 ps (both modes at
   FF), against 7 ps.
+
+Release 3.0
+-----------
+
+The release 3.0 speed grade closes release 2.0's function at a core period of 640 ps, ten times
+the 156.25 MHz reference, in the same outline and with the same pins, LEF abstract and cycle
+counts. It was reviewed in the same way, from the requirements, the design plan and the level's
+locked limits. The review also worked the port budgets as shares of the period (about 289, 351,
+257 and 320 ps), the register-port crossings at a bound of 640 ps, scan shift, hold at FF, the
+cycle-4 SRAM read (about 389 ps of slack), the locked bench at 640 ps and IR drop at 140 mW
+(about 1.8%), and found no fault there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-15
+     - The plan had no area budget. Release 2.0 reads 63.8% in the floorplan check against
+       63% +/- 1, and one point is about 210 um2, so the cells in the fixed outline can grow by
+       only about 40 um2 (about 580 BUFx2) before the check fails. Every lever of the speed grade
+       adds area (upsizing, buffers, retimed registers, and SLVT cells that worsen hold at FF), and
+       release 2.0's closing ECO alone added 1,757 hold buffers. A layout whose cells grow by 1%
+       reads about 64.4% and fails.
+     - serious
+     - The plan gains an area budget. Timing is closed first by Vt swaps, which keep the
+       footprint. Every upsizing or buffer is paid for by area recovered on paths with slack, and
+       the closing ECO pads hold to the locked margin only. The first synthesis and placement at
+       640 ps measure cell area and power before the timing patch is written.
+     - the floorplan check (``checks/floorplan_check.py``) on the fast layout, run by the fast
+       level's own checks, and the record of the first placement at 640 ps, both planned
+   * - DR-16
+     - Sign-off power is the Liberty power at the workload's activity plus the fixed macro power of
+       the limits. The macros are accessed as often per cycle at 640 ps as at 711 ps, so their fixed
+       power rises with the clock. Kept at its 711 ps figures (58 mW for the 18 macros), the goal
+       was about 6.5 mW looser than the plan meant, and a layout drawing about 138 mW would have
+       passed.
+     - moderate
+     - The level's limits scale each macro's fixed power by 711/640, rounded up (5.56 mW a
+       256x128 macro, 3.34 mW a 256x64 and a 128x64 two-port, 2.78 mW a 64x64 two-port), which
+       gives 64.5 mW for the 18. The goal stays at most 140 mW. Scaling release 2.0's Liberty
+       power of 64.2 mW by the same ratio estimates its layout at about 135.8 mW at 640 ps, which
+       leaves about 4 mW for upsizing, buffers and the clock tree.
+     - the fast level's power check in sign-off, and a power breakdown (``make power-breakdown
+       POWER_LEVEL=caprera_lro_fast``) of the first layout at 640 ps, both planned
+   * - DR-17
+     - The first draft of the limits set setup and hold at 6.4 ps or more, 1% of 640 ps. Hold
+       does not shrink with the period, and neither does the delay that a metal ECO adds when it
+       rewires a spare flop or gate. A layout with +6.5 ps of hold would have passed where release
+       2.0's goal fails it.
+     - moderate
+     - Both goals stay at least 7 ps, as in release 2.0.
+     - the fast level's setup and hold goals at sign-off (``setup_slack_ns`` and
+       ``hold_slack_ns``), planned
+
+All three findings are open, because no run of release 3.0 is recorded yet:
+
+- DR-15. The floorplan check in the fast level's own checks will hold the fast layout to
+  63% +/- 1, and the record of the first placement at 640 ps will give its cell area,
+  utilization and power before the timing patch.
+- DR-16. The level's locked limits hold the scaled macro figures and the goal of 140 mW. The
+  fast level's sign-off power check, with a breakdown of the first layout, will give the measured
+  figure against the estimate of 135.8 mW.
+- DR-17. The level's locked limits hold both slack goals at 7 ps, which its sign-off checks at
+  every mode and corner.

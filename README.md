@@ -121,37 +121,58 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's tests, the sign-off command's lock, design, bench, coverage and
-mutants checks on the release 1.0 and the release 1.1 design, the four-state simulation, the flow
-at full size through detailed routing, the early sign-off on the placed design, the floorplan,
-SLVT and flow-result checks, the scan shift simulation, the equivalence of the routed netlist with
-the RTL, the kit update with the ECO stage, its own checks and the kit update's measurement by
-layer, the release 1.1 ECO with its checks, equivalence proof and FC-NVMe runs, and the scan shift
-and four-state simulations of every level's netlist with their planted faults. `.ci/run` on a
-clean clone of commit dddf437 with an empty HOME passed here in 22 minutes, with a sign-off run
-sharing the machine. The whole sign-off is not part of CI; `make signoff` runs it.
+It runs the reference model's tests and the sign-off command's lock, design, bench, coverage and
+mutants checks on the release 1.0, 1.1 and 2.0 designs, then the four-state simulation of the RTL.
+Release 1.0's flow is built at full size to GDS, followed by the early sign-off on the placed
+design, the floorplan, SLVT and flow-result checks, the scan shift simulation and the equivalence
+of the routed netlist with the RTL. The kit update and its ECO come next, with the ECO's own checks
+and the kit update's measurement by layer, and then the release 1.1 ECO with its checks,
+equivalence proof and FC-NVMe runs. The release 2.0 respin is built with its closing ECO and GDS,
+and its own checks and FC-NVMe runs follow. Last come the scan shift and four-state simulations of
+every level's netlist and the runs with planted faults. The latest CI run of `make ci` on the main
+branch passed in 2084 s (about 35 minutes), above the 30 minutes that CI aims at. The release 3.0
+targets are not yet part of CI, and the whole sign-off runs outside it, in `make signoff`.
 Other targets:
 
-| target | does |
-|---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow, each stage from the last whose inputs changed |
-| `make flow-picture` | pictures of the placed and the final layout |
-| `make scan-check` | shifts a pattern through all 16 chains of the routed netlist |
-| `make netlist-sims` | runs the scan shift through all 16 chains and the four-state reset and workload runs (FC-NVMe traffic for release 1.1) on the routed netlist of each level (flow, ECO and release 1.1). The four-state runs fail on any unknown `xi_ready`, `pay_tvalid`, `pay_tlast`, `pay_tdest`, `desc_valid` or `reg_ack` after reset. `netlist-sims-flow`, `netlist-sims-eco` and `netlist-sims-nvme` run one level, in about 15 s each (run 022) |
-| `make netlist-sims-faults` | plants a cut chain, a swapped chain, a floating `pay_tlast` and a stuck `pay_tdest` in copies of the flow's netlist, and fails unless each fails its check (about 25 s) |
-| `make handoff` | for the three databases: GDS, LEF abstract, Liberty and SPEF at the slow and fast corners (the ECOs' with the updated kit), netlist and the SDC of each mode, in build/handoff/base, eco and nvme; fails unless the ECOs' abstracts equal the base's |
-| `make nvme`, `make nvme-checks` | the release 1.1 metal-only ECO on the kit-update layout, into build/nvme: the patch applied to a copy of the sources, its synthesis, the pins found, cut and rewired to a spare, the new net routed, timing, GDS and the mask comparison (about a minute); then the ECO's own checks on it |
-| `make nvme-equivalence` | proves the release 1.1 netlist equal to the patched RTL (30 s) |
-| `make nvme-directed`, `make nvme-tests-on-1.0` | the FC-NVMe directed runs with the patched bench: they must pass on the patched RTL and the release 1.1 netlist, and fail on release 1.0's RTL and netlist |
-| `make quick-nvme` | the sign-off command's lock, design, bench, coverage and mutants checks on the release 1.1 design |
-| `make spare-inventory` | the spare gates of each layout, their state and the distance from logic to the nearest cluster |
-| `make kit` | derives the updated kit (banned cells, Liberty with dont_use, raised RC tables and extraction rules) into build/kit |
-| `make eco`, `make eco-checks` | the kit-update ECO on the flow's routed database, into build/eco, and its own checks (banned cells, macros, SLVT, utilization) |
-| `make kit-measure` | extracts the ECO's start with the old and the new kit and with each layer's tables doubled, and fails unless each routed layer's capacitance rises by its factor and the estimate keeps its ratio to extraction (run 019; about 2 minutes) |
-| `make bench` | the testbench runs in the simulator |
-| `make model` | the protocol models (needs Debian's `rumur`; outside CI) |
-| `make equivalence` | proves the routed netlist equal to the RTL |
-| `make signoff` | builds the three databases, runs the own checks, the netlist simulations of every level and the FC-NVMe runs, then the whole sign-off of `signoff/caprera_lro.toml`, `signoff/caprera_lro_eco.toml` and `signoff/caprera_lro_nvme.toml`; fails if any of them fails. `SIGNOFF_ARGS=--record` or `--release` is passed on. About 5 minutes of building and 20 to 40 minutes a level on 8 cores |
+| target | builds or checks | reads | writes |
+|---|---|---|---|
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | release 1.0's flow at full size, each stage from the last whose inputs changed, with the GDS at `final` | the RTL that `design.json` lists, `constraints/`, `flow/` and the installed kit | `build/flow`, ending in `final.def`, `final.v` and `final.gds` |
+| `make flow-picture` | pictures of the placed and the final layout | `build/flow/place.def` and `final.def` | `build/flow/place.png` and `final.png` |
+| `make pytest` | the tests in `tests/`, the reference model's among them | `model/`, `tests/` | nothing kept |
+| `make bench` | the testbench's twelve runs on the RTL, built with Verilator | `design.json`, `rtl/`, `tb/`, `macros/`, `sim/cells/` | `build/tb` |
+| `make fourstate` | the four-state simulation of the RTL, which fails on any unknown control output after reset | the RTL and the bench | `build/fourstate` |
+| `make directed` | the bench's register, protocol and reset runs and the counter-wrap bench, on the RTL and then on a netlist | the sources and `NETLIST` (default `build/flow/final.v`) | `build/directed` |
+| `make quick`, `quick-nvme`, `quick-respin` | the sign-off command's lock, design, bench, coverage and mutants checks on releases 1.0, 1.1 and 2.0. The last two first write their patched copy of the sources and the updated kit | `signoff/caprera_lro.toml`, `caprera_lro_nvme.toml` and `caprera_lro_respin.toml` | `build/signoff/quick`, `quick-nvme` and `quick-respin` |
+| `make early` | the early sign-off on the placed design | `build/flow/place.def` | `build/signoff/early` |
+| `make checks` | the floorplan and SLVT checks on the final layout, and the flow-result check (router violations and negative slack, unless `signoff/pending` lists them) | `build/flow/final.def` and the flow's reports | nothing kept |
+| `make scan-check` | shifts a pattern through all 16 chains of the routed netlist | `build/flow/final.v` and its chain record | `build/scan` |
+| `make equivalence` | proves the routed netlist equal to the RTL | `build/flow/final.v` and the RTL | `EQUIVALENCE_DIR`, a folder in `build/` |
+| `make model`, `make model-faults` | the protocol models, and 13 copies with one setting changed each, which must each end in an error trace. They need Debian's `rumur` and run outside CI | `protocol/` | `build/protocol` |
+| `make kit` | derives the updated kit (banned cells, Liberty with dont_use, raised RC tables and extraction rules) | the installed platform | `build/kit` |
+| `make eco`, `make eco-checks` | the kit-update ECO on the flow's routed database, with its GDS, and then its own checks (banned cells, macros, SLVT, utilization) | the flow's final database (or `ECO_START`) and `build/kit` | `build/eco` |
+| `make kit-measure` | extracts the ECO's start with the old and the new kit and with each layer's tables doubled, and fails unless each routed layer's capacitance rises by its factor and the estimate keeps its ratio to extraction (run 019, about 2 minutes) | the ECO's start and both kits | `build/measure`, with the table in `layers.txt` |
+| `make nvme`, `make nvme-checks` | the release 1.1 metal-only ECO on the kit-update layout: the patch applied to a copy of the sources, its synthesis, the pins found, cut and rewired to a spare, the new net routed, timing, GDS and the mask comparison (about a minute). The ECO's own checks follow | `build/eco` and `eco/nvme.patch` | `build/nvme` |
+| `make nvme-equivalence` | proves the release 1.1 netlist equal to the patched RTL (30 s) | `build/nvme/final.v` and `build/nvme/src` | a folder in `build/nvme` |
+| `make nvme-directed`, `make nvme-tests-on-1.0` | the FC-NVMe directed runs with the patched bench. They must pass on the patched RTL and the release 1.1 netlist, and fail on release 1.0's RTL and the kit-update ECO's netlist | `build/nvme/src`, `build/nvme/final.v` and `build/eco/final.v` | `build/nvme/directed` and `directed_1.0` |
+| `make spare-inventory` | the spare gates of the three release 1.x layouts, their state and the distance from logic to the nearest cluster. It writes the tables and then fails on the 30 um reach, which none of these layouts meets | the final DEFs of `build/flow`, `build/eco` and `build/nvme` as they stand | `build/spares/inventory.txt` |
+| `make power-report`, `make power-breakdown` | the sign-off power check alone for `POWER_LEVEL` (default `caprera_lro`), and the breakdown of its workload power by kind, unit and macro enable, which fails unless the parts add up to `power_mw` | `signoff/POWER_LEVEL.toml`, and for the breakdown the folder `POWER_REPORT` as it stands (default `build/signoff/power-breakdown`) | `POWER_REPORT` and `build/power/POWER_LEVEL.txt` |
+| `make respin-src` | release 1.1's patched copy with `respin/power.patch` on top. `respin/power_clocks.py` then holds every macro clock pin to a gate on its access enable, and the bench files to release 1.1's | `build/nvme/src` and `respin/` | `build/respin/src` |
+| `make respin` | the release 2.0 layout. The flow's stages run with `respin/config.mk` and its hooks on the patched copy, with the updated kit alone and release 1.0's pins. The closing ECO then repairs to 9 ps of setup and hold, the sign-off DEF is written without the soft placement blockage, and the GDS is merged | `build/respin/src`, `respin/`, `build/kit`, and `build/flow/final.def` for the pins | `build/respin/flow`, `build/respin/eco`, and `final.def`, `final.v`, `final.spef` and `final.gds` in `build/respin` |
+| `make respin-synth` to `respin-final`, `respin-flow-picture` | one stage of the release 2.0 flow, as `make synth` and the others | as `make respin` | `build/respin/flow` |
+| `make respin-checks`, `respin-spare-inventory` | the own checks of release 2.0: floorplan (against `respin/config.mk`), SLVT, banned cells, spare inventory (every logic cell within 30 um of a cluster of the nine kinds, every spare flop on a chain) and flow results (no router violation, no negative slack unless listed, and global-route overflow 0, which is reported OPEN while `respin_overflow` lists it). It prints RESPIN CHECKS PASS or FAIL. `respin-spare-inventory` runs the spare inventory alone | `build/respin/final.def`, or `build/respin/flow/final.def` until the closing ECO has run, and the respin flow's reports and chain record | `build/checks-respin/spares.txt` |
+| `make respin-directed` | the bench's directed runs and release 1.1's two FC-NVMe runs on the respin's RTL and netlist | `build/respin/src` and the respin's netlist | `build/sims/respin-directed` |
+| `make netlist-sims-respin` | the scan shift through every chain with the respin's own chain record, the four-state reset, FC-NVMe and workload runs, and a check that every spare flop of the layout is in the chain record and shifted | the respin's netlist, DEF and chain record, and `build/respin/src` | `build/sims/respin` |
+| `make respin-macro-skew`, `make macro-skew-flow` | the clock arrival at every macro clock pin against its registers, at SS and FF, on the respin's routed layout with its extracted parasitics. `macro-skew-flow` does the same on release 1.0's layout, whose macro clocks are not gated | `build/respin/final.def` and `final.spef`, and for release 1.0 `build/flow/final.def` and `route_timing.spef` | `build/checks-respin/skew` and `skew-flow` |
+| `make respin-picture` | a picture of the release 2.0 final layout, drawn as release 1.0's | `RESPIN_PICTURE_DEF` (default `build/respin/final.def`) | `RESPIN_PICTURE` (default `build/respin/final.png`) |
+| `make respin-congestion-picture` | a map of the global route's usage over capacity per gcell, with the first route's overflow and the stage's last overflow marked. A router session first writes the stage's gcell grid as text. The picture fails unless the first congestion report agrees with the log's total and the grid with the last report. A grid that has lost some of that report's overflow, because the stage routed again, is drawn with a note | the global-route database, log, reports and `grt.def` of `CONGESTION_FLOW` (default `build/respin/flow`) | `CONGESTION_PICTURE` (default `build/respin/congestion.png`) and its grid |
+| `make fast-src` | the release 3.0 sources at 640 ps: release 2.0's patched copy with `fast/timing.patch` on top, which also gives the core clock a period of 640 ps in the copy's design description, so that the bench runs at that clock | `build/respin/src` and `fast/timing.patch` | `build/fast/src` |
+| `make fast` | the release 3.0 layout at 640 ps. The flow's stages run with release 2.0's configuration and hooks (`fast/config.mk`) on the release 3.0 sources, with the updated kit alone, release 2.0's pins and the core period of 640 ps given to the constraints as `CORE_PERIOD`. The closing ECO then repairs to 9 ps of setup and hold, the sign-off DEF is written and the GDS is merged. Release 3.0 is not yet part of CI or `make signoff`, and no run of it is recorded | `build/fast/src`, `fast/`, `respin/`, `build/kit`, and `build/respin/final.def` for the pins | `build/fast/flow`, `build/fast/eco`, and `final.def`, `final.v`, `final.spef` and `final.gds` in `build/fast` |
+| `make fast-synth` to `fast-final`, `fast-flow-picture` | one stage of the release 3.0 flow at 640 ps | as `make fast` | `build/fast/flow` |
+| `make quick-fast` | the sign-off command's lock, design, bench, coverage and mutants checks on the release 3.0 design at 640 ps | `signoff/caprera_lro_fast.toml`, `build/fast/src` and `build/kit` | `build/signoff/quick-fast` |
+| `make netlist-sims` | the scan shift through all 16 chains and the four-state runs on the routed netlist of each level as it stands: reset and workload on the flow and the ECO, reset and FC-NVMe on release 1.1, and reset, FC-NVMe and workload on release 2.0. The four-state runs fail on any unknown `xi_ready`, `pay_tvalid`, `pay_tlast`, `pay_tdest`, `desc_valid` or `reg_ack` after reset. `netlist-sims-flow`, `netlist-sims-eco`, `netlist-sims-nvme` and `netlist-sims-respin` run one level, the first three in about 15 s each (run 022) | each level's `final.v`, chain record and sources | `build/sims/flow`, `eco`, `nvme` and `respin` |
+| `make netlist-sims-faults` | plants a cut chain, a swapped chain, a floating `pay_tlast` and a stuck `pay_tdest` in copies of the flow's netlist, and fails unless each fails its check (about 25 s) | `build/flow/final.v` and its chain record | `build/sims/faults` |
+| `make handoff` | the hand-off views of the four databases (base, eco, nvme and respin): GDS, LEF abstract, Liberty and SPEF at the slow and fast corners, netlist and the SDC of each mode. The ECOs are timed and extracted with the updated kit, and the respin with the updated kit alone and its own flow's constraints. Each folder is checked, and make fails unless the abstracts of eco, nvme and respin equal the base's. `handoff-base`, `handoff-eco`, `handoff-nvme` and `handoff-respin` write one database | the final databases of `build/flow`, `build/eco`, `build/nvme` and `build/respin`, so `make final`, `eco`, `nvme` and `respin` run first | `build/handoff/base`, `eco`, `nvme` and `respin` |
+| `make signoff` | builds the four databases (release 1.0's flow, the kit-update ECO, the release 1.1 FC-NVMe ECO and the release 2.0 respin) and runs every level's own checks, the netlist simulations of every level and the FC-NVMe runs. It then signs off the four levels `caprera_lro`, `caprera_lro_eco`, `caprera_lro_nvme` and `caprera_lro_respin`, three side by side at four threads each and the fourth in the first free place. A failed check does not stop the sign-off, and make fails at the end if any step failed. `SIGNOFF_ARGS=--record` or `--release` is passed on. Release 2.0's release run took 101 minutes, the first 14 of them building and checking (run 028) | the committed files and the installed kit | the four build folders, the sign-off reports in `build/signoff/LEVEL` and a log per level in `build/signoff-logs` |
 
 The project needs, besides Debian's packages that `.ci/run` installs: OpenROAD-flow-scripts and the
 ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, Python 3 with pytest, and the machine's
