@@ -75,3 +75,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances
 027-respin-signoff-record,af68166,signoff,9.5,0.0,14.9,2,0,13436,83622
 028-release-2.0,179ae5e,signoff,9.5,0.0,14.9,2,0,13436,83622
 029-overflow-tries,179ae5e,grt,9.9,0.0,,1,,,82276
+030-path-record-640,1364851,timing,-59.7,-21463.9,14.4,,,13436,83622
+031-fast-layout,a891968,fast,9.2,0.0,11.0,6,0,13242,81473
+032-fast-signoff-record,2e7c352,signoff,14.4,0.0,10.5,6,0,13242,81473
+033-standard-grade,2e7c352,timing,42.4,0.0,11.0,,,13242,81473

@@ -37,6 +37,25 @@ caprera_lro_eco,setup_slack_ns,0.010115
 caprera_lro_eco,synth_cells,58946
 caprera_lro_eco,timed_endpoints,77188
 caprera_lro_eco,wire_length_um,629525
+caprera_lro_fast,bench_cycles,4532
+caprera_lro_fast,bench_descriptor_latency_max_cycles,12
+caprera_lro_fast,bench_descriptors_per_kcycle,1000
+caprera_lro_fast,bench_frame_starts_per_kcycle,500
+caprera_lro_fast,bench_payload_beats_per_kcycle,1000
+caprera_lro_fast,bench_payload_latency_cycles,16
+caprera_lro_fast,cell_area_um2,13241.7
+caprera_lro_fast,core_area_um2,46294.4
+caprera_lro_fast,die_area_um2,48212
+caprera_lro_fast,excepted_endpoints,2094
+caprera_lro_fast,exceptions,16
+caprera_lro_fast,hold_slack_ns,0.010491
+caprera_lro_fast,max_delays_ns,0.64
+caprera_lro_fast,period_ns,0.64
+caprera_lro_fast,power_mw,134.78
+caprera_lro_fast,setup_slack_ns,0.014399
+caprera_lro_fast,synth_cells,58079
+caprera_lro_fast,timed_endpoints,77360
+caprera_lro_fast,wire_length_um,663677
 caprera_lro_nvme,bench_cycles,4427
 caprera_lro_nvme,bench_descriptor_latency_max_cycles,12
 caprera_lro_nvme,bench_descriptors_per_kcycle,1000
