@@ -278,8 +278,8 @@ cycle-4 SRAM read (about 389 ps of slack), the locked bench at 640 ps and IR dro
        footprint. Every upsizing or buffer is paid for by area recovered on paths with slack, and
        the closing ECO pads hold to the locked margin only. The first synthesis and placement at
        640 ps measure cell area and power before the timing patch is written.
-     - the floorplan check (``checks/floorplan_check.py``) on the fast layout, run by the fast
-       level's own checks, and the record of the first placement at 640 ps, both planned
+     - the floorplan check (``checks/floorplan_check.py``) in ``make fast-checks``, and the
+       area table of run 031
    * - DR-16
      - Sign-off power is the Liberty power at the workload's activity plus the fixed macro power of
        the limits. The macros are accessed as often per cycle at 640 ps as at 711 ps, so their fixed
@@ -292,8 +292,8 @@ cycle-4 SRAM read (about 389 ps of slack), the locked bench at 640 ps and IR dro
        gives 64.5 mW for the 18. The goal stays at most 140 mW. Scaling release 2.0's Liberty
        power of 64.2 mW by the same ratio estimates its layout at about 135.8 mW at 640 ps, which
        leaves about 4 mW for upsizing, buffers and the clock tree.
-     - the fast level's power check in sign-off, and a power breakdown (``make power-breakdown
-       POWER_LEVEL=caprera_lro_fast``) of the first layout at 640 ps, both planned
+     - the fast level's power check in sign-off and its breakdown (``make power-breakdown
+       POWER_LEVEL=caprera_lro_fast``), run 032
    * - DR-17
      - The first draft of the limits set setup and hold at 6.4 ps or more, 1% of 640 ps. Hold
        does not shrink with the period, and neither does the delay that a metal ECO adds when it
@@ -302,15 +302,15 @@ cycle-4 SRAM read (about 389 ps of slack), the locked bench at 640 ps and IR dro
      - moderate
      - Both goals stay at least 7 ps, as in release 2.0.
      - the fast level's setup and hold goals at sign-off (``setup_slack_ns`` and
-       ``hold_slack_ns``), planned
+       ``hold_slack_ns``), run 032
 
-All three findings are open, because no run of release 3.0 is recorded yet:
+Where the findings stand on the layout of run 031 and its sign-off record, run 032:
 
-- DR-15. The floorplan check in the fast level's own checks will hold the fast layout to
-  63% +/- 1, and the record of the first placement at 640 ps will give its cell area,
-  utilization and power before the timing patch.
-- DR-16. The level's locked limits hold the scaled macro figures and the goal of 140 mW. The
-  fast level's sign-off power check, with a breakdown of the first layout, will give the measured
-  figure against the estimate of 135.8 mW.
-- DR-17. The level's locked limits hold both slack goals at 7 ps, which its sign-off checks at
-  every mode and corner.
+- DR-15. The layout reads 62.9% in the floorplan check (13,242 um2 of cells), 0.9 points below
+  release 2.0. Padding hold to 9 ps in place of 14 saved 5,600 hold buffers, which paid for the
+  cells that the router's higher effort added to the logic. No Vt swap or upsizing had to be paid
+  for by recovered area. A power breakdown of the first placement was not run.
+- DR-16. The power check gives 134.78 mW, 64.52 mW of it the scaled fixed power of the macros,
+  against the estimate of about 135.8 mW for release 2.0's layout and the goal of 140 mW.
+- DR-17. The sign-off gives setup +14.4 ps and hold +10.5 ps, both above 7 ps at every mode and
+  corner.

@@ -356,3 +356,71 @@ the closing ECO's database in ``build/respin``. The folder keeps the name of the
 views came from (``work/source.txt``), and must name ``build/respin``. ``ID`` reads the same in all
 three releases, so the chip team must record which database a part was built from:
 ``build/handoff/nvme`` is release 1.1 and ``build/handoff/respin`` release 2.0.
+
+Release 3.0
+-----------
+
+Release 3.0 is a faster speed grade of release 2.0: the same function, cycle for cycle, closed at a
+core period of 640 ps (1.5625 GHz, ten times the 156.25 MHz reference) at the same slow corner and
+with the same uncertainties (the design plan, section Release 3.0: a faster speed grade). The line
+rate, the cycle counts and every output's value in every cycle stay as in release 2.0, and the
+interface specification gives no new rule. The layout of run 031 is built by ``make fast`` into
+``build/fast``.
+
+What the chip floorplan sees does not change. The outline, the pins with their shapes, layers and
+places, and the pin order are release 2.0's, which the level's sign-off configuration holds to
+release 2.0's layout, and ``make handoff`` fails unless the fast LEF abstract equals the base's.
+The supply grid, the bumps and the spare clusters are release 2.0's.
+
+What changes for the chip team:
+
+- The core clock runs at 640 ps, with 21 ps of setup and 8 ps of hold uncertainty as before. The
+  neighbours on ``clk`` keep their shares of the period, so the budgets outside the block become
+  289 ps for ``rx_*`` (45.1%), 352 ps for ``xi_*`` (54.9%), 257 ps for ``pay_*`` (40.1%) and 320 ps
+  for ``desc_*`` (50.0%). The register port keeps 2.0 ns each way at 200 MHz, and crossings between
+  ``clk`` and ``reg_clk`` are bounded to 640 ps. Scan shift stays at 100 MHz.
+- The timing views and SDC of each mode are written at 640 ps. The netlist, Liberty views and SPEF
+  are new, since every cell and wire inside moved.
+- Sign-off at 640 ps gives setup +14.4 ps at SS and hold +10.5 ps at FF, against the goal of 7 ps
+  (run 032). Release 2.0 had +9.5 ps and +14.9 ps at 711 ps.
+- Workload power at TT is 134.78 mW, against 122.20 mW for release 2.0 at 711 ps and the goal of
+  at most 140 mW. The macros' fixed power scales with the clock, 64.5 mW for the 18 at 640 ps.
+  IR drop is 1.72% on VDD and 1.13% on VSS.
+
+The fast masks also serve the 711 ps grade. Timed with release 2.0's constraints, at 711 ps with the
+absolute budgets, the layout keeps +42.4 ps of setup at SS and +11.0 ps of hold at FF in both modes
+(run 033, from the closing ECO's extraction). A part of release 3.0 can therefore run at the
+standard grade, with about 121 mW of workload power by the estimate in that run. Its hold at FF is
+4.4 ps thinner than release 2.0's.
+
+``make fast-macro-skew`` on the layout of run 031 gave these differences (macro clock pin less
+register clock pin, latest rising at SS and earliest at FF, in ps). They lie within 22.8 ps,
+against 13.8 ps in release 2.0, and every macro path keeps its slack at sign-off.
+
+===============  =====  =======  =====  ==========  ========  =======  ========  =======
+group            clock  side     pairs  macro pin   SS worst  SS mean  FF worst  FF mean
+===============  =====  =======  =====  ==========  ========  =======  ========  =======
+payload delay    wclk   launch   576    290.0       22.1      9.8      -9.2      -4.7
+payload delay    rclk   launch   56     291.1       22.5      11.9     -6.3      -1.3
+payload delay    rclk   capture  512    291.1       17.3      9.2      5.3       -1.0
+tag              clk    launch   660    288.9       18.6      4.6      -10.7     -0.4
+tag              clk    capture  256    288.9       16.0      5.4      12.8      6.8
+state            clk    launch   648    291.7       22.8      5.7      10.1      1.4
+state            clk    capture  512    291.7       20.0      8.7      16.1      8.3
+reorder buffer   wclk   launch   146    287.6       9.2       0.7      4.5       -0.3
+reorder buffer   rclk   launch   34     286.8       7.5       3.3      -3.8      -2.3
+reorder buffer   rclk   capture  256    286.8       -7.9      -1.0     -6.7      -4.1
+===============  =====  =======  =====  ==========  ========  =======  ========  =======
+
+Test is as in release 2.0: 16 chains, chains 0 to 14 with 1,200 flops each and the 58 spare flops
+among them, chain 15 with 70. The spare clusters keep every logic cell within 25.2 um of one
+(``output1613``, against the bound of 30 um). ``make netlist-sims-fast`` traced every chain of the
+netlist of run 031 and passed the four-state ``resets``, ``nvme`` and ``workload`` runs at 640 ps,
+and ``make fast-directed`` passed the directed and FC-NVMe runs on its RTL and netlist.
+
+One goal is not met. The first global route leaves 6 tracks of overflow on six gcell edges, five on
+M6 in the band across the middle of the lower arm and one on M4 at a payload-delay macro (run
+031). The stage's later routes clear them, and detailed routing ends with no violation.
+
+``ID`` reads the same in every release, so the chip team must record which database a part was
+built from: ``build/handoff/respin`` is release 2.0 and ``build/handoff/fast`` release 3.0.

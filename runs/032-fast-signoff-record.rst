@@ -13,18 +13,19 @@ on cores 0 to 7, 28 minutes). The last line was
 Goals
 -----
 
-==========================================  ============  ==============
-goal                                        limit         sign-off
-==========================================  ============  ==============
-setup slack, every mode and corner          at least 7    +14.4 ps
-hold slack, every mode and corner           at least 7    +10.5 ps
-power on the workload at TT                 at most 140   134.78 mW
-die area                                    48,211-48,213 48,212 um2
-payload beats, frame starts, descriptors    1000, 500,    1000, 500,
-per 1000 cycles                             1000          1000
-payload latency                             16 cycles     16
-descriptor latency, worst                   at most 22    12 cycles
-==========================================  ============  ==============
+==========================================  ==============  ==============
+goal                                        limit           sign-off
+==========================================  ==============  ==============
+setup slack, every mode and corner          at least 7 ps   +14.4 ps
+hold slack, every mode and corner           at least 7 ps   +10.5 ps
+power on the workload at TT                 at most 140 mW  134.78 mW
+die area, um2                               48,211-48,213   48,212
+payload beats per 1000 cycles               at least 1000   1000
+frame starts per 1000 cycles                at least 500    500
+descriptors per 1000 cycles                 at least 1000   1000
+payload latency, cycles                     exactly 16      16
+descriptor latency, worst, cycles           at most 22      12
+==========================================  ==============  ==============
 
 From the slack check::
 

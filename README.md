@@ -48,6 +48,34 @@ the south core edge at release 1.0's x, slice 0 facing west. Its global-route ma
 | workload figures | 1000, 500, 1000, 16, at most 22 | 1000, 500, 1000, 16, 12 | run 027 |
 | scan | 16 chains, full scan | 16 chains with the 58 spare flops, 33 of 33 shift items | `make netlist-sims-respin` |
 
+### Release 3.0 at a glance
+
+Release 3.0 is release 2.0's function at a core period of 640 ps, laid out anew in the same outline
+with release 2.0's pins, macro plan and spare clusters (`make fast`). Each column gives the figure of
+the run named in the last one.
+
+| target | goal | release 2.0 (711 ps) | release 3.0 (640 ps) | source |
+|---|---|---|---|---|
+| sign-off setup and hold, both modes, every corner | at least +7 ps | setup +9.5 ps, hold +14.9 ps | setup +14.4 ps (func, SS), hold +10.5 ps (FF) | runs 027, 032 |
+| power on the workload at TT | at most 140 mW | 122.20 mW | 134.78 mW, 64.52 mW of it the macros' fixed power | runs 027, 032 |
+| port budgets (rx, xi, pay, desc) | shares of the period | 320, 390, 285, 355 ps | 289, 352, 257, 320 ps | constraints/func.sdc |
+| utilization | 63% +/- 1 | 63.8% | 62.9% | `make fast-checks`, run 031 |
+| hold buffers | padded to the goal's margin only | 17,232 | 11,593 | run 031 |
+| SLVT share, banned cells | at most 35%, none | 10.3%, none | 13.4%, none | `make fast-checks` |
+| spare cells | every logic cell within 30 um | largest 24.9 um | largest 25.2 um, 58 clusters, 58 spare flops on chains | `make fast-checks` |
+| router violations | 0 | 0 | 0 | run 031 |
+| global-route overflow, first route | 0 | 2 tracks, open | 6 tracks, open (`fast_overflow`) | runs 029, 031 |
+| outline, pins, pin order, LEF abstract | unchanged | unchanged | unchanged (sign-off `frozen`) | run 032 |
+| workload figures | 1000, 500, 1000, 16, at most 22 | 1000, 500, 1000, 16, 12 | 1000, 500, 1000, 16, 12 | run 032 |
+| the 711 ps grade on the release 3.0 masks | release 2.0's goals | -- | setup +42.4 ps, hold +11.0 ps | run 033 |
+| mutants, coverage | as the level's limits | 29 of 30, 783/783 lines | 28 of 30 (survivors 25, 29), 783/783 lines | run 032 |
+
+![Release 3.0 layout](doc/fast_layout.png)
+
+The release 3.0 layout of run 031, drawn by `make respin-picture RESPIN_PICTURE_DEF=build/fast/final.def
+RESPIN_PICTURE=build/fast/final.png`. Its global-route map, `doc/fast_congestion.png`, was drawn by
+`make respin-congestion-picture CONGESTION_FLOW=build/fast/flow CONGESTION_PICTURE=build/fast/congestion.png`.
+
 ## Targets and results
 
 Figures come from the run named in the last column; `runs/` has the records and `runs/runs.csv`
@@ -79,6 +107,15 @@ the table. Runs 016 to 018 are on commit dc22b0f.
 
 ### Open items
 
+- Release 3.0's first global route keeps 6 tracks of overflow, one on each of six gcell edges (five
+  on M6 in the band across the middle of the lower arm, one on M4 at a payload-delay macro); the
+  stage's later routes clear them and detailed routing is clean. They were not traced further than
+  the congestion picture (run 031), and the row stands open in `signoff/pending`.
+- Release 3.0's timing patch holds no RTL hunk: the layout met the goals with the router's effort
+  and the lower hold padding alone (run 031), so no retimed logic and no equivalence run between
+  the release 2.0 and 3.0 RTL exist.
+- At 640 ps mutant 29 (`u_session.acting[17]` stuck at 0 in `x_install`) survives the locked bench
+  as well as mutant 25; the bench cannot be changed at this release.
 - Release 2.0's first global route keeps 2 tracks of overflow on two M6 gcell edges at slice 2's
   write-data pin edge (capacity 6, usage 7); the stage's later routes clear them and detailed
   routing is clean. Sixteen macro plans and settings were tried (run 026) and six more changes at
@@ -122,16 +159,18 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model's tests and the sign-off command's lock, design, bench, coverage and
-mutants checks on the release 1.0, 1.1 and 2.0 designs, then the four-state simulation of the RTL.
+mutants checks on the release 1.0, 1.1, 2.0 and 3.0 designs, then the four-state simulation of the
+RTL.
 Release 1.0's flow is built at full size to GDS, followed by the early sign-off on the placed
 design, the floorplan, SLVT and flow-result checks, the scan shift simulation and the equivalence
 of the routed netlist with the RTL. The kit update and its ECO come next, with the ECO's own checks
 and the kit update's measurement by layer, and then the release 1.1 ECO with its checks,
 equivalence proof and FC-NVMe runs. The release 2.0 respin is built with its closing ECO and GDS,
-and its own checks and FC-NVMe runs follow. Last come the scan shift and four-state simulations of
-every level's netlist and the runs with planted faults. The latest CI run of `make ci` on the main
-branch passed in 2084 s (about 35 minutes), above the 30 minutes that CI aims at. The release 3.0
-targets are not yet part of CI, and the whole sign-off runs outside it, in `make signoff`.
+and its own checks and FC-NVMe runs follow, and then the same for release 3.0 at 640 ps. Last come
+the scan shift and four-state simulations of every level's netlist and the runs with planted
+faults. The latest CI run of `make ci` on the main branch, before release 3.0's steps were added,
+passed in 2084 s (about 35 minutes); the release 3.0 steps add about 12 minutes by their times
+here (runs 031, 032). The whole sign-off runs outside CI, in `make signoff`.
 Other targets:
 
 | target | builds or checks | reads | writes |
@@ -166,13 +205,16 @@ Other targets:
 | `make respin-picture` | a picture of the release 2.0 final layout, drawn as release 1.0's | `RESPIN_PICTURE_DEF` (default `build/respin/final.def`) | `RESPIN_PICTURE` (default `build/respin/final.png`) |
 | `make respin-congestion-picture` | a map of the global route's usage over capacity per gcell, with the first route's overflow and the stage's last overflow marked. A router session first writes the stage's gcell grid as text. The picture fails unless the first congestion report agrees with the log's total and the grid with the last report. A grid that has lost some of that report's overflow, because the stage routed again, is drawn with a note | the global-route database, log, reports and `grt.def` of `CONGESTION_FLOW` (default `build/respin/flow`) | `CONGESTION_PICTURE` (default `build/respin/congestion.png`) and its grid |
 | `make fast-src` | the release 3.0 sources at 640 ps: release 2.0's patched copy with `fast/timing.patch` on top, which also gives the core clock a period of 640 ps in the copy's design description, so that the bench runs at that clock | `build/respin/src` and `fast/timing.patch` | `build/fast/src` |
-| `make fast` | the release 3.0 layout at 640 ps. The flow's stages run with release 2.0's configuration and hooks (`fast/config.mk`) on the release 3.0 sources, with the updated kit alone, release 2.0's pins and the core period of 640 ps given to the constraints as `CORE_PERIOD`. The closing ECO then repairs to 9 ps of setup and hold, the sign-off DEF is written and the GDS is merged. Release 3.0 is not yet part of CI or `make signoff`, and no run of it is recorded | `build/fast/src`, `fast/`, `respin/`, `build/kit`, and `build/respin/final.def` for the pins | `build/fast/flow`, `build/fast/eco`, and `final.def`, `final.v`, `final.spef` and `final.gds` in `build/fast` |
+| `make fast` | the release 3.0 layout at 640 ps. The flow's stages run with release 2.0's configuration and hooks (`fast/config.mk`) on the release 3.0 sources, with the updated kit alone, release 2.0's pins and the core period of 640 ps given to the constraints as `CORE_PERIOD`. Every stage's estimates also raise the router's effort (`PNR_FAST_PARASITICS`, see `tools/`), and hold is padded to 9 ps. The closing ECO then repairs to 9 ps of setup and hold, the sign-off DEF is written and the GDS is merged (run 031, about 7 minutes) | `build/fast/src`, `fast/`, `respin/`, `build/kit`, and `build/respin/final.def` for the pins | `build/fast/flow`, `build/fast/eco`, and `final.def`, `final.v`, `final.spef` and `final.gds` in `build/fast` |
 | `make fast-synth` to `fast-final`, `fast-flow-picture` | one stage of the release 3.0 flow at 640 ps | as `make fast` | `build/fast/flow` |
 | `make quick-fast` | the sign-off command's lock, design, bench, coverage and mutants checks on the release 3.0 design at 640 ps | `signoff/caprera_lro_fast.toml`, `build/fast/src` and `build/kit` | `build/signoff/quick-fast` |
-| `make netlist-sims` | the scan shift through all 16 chains and the four-state runs on the routed netlist of each level as it stands: reset and workload on the flow and the ECO, reset and FC-NVMe on release 1.1, and reset, FC-NVMe and workload on release 2.0. The four-state runs fail on any unknown `xi_ready`, `pay_tvalid`, `pay_tlast`, `pay_tdest`, `desc_valid` or `reg_ack` after reset. `netlist-sims-flow`, `netlist-sims-eco`, `netlist-sims-nvme` and `netlist-sims-respin` run one level, the first three in about 15 s each (run 022) | each level's `final.v`, chain record and sources | `build/sims/flow`, `eco`, `nvme` and `respin` |
+| `make fast-checks` | the own checks of release 3.0, as `respin-checks` at the fast level (overflow open while `fast_overflow` lists it). It prints FAST CHECKS PASS or FAIL | `build/fast/final.def`, or the fast flow's until the closing ECO has run, and the fast flow's reports and chain record | `build/checks-fast/spares.txt` |
+| `make fast-directed`, `netlist-sims-fast`, `fast-macro-skew` | as the respin's targets, on release 3.0's RTL, netlist and layout at 640 ps | `build/fast/src` and the fast level's netlist, DEF, SPEF and chain record | `build/sims/fast-directed`, `build/sims/fast`, `build/checks-fast/skew` |
+| `make path-record` | endpoint slacks by slack bin, unit and path class, with the worst path of each class, in both modes at SS (setup and hold) and FF (hold), one corner a session. `PATH_RECORD_PERIOD` gives the core period in ps (empty for 711 ps) | `PATH_RECORD_DEF` and `PATH_RECORD_SPEF` | `PATH_RECORD_OUT`, with `summary.txt` (runs 030, 033) |
+| `make netlist-sims` | the scan shift through all 16 chains and the four-state runs on the routed netlist of each level as it stands: reset and workload on the flow and the ECO, reset and FC-NVMe on release 1.1, and reset, FC-NVMe and workload on release 2.0 and 3.0. The four-state runs fail on any unknown `xi_ready`, `pay_tvalid`, `pay_tlast`, `pay_tdest`, `desc_valid` or `reg_ack` after reset. `netlist-sims-flow`, `netlist-sims-eco`, `netlist-sims-nvme` and `netlist-sims-respin` run one level, the first three in about 15 s each (run 022) | each level's `final.v`, chain record and sources | `build/sims/flow`, `eco`, `nvme`, `respin` and `fast` |
 | `make netlist-sims-faults` | plants a cut chain, a swapped chain, a floating `pay_tlast` and a stuck `pay_tdest` in copies of the flow's netlist, and fails unless each fails its check (about 25 s) | `build/flow/final.v` and its chain record | `build/sims/faults` |
 | `make handoff` | the hand-off views of the four databases (base, eco, nvme and respin): GDS, LEF abstract, Liberty and SPEF at the slow and fast corners, netlist and the SDC of each mode. The ECOs are timed and extracted with the updated kit, and the respin with the updated kit alone and its own flow's constraints. Each folder is checked, and make fails unless the abstracts of eco, nvme and respin equal the base's. `handoff-base`, `handoff-eco`, `handoff-nvme` and `handoff-respin` write one database | the final databases of `build/flow`, `build/eco`, `build/nvme` and `build/respin`, so `make final`, `eco`, `nvme` and `respin` run first | `build/handoff/base`, `eco`, `nvme` and `respin` |
-| `make signoff` | builds the four databases (release 1.0's flow, the kit-update ECO, the release 1.1 FC-NVMe ECO and the release 2.0 respin) and runs every level's own checks, the netlist simulations of every level and the FC-NVMe runs. It then signs off the four levels `caprera_lro`, `caprera_lro_eco`, `caprera_lro_nvme` and `caprera_lro_respin`, three side by side at four threads each and the fourth in the first free place. A failed check does not stop the sign-off, and make fails at the end if any step failed. `SIGNOFF_ARGS=--record` or `--release` is passed on. Release 2.0's release run took 101 minutes, the first 14 of them building and checking (run 028) | the committed files and the installed kit | the four build folders, the sign-off reports in `build/signoff/LEVEL` and a log per level in `build/signoff-logs` |
+| `make signoff` | builds the five databases (release 1.0's flow, the kit-update ECO, the release 1.1 FC-NVMe ECO, the release 2.0 respin and the release 3.0 layout at 640 ps) and runs every level's own checks, the netlist simulations of every level and the FC-NVMe runs. It then signs off the five levels `caprera_lro_fast`, `caprera_lro`, `caprera_lro_eco`, `caprera_lro_nvme` and `caprera_lro_respin`, three side by side at four threads each and the others in the first free place. A failed check does not stop the sign-off, and make fails at the end if any step failed. `SIGNOFF_ARGS=--record` or `--release` is passed on. Release 2.0's release run took 101 minutes, the first 14 of them building and checking (run 028) | the committed files and the installed kit | the five build folders, the sign-off reports in `build/signoff/LEVEL` and a log per level in `build/signoff-logs` |
 
 The project needs, besides Debian's packages that `.ci/run` installs: OpenROAD-flow-scripts and the
 ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, Python 3 with pytest, and the machine's
