@@ -119,7 +119,8 @@ was made between them. The lookup's placement sums and the frame-end stage's siz
 first candidates for a retimed hunk if a later grade needs one.
 
 ``make quick-fast`` at 640 ps passed lock, design, bench, coverage and mutants. Mutant 29
-(``u_session.acting[17]`` stuck at 0 in ``acting & pend_install_q``) survives at 640 ps, where the
-locked bench kills it at 711 ps. The RTL is unchanged, so the bench's stimulus is what moved: its
+(``u_session.acting[17]`` stuck at 0 in ``acting & pend_install_q``) survives at 640 ps. The same
+mutant is caught at 711 ps by the bench's run ``+test=nvme +seed=2`` (``make quick-respin`` on the
+same machine, whose ``mutants.csv`` names the same change as number 29). The RTL is unchanged, so the bench's stimulus is what moved: its
 register clock keeps 5 ns while the core clock shortens, which moves every register access against
 the core cycles. The bench is locked, so the survivor stays listed.
