@@ -1,13 +1,14 @@
 # HAND-OFF VIEWS
-# Views of the four databases: base, the signed-off layout of the flow; eco, the kit-update ECO's
+# Views of the five databases: base, the signed-off layout of the flow; eco, the kit-update ECO's
 # layout timed and extracted with the updated kit; nvme, the release 1.1 metal-only ECO on it, with
-# the same kit; and respin, the release 2.0 layout in RESPIN_BUILD after its closing ECO, built and
-# timed with the updated kit alone. They are taken from the databases as they stand, so run make
-# final, make eco, make nvme and make respin first. A database older than its own inputs is brought
-# up to date by the rule that writes it.
+# the same kit; respin, the release 2.0 layout in RESPIN_BUILD after its closing ECO, built and timed
+# with the updated kit alone; and fast, the release 3.0 layout in FAST_BUILD, built and timed as the
+# respin but with the core clock at 640 ps. They are taken from the databases as they stand, so run
+# make final, make eco, make nvme, make respin and make fast first. A database older than its own
+# inputs is brought up to date by the rule that writes it.
 HANDOFF_DIR ?= $(FLOW_ROOT)/build/handoff
 HANDOFF_THREADS ?= 2
-HANDOFF_DATABASES = base eco nvme respin
+HANDOFF_DATABASES = base eco nvme respin fast
 
 MACRO_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 FAST_STDCELL_LIBS = $(foreach vt,L R SL,$(filter-out %FAKE.lib %250407.lib.gz,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_FF_nldm_*)))
@@ -19,18 +20,22 @@ HANDOFF_LIBS_eco_slow = $(foreach f,$(SLOW_STDCELL_LIBS),$(KIT_DIR)/lib/$(notdir
 HANDOFF_LIBS_eco_fast = $(foreach f,$(FAST_STDCELL_LIBS),$(KIT_DIR)/lib/$(notdir $(f))) $(MACRO_LIBS)
 HANDOFF_LIBS_nvme_slow = $(HANDOFF_LIBS_eco_slow)
 HANDOFF_LIBS_nvme_fast = $(HANDOFF_LIBS_eco_fast)
-# The respin reads the kit's Liberty as its flow did. Every list is expanded when a recipe runs, so
-# after the kit is brought up to date.
+# The respin and the fast level read the kit's Liberty as their flows did. Every list is expanded
+# when a recipe runs, so after the kit is brought up to date.
 HANDOFF_LIBS_respin_slow = $(wildcard $(KIT_DIR)/lib/*_SS_nldm_*) $(MACRO_LIBS)
 HANDOFF_LIBS_respin_fast = $(wildcard $(KIT_DIR)/lib/*_FF_nldm_*) $(MACRO_LIBS)
+HANDOFF_LIBS_fast_slow = $(HANDOFF_LIBS_respin_slow)
+HANDOFF_LIBS_fast_fast = $(HANDOFF_LIBS_respin_fast)
 HANDOFF_RULES_base = $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_RULES_eco = $(KIT_DIR)/rcx_patterns.rules
 HANDOFF_RULES_nvme = $(KIT_DIR)/rcx_patterns.rules
 HANDOFF_RULES_respin = $(KIT_DIR)/rcx_patterns.rules
+HANDOFF_RULES_fast = $(KIT_DIR)/rcx_patterns.rules
 HANDOFF_KIT_base =
 HANDOFF_KIT_eco = $(KIT_DIR)/kit.json
 HANDOFF_KIT_nvme = $(KIT_DIR)/kit.json
 HANDOFF_KIT_respin = $(KIT_DIR)/kit.json
+HANDOFF_KIT_fast = $(KIT_DIR)/kit.json
 
 HANDOFF_ODB_base = $(RESULTS)/6_final.odb
 HANDOFF_DEF_base = $(FLOW_BUILD)/final.def
@@ -48,43 +53,63 @@ HANDOFF_ODB_respin = $(RESPIN_BUILD)/eco/final.odb
 HANDOFF_DEF_respin = $(RESPIN_BUILD)/final.def
 HANDOFF_GDS_respin = $(RESPIN_BUILD)/final.gds
 HANDOFF_V_respin = $(RESPIN_BUILD)/final.v
+HANDOFF_ODB_fast = $(FAST_BUILD)/eco/final.odb
+HANDOFF_DEF_fast = $(FAST_BUILD)/final.def
+HANDOFF_GDS_fast = $(FAST_BUILD)/final.gds
+HANDOFF_V_fast = $(FAST_BUILD)/final.v
 
-# The closing ECO writes its database along with final.def.
+# The closing ECOs write their databases along with final.def.
 $(RESPIN_BUILD)/eco/final.odb: $(RESPIN_BUILD)/final.def
+$(FAST_BUILD)/eco/final.odb: $(FAST_BUILD)/final.def
 
-# RESPIN_BUILD can name a trial layout, whose files may be newer than the respin's. Its name is kept
-# in the views' folder, and every view of the respin is written again when it changes.
+# RESPIN_BUILD and FAST_BUILD can name a trial layout, whose files may be newer than the level's own.
+# Its name is kept in the views' folder, and every view of the level is written again when it changes.
+HANDOFF_BUILD_respin = $(RESPIN_BUILD)
+HANDOFF_BUILD_fast = $(FAST_BUILD)
 HANDOFF_SOURCE_respin = $(HANDOFF_DIR)/respin/work/source.txt
+HANDOFF_SOURCE_fast = $(HANDOFF_DIR)/fast/work/source.txt
 
-$(HANDOFF_SOURCE_respin): FORCE
+$(HANDOFF_DIR)/%/work/source.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "$(RESPIN_BUILD)" | cmp -s - $@ || echo "$(RESPIN_BUILD)" > $@
+	@echo "$(HANDOFF_BUILD_$*)" | cmp -s - $@ || echo "$(HANDOFF_BUILD_$*)" > $@
+
+# The shared constraints take the core period from CORE_PERIOD, which only the fast level sets. The
+# other levels' sessions run with it removed, so that a value in the caller's environment cannot
+# reach their views.
+HANDOFF_PERIOD_fast = $(FAST_PERIOD)
+handoff_period = $(if $(HANDOFF_PERIOD_$(1)),CORE_PERIOD=$(HANDOFF_PERIOD_$(1)),-u CORE_PERIOD)
 
 handoff_session = $(pin_cpus) $(PNR_EXE) -threads $(HANDOFF_THREADS) -exit $(FLOW_DIR)/$(1) < /dev/null > $(2).log 2>&1 \
   || { tail -20 $(2).log; exit 1; }
 
 .PHONY: handoff scan-check $(addprefix handoff-,$(HANDOFF_DATABASES))
 
-# The ECOs change no pin, obstruction or outline, and the respin keeps release 1.0's outline and pins,
-# so every abstract must equal the base's.
+# The ECOs change no pin, obstruction or outline, and the respin and the fast level keep release 1.0's
+# outline and pins, so every abstract must equal the base's.
 handoff: $(addprefix handoff-,$(HANDOFF_DATABASES))
 	$(PYTHON) $(FLOW_DIR)/handoff_compare.py $(HANDOFF_DIR)/base/$(DESIGN_TOP).lef $(HANDOFF_DIR)/eco/$(DESIGN_TOP).lef
 	$(PYTHON) $(FLOW_DIR)/handoff_compare.py $(HANDOFF_DIR)/base/$(DESIGN_TOP).lef $(HANDOFF_DIR)/nvme/$(DESIGN_TOP).lef
 	$(PYTHON) $(FLOW_DIR)/handoff_compare.py $(HANDOFF_DIR)/base/$(DESIGN_TOP).lef $(HANDOFF_DIR)/respin/$(DESIGN_TOP).lef
+	$(PYTHON) $(FLOW_DIR)/handoff_compare.py $(HANDOFF_DIR)/base/$(DESIGN_TOP).lef $(HANDOFF_DIR)/fast/$(DESIGN_TOP).lef
 
 # The timing views must not count the driving cell of the block's own SDC into their arcs. The ECOs
-# keep the flow's constraints. The respin's port budgets were resolved on its own clock tree, so its
-# views take its flow's SDC.
+# keep the flow's constraints. The respin's and the fast level's port budgets were resolved on their
+# own clock trees, so their views take their flows' SDC.
 HANDOFF_SDC_base = $(HANDOFF_DIR)/views.sdc
 HANDOFF_SDC_eco = $(HANDOFF_DIR)/views.sdc
 HANDOFF_SDC_nvme = $(HANDOFF_DIR)/views.sdc
 HANDOFF_SDC_respin = $(HANDOFF_DIR)/respin/work/views.sdc
+HANDOFF_SDC_fast = $(HANDOFF_DIR)/fast/work/views.sdc
 
 $(HANDOFF_DIR)/views.sdc: $(RESULTS)/6_final.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
 $(HANDOFF_DIR)/respin/work/views.sdc: $(RESPIN_RESULTS)/6_final.sdc $(HANDOFF_SOURCE_respin)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/fast/work/views.sdc: $(FAST_RESULTS)/6_final.sdc $(HANDOFF_SOURCE_fast)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -96,7 +121,7 @@ HANDOFF_$(1) = $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)
 HANDOFF_VIEWS_$(1) = $$(addprefix $$(HANDOFF_$(1)),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
 
 handoff-$(1): $$(HANDOFF_VIEWS_$(1))
-	$$(PYTHON) $(FLOW_DIR)/handoff_check.py $(HANDOFF_DIR)/$(1) --top $(DESIGN_TOP) --def $(HANDOFF_DEF_$(1))
+	$$(PYTHON) $(FLOW_DIR)/handoff_check.py $(HANDOFF_DIR)/$(1) --top $(DESIGN_TOP) --def $(HANDOFF_DEF_$(1)) $(if $(HANDOFF_PERIOD_$(1)),--core-period $(HANDOFF_PERIOD_$(1)))
 
 $$(HANDOFF_$(1)).gds: $(HANDOFF_GDS_$(1)) $(HANDOFF_SOURCE_$(1))
 	mkdir -p $$(@D)
@@ -113,7 +138,7 @@ $$(HANDOFF_$(1)).lef: $(HANDOFF_DIR)/$(1)/work/abstract.lef $(HANDOFF_DEF_$(1)) 
 # ONE SDC A MODE
 $$(HANDOFF_$(1))_%.sdc: $(FLOW_ROOT)/constraints/%.sdc $(HANDOFF_ODB_$(1)) $$(HANDOFF_$(1))_slow.spef $$(HANDOFF_$(1))_fast.spef $(FLOW_DIR)/handoff_sdc.tcl
 	mkdir -p $(HANDOFF_DIR)/$(1)/work
-	env HANDOFF_SLOW_LIBS="$$(HANDOFF_LIBS_$(1)_slow)" HANDOFF_FAST_LIBS="$$(HANDOFF_LIBS_$(1)_fast)" HANDOFF_ODB=$(HANDOFF_ODB_$(1)) \
+	env $(call handoff_period,$(1)) HANDOFF_SLOW_LIBS="$$(HANDOFF_LIBS_$(1)_slow)" HANDOFF_FAST_LIBS="$$(HANDOFF_LIBS_$(1)_fast)" HANDOFF_ODB=$(HANDOFF_ODB_$(1)) \
 	  HANDOFF_SLOW_SPEF=$$(HANDOFF_$(1))_slow.spef HANDOFF_FAST_SPEF=$$(HANDOFF_$(1))_fast.spef HANDOFF_MODE_SDC=$$< HANDOFF_SDC_OUT=$$@ \
 	  $$(call handoff_session,handoff_sdc.tcl,$(HANDOFF_DIR)/$(1)/work/$$*_sdc)
 endef
@@ -125,7 +150,7 @@ define handoff_corner
 $$(HANDOFF_$(1))_$(2).lib $$(HANDOFF_$(1))_$(2).spef $(if $(handoff_lef_$(2)),$(HANDOFF_DIR)/$(1)/work/$(handoff_lef_$(2))) &: $(HANDOFF_ODB_$(1)) $(HANDOFF_KIT_$(1)) $(HANDOFF_SDC_$(1)) $(HANDOFF_SOURCE_$(1)) $(FLOW_DIR)/handoff.tcl
 	mkdir -p $(HANDOFF_DIR)/$(1)/work
 	rm -f $$(HANDOFF_$(1))_$(2).lib $$(HANDOFF_$(1))_$(2).spef
-	env HANDOFF_CORNER=$(2) HANDOFF_LIBS="$$(HANDOFF_LIBS_$(1)_$(2))" HANDOFF_ODB=$(HANDOFF_ODB_$(1)) \
+	env $(call handoff_period,$(1)) HANDOFF_CORNER=$(2) HANDOFF_LIBS="$$(HANDOFF_LIBS_$(1)_$(2))" HANDOFF_ODB=$(HANDOFF_ODB_$(1)) \
 	  HANDOFF_SDC=$(HANDOFF_SDC_$(1)) HANDOFF_RULES=$(HANDOFF_RULES_$(1)) HANDOFF_OUT=$$(HANDOFF_$(1)) \
 	  HANDOFF_LEF=$(if $(handoff_lef_$(2)),$(HANDOFF_DIR)/$(1)/work/$(handoff_lef_$(2))) \
 	  $$(call handoff_session,handoff.tcl,$(HANDOFF_DIR)/$(1)/work/$(2))

@@ -135,10 +135,11 @@ def check_spef(path, top):
 
 # CONSTRAINTS
 
-def check_sdc(path, top, mode):
+def check_sdc(path, top, mode, core_period):
     text = path.read_text()
     value = MODES[mode]
     problems = []
+    words = ""
     if not re.search(rf"^current_design\s+{top}\s*$", text, re.M):
         problems.append(f"no current_design {top}")
     clocks = re.findall(r"^create_clock\s+-name\s+(\S+)", text, re.M)
@@ -149,8 +150,18 @@ def check_sdc(path, top, mode):
             problems.append(f"{port} not held at {value}")
     if re.search(r"^\s*source\b|at_mean_arrival", text, re.M):
         problems.append("it still sources another file")
+    # The core period sets clk in func mode and the crossing and reset bounds in both modes.
+    if core_period is not None:
+        statements = text.replace("\\\n", " ")
+        period = re.search(r"^create_clock\s+-name\s+clk\s+-period\s+([\d.]+)", statements, re.M)
+        bounds = [float(bound) for bound in re.findall(r"^set_max_delay\s+-ignore_clock_latency\b.*\s([\d.]+)\s*$", statements, re.M)]
+        if mode == "func" and (not period or float(period[1]) != core_period):
+            problems.append(f"clk period {period[1] if period else 'missing'}, not {core_period:g} ps")
+        if not bounds or any(bound != core_period for bound in bounds):
+            problems.append(f"delay bounds {', '.join(f'{bound:g}' for bound in bounds) or 'missing'}, not {core_period:g} ps")
+        words = f", core period {core_period:g} ps in {len(bounds)} delay bounds"
     report(not problems, f"sdc {path.name}",
-           "; ".join(problems) if problems else f"{mode} mode, clocks {', '.join(clocks)}, scan_en and scan_mode at {value}")
+           "; ".join(problems) if problems else f"{mode} mode, clocks {', '.join(clocks)}, scan_en and scan_mode at {value}{words}")
 
 
 # LAYOUT
@@ -170,6 +181,7 @@ def main():
     parser.add_argument("folder", nargs="?", default="build/handoff")
     parser.add_argument("--top", default="caprera_lro")
     parser.add_argument("--def", dest="def_file", default="build/flow/final.def", help="layout DEF for the die outline")
+    parser.add_argument("--core-period", type=float, help="core period in ps that a level gives the shared constraints")
     args = parser.parse_args()
     folder = Path(args.folder)
     views = [f"{args.top}{suffix}" for suffix in (".gds", ".lef", ".v")]
@@ -201,7 +213,7 @@ def main():
         nets = {corner: check_spef(folder / f"{args.top}_{corner}.spef", args.top) for corner in CORNERS}
         report(len(set(nets.values())) == 1, "spef corners", f"{' and '.join(str(count) for count in nets.values())} nets")
         for mode in MODES:
-            check_sdc(folder / f"{args.top}_{mode}.sdc", args.top, mode)
+            check_sdc(folder / f"{args.top}_{mode}.sdc", args.top, mode, args.core_period)
     except (OSError, ValueError, UnicodeDecodeError) as error:
         print(f"FAIL read: {error}")
         results.append(False)
