@@ -80,7 +80,7 @@ asynchronous flops of the reset synchronizers are not on a chain.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of three databases, each in its own folder:
+``make handoff`` builds the views of five databases, each in its own folder:
 
 - ``build/handoff/base``: the signed-off layout of the flow, timed and extracted with the
   installed kit.
@@ -89,6 +89,9 @@ Hand-off views
   capacitance).
 - ``build/handoff/nvme``: the release 1.1 layout, the metal-only ECO on the kit-update layout,
   timed and extracted with the updated kit.
+- ``build/handoff/respin``: the release 2.0 layout, timed and extracted with the updated kit.
+- ``build/handoff/fast``: the release 3.0 layout, timed and extracted with the updated kit at a
+  core period of 640 ps.
 
 Each holds GDS, a LEF abstract, Liberty timing views at the slow and the fast corner (each corner
 written in a session of its own, from the SDC without its driving cell), the final netlist, SPEF
@@ -422,5 +425,14 @@ One goal is not met. The first global route leaves 6 tracks of overflow on six g
 M6 in the band across the middle of the lower arm and one on M4 at a payload-delay macro (run
 031). The stage's later routes clear them, and detailed routing ends with no violation.
 
-``ID`` reads the same in every release, so the chip team must record which database a part was
-built from: ``build/handoff/respin`` is release 2.0 and ``build/handoff/fast`` release 3.0.
+Views to take
+~~~~~~~~~~~~~
+
+**For release 3.0, take the views in** ``build/handoff/fast``, which ``make handoff`` writes from
+the closing ECO's database in ``build/fast``, every session with the core period of 640 ps. Its
+SDCs give ``clk`` at 640 ps with the budgets above and the crossings and resets bounded to 640 ps,
+and the folder's check fails an SDC at any other period. On the layout of run 031 every one of the
+five databases passed its 21 items and the fast abstract equalled the base's (268.92 x 179.28 um,
+1,613 pins with 1,709 shapes, 40 obstructions on 20 layers). ``ID`` reads the same in every
+release, so the chip team must record which database a part was built from:
+``build/handoff/respin`` is release 2.0 and ``build/handoff/fast`` release 3.0.

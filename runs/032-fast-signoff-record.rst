@@ -57,23 +57,31 @@ Power
 -----
 
 ``make power-breakdown POWER_LEVEL=caprera_lro_fast POWER_REPORT=build/signoff/caprera_lro_fast``
-split the check's 134.78 mW as below. The design review's estimate for release 2.0's layout at
-640 ps was about 135.8 mW.
+split the check's 134.78 mW as below. Release 2.0's column comes from a fresh power check of its
+layout at 711 ps on the same machine (``make power-report POWER_LEVEL=caprera_lro_respin
+POWER_REPORT=build/signoff/power-respin``, 122.20 mW as in its record) and its breakdown. The
+design review's estimate for release 2.0's layout at 640 ps was about 135.8 mW.
 
-================================================  ======  ========
-kind (mW, workload at TT)                         cells   total
-================================================  ======  ========
-macro clock pins, payload delay (8 x 64x64)       8       28.29
-macro clock pins, tag (4 x 256x64)                4       4.30
-macro clock pins, state (4 x 256x128)             4       3.17
-macro clock pins, reorder buffer (2 x 128x64)     2       1.60
-other macro power                                 18      2.55
-flops                                             18,074  12.52
-clock tree (buffers, inverters, clock gates)      1,757   6.38
-logic                                             61,750  11.45
-fixed macro power of the limits                   18      64.52
-total                                                     134.78
-================================================  ======  ========
+================================================  ===========  ===========
+kind (mW, workload at TT)                         release 2.0  release 3.0
+================================================  ===========  ===========
+macro clock pins, payload delay (8 x 64x64)       26.07        28.29
+macro clock pins, tag (4 x 256x64)                3.97         4.30
+macro clock pins, state (4 x 256x128)             2.92         3.17
+macro clock pins, reorder buffer (2 x 128x64)     1.47         1.60
+other macro power                                 2.54         2.55
+flops (18,074)                                    11.28        12.52
+clock tree (buffers, inverters, clock gates)      5.71         6.38
+logic                                             10.25        11.45
+fixed macro power of the limits                   58.00        64.52
+total                                             122.20       134.78
+================================================  ===========  ===========
+
+Every part but the fixed leakage grows by about the ratio of the clocks (711/640 is 1.11), which
+gives 11.39 mW of logic and 6.34 mW of clock tree from release 2.0's figures. Release 3.0 has
+3,964 fewer logic cells, most of them hold buffers, and 184 more clock tree cells, and its logic
+still draws a little more than that (11.45 mW), since the cells that the higher effort wrote
+switch on timing paths.
 
 Not covered
 -----------

@@ -213,7 +213,7 @@ Other targets:
 | `make path-record` | endpoint slacks by slack bin, unit and path class, with the worst path of each class, in both modes at SS (setup and hold) and FF (hold), one corner a session. `PATH_RECORD_PERIOD` gives the core period in ps (empty for 711 ps) | `PATH_RECORD_DEF` and `PATH_RECORD_SPEF` | `PATH_RECORD_OUT`, with `summary.txt` (runs 030, 033) |
 | `make netlist-sims` | the scan shift through all 16 chains and the four-state runs on the routed netlist of each level as it stands: reset and workload on the flow and the ECO, reset and FC-NVMe on release 1.1, and reset, FC-NVMe and workload on release 2.0 and 3.0. The four-state runs fail on any unknown `xi_ready`, `pay_tvalid`, `pay_tlast`, `pay_tdest`, `desc_valid` or `reg_ack` after reset. `netlist-sims-flow`, `netlist-sims-eco`, `netlist-sims-nvme` and `netlist-sims-respin` run one level, the first three in about 15 s each (run 022) | each level's `final.v`, chain record and sources | `build/sims/flow`, `eco`, `nvme`, `respin` and `fast` |
 | `make netlist-sims-faults` | plants a cut chain, a swapped chain, a floating `pay_tlast` and a stuck `pay_tdest` in copies of the flow's netlist, and fails unless each fails its check (about 25 s) | `build/flow/final.v` and its chain record | `build/sims/faults` |
-| `make handoff` | the hand-off views of the four databases (base, eco, nvme and respin): GDS, LEF abstract, Liberty and SPEF at the slow and fast corners, netlist and the SDC of each mode. The ECOs are timed and extracted with the updated kit, and the respin with the updated kit alone and its own flow's constraints. Each folder is checked, and make fails unless the abstracts of eco, nvme and respin equal the base's. `handoff-base`, `handoff-eco`, `handoff-nvme` and `handoff-respin` write one database | the final databases of `build/flow`, `build/eco`, `build/nvme` and `build/respin`, so `make final`, `eco`, `nvme` and `respin` run first | `build/handoff/base`, `eco`, `nvme` and `respin` |
+| `make handoff` | the hand-off views of the five databases (base, eco, nvme, respin and fast): GDS, LEF abstract, Liberty and SPEF at the slow and fast corners, netlist and the SDC of each mode. The ECOs are timed and extracted with the updated kit, the respin and fast with the updated kit alone and their own flows' constraints, fast at 640 ps. Each folder is checked (fast's SDCs also against the 640 ps period and bounds), and make fails unless the abstracts of eco, nvme, respin and fast equal the base's. `handoff-base` to `handoff-fast` write one database | the final databases of `build/flow`, `build/eco`, `build/nvme`, `build/respin` and `build/fast`, so `make final`, `eco`, `nvme`, `respin` and `fast` run first | `build/handoff/base`, `eco`, `nvme`, `respin` and `fast` |
 | `make signoff` | builds the five databases (release 1.0's flow, the kit-update ECO, the release 1.1 FC-NVMe ECO, the release 2.0 respin and the release 3.0 layout at 640 ps) and runs every level's own checks, the netlist simulations of every level and the FC-NVMe runs. It then signs off the five levels `caprera_lro_fast`, `caprera_lro`, `caprera_lro_eco`, `caprera_lro_nvme` and `caprera_lro_respin`, three side by side at four threads each and the others in the first free place. A failed check does not stop the sign-off, and make fails at the end if any step failed. `SIGNOFF_ARGS=--record` or `--release` is passed on. Release 2.0's release run took 101 minutes, the first 14 of them building and checking (run 028) | the committed files and the installed kit | the five build folders, the sign-off reports in `build/signoff/LEVEL` and a log per level in `build/signoff-logs` |
 
 The project needs, besides Debian's packages that `.ci/run` installs: OpenROAD-flow-scripts and the
