@@ -80,8 +80,7 @@ total                                             122.20       134.78
 Every part but the fixed leakage grows by about the ratio of the clocks (711/640 is 1.11), which
 gives 11.39 mW of logic and 6.34 mW of clock tree from release 2.0's figures. Release 3.0 has
 3,964 fewer logic cells, most of them hold buffers, and 184 more clock tree cells, and its logic
-still draws a little more than that (11.45 mW), since the cells that the higher effort wrote
-switch on timing paths.
+still draws a little more than that (11.45 mW). We did not split that difference further.
 
 Not covered
 -----------
