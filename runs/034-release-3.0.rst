@@ -7,8 +7,9 @@ folder, the whole sign-off ran as a release:
     make signoff SIGNOFF_ARGS=--release
 
 It began at 22:09 and ended at 00:09 (7,198 s), with ``make rc 0``. The five databases were built
-and checked first, and the first three levels were signing off by 22:40. The machine ran nothing
-else of weight at the time. The sign-off command ran as 1.6d.
+and checked first, and the first three levels were signing off by 22:40. In its first half hour
+the machine also ran release 2.0's function checks, a power check of release 2.0 and the hand-off
+views of run 031's layout. The sign-off command ran as 1.6d.
 
 =====================  =========  =====  ==========  =========  =========  ========  ======
 level                  verdict    items  setup ps    hold ps    power mW   IR %      record
