@@ -370,6 +370,10 @@ rate, the cycle counts and every output's value in every cycle stay as in releas
 interface specification gives no new rule. The layout of run 031 is built by ``make fast`` into
 ``build/fast``.
 
+**Release 3.0 is commit 52cd41a.** ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of
+it gave SIGNOFF PASS at all five levels, with every figure equal to its record, the own checks, the
+netlist simulations and the FC-NVMe runs passing (run 034).
+
 What the chip floorplan sees does not change. The outline, the pins with their shapes, layers and
 places, and the pin order are release 2.0's, which the level's sign-off configuration holds to
 release 2.0's layout, and ``make handoff`` fails unless the fast LEF abstract equals the base's.

@@ -14,18 +14,21 @@ database: the L outline of 268.92 x 179.28 um with M6 and M7 wiring shown, the t
 in the west arm, the eight payload-delay macros where the arms meet, the reorder buffer in the
 south-east, and the pin edges named.
 
-**Status.** Four databases are built from the committed files by `make signoff`: the flow's
+**Status.** Five databases are built from the committed files by `make signoff`: the flow's
 layout (`caprera_lro`), the kit-update ECO on it (`caprera_lro_eco`), the release 1.1 metal-only
-ECO on that (`caprera_lro_nvme`), which makes FC-NVMe data frames aggregation candidates, and the
+ECO on that (`caprera_lro_nvme`), which makes FC-NVMe data frames aggregation candidates, the
 release 2.0 respin (`caprera_lro_respin`), built anew on the updated kit with every macro clock
-gated by its access. **Release 1.0 is commit e248ded** (run 020). **Release 1.1 is commit 758f33d**
-(run 024). **Release 2.0 is commit 179ae5e** (run 028): `make signoff SIGNOFF_ARGS=--release`
-from a clean checkout gave SIGNOFF PASS at all four levels in 101 minutes, with power 122.20 mW
-(goal at most 140), setup +9.5 ps and hold +14.9 ps (goals at least 7 ps) at the respin level, the
-own checks, netlist simulations and FC-NVMe runs passing, and every figure equal to its record (the
-respin's record is run 027). One goal of release 2.0 is open: its first global route keeps 2
-tracks of overflow (runs 026 and 029). A local `.ci/run` on a clean clone of commit b4f1aae with an
-empty HOME passed in 33 minutes, beside global-route tries at four threads.
+gated by its access, and the release 3.0 layout (`caprera_lro_fast`), release 2.0's function at a
+core period of 640 ps. **Release 1.0 is commit e248ded** (run 020). **Release 1.1 is commit
+758f33d** (run 024). **Release 2.0 is commit 179ae5e** (run 028). **Release 3.0 is commit
+52cd41a** (run 034): `make signoff SIGNOFF_ARGS=--release` from a clean checkout gave SIGNOFF PASS
+at all five levels in 120 minutes, every figure equal to its record, with setup +14.4 ps and hold
++10.5 ps at 640 ps (goals at least 7 ps) and power 134.78 mW (goal at most 140) at the fast level,
+utilization 62.9%, router violations 0, every logic cell within 25.2 um of a spare cluster, and
+the own checks, netlist simulations and FC-NVMe runs passing. The fast level's record is run 032.
+Open: the first global route keeps 2 tracks of overflow in release 2.0 and 6 in release 3.0 (runs
+029, 031), and the release 3.0 timing patch holds no RTL hunk (run 031). The hand-off views of
+release 3.0 came after the release commit (b218792).
 
 ![Release 2.0 layout](doc/respin_layout.png)
 
