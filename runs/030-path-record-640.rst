@@ -30,7 +30,7 @@ shift setup at SS        +180.8 ps           +163.46 ps, ``rst_n`` to ``u_sessio
 The func figures are within half a picosecond of the record, on the same endpoints. Both worst
 paths start at an input port, and the two differences are of opposite sign, +0.42 ps in setup and
 -0.46 ps in hold. This fits an input delay referred to a clock pin whose latency is about 0.4 ps
-earlier than the one the sign-off picks, since the constraints' helper takes a different branch in
+earlier than the one the sign-off picks, since the clock-arrival procedure that the constraints source takes a different branch in
 the router's Tcl. We have not confirmed this. The shift setup figure does not match. Our worst shift
 path is the 711 ps maximum delay from ``rst_n``, and we have not found which path gives +180.8 ps.
 The shift figures below are therefore less certain than the func ones.
