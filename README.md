@@ -114,6 +114,8 @@ the table. Runs 016 to 018 are on commit dc22b0f.
   on M6 in the band across the middle of the lower arm, one on M4 at a payload-delay macro); the
   stage's later routes clear them and detailed routing is clean. They were not traced further than
   the congestion picture (run 031), and the row stands open in `signoff/pending`.
+- CI now takes about 54 minutes (local `.ci/run` on commit 88c18fe), over the 45 minutes aimed at;
+  its steps run one after another, and the release 3.0 ones added about 20 minutes.
 - Release 3.0's timing patch holds no RTL hunk: the layout met the goals with the router's effort
   and the lower hold padding alone (run 031), so no retimed logic and no equivalence run between
   the release 2.0 and 3.0 RTL exist.
@@ -171,9 +173,10 @@ and the kit update's measurement by layer, and then the release 1.1 ECO with its
 equivalence proof and FC-NVMe runs. The release 2.0 respin is built with its closing ECO and GDS,
 and its own checks and FC-NVMe runs follow, and then the same for release 3.0 at 640 ps. Last come
 the scan shift and four-state simulations of every level's netlist and the runs with planted
-faults. The latest CI run of `make ci` on the main branch, before release 3.0's steps were added,
-passed in 2084 s (about 35 minutes); the release 3.0 steps add about 12 minutes by their times
-here (runs 031, 032). The whole sign-off runs outside CI, in `make signoff`.
+faults. A local `.ci/run` on a clean clone of commit 88c18fe with an empty HOME, alone on the
+machine, passed in 3255 s (54 minutes), above the 45 minutes that CI should stay within; before
+release 3.0's steps were added, CI on main passed in 2084 s. The whole sign-off runs outside CI, in
+`make signoff`.
 Other targets:
 
 | target | builds or checks | reads | writes |
