@@ -21,6 +21,8 @@ CHAINS = 16
 REG_CHAIN = "scan_in[15]"  # the constraints time this chain on reg_clk and the others on clk
 # Pins on the notch stand 0.1 um inside it, because the router takes the notch as a wide obstruction.
 EDGE_UM = 0.12
+PLANS = ("L", "rect")  # PIN_PLAN values, L when unset
+MIDDLE_SHARE = 0.10  # clk and rst_n of the rectangle within this share of the die width of the north edge's centre
 
 results = []
 
@@ -35,12 +37,40 @@ def some(names, count=3):
     return ", ".join(names[:count]) + (f" and {len(names) - count} more" if len(names) > count else "")
 
 
-def read_settings(path):
-    settings = {}
-    for line in Path(path).read_text().splitlines():
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*(?:#.*)?$", line)
-        if match:
-            settings[match[1]] = match[2]
+def read_settings(path, settings=None, reading=()):
+    path = Path(path)
+    settings = {} if settings is None else settings
+    if path.resolve() in reading:
+        raise ReadError(f"{path} includes itself")
+    try:
+        lines = path.read_text().splitlines()
+    except OSError as error:
+        raise ReadError(f"cannot read {path}: {error.strerror}")
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+
+        assignment = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*(::?|\?|\+)?=\s*(.*?)\s*(?:#.*)?$", line)
+        if assignment:
+            name, kind, value = assignment[1], assignment[2], assignment[3]
+            if kind == "?" and name in settings:
+                continue
+            if kind == "+" and settings.get(name):
+                value = f"{settings[name]} {value}"
+            settings[name] = value
+            continue
+
+        # Included files, relative to the including file as the flow's DESIGN_CONFIG makes them
+        include = re.match(r"\s*include\s+(.*?)\s*(?:#.*)?$", line)
+        if not include:
+            raise ReadError(f"{path}:{number}: cannot read '{line.strip()}'")
+        names = include[1].replace("$(dir $(DESIGN_CONFIG))", f"{path.parent}/").split()
+        if not names or any("$" in name for name in names):
+            raise ReadError(f"{path}:{number}: cannot resolve the include '{include[1]}'")
+        for name in names:
+            if not Path(name).is_file():
+                raise ReadError(f"{path}:{number}: the included file {name} does not exist")
+            read_settings(name, settings, reading + (path.resolve(),))
     return settings
 
 
@@ -56,16 +86,19 @@ def outline_points(text):
 
 # OUTLINE
 
-def check_outline(design, settings):
+def check_outline(design, settings, plan):
     xs, ys = [x for x, _ in design.die], [y for _, y in design.die]
     west, south, east, north = min(xs), min(ys), max(xs), max(ys)
     notch = (west + (east - west) / 2, south + (north - south) / 2)
-    stated = settings.get("DIE_AREA")
-    if stated is None:
-        raise ReadError("flow/config.mk sets no DIE_AREA")
+    stated = settings["DIE_AREA"]
     same = sorted(outline_points(stated)) == sorted((round(x, 3), round(y, 3)) for x, y in design.die)
     report(same, "outline", f"die {east - west:.2f} x {north - south:.2f} um, "
            + ("as DIE_AREA states" if same else f"but DIE_AREA is {stated}"))
+    if plan == "rect":
+        rectangular = len(design.die) == 4 and len(set(xs)) == 2 and len(set(ys)) == 2
+        report(rectangular, "rectangle", "four corners, no notch" if rectangular
+               else f"the die has {len(design.die)} corners, so it is not a rectangle")
+        return (west, south, east, north), None
     corner = [(x, y) for x, y in design.die if west < x < east and south < y < north]
     if len(design.die) == 4:
         report(True, "notch", f"rectangular die, notch taken as x > {notch[0]:.2f}, y > {notch[1]:.2f}")
@@ -164,8 +197,35 @@ def check_utilization(design, masters, core, macro_boxes):
 
 # PINS
 
-def check_pins(design, bounds, notch):
+def pin_rules(plan, bounds, notch):
+    """(pattern, side, rule) for each pin group, the rule taking the pin's box and middle."""
     west, south, east, north = bounds
+    if plan == "L":
+        return [
+            ("rx_*", "west edge, lower half", lambda box, x, y: abs(box[0] - west) <= EDGE_UM and y < notch[1]),
+            ("xi_*", "west edge, upper half", lambda box, x, y: abs(box[0] - west) <= EDGE_UM and y > notch[1]),
+            ("pay_*", "south edge, west half", lambda box, x, y: abs(box[1] - south) <= EDGE_UM and x < notch[0]),
+            ("desc_*", "south edge", lambda box, x, y: abs(box[1] - south) <= EDGE_UM),
+            ("reg_*", "inner horizontal edge of the notch", lambda box, x, y: abs(box[3] - notch[1]) <= EDGE_UM and x > notch[0]),
+            ("scan_*", "north edge of the west arm", lambda box, x, y: abs(box[3] - north) <= EDGE_UM and x < notch[0]),
+        ]
+
+    # Rectangle: sides only, as the groups may move along their edge
+    centre, reach = (west + east) / 2, MIDDLE_SHARE * (east - west)
+    middle = f"north edge within {reach:.2f} um of x = {centre:.2f}"
+    return [
+        ("xi_*", "north edge", lambda box, x, y: abs(box[3] - north) <= EDGE_UM),
+        ("clk", middle, lambda box, x, y: abs(box[3] - north) <= EDGE_UM and abs(x - centre) <= reach),
+        ("rst_n", middle, lambda box, x, y: abs(box[3] - north) <= EDGE_UM and abs(x - centre) <= reach),
+        ("rx_*", "north edge", lambda box, x, y: abs(box[3] - north) <= EDGE_UM),
+        ("desc_*", "south edge", lambda box, x, y: abs(box[1] - south) <= EDGE_UM),
+        ("pay_*", "south edge", lambda box, x, y: abs(box[1] - south) <= EDGE_UM),
+        ("reg_*", "east edge", lambda box, x, y: abs(box[2] - east) <= EDGE_UM),
+        ("scan_*", "west edge", lambda box, x, y: abs(box[0] - west) <= EDGE_UM),
+    ]
+
+
+def check_pins(design, plan, rules):
     astray = []
     for name, pin in design.pins.items():
         if pin.use in ("POWER", "GROUND") or not pin.boxes:
@@ -176,14 +236,14 @@ def check_pins(design, bounds, notch):
         if not touches or not (inside_polygon(*middle, design.die) or on_outline(*middle, design.die)):
             astray.append(f"{plain(name)} at ({middle[0]:.2f}, {middle[1]:.2f})")
     report(not astray, "pins on outline", f"{len(astray)} signal pins off the die outline" + (f": {some(astray)}" if astray else ""))
-    rules = [
-        ("rx_*", "west edge, lower half", lambda box, x, y: abs(box[0] - west) <= EDGE_UM and y < notch[1]),
-        ("xi_*", "west edge, upper half", lambda box, x, y: abs(box[0] - west) <= EDGE_UM and y > notch[1]),
-        ("pay_*", "south edge, west half", lambda box, x, y: abs(box[1] - south) <= EDGE_UM and x < notch[0]),
-        ("desc_*", "south edge", lambda box, x, y: abs(box[1] - south) <= EDGE_UM),
-        ("reg_*", "inner horizontal edge of the notch", lambda box, x, y: abs(box[3] - notch[1]) <= EDGE_UM and x > notch[0]),
-        ("scan_*", "north edge of the west arm", lambda box, x, y: abs(box[3] - north) <= EDGE_UM and x < notch[0]),
-    ]
+
+    # Every port of the rectangle has its side
+    if plan == "rect":
+        signals = [plain(name) for name, pin in design.pins.items() if pin.use not in ("POWER", "GROUND")]
+        loose = [name for name in signals if not any(re.fullmatch(pattern.replace("*", ".*"), name) for pattern, _, _ in rules)]
+        report(not loose, "pin groups", f"{len(signals) - len(loose)} of {len(signals)} signal pins in a group with a side"
+               + (f", not {some(loose)}" if loose else ""))
+
     for pattern, side, rule in rules:
         names = [name for name in design.pins if re.fullmatch(pattern.replace("*", ".*"), plain(name))]
         if not names:
@@ -371,25 +431,30 @@ def check_chains(design, masters, unstitched):
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed layout and the flow settings to the floorplan and scan targets.")
     parser.add_argument("def_file", nargs="?", default="build/flow/place.def", help="placed or routed DEF")
-    parser.add_argument("--config", default="flow/config.mk", help="flow settings")
+    parser.add_argument("--config", default="flow/config.mk", help="the level's flow settings, with PIN_PLAN naming its pin plan")
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's)")
     parser.add_argument("--unstitched", action="store_true", help="the layout is from before scan stitching")
     args = parser.parse_args()
     try:
         settings = read_settings(args.config)
+        plan = settings.get("PIN_PLAN", "L")
+        if plan not in PLANS:
+            raise ReadError(f"{args.config} sets PIN_PLAN to '{plan}', which is none of {', '.join(PLANS)}")
+        for name in ("DIE_AREA", "CORE_AREA"):
+            if name not in settings:
+                raise ReadError(f"{args.config} sets no {name}")
         masters, sites = read_lef(args.lef or platform_lefs())
         design = read_def(args.def_file)
         missing = sorted({component.master for component in design.components.values()} - masters.keys())
         if missing:
             raise ReadError(f"the LEF files lack {some(missing)}")
-        if "CORE_AREA" not in settings:
-            raise ReadError(f"{args.config} sets no CORE_AREA")
         core = outline_points(settings["CORE_AREA"])
-        bounds, notch = check_outline(design, settings)
-        check_notch_empty(design, masters, sites, bounds, notch)
+        bounds, notch = check_outline(design, settings, plan)
+        if plan == "L":
+            check_notch_empty(design, masters, sites, bounds, notch)
         macro_boxes = check_macros(design, masters, settings, core)
         check_utilization(design, masters, core, macro_boxes)
-        check_pins(design, bounds, notch)
+        check_pins(design, plan, pin_rules(plan, bounds, notch))
         check_layers(design, settings)
         check_chains(design, masters, args.unstitched)
     except (ReadError, OSError, ValueError, KeyError, IndexError) as error:
