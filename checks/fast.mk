@@ -12,7 +12,7 @@ FAST_CHAINS = $(FAST_RESULTS)/scan_chains.txt
 
 # OWN CHECKS ON THE FINAL LAYOUT
 fast-checks: $(FAST_DEF) $(FAST_CHAINS)
-	$(call layout_checks,fast,$(FAST_DEF),$(FAST_CHAINS),$(FAST_FLOW),$(FAST_CHECKS_DIR))
+	$(call layout_checks,fast,$(FAST_DEF),$(FAST_CHAINS),$(FAST_FLOW),$(FAST_CHECKS_DIR),$(FAST_CONFIG))
 
 # NETLIST SIMULATIONS
 # As the respin's, with the fast level's own chain record and spare flops.
