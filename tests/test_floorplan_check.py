@@ -191,13 +191,12 @@ def test_nested_includes_and_assignment_kinds(tmp_path):
     assert read_settings(tmp_path / "three" / "config.mk") == {"A": "3", "B": "2", "C": "1", "D": "x y"}
 
 
-def test_project_levels_read_whole(monkeypatch):
+def test_release_3_0_reads_through_its_include(monkeypatch):
     monkeypatch.chdir(ROOT)
-    respin, fast, rect = (read_settings(f"{level}/config.mk") for level in ("respin", "fast", "rect"))
-    assert fast["DIE_AREA"] == respin["DIE_AREA"] and "PIN_PLAN" not in fast
-    assert rect["PIN_PLAN"] == "rect" and rect["MACRO_HALO"] == respin["MACRO_HALO"]
-    assert rect["MAX_ROUTING_LAYER"] == respin["MAX_ROUTING_LAYER"] == "M7"
-    assert rect["HOLD_SLACK_MARGIN"] == fast["HOLD_SLACK_MARGIN"]
+    respin, fast = read_settings("respin/config.mk"), read_settings("fast/config.mk")
+    assert {name: value for name, value in fast.items() if respin.get(name) != value} == {
+        "HOLD_SLACK_MARGIN": "9", "RESPIN_DIR": "$(abspath $(dir $(DESIGN_CONFIG))../respin)"}
+    assert "PIN_PLAN" not in fast and fast["MAX_ROUTING_LAYER"] == "M7"
 
 
 @pytest.mark.parametrize("text, message", [
