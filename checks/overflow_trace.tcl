@@ -1,5 +1,5 @@
 # INPUTS
-# The stage's database and constraints are copied into this session's results folder, so that
+# The stage's database and constraints are copied into this run's results folder, so that
 # load_design reads them as the global route stage did and nothing is written beside the originals.
 proc fail {words} {
   puts "FAIL overflow trace: $words"
