@@ -28,7 +28,12 @@ foreach {name master} $masters {
 }
 
 # FREE ROW PIECES
-# Placed cells (taps) and the macros with their clearance are taken out of each row.
+# Placed cells (taps) and the macros with their clearance are taken out of each row. Where macros split
+# the rows at one height, a span of another row there gave a piece past the row's end, and two clusters
+# overlapped in the rectangle. SPARE_CLIP_TO_ROW passes such spans by. Releases 2.0 and 3.0 leave it
+# unset and keep the layouts that they were released with, in which the clipped rule would move one
+# cluster by a row.
+set clip_to_row [expr {[info exists ::env(SPARE_CLIP_TO_ROW)] && $::env(SPARE_CLIP_TO_ROW)}]
 set macro_boxes {}
 set placed_by_row [dict create]
 foreach inst [$block getInsts] {
@@ -62,6 +67,9 @@ foreach row [$block getRows] {
   set x [$box xMin]
   foreach span [lsort -integer -index 0 $blocked] {
     lassign $span b0 b1
+    if {$clip_to_row && ($b1 <= [$box xMin] || $b0 >= [$box xMax])} {
+      continue
+    }
     if {$b0 - $x >= $cluster_width} {
       lappend pieces [list $x $b0 $y $site [$row getOrient] [$box xMin]]
     }
