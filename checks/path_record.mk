@@ -1,9 +1,11 @@
 # PATH RECORD
 # Endpoint slacks by unit and class and the worst path of each class, on a routed layout with its
 # parasitics: setup at SS, hold at SS and FF, in both modes. One corner per session, as the sign-off
-# times them. An empty PATH_RECORD_PERIOD leaves the constraints at their own 711 ps.
+# times them. An empty PATH_RECORD_PERIOD leaves the constraints at their own 711 ps. On a placed
+# layout PATH_RECORD_SPEF is left empty, and the wires are estimated with the kit's layer values.
 PATH_RECORD_DEF ?=
 PATH_RECORD_SPEF ?=
+PATH_RECORD_RC ?= $(KIT_DIR)/setRC.tcl
 PATH_RECORD_PERIOD ?=
 PATH_RECORD_OUT ?=
 PATH_RECORD_THREADS ?= 4
@@ -20,7 +22,7 @@ path_record_period = $(if $(PATH_RECORD_PERIOD),CORE_PERIOD=$(PATH_RECORD_PERIOD
 define path_record_session
 	env $(path_record_period) PATH_RECORD_MODE=$(1) PATH_RECORD_CORNER=$(2) PATH_RECORD_LEFS="$(PICTURE_LEFS)" \
 	  PATH_RECORD_LIBS="$(call path_record_libraries,$(2))" PATH_RECORD_DEF=$(PATH_RECORD_DEF) \
-	  PATH_RECORD_SPEF=$(PATH_RECORD_SPEF) PATH_RECORD_SDC=$(FLOW_ROOT)/constraints/$(1).sdc \
+	  PATH_RECORD_SPEF=$(PATH_RECORD_SPEF) PATH_RECORD_RC=$(PATH_RECORD_RC) PATH_RECORD_SDC=$(FLOW_ROOT)/constraints/$(1).sdc \
 	  PATH_RECORD_ENDPOINTS=$(PATH_RECORD_OUT)/$(1)_$(2)_endpoints.txt PATH_RECORD_PATHS=$(PATH_RECORD_OUT)/$(1)_$(2)_paths.txt \
 	  $(pin_cpus) $(PNR_EXE) -threads $(PATH_RECORD_THREADS) -exit $(FLOW_ROOT)/checks/path_record.tcl \
 	  < /dev/null > $(PATH_RECORD_OUT)/$(1)_$(2).log 2>&1 \
@@ -31,7 +33,8 @@ endef
 
 .PHONY: path-record
 path-record:
-	@for input in "PATH_RECORD_DEF $(PATH_RECORD_DEF)" "PATH_RECORD_SPEF $(PATH_RECORD_SPEF)" \
+	@for input in "PATH_RECORD_DEF $(PATH_RECORD_DEF)" \
+	  $(if $(PATH_RECORD_SPEF),"PATH_RECORD_SPEF $(PATH_RECORD_SPEF)","PATH_RECORD_RC $(PATH_RECORD_RC)") \
 	  $(foreach file,$(call path_record_libraries,SS) $(call path_record_libraries,FF),"Liberty $(file)"); do \
 	  set -- $$input; test -s "$$2" || { echo "FAIL path record: $$1 '$$2' is no file"; exit 1; }; \
 	done

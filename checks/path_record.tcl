@@ -21,9 +21,18 @@ if {[catch {
     read_liberty $path
   }
   read_def $::env(PATH_RECORD_DEF)
-  set ::clock_tree_built 1
-  read_sdc $::env(PATH_RECORD_SDC)
-  read_spef $::env(PATH_RECORD_SPEF)
+  if {$::env(PATH_RECORD_SPEF) ne ""} {
+    set ::clock_tree_built 1
+    read_sdc $::env(PATH_RECORD_SDC)
+    read_spef $::env(PATH_RECORD_SPEF)
+  } else {
+    # A placed layout has neither tree nor wires, so its clocks stay ideal and its wires are
+    # estimated from the placement with the extraction's layer values.
+    set ::clock_tree_built 0
+    read_sdc $::env(PATH_RECORD_SDC)
+    source $::env(PATH_RECORD_RC)
+    estimate_parasitics -placement
+  }
 } error]} {
   fail "cannot read the design: $error"
 }
@@ -90,7 +99,7 @@ proc ps {value} {
 set endpoint_file [open $::env(PATH_RECORD_ENDPOINTS) w]
 puts $endpoint_file "path record $mode $corner period $period"
 puts $endpoint_file "layout $::env(PATH_RECORD_DEF)"
-puts $endpoint_file "parasitics $::env(PATH_RECORD_SPEF)"
+puts $endpoint_file "parasitics [expr {$::env(PATH_RECORD_SPEF) ne "" ? $::env(PATH_RECORD_SPEF) : "placement_estimate"}]"
 set path_file [open $::env(PATH_RECORD_PATHS) w]
 puts $path_file "path record $mode $corner period $period"
 
