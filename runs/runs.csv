@@ -80,3 +80,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances
 032-fast-signoff-record,2e7c352,signoff,14.4,0.0,10.5,6,0,13242,81473
 033-standard-grade,2e7c352,timing,42.4,0.0,11.0,,,13242,81473
 034-release-3.0,52cd41a,signoff,14.4,0.0,10.5,6,0,13242,81473
+035-fast-overflow-traced,52cd41a,grt,,,,6,,,78645
