@@ -108,8 +108,10 @@ def read_endpoints(path, mode, corner, period):
 
 
 # PATH FILES
-PIN_LINE = re.compile(rf"^\s+(?:(\d+)\s+({NUMBER})\s+)?(?:({NUMBER})\s+)?({NUMBER})\s+({NUMBER}) ([\^v]) (\S+) \((\S+)\)$")
-EVENT_LINE = re.compile(rf"^\s+({NUMBER})\s+({NUMBER})\s+(?:[\^v] )?(\D.*)$")
+# With ideal clocks a clock pin shows its time alone.
+PIN_LINE = re.compile(rf"^\s+(?:(\d+)\s+({NUMBER})\s+)?(?:({NUMBER})\s+)?(?:({NUMBER})\s+)?({NUMBER}) ([\^v]) (\S+) \((\S+)\)$")
+# A clock edge may show its slew ahead of its delay and time.
+EVENT_LINE = re.compile(rf"^\s+(?:{NUMBER}\s+)?({NUMBER})\s+({NUMBER})\s+(?:[\^v] )?([^\s\d].*)$")
 TOTAL_LINE = re.compile(rf"^\s+({NUMBER})\s+(data arrival time|data required time)$")
 SLACK_LINE = re.compile(rf"^\s+({NUMBER})\s+slack \((MET|VIOLATED)\)$")
 HEADER_LINE = re.compile(r"^(Startpoint: \S+.*|Endpoint: \S+.*|Path Group: .+|Path Type: (max|min)|"
@@ -171,9 +173,9 @@ def read_path(path, number, lines, start, end):
         fanout, cap, slew, delay, time, edge, pin_name, cell = fields
         if fanout is not None or not stages:
             stages.append({"pin": pin_name, "cell": cell, "edge": edge, "fanout": fanout or "", "cap": cap or "",
-                           "slew": slew or "", "delay": float(delay), "wire": 0.0, "time": float(time)})
+                           "slew": slew or "", "delay": float(delay or 0), "wire": 0.0, "time": float(time)})
         else:
-            stages[-1]["wire"] += float(delay)
+            stages[-1]["wire"] += float(delay or 0)
             stages[-1]["time"] = float(time)
     if launch[-1][0] != "pin" or launch[-1][1][6] != end:
         raise ReadError(f"{path}:{number}: the path does not end at {end}")
