@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a routed result to no router violation and no negative slack, unless listed, and at the respin and fast levels to no global-route overflow."""
+"""Hold a routed result to no router violation and no negative slack, unless listed, and at the respin, fast and rect levels to no global-route overflow."""
 import argparse
 import re
 import sys
@@ -7,13 +7,14 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# Keys of signoff/pending under which an item of this check stands open, by level. The release 2.0
-# and 3.0 levels hold router violations to 0 with no excuse. Global-route overflow above 0 fails it unless it
+# Keys of signoff/pending under which an item of this check stands open, by level. The release 2.0,
+# 3.0 and 4.0 levels hold router violations to 0 with no excuse. Global-route overflow above 0 fails it unless it
 # is listed, and then it is reported open, never passed.
 KEYS = {
     "flow": {"drc": "flow_drc", "setup": "flow_setup", "hold": "flow_hold"},
     "respin": {"setup": "respin_setup", "hold": "respin_hold", "overflow": "respin_overflow"},
     "fast": {"setup": "fast_setup", "hold": "fast_hold", "overflow": "fast_overflow"},
+    "rect": {"setup": "rect_setup", "hold": "rect_hold", "overflow": "rect_overflow"},
 }
 
 
@@ -64,10 +65,10 @@ def main():
                         help="log of detailed routing, whose last count of violations is the final one")
     parser.add_argument("--timing", default="build/flow/route_timing.txt", help="timing summary of the routed database")
     parser.add_argument("--grt-log", default="build/flow/logs/asap7/caprera_lro/base/5_1_grt.log",
-                        help="log of global routing, read at the respin and fast levels")
+                        help="log of global routing, read at the respin, fast and rect levels")
     parser.add_argument("--pending", default=str(ROOT / "signoff/pending"))
     parser.add_argument("--level", choices=sorted(KEYS), default="flow",
-                        help="respin and fast also hold global-route overflow to 0, which may only stand open, and excuses no router violation")
+                        help="respin, fast and rect also hold global-route overflow to 0, which may only stand open, and excuses no router violation")
     args = parser.parse_args()
 
     results = []
@@ -76,7 +77,7 @@ def main():
     try:
         listed = pending_keys(Path(args.pending))
         count = router_violations(Path(args.drc), Path(args.log))
-        tracks = overflow(Path(args.grt_log)) if args.level in ("respin", "fast") else None
+        tracks = overflow(Path(args.grt_log)) if args.level in ("respin", "fast", "rect") else None
         slack = slacks(Path(args.timing))
     except (OSError, ValueError) as error:
         print(f"FAIL read: {error}")

@@ -262,3 +262,9 @@ def test_fast_level_lists_overflow_as_open(tmp_path):
     code, lines = flow_results(flow_files(tmp_path, overflow=3, pending="fast_overflow 3 tracks\n"), "--level", "fast")
     assert code == 0
     assert "OPEN overflow: 3 tracks of global-route overflow (listed as fast_overflow)" in lines
+
+
+def test_rect_level_fails_on_overflow_listed_for_release_3_0(tmp_path):
+    code, lines = flow_results(flow_files(tmp_path, overflow=1, pending="fast_overflow 6 tracks\n"), "--level", "rect")
+    assert code == 1
+    assert any(line.startswith("FAIL") and "overflow" in line for line in lines)
