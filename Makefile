@@ -20,6 +20,10 @@ include checks/path_record.mk
 include fast/source.mk
 include fast/layout.mk
 include checks/fast.mk
+include rect/source.mk
+include rect/layout.mk
+include checks/rect.mk
+include checks/overflow.mk
 include flow/handoff.mk
 include respin/picture.mk
 

@@ -1,7 +1,7 @@
 # FIRST GLOBAL ROUTE OVERFLOW
 # The fast level's global route runs again from its clock tree database in a folder of its own, with
 # the stage's settings and hooks, and the gcell edges over capacity are listed with the nets that
-# cross them. The fast build is only read. Run as make -f Makefile -f checks/overflow.mk fast-overflow-trace.
+# cross them. The fast build is only read. Run as make fast-overflow-trace.
 OVERFLOW_BUILD ?= $(FLOW_ROOT)/build/overflow-trace
 OVERFLOW_THREADS ?= 4
 OVERFLOW_RESULTS = $(OVERFLOW_BUILD)/orfs/results/asap7/$(DESIGN_TOP)/base

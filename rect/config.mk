@@ -1,0 +1,20 @@
+# RELEASE 4.0: the rectangular outline
+# Release 3.0's configuration at 640 ps, with the rectangle's outline, pins, macro plan and grid. Only
+# what the outline changes is set again below.
+include $(dir $(DESIGN_CONFIG))../fast/config.mk
+export RECT_DIR = $(abspath $(dir $(DESIGN_CONFIG)))
+
+# FLOORPLAN
+# The L's width, and a height of 499 rows of 0.27 um, at which the first placement with release 3.0's
+# growth to its final layout gives 63.0% utilization (run 036)
+export PIN_PLAN = rect
+export DIE_AREA = 0 0 268.92 134.73
+export CORE_AREA = 2.16 2.16 266.76 132.57
+export FOOTPRINT_TCL = $(RECT_DIR)/floorplan.tcl
+export TAPCELL_TCL = $(RECT_DIR)/tapcell.tcl
+export SPARE_CLIP_TO_ROW = 1
+# The L's partial blockage below its notch has no place here.
+export SESSION_BLOCKAGE =
+
+# PLACE
+export PRE_GLOBAL_PLACE_TCL = $(RECT_DIR)/pins.tcl

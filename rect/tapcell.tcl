@@ -1,0 +1,2 @@
+source $::env(RESPIN_DIR)/tapcell.tcl
+source $::env(RECT_DIR)/reset.tcl
