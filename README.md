@@ -120,7 +120,14 @@ the table. Runs 016 to 018 are on commit dc22b0f.
   and the lower hold padding alone (run 031), so no retimed logic and no equivalence run between
   the release 2.0 and 3.0 RTL exist.
 - At 640 ps mutant 29 (`u_session.acting[17]` stuck at 0 in `x_install`) survives the locked bench
-  as well as mutant 25; the bench cannot be changed at this release.
+  as well as mutant 25, because none of its runs closes session entry 17 by an install at that
+  period. The install-close bench (`benches/lro_install_close_tb.sv`), an extra bench of
+  `signoff/caprera_lro_fast.toml`, closes every entry by a reinstall and catches it at any core
+  period. With it the mutants check went from 28 to 29 of 30 (`--only mutants` runs into
+  `build/signoff/mutant29` and `mutant29-extra`). The sign-off counts an extra bench only outside
+  a release run, as its help and the check's note say, so a `--release` run judges the locked
+  bench alone (28 of 30, within the bar) and mutant 29 stays a survivor there. No release run was
+  made to show it, because a release run cannot be narrowed to one check.
 - Release 2.0's first global route keeps 2 tracks of overflow on two M6 gcell edges at slice 2's
   write-data pin edge (capacity 6, usage 7); the stage's later routes clear them and detailed
   routing is clean. Sixteen macro plans and settings were tried (run 026) and six more changes at
