@@ -16,5 +16,8 @@ export SPARE_CLIP_TO_ROW = 1
 # The L's partial blockage below its notch has no place here.
 export SESSION_BLOCKAGE =
 
+# West end of the desc_* pins on the south edge, in um
+export DESC_PINS_WEST = 4
+
 # PLACE
 export PRE_GLOBAL_PLACE_TCL = $(RECT_DIR)/pins.tcl

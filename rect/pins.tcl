@@ -19,7 +19,7 @@ set_io_pin_constraint -pin_names [get_ports {xi_*}] -region top:[span 4 [expr {$
 set_io_pin_constraint -pin_names [get_ports {rx_*}] -region top:[span [expr {$middle + 4}] [expr {$width - 4}]]
 
 # SOUTH EDGE
-set_io_pin_constraint -pin_names [get_ports {desc_*}] -region bottom:[span 4 [expr {$middle - 4}]]
+set_io_pin_constraint -pin_names [get_ports {desc_*}] -region bottom:[span $::env(DESC_PINS_WEST) [expr {$middle - 4}]]
 set_io_pin_constraint -pin_names [get_ports {pay_*}] -region bottom:[span [expr {$middle + 4}] [expr {$width - 4}]]
 
 # EAST AND WEST EDGES

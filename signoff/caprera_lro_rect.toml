@@ -13,6 +13,18 @@ synth = "$build/flow/synth/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 
+# INSTALL CLOSE BENCH
+# The sign-off bench closes session entry 17 by an install only where its random traffic has 18
+# sessions open as that entry's key is reinstalled, and the register accesses at 5 ns move that
+# traffic against the core cycles. At 640 ps none of its runs does it, so the install reason's bit
+# of that entry goes untested. This bench opens a session in every entry and closes each one by a
+# reinstall with TIMEOUT at 0, at any core period, and judges every descriptor and the counters.
+# The sign-off counts it for coverage and mutants, but not at a release run.
+[[extra_bench]]
+top = "lro_install_close_tb"
+files = ["build/fast/src/tb/lro_tb_pkg.sv", "benches/lro_install_close_tb.sv"]
+plusargs = ["+test=install_close"]
+
 # MODES
 # The shared constraints take this level's core period in ps, and with it the port budgets as shares of
 # the period and the crossings' bound.
