@@ -85,9 +85,9 @@ nvme-checks: $(NVME_BUILD)/final.def
 
 # WHOLE SIGN-OFF
 # Every database from the committed files: the flow's layout, the kit-update ECO on it, the release
-# 1.1 ECO on that, the release 2.0 respin and the release 3.0 layout at 640 ps. The own checks, the
-# netlist simulations of every level and the FC-NVMe runs (which must fail on release 1.0 and pass on
-# the release 1.1, 2.0 and 3.0 netlists) run first, and one that fails fails make at the end, after
+# 1.1 ECO on that, the release 2.0 respin, the release 3.0 layout at 640 ps and release 4.0 in the
+# rectangle. The own checks, the netlist simulations of every level and the FC-NVMe runs (which must
+# fail on release 1.0 and pass on the release 1.1, 2.0, 3.0 and 4.0 netlists) run first, and one that fails fails make at the end, after
 # the sign-off. The levels are signed off side by side, each with its own log, and make fails if any
 # of them fails. One level's run at four threads peaks at about 11 GB, so three run at once and the
 # others take the first free place. SIGNOFF_ARGS passes --record or --release.
@@ -95,19 +95,20 @@ SIGNOFF_ECO_CONFIG := signoff/caprera_lro_eco.toml
 SIGNOFF_NVME_CONFIG := signoff/caprera_lro_nvme.toml
 SIGNOFF_RESPIN_CONFIG := signoff/caprera_lro_respin.toml
 SIGNOFF_FAST_CONFIG := signoff/caprera_lro_fast.toml
-SIGNOFF_LEVELS = $(SIGNOFF_FAST_CONFIG) $(SIGNOFF_CONFIG) $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_NVME_CONFIG) $(SIGNOFF_RESPIN_CONFIG)
+SIGNOFF_RECT_CONFIG := signoff/caprera_lro_rect.toml
+SIGNOFF_LEVELS = $(SIGNOFF_FAST_CONFIG) $(SIGNOFF_RECT_CONFIG) $(SIGNOFF_CONFIG) $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_NVME_CONFIG) $(SIGNOFF_RESPIN_CONFIG)
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_LEVEL_CORES ?= 4
 SIGNOFF_LOGS = $(FLOW_ROOT)/build/signoff-logs
 SIGNOFF_ARGS ?=
 
-signoff: final eco nvme respin fast
+signoff: final eco nvme respin fast rect
 	status=0; \
-	for check in checks eco-checks nvme-checks respin-checks fast-checks; do \
+	for check in checks eco-checks nvme-checks respin-checks fast-checks rect-checks; do \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: $$check failed"; }; \
 	done; \
 	$(MAKE) --no-print-directory netlist-sims || status=1; \
-	$(MAKE) --no-print-directory nvme-directed nvme-tests-on-1.0 respin-directed fast-directed || status=1; \
+	$(MAKE) --no-print-directory nvme-directed nvme-tests-on-1.0 respin-directed fast-directed rect-directed || status=1; \
 	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); \
 	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_PARALLEL) -I {} sh -c \
 	  'signoff run {} -j $(SIGNOFF_LEVEL_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$(basename {} .toml).log 2>&1' \
