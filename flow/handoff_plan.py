@@ -162,7 +162,16 @@ def check_pins(macro, plan, box):
             report(False, f"pins {pattern}", f"the abstract has no pin of the group on the {side}")
             continue
         report(not wrong, f"pins {pattern}", f"{len(names) - len(wrong)} of {len(names)} on the {side}"
-               + (f", not {some(wrong)}" if wrong else ""))
+               + (f", not {some(wrong)}" if wrong else f", {span(macro, names, side)}"))
+
+
+def span(macro, names, side):
+    """Where a group's pin centres lie along its edge."""
+    axis = 0 if side.startswith(("north", "south")) else 1
+    places = [(shape[2][axis] + shape[2][axis + 2]) / 2 for name in names for shape in macro["pins"][name]["ports"]]
+    low, high = min(places), max(places)
+    letter = "xy"[axis]
+    return f"at {letter} = {number(low)} um" if high - low < 0.0005 else f"{letter} {number(low)} to {number(high)} um"
 
 
 def main():

@@ -74,7 +74,8 @@ def test_rectangle_passes_against_the_l(tmp_path):
     result = run(tmp_path, abstract(), reference=L_ABSTRACT)
     assert result.returncode == 0, result.stdout
     assert "PASS outline: SIZE 10 BY 8 at the origin, the rectangle of DIE_AREA 0 0 10 8" in result.stdout
-    assert "PASS pins clk: 1 of 1 on the north edge within 1.00 um of x = 5.00" in result.stdout
+    assert "PASS pins clk: 1 of 1 on the north edge within 1.00 um of x = 5.00, at x = 5 um" in result.stdout
+    assert "PASS pins reg_*: 2 of 2 on the east edge, y 4 to 5 um" in result.stdout
     assert "PLAN PASS: 14 of 14 items passed" in result.stdout
 
 
