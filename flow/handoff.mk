@@ -148,9 +148,12 @@ define handoff_database
 HANDOFF_$(1) = $(HANDOFF_DIR)/$(1)/$(DESIGN_TOP)
 HANDOFF_VIEWS_$(1) = $$(addprefix $$(HANDOFF_$(1)),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
 
+# The check's lines are kept in work/check.txt, and the plan check's in work/plan.txt.
 handoff-$(1): $$(HANDOFF_VIEWS_$(1)) $(if $(HANDOFF_PLAN_$(1)),$(HANDOFF_PORTS))
-	$$(PYTHON) $(FLOW_DIR)/handoff_check.py $(HANDOFF_DIR)/$(1) --top $(DESIGN_TOP) --def $(HANDOFF_DEF_$(1)) $(if $(HANDOFF_PERIOD_$(1)),--core-period $(HANDOFF_PERIOD_$(1)))
-	$(if $(HANDOFF_PLAN_$(1)),$$(PYTHON) $(FLOW_DIR)/handoff_plan.py $$(HANDOFF_$(1)).lef --ports-like $(HANDOFF_PORTS) --config $(HANDOFF_PLAN_$(1)))
+	set -o pipefail; $$(PYTHON) $(FLOW_DIR)/handoff_check.py $(HANDOFF_DIR)/$(1) --top $(DESIGN_TOP) --def $(HANDOFF_DEF_$(1)) \
+	  $(if $(HANDOFF_PERIOD_$(1)),--core-period $(HANDOFF_PERIOD_$(1))) | tee $(HANDOFF_DIR)/$(1)/work/check.txt
+	$(if $(HANDOFF_PLAN_$(1)),set -o pipefail; $$(PYTHON) $(FLOW_DIR)/handoff_plan.py $$(HANDOFF_$(1)).lef --ports-like $(HANDOFF_PORTS) \
+	  --config $(HANDOFF_PLAN_$(1)) | tee $(HANDOFF_DIR)/$(1)/work/plan.txt)
 
 $$(HANDOFF_$(1)).gds: $(HANDOFF_GDS_$(1)) $(HANDOFF_SOURCE_$(1))
 	mkdir -p $$(@D)
