@@ -80,7 +80,7 @@ asynchronous flops of the reset synchronizers are not on a chain.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of five databases, each in its own folder:
+``make handoff`` builds the views of six databases, each in its own folder:
 
 - ``build/handoff/base``: the signed-off layout of the flow, timed and extracted with the
   installed kit.
@@ -92,6 +92,8 @@ Hand-off views
 - ``build/handoff/respin``: the release 2.0 layout, timed and extracted with the updated kit.
 - ``build/handoff/fast``: the release 3.0 layout, timed and extracted with the updated kit at a
   core period of 640 ps.
+- ``build/handoff/rect``: the release 4.0 layout in its rectangle, timed and extracted as the
+  release 3.0 layout.
 
 Each holds GDS, a LEF abstract, Liberty timing views at the slow and the fast corner (each corner
 written in a session of its own, from the SDC without its driving cell), the final netlist, SPEF
@@ -440,3 +442,113 @@ five databases passed its 21 items and the fast abstract equalled the base's (26
 1,613 pins with 1,709 shapes, 40 obstructions on 20 layers). ``ID`` reads the same in every
 release, so the chip team must record which database a part was built from:
 ``build/handoff/respin`` is release 2.0 and ``build/handoff/fast`` release 3.0.
+
+Release 4.0
+-----------
+
+Release 4.0 is release 3.0 laid out again in a plain rectangle, for the adapter's next die, where
+the block sits between the MAC above it and host write below it (the design plan, section Release
+4.0: a derivative in a rectangular outline). It is built by ``make rect`` into ``build/rect`` from
+release 3.0's sources, byte for byte, at the core period of 640 ps.
+
+What stays as release 3.0 has it:
+
+- The function, cycle for cycle, with the same latencies and rates. The interface specification
+  gives no new rule.
+- The ports: 32 signal ports with the same names, directions and bus widths (1,611 signal pins),
+  and the supplies VDD and VSS.
+- The core period of 640 ps, the register port at 200 MHz and the crossings between ``clk`` and
+  ``reg_clk`` bounded to 640 ps.
+- The budgets outside the block: 289 ps for ``rx_*``, 352 ps for ``xi_*``, 257 ps for ``pay_*``,
+  320 ps for ``desc_*`` and 2.0 ns each way for ``reg_*``, counted from the mean clock arrival at
+  the registers as before.
+
+What changes for the chip team is the outline, the pins and their order, the abstract and every
+timing view.
+
+Outline and pins of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is a rectangle of 268.92 x 134.73 um (36,232 um2), the L's width and a height of 499 rows
+of 0.27 um (run 036). The die in the DEF and LEF is that rectangle, with no notch, and rows start
+2.16 um inside it. Each port group keeps to one edge, and the edges are the contract. The order of
+the groups along an edge is the layout's and may move in a later layout.
+
+We read the spans below from ``build/handoff/rect/work/plan.txt``, which ``make handoff-rect``
+writes from the abstract of the layout in ``build/rect``, and they equal the pins of
+``build/rect/final.def``. They are the centres of the outermost pins of each group along its edge.
+
+**These spans are those of the layout whose closing ECO wrote** ``build/rect/final.def`` **at 04:32
+on 24 December 2026, the level's first closed layout, before its run record. A later layout must
+fill them again from that file.**
+
+=========================================  =====  ========================
+group                                      edge   pin centres (um)
+=========================================  =====  ========================
+``xi_*``                                   north  x 21.26 to 108.56
+``clk``                                    north  x = 133.45
+``rst_n``                                  north  x = 135.47
+``rx_*``                                   north  x 138.51 to 264.85
+``desc_*``                                 south  x 12.88 to 38.12
+``pay_*``                                  south  x 138.51 to 260.17
+``reg_*``, ``reg_clk``, ``reg_rst_n``      east   y 4.04 to 130.70
+``scan_*``                                 west   y 4.04 to 42.64
+=========================================  =====  ========================
+
+``clk`` and ``rst_n`` must stand within 26.89 um (10% of the die width) of the middle of the north
+edge at x = 134.46 um, so that the clock root and the reset tree start near the core centre. The pins on the north and
+south edges are on M5 and M7, those on the east and west edges on M4 and M6, and the supply pins on
+M9.
+
+Views of release 4.0
+~~~~~~~~~~~~~~~~~~~~
+
+The abstract is new. Its outline and pins are the rectangle's, so ``make handoff`` does not compare
+it with release 1.0's as it does for the earlier levels. ``make handoff-rect`` holds it instead to
+the port list of release 3.0's abstract (names, directions and bus widths), every pin group to its
+edge in the table above, and its outline to the rectangle of the level's ``DIE_AREA``, with at least
+one obstruction layer covering all of it. Its obstructions cover the whole rectangle on M1 to M9
+and the six threshold-voltage layers. Release 3.0's abstract also blocked ``nwell``, ``pwell``,
+``Gate``, ``Active`` and ``Pad``, because the L's notch carried an obstruction on every layer of
+the kit, and those layers are not in the rectangle's abstract.
+
+The Liberty views and SPEF are written anew from the new layout. The port arcs and the clock
+latency move with the new clock tree and wires, so release 3.0's views must not be used for release
+4.0. The budgets stay and the views are new. The netlist and GDS are new as well, and the SDC of
+each mode gives ``clk`` at 640 ps with the budgets above, resolved on the new clock tree.
+
+On the layout named above, ``make handoff-rect FLOW_CPUS=12-14 HANDOFF_THREADS=3`` passed its 21
+items and the plan check its 14 (``build/handoff/rect/work/check.txt`` and ``plan.txt``). Some of
+the lines:
+
+.. code-block:: text
+
+   PASS lef pins: 1611 signal pins and VDD, VSS, as the netlist
+   PASS sdc caprera_lro_func.sdc: func mode, clocks clk, reg_clk, scan_en and scan_mode at 0, core period 640 ps in 3 delay bounds
+   HANDOFF PASS: 21 of 21 items passed
+   PASS ports: 1613 pins in 34 ports, the names of fast/caprera_lro.lef
+   PASS outline: SIZE 268.92 BY 134.73 at the origin, the rectangle of DIE_AREA 0 0 268.92 134.73
+   PASS pins clk: 1 of 1 on the north edge within 26.89 um of x = 134.46, at x = 133.452 um
+   PLAN PASS: 14 of 14 items passed
+
+The run took release 3.0's abstract as it stood in ``build/handoff/fast`` (make's ``-o``), because
+the checkout's newer file times would otherwise have run release 3.0's closing ECO again. Checked
+against the rectangle's plan, that abstract fails 8 of the 14 items (the outline, its cover and the
+``xi_*``, ``clk``, ``rst_n``, ``rx_*``, ``reg_*`` and ``scan_*`` edges).
+
+=====================================  ======================  ======================
+abstract                               release 3.0             release 4.0
+=====================================  ======================  ======================
+size (um)                              268.92 x 179.28         268.92 x 134.73
+pins                                   1,613                   1,613
+pin shapes                             1,709                   1,709
+obstructions                           40 on 20 layers         15 on 15 layers
+=====================================  ======================  ======================
+
+Not yet given here are release 4.0's sign-off figures (slack, power and IR drop), its test figures
+and its release commit. The whole ``make handoff`` with all six databases was not run for these
+notes.
+
+**For release 4.0, take the views in** ``build/handoff/rect``. ``ID`` reads the same in every
+release, so the chip team must record which database a part was built from: ``build/handoff/fast``
+is release 3.0 and ``build/handoff/rect`` release 4.0.
