@@ -13,7 +13,8 @@ export CORE_AREA = 2.16 2.16 266.76 132.57
 export FOOTPRINT_TCL = $(RECT_DIR)/floorplan.tcl
 export TAPCELL_TCL = $(RECT_DIR)/tapcell.tcl
 export SPARE_CLIP_TO_ROW = 1
-# The L's partial blockage below its notch has no place here.
+# Neither the L's partial blockage below its notch nor one under the lookup group is set: the second
+# left the first global route's overflow within its run-to-run spread (run 037).
 export SESSION_BLOCKAGE =
 
 # West end of the desc_* pins on the south edge, in um
@@ -21,3 +22,9 @@ export DESC_PINS_WEST = 4
 
 # PLACE
 export PRE_GLOBAL_PLACE_TCL = $(RECT_DIR)/pins.tcl
+
+# CLOCK TREE
+# Repair aims 10 ps above zero, where release 3.0 aimed at 5. With 5, the routed layout kept
+# +5.3 ps and the closing ECO, which reads about 5 ps worse than the sign-off, could not lift it
+# (run 037).
+export SETUP_SLACK_MARGIN = 10
