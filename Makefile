@@ -73,11 +73,6 @@ checks: $(FLOW_BUILD)/final.def
 eco-checks: $(ECO_BUILD)/final.def
 	$(PYTHON) checks/eco_check.py $(ECO_BUILD)/final.def --start $(ECO_START)/6_final.def --banned $(KIT_DIR)/dont_use.txt
 
-# CONTINUOUS INTEGRATION
-ci: pytest quick quick-nvme quick-respin quick-fast fourstate final early checks scan-check equivalence eco eco-checks \
-  kit-measure nvme nvme-checks nvme-equivalence nvme-directed nvme-tests-on-1.0 respin respin-checks respin-directed \
-  fast fast-checks fast-directed netlist-sims netlist-sims-faults
-
 # OWN CHECKS ON THE RELEASE 1.1 ECO
 # The kit-update ECO's checks hold too, and no cell may differ from its layout.
 nvme-checks: $(NVME_BUILD)/final.def
@@ -116,4 +111,95 @@ signoff: final eco nvme respin fast rect
 	for config in $(SIGNOFF_LEVELS); do \
 	  echo "== $$config"; tail -3 $(SIGNOFF_LOGS)/$$(basename $$config .toml).log; \
 	done; \
+	exit $$status
+
+# CONTINUOUS INTEGRATION
+# The checks run in lanes side by side. A lane is a make of its own that runs its targets in order
+# with -k, so that one failed check does not hide the next, and logs to build/ci-logs/LANE.log. A
+# lane starts when the lanes whose results it reads have passed. The function checks take more than
+# half of the CPU time, so their five sign-off runs share all the cores that CI may use (nproc, so a
+# taskset limit counts), and the layout lanes run the router at its 4 threads beside them, which the
+# flows fill only in placement, the clock tree and routing. make fails at the end if any lane failed.
+CI_CORES ?= $(shell nproc)
+CI_LOGS = $(FLOW_ROOT)/build/ci-logs
+CI_QUICK = quick quick-nvme quick-respin quick-fast quick-rect
+CI_SIGNOFF_CORES = $(shell cores=$$(( $(CI_CORES) / $(words $(CI_QUICK)) )); echo $$(( cores > 0 ? cores : 1 )))
+
+# LANES
+# The checks of each layout run in a lane after it, so that they read the files of its closing ECO.
+CI_LANE_sources = kit nvme-src respin-src fast-src rect-src
+CI_LANE_tests = pytest fourstate
+CI_LANE_flow = final
+CI_LANE_flow-checks = early checks scan-check equivalence netlist-sims-flow netlist-sims-faults
+CI_LANE_eco = eco eco-checks kit-measure netlist-sims-eco nvme nvme-checks nvme-equivalence nvme-directed \
+  nvme-tests-on-1.0 netlist-sims-nvme
+CI_LANE_respin = respin
+CI_LANE_respin-checks = respin-checks respin-directed netlist-sims-respin
+CI_LANE_fast = fast
+CI_LANE_fast-checks = fast-checks fast-directed netlist-sims-fast
+CI_LANE_rect = rect
+CI_LANE_rect-checks = rect-checks rect-directed netlist-sims-rect
+$(foreach run,$(CI_QUICK),$(eval CI_LANE_$(run) = $(run)))
+CI_LANES = flow tests quick sources $(filter-out quick,$(CI_QUICK)) rect flow-checks eco respin respin-checks fast \
+  fast-checks rect-checks
+
+# ORDER
+$(addprefix ci-lane-,$(filter-out flow tests quick sources,$(CI_LANES))): ci-lane-sources
+ci-lane-flow-checks ci-lane-eco ci-lane-respin: ci-lane-flow
+ci-lane-respin-checks ci-lane-fast: ci-lane-respin
+ci-lane-fast-checks: ci-lane-fast
+ci-lane-rect-checks: ci-lane-rect
+
+# THREADS AND INPUTS
+# The lanes after the flow's take its layout as built (-o). Their makes start together, and each
+# would otherwise check the flow's stage keys, whose check rewrites the key files.
+CI_FLOW_BUILT = -o $(FLOW_BUILD)/final.def -o $(FLOW_BUILD)/place.def
+CI_ARGS_flow-checks = $(CI_FLOW_BUILT) SIGNOFF_CORES=4
+CI_ARGS_eco = $(CI_FLOW_BUILT)
+CI_ARGS_respin = $(CI_FLOW_BUILT)
+$(foreach run,$(CI_QUICK),$(eval CI_ARGS_$(run) = SIGNOFF_CORES=$$(CI_SIGNOFF_CORES)))
+
+# A level whose netlist simulations no lane names fails.
+CI_SIMS = $(addprefix netlist-sims-,$(shell sed -n 's/.*call netlist_level,\([a-z0-9]*\),.*/\1/p' $(MAKEFILE_LIST)))
+CI_MISSING = $(filter-out $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane))),$(CI_SIMS))
+
+# One lane, with its result and its wall and CPU seconds in LANE.status
+ci-lane-%:
+	@TIMEFORMAT='%0R %0U %0S'; result=FAIL; \
+	if [ -z "$(strip $(CI_LANE_$*))" ]; then \
+	  echo "ci: lane $* names no target" > $(CI_LOGS)/$*.log; echo "0 0 0" > $(CI_LOGS)/$*.time; \
+	else \
+	  { time $(MAKE) --no-print-directory -k -j1 $(CI_ARGS_$*) $(CI_LANE_$*) > $(CI_LOGS)/$*.log 2>&1; } \
+	    2> $(CI_LOGS)/$*.time && result=PASS; \
+	fi; \
+	read wall user system < $(CI_LOGS)/$*.time; \
+	echo "$$result $$wall $$(( user + system ))" > $(CI_LOGS)/$*.status; \
+	echo "ci: lane $* $$result in $$wall s"; \
+	test $$result = PASS
+
+# A failed lane shows the targets that failed and the lines ahead of its first error, which -k can
+# leave far from the end of the log.
+ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@test -z "$(CI_MISSING)" || { echo "ci: $(CI_MISSING) in no lane"; exit 1; }
+	@echo "ci: $(words $(CI_LANES)) lanes on $(CI_CORES) cores, sign-off runs at $(CI_SIGNOFF_CORES) threads, logs in $(CI_LOGS)"
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_LANES)) $(addprefix ci-lane-,$(CI_LANES)) || status=1; \
+	printf '%-14s %-8s %7s %7s\n' lane result "wall s" "CPU s"; \
+	for lane in $(CI_LANES); do \
+	  if [ -f $(CI_LOGS)/$$lane.status ]; then read result wall cpu < $(CI_LOGS)/$$lane.status; \
+	  else result="NOT RUN"; wall=-; cpu=-; fi; \
+	  [ "$$result" = PASS ] || status=1; \
+	  printf '%-14s %-8s %7s %7s\n' $$lane "$$result" $$wall $$cpu; \
+	done; \
+	for lane in $(CI_LANES); do \
+	  log=$(CI_LOGS)/$$lane.log; \
+	  grep -qs '^FAIL' $(CI_LOGS)/$$lane.status || continue; \
+	  failed=$$(sed -n "s/^make\[$$(( $(MAKELEVEL) + 2 ))\]: \*\*\* \[[^]]*: \([^]]*\)\] Error.*/\1/p" $$log | xargs); \
+	  echo "== lane $$lane failed$${failed:+ in $$failed}, from $$log:"; \
+	  if grep -qE '^make\[[0-9]+\]: \*\*\* ' $$log; then grep -B 25 -m 1 -E '^make\[[0-9]+\]: \*\*\* ' $$log; \
+	  else tail -25 $$log; fi; \
+	done; \
+	result=PASS; [ $$status -eq 0 ] || result=FAIL; \
+	echo "ci: $$result in $$(( $$(date +%s) - start )) s on $(CI_CORES) cores"; \
 	exit $$status
