@@ -314,3 +314,76 @@ Where the findings stand on the layout of run 031 and its sign-off record, run 0
   against the estimate of about 135.8 mW for release 2.0's layout and the goal of 140 mW.
 - DR-17. The sign-off gives setup +14.4 ps and hold +10.5 ps, both above 7 ps at every mode and
   corner.
+
+Release 4.0
+-----------
+
+Release 4.0 lays release 3.0's function and speed grade out in a rectangle 268.92 um wide between
+the MAC above it and host write below it. Its sources, testbench, constraints, port budgets, cycle
+counts and goals are release 3.0's, and its outline, pins, macro plan, power grid, bumps, abstract
+and timing views are new. The findings below were raised against the plan and the locked limits of
+the level before its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-18
+     - A first outline of 268.92 x 133.38 um took the L's deduction for macros and halos
+       (13,174 um2). In the rectangle the lookup group touches two core edges where it touched
+       three, so its halos cost about 160 um2 more whole in a corner and about 330 um2 split, and
+       the outline would read 63.6% to 64.2% before any repair buffer.
+     - serious
+     - The width stays 268.92 um and the height is taken from the first placement in whole rows
+       nearest 63%, inside 133.11 to 135.27 um.
+     - the floorplan check on the first placement and on the final layout, the outline goals at
+       sign-off, run 036
+   * - DR-19
+     - Tags against one side and states against the other put the state channels 178 to 221 um
+       from the tag channel, about 70 to 100 ps more wire on the cycle-5 compare and select, with
+       the RTL frozen. Four state SRAMs in a column also need 336 um of a 129 um core.
+     - serious
+     - The lookup group stays whole as in release 3.0, against the north and west core edges,
+       with ``xi_*`` over it. Payload runs down the east half and control down the west.
+     - the first placement's path record (run 036) and the setup goal at sign-off
+   * - DR-20
+     - The own checks passed release 2.0's configuration to the floorplan check, which would have
+       measured the rectangle against the L's outline, looked for a notch and held its pins to the
+       L's sides.
+     - serious
+     - The check reads each level's configuration with its includes, outline and pin plan
+       (``PIN_PLAN``), keeps the L's rules at the five earlier levels, and fails the L's layout
+       against the rectangle's settings.
+     - ``make rect-checks``, ``tests/test_floorplan_check.py`` and the failing run in
+       ``checks/README.rst``
+   * - DR-21
+     - With ``clk`` and ``rst_n`` at the split between ``rx_*`` and ``xi_*`` the farthest flop is
+       about 345 um away, at mid-edge about 263 um, against 221 um in the L, and the shift mode's
+       reset path kept only +69.3 ps in release 3.0.
+     - moderate
+     - Both pins stand at the middle of the north edge and the reset tree starts near the core
+       centre.
+     - the shift mode's setup at sign-off
+   * - DR-22
+     - With only the area locked, any rectangle of that area would pass, and the frozen table
+       keeps only the ports.
+     - moderate
+     - Width and height are locked as goals beside the area.
+     - the level's goals ``width_um``, ``height_um`` and ``die_area_um2``
+   * - DR-23
+     - The plan called the ports' timing views release 3.0's, but the Liberty and SPEF of the
+       hand-off are written from the new layout, so port arcs and clock latency move.
+     - moderate
+     - The budgets stay, and the integration notes hand over new views with the new abstract.
+     - ``make handoff`` at the rectangle's database
+   * - DR-24
+     - CI ran its steps one after another and took about 54 minutes with five levels, and a sixth
+       level's flow adds about 20.
+     - moderate
+     - The levels' flows and checks run side by side within the cores.
+     - a timed CI run from a clean clone with an empty HOME, in the README
