@@ -478,18 +478,18 @@ We read the spans below from ``build/handoff/rect/work/plan.txt``, which ``make 
 writes from the abstract of the layout in ``build/rect``, and they equal the pins of
 ``build/rect/final.def``. They are the centres of the outermost pins of each group along its edge.
 
-**These spans are those of the layout whose closing ECO wrote** ``build/rect/final.def`` **at 04:32
-on 24 December 2026, the level's first closed layout, before its run record. A later layout must
-fill them again from that file.**
+**These spans are those of the layout whose closing ECO wrote** ``build/rect/final.def`` **at 05:48
+on 24 December 2026, before the level has a run record. A later layout must fill them again from
+that file.**
 
 =========================================  =====  ========================
 group                                      edge   pin centres (um)
 =========================================  =====  ========================
-``xi_*``                                   north  x 21.26 to 108.56
+``xi_*``                                   north  x 21.26 to 108.49
 ``clk``                                    north  x = 133.45
 ``rst_n``                                  north  x = 135.47
 ``rx_*``                                   north  x 138.51 to 264.85
-``desc_*``                                 south  x 12.88 to 38.12
+``desc_*``                                 south  x 12.78 to 40.85
 ``pay_*``                                  south  x 138.51 to 260.17
 ``reg_*``, ``reg_clk``, ``reg_rst_n``      east   y 4.04 to 130.70
 ``scan_*``                                 west   y 4.04 to 42.64
