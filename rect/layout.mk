@@ -20,12 +20,14 @@ $(addprefix rect-,$(RECT_STAGES)): rect-%: kit rect-src
 # CLOSING ECO
 # The last misses are repaired on the routed database by the kit-update ECO's script, and only the
 # nets that it touches are routed again. Its own timing reads the worst setup 5.2 ps and the shift
-# mode's worst hold at FF 4.1 ps below the sign-off's on the same layout (run 038), so its margins
-# are the goal of 7 ps with 2 ps of room, less those offsets. With 9 ps of hold margin it put in
-# 1,649 hold buffers against a miss that the sign-off does not see.
+# mode's worst hold at FF 4.1 ps below the sign-off's on the same layout (run 038), so the setup
+# margin is the goal of 7 ps with 2 ps of room, less that offset. Hold needs no repair there: the
+# sign-off reads +10.3 ps. With any hold margin at or above 0 the repair also pads endpoints that it
+# judges narrow, 1,649 buffers at 9 ps and 1,770 at 5 ps, which took utilization to 63.9%. Just
+# below 0 it repairs real misses only.
 RECT_ECO = $(RECT_BUILD)/eco
 RECT_ECO_SETUP_MARGIN ?= 4
-RECT_ECO_HOLD_MARGIN ?= 5
+RECT_ECO_HOLD_MARGIN ?= -0.1
 rect_eco_env = env CORE_PERIOD=$(RECT_PERIOD) ECO_THREADS=$(ECO_THREADS) ECO_KIT=$(KIT_DIR) ECO_START=$(RECT_RESULTS) \
   ECO_OUT=$(RECT_ECO) PLATFORM_DIR=$(PLATFORM_DIR) ECO_MACROS="$(MACRO_NAMES)" ECO_MODES="$(ECO_MODES)" \
   ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
