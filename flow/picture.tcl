@@ -80,19 +80,36 @@ proc draw_picture {} {
   label_box [group_box fakeregfile_64x64] "payload delay slices"
   label_box [group_box fakeregfile_128x64] "reorder"
 
-  set die [[ord::get_db_block] getDieArea]
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
   set east [ord::dbu_to_microns [$die xMax]]
   set north [ord::dbu_to_microns [$die yMax]]
-  gui::add_label [expr {$east * 0.75}] [expr {$north * 0.75}] "notch (PCIe DMA)" center white 16
-  gui::add_label [expr {$east * 0.25}] [expr {$north * 0.56}] "west arm" center yellow 16
-  gui::add_label [expr {$east * 0.75}] [expr {$north * 0.44}] "south arm" center yellow 16
+  set corners [llength [[$block getDieAreaPolygon] getPoints]]
 
+  # L OUTLINE
   # Each name stands a few microns inside the die from its pins, or in the notch for reg_*.
-  foreach {pattern text dx dy anchor} {rx_* "rx_*" 4 0 {left center} xi_* "xi_*" 4 0 {left center}
-                                        pay_* "pay_*" 0 4 {bottom center} desc_* "desc_*" 0 4 {bottom center}
-                                        reg_* "reg_*" 0 3 {bottom center} scan_* "scan_*" 0 -4 {top center}} {
+  if {$corners > 4} {
+    gui::add_label [expr {$east * 0.75}] [expr {$north * 0.75}] "notch (PCIe DMA)" center white 16
+    gui::add_label [expr {$east * 0.25}] [expr {$north * 0.56}] "west arm" center yellow 16
+    gui::add_label [expr {$east * 0.75}] [expr {$north * 0.44}] "south arm" center yellow 16
+    foreach {pattern text dx dy anchor} {rx_* "rx_*" 4 0 {left center} xi_* "xi_*" 4 0 {left center}
+                                          pay_* "pay_*" 0 4 {bottom center} desc_* "desc_*" 0 4 {bottom center}
+                                          reg_* "reg_*" 0 3 {bottom center} scan_* "scan_*" 0 -4 {top center}} {
+      lassign [pin_middle $pattern] x y
+      gui::add_label [expr {$x + $dx}] [expr {$y + $dy}] $text $anchor cyan 18
+    }
+    save_image -resolution $::picture_resolution $::env(PICTURE_PNG)
+    return
+  }
+
+  # RECTANGLE
+  # Each name stands a few microns inside the die from the edge that its pins are on.
+  foreach pattern {rx_* xi_* pay_* desc_* reg_* scan_* clk} {
     lassign [pin_middle $pattern] x y
-    gui::add_label [expr {$x + $dx}] [expr {$y + $dy}] $text $anchor cyan 18
+    set edges [list [list $x 4 0 {left center}] [list [expr {$east - $x}] -4 0 {right center}] \
+      [list $y 0 4 {bottom center}] [list [expr {$north - $y}] 0 -4 {top center}]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] - dx dy anchor
+    gui::add_label [expr {$x + $dx}] [expr {$y + $dy}] $pattern $anchor cyan 18
   }
   save_image -resolution $::picture_resolution $::env(PICTURE_PNG)
 }
