@@ -223,11 +223,16 @@ Other targets:
 | `make quick-fast` | the sign-off command's lock, design, bench, coverage and mutants checks on the release 3.0 design at 640 ps | `signoff/caprera_lro_fast.toml`, `build/fast/src` and `build/kit` | `build/signoff/quick-fast` |
 | `make fast-checks` | the own checks of release 3.0, as `respin-checks` at the fast level (overflow open while `fast_overflow` lists it). It prints FAST CHECKS PASS or FAIL | `build/fast/final.def`, or the fast flow's until the closing ECO has run, and the fast flow's reports and chain record | `build/checks-fast/spares.txt` |
 | `make fast-directed`, `netlist-sims-fast`, `fast-macro-skew` | as the respin's targets, on release 3.0's RTL, netlist and layout at 640 ps | `build/fast/src` and the fast level's netlist, DEF, SPEF and chain record | `build/sims/fast-directed`, `build/sims/fast`, `build/checks-fast/skew` |
-| `make path-record` | endpoint slacks by slack bin, unit and path class, with the worst path of each class, in both modes at SS (setup and hold) and FF (hold), one corner a session. `PATH_RECORD_PERIOD` gives the core period in ps (empty for 711 ps) | `PATH_RECORD_DEF` and `PATH_RECORD_SPEF` | `PATH_RECORD_OUT`, with `summary.txt` (runs 030, 033) |
+| `make rect` | the release 4.0 layout in the rectangle of 268.92 x 134.73 um at 640 ps. The flow's stages run with `rect/config.mk`, which takes release 3.0's configuration and sets the outline, the pin plan by edge (`rect/pins.tcl`), the macro plan (`rect/macros.tcl`: release 3.0's lookup group, the slices on the south edge in the east half, the reorder pair in the south-west), the core reset fixed at the middle of the core (`rect/reset.tcl`) and a setup margin of 10 ps. The closing ECO then repairs with the margins of run 038, the sign-off DEF is written and the GDS is merged | release 3.0's sources in `build/fast/src`, `rect/`, `fast/`, `respin/` and `build/kit` | `build/rect/flow`, `build/rect/eco`, and `final.def`, `final.v`, `final.spef` and `final.gds` in `build/rect` |
+| `make rect-synth` to `rect-final`, `rect-flow-picture` | one stage of the release 4.0 flow; `RECT_BUILD` and any setting on the command line make a trial in a folder of its own (runs 036, 037) | as `make rect` | `build/rect/flow` |
+| `make quick-rect`, `rect-checks`, `rect-directed`, `netlist-sims-rect`, `rect-macro-skew` | as release 3.0's targets, on release 4.0's layout. The floorplan check reads `rect/config.mk`, whose `PIN_PLAN = rect` gives the rectangle's rules: no notch, `xi_*`, `clk`, `rst_n` and `rx_*` on the north edge (`clk` and `rst_n` within 10% of the width of its middle), `desc_*` and `pay_*` south, `reg_*` east, `scan_*` west. Overflow is OPEN while `rect_overflow` lists it | `build/rect` and `build/fast/src` | `build/signoff/quick-rect`, `build/checks-rect`, `build/sims/rect` and `rect-directed` |
+| `make fast-overflow-trace` | global routing of release 3.0 again from its clock tree database in a folder of its own, and a list of every gcell edge over capacity with its layer, capacity, usage and nets (run 035) | `build/fast/flow` | `build/overflow-trace` |
+| `checks/correlation.py`, `checks/hold_buffers.py` | the closing ECO's worst slack beside the path record's and the sign-off's, and the worst endpoints' differences, for each mode and corner; and the count of hold buffers, with those that stand only ahead of scan inputs (run 038) | the ECO's `figures.txt`, a path record folder and a sign-off folder; routed DEFs | standard output |
+| `make path-record` | endpoint slacks by slack bin, unit and path class, with the worst path of each class, in both modes at SS (setup and hold) and FF (hold), one corner a session. `PATH_RECORD_PERIOD` gives the core period in ps (empty for 711 ps). With `PATH_RECORD_SPEF` empty a placed layout is timed with ideal clocks and wires estimated from the placement (run 036) | `PATH_RECORD_DEF` and `PATH_RECORD_SPEF` | `PATH_RECORD_OUT`, with `summary.txt` (runs 030, 033) |
 | `make netlist-sims` | the scan shift through all 16 chains and the four-state runs on the routed netlist of each level as it stands: reset and workload on the flow and the ECO, reset and FC-NVMe on release 1.1, and reset, FC-NVMe and workload on release 2.0 and 3.0. The four-state runs fail on any unknown `xi_ready`, `pay_tvalid`, `pay_tlast`, `pay_tdest`, `desc_valid` or `reg_ack` after reset. `netlist-sims-flow`, `netlist-sims-eco`, `netlist-sims-nvme` and `netlist-sims-respin` run one level, the first three in about 15 s each (run 022) | each level's `final.v`, chain record and sources | `build/sims/flow`, `eco`, `nvme`, `respin` and `fast` |
 | `make netlist-sims-faults` | plants a cut chain, a swapped chain, a floating `pay_tlast` and a stuck `pay_tdest` in copies of the flow's netlist, and fails unless each fails its check (about 25 s) | `build/flow/final.v` and its chain record | `build/sims/faults` |
 | `make handoff` | the hand-off views of the five databases (base, eco, nvme, respin and fast): GDS, LEF abstract, Liberty and SPEF at the slow and fast corners, netlist and the SDC of each mode. The ECOs are timed and extracted with the updated kit, the respin and fast with the updated kit alone and their own flows' constraints, fast at 640 ps. Each folder is checked (fast's SDCs also against the 640 ps period and bounds), and make fails unless the abstracts of eco, nvme, respin and fast equal the base's. `handoff-base` to `handoff-fast` write one database | the final databases of `build/flow`, `build/eco`, `build/nvme`, `build/respin` and `build/fast`, so `make final`, `eco`, `nvme`, `respin` and `fast` run first | `build/handoff/base`, `eco`, `nvme`, `respin` and `fast` |
-| `make signoff` | builds the five databases (release 1.0's flow, the kit-update ECO, the release 1.1 FC-NVMe ECO, the release 2.0 respin and the release 3.0 layout at 640 ps) and runs every level's own checks, the netlist simulations of every level and the FC-NVMe runs. It then signs off the five levels `caprera_lro_fast`, `caprera_lro`, `caprera_lro_eco`, `caprera_lro_nvme` and `caprera_lro_respin`, three side by side at four threads each and the others in the first free place. A failed check does not stop the sign-off, and make fails at the end if any step failed. `SIGNOFF_ARGS=--record` or `--release` is passed on. Release 2.0's release run took 101 minutes, the first 14 of them building and checking (run 028) | the committed files and the installed kit | the five build folders, the sign-off reports in `build/signoff/LEVEL` and a log per level in `build/signoff-logs` |
+| `make signoff` | builds the six databases (release 1.0's flow, the kit-update ECO, the release 1.1 FC-NVMe ECO, the release 2.0 respin, the release 3.0 layout at 640 ps and release 4.0 in the rectangle) and runs every level's own checks, the netlist simulations of every level and the FC-NVMe runs. It then signs off the six levels `caprera_lro_fast`, `caprera_lro_rect`, `caprera_lro`, `caprera_lro_eco`, `caprera_lro_nvme` and `caprera_lro_respin`, three side by side at four threads each and the others in the first free place. A failed check does not stop the sign-off, and make fails at the end if any step failed. `SIGNOFF_ARGS=--record` or `--release` is passed on. Release 2.0's release run took 101 minutes, the first 14 of them building and checking (run 028) | the committed files and the installed kit | the six build folders, the sign-off reports in `build/signoff/LEVEL` and a log per level in `build/signoff-logs` |
 
 The project needs, besides Debian's packages that `.ci/run` installs: OpenROAD-flow-scripts and the
 ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, Python 3 with pytest, and the machine's
@@ -248,7 +253,9 @@ tools; `tools/README.rst` names them, their versions and the steps they run.
 | `flow/` | floorplan, macro, pin, power grid, scan, clock tree and repair scripts, and the flow settings |
 | `eco/` | the kit update and its ECO, the release 1.1 patch (`nvme.patch`, applied to a copy of the sources) and its metal-only ECO |
 | `tools/` | everything that names the team's EDA tools |
+| `rect/`, `fast/`, `respin/` | the settings and hooks of the release 4.0, 3.0 and 2.0 layouts |
+| `benches/` | the project's own benches that the sign-off runs beside the locked one (the install-close bench) |
 | `checks/` | the project's own checks of floorplan, scan and SLVT targets, and the netlist simulations of each level |
-| `signoff/` | the sign-off configurations of the three levels, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of the six levels, the locked limits and the open items |
 | `doc/` | the plan, the interface specification, the design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
