@@ -114,8 +114,6 @@ the table. Runs 016 to 018 are on commit dc22b0f.
   on M6 in the band across the middle of the lower arm, one on M4 at a payload-delay macro); the
   stage's later routes clear them and detailed routing is clean. They were not traced further than
   the congestion picture (run 031), and the row stands open in `signoff/pending`.
-- CI now takes about 54 minutes (local `.ci/run` on commit 88c18fe), over the 45 minutes aimed at;
-  its steps run one after another, and the release 3.0 ones added about 20 minutes.
 - Release 3.0's timing patch holds no RTL hunk: the layout met the goals with the router's effort
   and the lower hold padding alone (run 031), so no retimed logic and no equivalence run between
   the release 2.0 and 3.0 RTL exist.
@@ -171,19 +169,21 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model's tests and the sign-off command's lock, design, bench, coverage and
-mutants checks on the release 1.0, 1.1, 2.0 and 3.0 designs, then the four-state simulation of the
-RTL.
+mutants checks on the release 1.0, 1.1, 2.0, 3.0 and 4.0 designs, and the four-state simulation of
+the RTL.
 Release 1.0's flow is built at full size to GDS, followed by the early sign-off on the placed
 design, the floorplan, SLVT and flow-result checks, the scan shift simulation and the equivalence
 of the routed netlist with the RTL. The kit update and its ECO come next, with the ECO's own checks
 and the kit update's measurement by layer, and then the release 1.1 ECO with its checks,
 equivalence proof and FC-NVMe runs. The release 2.0 respin is built with its closing ECO and GDS,
-and its own checks and FC-NVMe runs follow, and then the same for release 3.0 at 640 ps. Last come
-the scan shift and four-state simulations of every level's netlist and the runs with planted
-faults. A local `.ci/run` on a clean clone of commit 88c18fe with an empty HOME, alone on the
-machine, passed in 3255 s (54 minutes), above the 45 minutes that CI should stay within; before
-release 3.0's steps were added, CI on main passed in 2084 s. The whole sign-off runs outside CI, in
-`make signoff`.
+and its own checks and FC-NVMe runs follow, and then the same for release 3.0 at 640 ps and for
+release 4.0 in the rectangle. Each level's scan shift and four-state netlist simulations follow its
+layout, and the runs with planted faults follow release 1.0's. The steps run in lanes side by side
+(the Makefile's CI section), each with its log in `build/ci-logs`. A local `.ci/run` on a clean
+clone of commit c1439bb with an empty HOME, held to 10 of the machine's 15 cores (`taskset -c 0-9`)
+while other work ran, passed in 1406 s (23 minutes). Release 1.0's flow, the respin and release
+3.0's layout, which follow one another, set that time. Run one after another, the steps of commit
+88c18fe, without release 4.0, had taken 3255 s alone on the machine. The whole sign-off runs outside CI, in `make signoff`.
 Other targets:
 
 | target | builds or checks | reads | writes |
