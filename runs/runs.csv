@@ -81,3 +81,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances
 033-standard-grade,2e7c352,timing,42.4,0.0,11.0,,,13242,81473
 034-release-3.0,52cd41a,signoff,14.4,0.0,10.5,6,0,13242,81473
 035-fast-overflow-traced,52cd41a,grt,,,,6,,,78645
+036-rect-height,94b6658,place,-6.2,-16.6,1.5,,,11923,
+037-rect-layout,c1439bb,route,8.9,0.0,9.8,7,0,,
+038-rect-signoff-record,c651e4c,signoff,9.2,0.0,10.0,7,0,13405,84219
