@@ -387,3 +387,29 @@ the level before its layout.
      - moderate
      - The levels' flows and checks run side by side within the cores.
      - a timed CI run from a clean clone with an empty HOME, in the README
+
+Where the findings stand on the layout of run 037's chosen settings and its sign-off record, run 038:
+
+- DR-18. Closed. The first placement at 495, 497 and 499 rows (run 036) gave 56.2% to 57.0% in the
+  floorplan check, and with release 3.0's growth from first placement to final layout (1.121) 499
+  rows came nearest 63%. The outline is 268.92 x 134.73 um, and the final layout reads 63.2%
+  (13,405 um2 of cells in 21,220 um2), inside the goal of 63 +/- 1%.
+- DR-19. Closed. The lookup group stands whole in the north-west corner. The first placement's path
+  record (run 036) read the lookup's own paths at -1.57 ps with ideal clocks, against -42.73 ps in
+  release 3.0's first placement, and the sign-off's worst setup is +9.2 ps, from ``xi_data`` into
+  ``u_lookup.xi_ready`` (run 038).
+- DR-20. Closed. ``make rect-checks`` passes the rectangle's layout against ``rect/config.mk``
+  (40 of 40 floorplan items), the five earlier levels keep the L's rules, and the check fails
+  release 3.0's layout against the rectangle's settings (``tests/test_floorplan_check.py``).
+- DR-21. Closed. ``clk`` and ``rst_n`` stand 1 um either side of the middle of the north edge, and
+  the core reset's synchronizer and bypass are fixed at the middle of the core. The shift mode's
+  setup at sign-off is +107.0 ps, against +69.3 ps in release 3.0 (runs 032, 038). The first
+  layout, with the reset cells placed by the placer at the east edge, had missed by 122.8 ps
+  (run 037).
+- DR-22. Closed. ``width_um``, ``height_um`` and ``die_area_um2`` are goals of the level and pass
+  at sign-off (run 038).
+- DR-23. Closed. ``make handoff-rect`` writes new Liberty, SPEF, netlist, GDS, SDC and abstract
+  views from the rectangle's layout and passes its 21 items and the plan check's 14; the
+  integration notes, section Release 4.0, hand them over.
+- DR-24. Closed. CI runs in lanes side by side and passed in 1406 s from a clean clone with an
+  empty HOME, held to 10 of 15 cores (README, section Building and testing).

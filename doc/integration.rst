@@ -478,9 +478,9 @@ We read the spans below from ``build/handoff/rect/work/plan.txt``, which ``make 
 writes from the abstract of the layout in ``build/rect``, and they equal the pins of
 ``build/rect/final.def``. They are the centres of the outermost pins of each group along its edge.
 
-**These spans are those of the layout whose closing ECO wrote** ``build/rect/final.def`` **at 05:48
-on 24 December 2026, before the level has a run record. A later layout must fill them again from
-that file.**
+These spans are those of the layout of record of run 038, built again from the committed files
+by ``make rect`` and ``make handoff-rect`` on a machine with an empty build folder, which gave the
+same pins to the nanometre.
 
 =========================================  =====  ========================
 group                                      edge   pin centres (um)
@@ -517,7 +517,7 @@ latency move with the new clock tree and wires, so release 3.0's views must not 
 4.0. The budgets stay and the views are new. The netlist and GDS are new as well, and the SDC of
 each mode gives ``clk`` at 640 ps with the budgets above, resolved on the new clock tree.
 
-On the layout named above, ``make handoff-rect FLOW_CPUS=12-14 HANDOFF_THREADS=3`` passed its 21
+On the layout of run 038, ``make handoff-fast handoff-rect HANDOFF_THREADS=2`` passed its 21
 items and the plan check its 14 (``build/handoff/rect/work/check.txt`` and ``plan.txt``). Some of
 the lines:
 
@@ -531,9 +531,8 @@ the lines:
    PASS pins clk: 1 of 1 on the north edge within 26.89 um of x = 134.46, at x = 133.452 um
    PLAN PASS: 14 of 14 items passed
 
-The run took release 3.0's abstract as it stood in ``build/handoff/fast`` (make's ``-o``), because
-the checkout's newer file times would otherwise have run release 3.0's closing ECO again. Checked
-against the rectangle's plan, that abstract fails 8 of the 14 items (the outline, its cover and the
+The run wrote release 3.0's abstract first, in ``build/handoff/fast``, from release 3.0's layout
+built in the same folder. Checked against the rectangle's plan, that abstract fails 8 of the 14 items (the outline, its cover and the
 ``xi_*``, ``clk``, ``rst_n``, ``rx_*``, ``reg_*`` and ``scan_*`` edges).
 
 =====================================  ======================  ======================

@@ -14,21 +14,25 @@ database: the L outline of 268.92 x 179.28 um with M6 and M7 wiring shown, the t
 in the west arm, the eight payload-delay macros where the arms meet, the reorder buffer in the
 south-east, and the pin edges named.
 
-**Status.** Five databases are built from the committed files by `make signoff`: the flow's
+**Status.** Six databases are built from the committed files by `make signoff`: the flow's
 layout (`caprera_lro`), the kit-update ECO on it (`caprera_lro_eco`), the release 1.1 metal-only
 ECO on that (`caprera_lro_nvme`), which makes FC-NVMe data frames aggregation candidates, the
 release 2.0 respin (`caprera_lro_respin`), built anew on the updated kit with every macro clock
-gated by its access, and the release 3.0 layout (`caprera_lro_fast`), release 2.0's function at a
-core period of 640 ps. **Release 1.0 is commit e248ded** (run 020). **Release 1.1 is commit
-758f33d** (run 024). **Release 2.0 is commit 179ae5e** (run 028). **Release 3.0 is commit
-52cd41a** (run 034): `make signoff SIGNOFF_ARGS=--release` from a clean checkout gave SIGNOFF PASS
-at all five levels in 120 minutes, every figure equal to its record, with setup +14.4 ps and hold
-+10.5 ps at 640 ps (goals at least 7 ps) and power 134.78 mW (goal at most 140) at the fast level,
-utilization 62.9%, router violations 0, every logic cell within 25.2 um of a spare cluster, and
-the own checks, netlist simulations and FC-NVMe runs passing. The fast level's record is run 032.
-Open: the first global route keeps 2 tracks of overflow in release 2.0 and 6 in release 3.0 (runs
-029, 031), and the release 3.0 timing patch holds no RTL hunk (run 031). The hand-off views of
-release 3.0 came after the release commit (b218792).
+gated by its access, the release 3.0 layout (`caprera_lro_fast`), release 2.0's function at a
+core period of 640 ps, and the release 4.0 layout (`caprera_lro_rect`), release 3.0's function and
+speed grade in a rectangle of 268.92 x 134.73 um. **Release 1.0 is commit e248ded** (run 020).
+**Release 1.1 is commit 758f33d** (run 024). **Release 2.0 is commit 179ae5e** (run 028).
+**Release 3.0 is commit 52cd41a** (run 034). Release 4.0 has had no release run yet. The rectangle's record is run 038,
+with setup +9.2 ps and hold +10.0 ps at 640 ps (goals at least 7 ps), power 134.20 mW (goal at
+most 140), IR drop 2.09% and 1.38%, utilization 63.2%, router violations 0, every logic cell within
+25.5 um of a spare cluster, and its own checks, netlist simulations and FC-NVMe runs passing. It
+is **not signed off**: 28 checks pass, and the locked goals on the die's width and height name
+figures (`width_um`, `height_um`) that the sign-off command 1.6d does not measure, so its verdict
+is SIGNOFF OPEN with two `tool:` rows in `signoff/pending`, and the floorplan check of
+`make rect-checks` judges both goals in its place (268.92 um and 134.73 um, both within them).
+Open: the first global route keeps 2 tracks of overflow in release 2.0, 6 in release 3.0 and 7 in
+release 4.0 (runs 029, 035, 037), each listed after its tries, and the release 3.0 timing patch
+holds no RTL hunk (run 031). The open items below list the rest.
 
 ![Release 2.0 layout](doc/respin_layout.png)
 
@@ -79,6 +83,44 @@ The release 3.0 layout of run 031, drawn by `make respin-picture RESPIN_PICTURE_
 RESPIN_PICTURE=build/fast/final.png`. Its global-route map, `doc/fast_congestion.png`, was drawn by
 `make respin-congestion-picture CONGESTION_FLOW=build/fast/flow CONGESTION_PICTURE=build/fast/congestion.png`.
 
+### Release 4.0 at a glance
+
+Release 4.0 is release 3.0's function and speed grade laid out anew in a plain rectangle 268.92 um
+wide, for a die where the block sits between the MAC above it and host write below it (`make rect`).
+Its sources, testbench, constraints, port budgets and goals are release 3.0's; its outline, pins,
+macro plan, power grid, bumps, abstract and timing views are new. Each column gives the figure of
+the run named in the last one.
+
+| target | goal | release 3.0 (L, 640 ps) | release 4.0 (rectangle, 640 ps) | source |
+|---|---|---|---|---|
+| outline | 268.92 um wide, 493 to 501 rows | L, 268.92 x 179.28 um | 268.92 x 134.73 um, 499 rows, the row count nearest 63% at the first placement; the sign-off cannot judge the goals `width_um` and `height_um` (open, `tool:`), the floorplan check passes both | run 036, `make rect-checks` |
+| sign-off setup and hold, both modes, every corner | at least +7 ps | setup +14.4 ps, hold +10.5 ps | setup +9.2 ps (func, SS, `xi_data` into `u_lookup`), hold +10.0 ps (FF) | runs 032, 038 |
+| shift mode setup (the reset tree) | at least +7 ps | +69.3 ps | +107.0 ps, with the core reset fixed at the middle of the core | runs 032, 038 |
+| power on the workload at TT | at most 140 mW | 134.78 mW | 134.20 mW, 64.52 mW of it the macros' fixed power | runs 032, 038 |
+| static IR drop, VDD and VSS | at most 3% | 1.72%, 1.13% | 2.09%, 1.38% | runs 032, 038 |
+| utilization | 63% +/- 1 | 62.9% | 63.2% (13,405 um2 of cells in 21,220 um2) | `make rect-checks`, run 038 |
+| hold buffers, of them only ahead of scan inputs | padded to the goal's margin only | 11,719, 8,887 | 14,614, 11,494 | `checks/hold_buffers.py`, run 038 |
+| SLVT share, banned cells | at most 35%, none | 13.4%, none | 14.2%, none | `make rect-checks` |
+| spare cells | every logic cell within 30 um | largest 25.2 um, 58 clusters | largest 25.5 um, 59 clusters, 59 spare flops on chains | `make rect-checks` |
+| router violations | 0 | 0 | 0 | run 038 |
+| global-route overflow, first route | 0 | 6 tracks, open (`fast_overflow`, traced in run 035) | 7 tracks, open (`rect_overflow`); four tries gave 5 to 16 | runs 035, 037 |
+| pins | by edge as the chip fixes them | release 1.0's | `xi_*`, `clk`, `rst_n`, `rx_*` north (`clk`, `rst_n` at its middle), `desc_*`, `pay_*` south, `reg_*` east, `scan_*` west | `make rect-checks`, `make handoff-rect` |
+| LEF abstract | release 3.0's port list | -- | 1,613 pins in 34 ports, equal to release 3.0's by name, direction and width | `make handoff-rect` |
+| supply bumps | each rail on a 50 um grid, half a pitch apart | 16 VDD, 21 VSS | 12 VDD, 15 VSS, generated from the rectangle's straps | `signoff/caprera_lro_rect.toml` |
+| correlation of the closing ECO | margins from a table | path record 5.2 ps below the sign-off | ECO 4.8 ps, path record 1.4 ps below the sign-off (setup, func, SS); ECO margins setup 4 ps, hold -0.1 ps | run 038 |
+| workload figures | 1000, 500, 1000, 16, at most 22 | 1000, 500, 1000, 16, 12 | 1000, 500, 1000, 16, 12 | runs 032, 038 |
+| mutants, coverage | as the level's limits | 28 of 30, 783/783 lines | 29 of 30 with the install-close bench (survivor 25), 100% lines and branches | runs 032, 038 |
+| scan | 16 chains, full scan | 33 of 33 shift items | 16 chains with the 59 spare flops, 33 of 33 shift items | `make netlist-sims-rect` |
+
+![Release 4.0 layout](doc/rect_layout.png)
+
+The release 4.0 layout of run 038, drawn by `make respin-picture RESPIN_PICTURE_DEF=build/rect/final.def
+RESPIN_PICTURE=build/rect/final.png`:
+the lookup group in the north-west corner against the north and west core edges, the reorder pair
+in the south-west beside `desc_*`, and the eight payload-delay slices along the south edge in the
+east half under `pay_*`. Its first global route's map, `doc/rect_congestion.png`, was drawn by
+`make respin-congestion-picture CONGESTION_FLOW=build/rect/flow CONGESTION_PICTURE=build/rect/congestion.png`.
+
 ## Targets and results
 
 Figures come from the run named in the last column; `runs/` has the records and `runs/runs.csv`
@@ -110,17 +152,51 @@ the table. Runs 016 to 018 are on commit dc22b0f.
 
 ### Open items
 
-- Release 3.0's first global route keeps 6 tracks of overflow, one on each of six gcell edges (five
-  on M6 in the band across the middle of the lower arm, one on M4 at a payload-delay macro); the
-  stage's later routes clear them and detailed routing is clean. They were not traced further than
-  the congestion picture (run 031), and the row stands open in `signoff/pending`.
+- Release 4.0 is not signed off by the sign-off command: the locked limits give the outline's
+  width and height as goals on the figures `width_um` and `height_um`, and the command (1.6d)
+  measures the die under the names `die_width_um` and `die_height_um` only, so both goals end in
+  "this run measured no figure" (run 038). A goal of the level's own configuration that computes
+  `width_um` from `die_width_um` did not reach the locked goal. Both stand as `tool:` rows in
+  `signoff/pending`, which makes the level's verdict SIGNOFF OPEN, and the floorplan check of
+  `make rect-checks` (`--limits`) judges the goals on the DEF's die in their place; it was seen to
+  fail release 3.0's layout on the height. The design meets both goals (268.92 um and 134.73 um).
+- Release 4.0's first global route keeps 7 tracks of overflow, one on each of seven gcell edges:
+  five on M6 at the pin edges of state SRAMs 1, 2 and 3, where only M6 crosses a macro, and two on
+  M2 and M4 in the band under the lookup group, below its tag channel, where its outputs turn east
+  toward the session table. Four tries, each aimed at one of these places (a partial blockage under
+  the group, a lower placement density, both, and the `desc_*` pins moved off the reorder pair),
+  gave 5 to 16 tracks, a spread as large as their effect (run 037). The stage's later routes clear
+  them and detailed routing is clean; the row `rect_overflow` stands open in `signoff/pending`.
+  A change of the macro plan and wider channels were not tried.
+- Release 4.0 holds 14,614 hold buffers, 11,494 of them only ahead of scan inputs, against
+  release 3.0's 11,719 and 8,887 (`checks/hold_buffers.py`, run 038). Area and power were within
+  their goals, so the scan chains were not reordered after the clock tree.
+- Release 4.0's closing ECO reads the worst setup 4.8 ps and the shift mode's worst hold at FF
+  4.6 ps below the sign-off, because it times both modes and both corners in one session; its
+  margins (setup 4 ps, hold -0.1 ps) are set from that table (run 038). A hold margin at or above
+  0 makes the repair pad endpoints that it judges narrow, which the sign-off reads at +10 ps.
+- No power breakdown of release 4.0's first placement was made: the sign-off power check extracts
+  routed nets and reports none on a placed layout. Its cell area at the first placement (11,923 um2
+  against release 3.0's 11,812 um2) is in run 036, and the final layout's power is in run 038.
+- The early sign-off on a placed design runs on release 1.0 only (`make early`); releases 2.0 to
+  4.0 were judged at placement by the flow's timing and the path record.
+- Release 4.0's LEF abstract has obstructions on 15 layers where release 3.0's has 20: the L's notch
+  carried an obstruction on every layer of the kit, and the rectangle has no notch (integration
+  notes, section Views of release 4.0).
+- Release 3.0's first global route keeps 6 tracks of overflow, one on each of six gcell edges. Run
+  035 traced them to their nets: four on M6 and one on M4 in the band at x 107 to 184 um, y 60 to
+  71 um, where the session table's key comparisons run east to the match and continue registers
+  under the notch, with M2 and M4 full and M6 losing nearly whole gcell rows to the supply straps;
+  and one on M6 at slice 0's west edge, as in release 2.0. The stage's later routes clear them and
+  detailed routing is clean. No change was tried, and the row `fast_overflow` stands open in
+  `signoff/pending` with that cause.
 - Release 3.0's timing patch holds no RTL hunk: the layout met the goals with the router's effort
   and the lower hold padding alone (run 031), so no retimed logic and no equivalence run between
   the release 2.0 and 3.0 RTL exist.
 - At 640 ps mutant 29 (`u_session.acting[17]` stuck at 0 in `x_install`) survives the locked bench
-  as well as mutant 25, because none of its runs closes session entry 17 by an install at that
+  at releases 3.0 and 4.0 as well as mutant 25, because none of its runs closes session entry 17 by an install at that
   period. The install-close bench (`benches/lro_install_close_tb.sv`), an extra bench of
-  `signoff/caprera_lro_fast.toml`, closes every entry by a reinstall and catches it at any core
+  `signoff/caprera_lro_fast.toml` and `caprera_lro_rect.toml`, closes every entry by a reinstall and catches it at any core
   period. With it the mutants check went from 28 to 29 of 30 (`--only mutants` runs into
   `build/signoff/mutant29` and `mutant29-extra`). The sign-off counts an extra bench only outside
   a release run, as its help and the check's note say, so a `--release` run judges the locked
@@ -225,13 +301,13 @@ Other targets:
 | `make fast-directed`, `netlist-sims-fast`, `fast-macro-skew` | as the respin's targets, on release 3.0's RTL, netlist and layout at 640 ps | `build/fast/src` and the fast level's netlist, DEF, SPEF and chain record | `build/sims/fast-directed`, `build/sims/fast`, `build/checks-fast/skew` |
 | `make rect` | the release 4.0 layout in the rectangle of 268.92 x 134.73 um at 640 ps. The flow's stages run with `rect/config.mk`, which takes release 3.0's configuration and sets the outline, the pin plan by edge (`rect/pins.tcl`), the macro plan (`rect/macros.tcl`: release 3.0's lookup group, the slices on the south edge in the east half, the reorder pair in the south-west), the core reset fixed at the middle of the core (`rect/reset.tcl`) and a setup margin of 10 ps. The closing ECO then repairs with the margins of run 038, the sign-off DEF is written and the GDS is merged | release 3.0's sources in `build/fast/src`, `rect/`, `fast/`, `respin/` and `build/kit` | `build/rect/flow`, `build/rect/eco`, and `final.def`, `final.v`, `final.spef` and `final.gds` in `build/rect` |
 | `make rect-synth` to `rect-final`, `rect-flow-picture` | one stage of the release 4.0 flow; `RECT_BUILD` and any setting on the command line make a trial in a folder of its own (runs 036, 037) | as `make rect` | `build/rect/flow` |
-| `make quick-rect`, `rect-checks`, `rect-directed`, `netlist-sims-rect`, `rect-macro-skew` | as release 3.0's targets, on release 4.0's layout. The floorplan check reads `rect/config.mk`, whose `PIN_PLAN = rect` gives the rectangle's rules: no notch, `xi_*`, `clk`, `rst_n` and `rx_*` on the north edge (`clk` and `rst_n` within 10% of the width of its middle), `desc_*` and `pay_*` south, `reg_*` east, `scan_*` west. Overflow is OPEN while `rect_overflow` lists it | `build/rect` and `build/fast/src` | `build/signoff/quick-rect`, `build/checks-rect`, `build/sims/rect` and `rect-directed` |
+| `make quick-rect`, `rect-checks`, `rect-directed`, `netlist-sims-rect`, `rect-macro-skew` | as release 3.0's targets, on release 4.0's layout. The floorplan check reads `rect/config.mk`, whose `PIN_PLAN = rect` gives the rectangle's rules: no notch, `xi_*`, `clk`, `rst_n` and `rx_*` on the north edge (`clk` and `rst_n` within 10% of the width of its middle), `desc_*` and `pay_*` south, `reg_*` east, `scan_*` west. It also judges the goals of `signoff/caprera_lro_rect.limits.toml` on the outline (`width_um`, `height_um`, `die_area_um2`) on the DEF's die. Overflow is OPEN while `rect_overflow` lists it | `build/rect` and `build/fast/src` | `build/signoff/quick-rect`, `build/checks-rect`, `build/sims/rect` and `rect-directed` |
 | `make fast-overflow-trace` | global routing of release 3.0 again from its clock tree database in a folder of its own, and a list of every gcell edge over capacity with its layer, capacity, usage and nets (run 035) | `build/fast/flow` | `build/overflow-trace` |
 | `checks/correlation.py`, `checks/hold_buffers.py` | the closing ECO's worst slack beside the path record's and the sign-off's, and the worst endpoints' differences, for each mode and corner; and the count of hold buffers, with those that stand only ahead of scan inputs (run 038) | the ECO's `figures.txt`, a path record folder and a sign-off folder; routed DEFs | standard output |
 | `make path-record` | endpoint slacks by slack bin, unit and path class, with the worst path of each class, in both modes at SS (setup and hold) and FF (hold), one corner a session. `PATH_RECORD_PERIOD` gives the core period in ps (empty for 711 ps). With `PATH_RECORD_SPEF` empty a placed layout is timed with ideal clocks and wires estimated from the placement (run 036) | `PATH_RECORD_DEF` and `PATH_RECORD_SPEF` | `PATH_RECORD_OUT`, with `summary.txt` (runs 030, 033) |
 | `make netlist-sims` | the scan shift through all 16 chains and the four-state runs on the routed netlist of each level as it stands: reset and workload on the flow and the ECO, reset and FC-NVMe on release 1.1, and reset, FC-NVMe and workload on release 2.0 and 3.0. The four-state runs fail on any unknown `xi_ready`, `pay_tvalid`, `pay_tlast`, `pay_tdest`, `desc_valid` or `reg_ack` after reset. `netlist-sims-flow`, `netlist-sims-eco`, `netlist-sims-nvme` and `netlist-sims-respin` run one level, the first three in about 15 s each (run 022) | each level's `final.v`, chain record and sources | `build/sims/flow`, `eco`, `nvme`, `respin` and `fast` |
 | `make netlist-sims-faults` | plants a cut chain, a swapped chain, a floating `pay_tlast` and a stuck `pay_tdest` in copies of the flow's netlist, and fails unless each fails its check (about 25 s) | `build/flow/final.v` and its chain record | `build/sims/faults` |
-| `make handoff` | the hand-off views of the five databases (base, eco, nvme, respin and fast): GDS, LEF abstract, Liberty and SPEF at the slow and fast corners, netlist and the SDC of each mode. The ECOs are timed and extracted with the updated kit, the respin and fast with the updated kit alone and their own flows' constraints, fast at 640 ps. Each folder is checked (fast's SDCs also against the 640 ps period and bounds), and make fails unless the abstracts of eco, nvme, respin and fast equal the base's. `handoff-base` to `handoff-fast` write one database | the final databases of `build/flow`, `build/eco`, `build/nvme`, `build/respin` and `build/fast`, so `make final`, `eco`, `nvme`, `respin` and `fast` run first | `build/handoff/base`, `eco`, `nvme`, `respin` and `fast` |
+| `make handoff` | the hand-off views of the six databases (base, eco, nvme, respin, fast and rect): GDS, LEF abstract, Liberty and SPEF at the slow and fast corners, netlist and the SDC of each mode. The ECOs are timed and extracted with the updated kit, the respin, fast and rect with the updated kit alone and their own flows' constraints, fast and rect at 640 ps. Each folder is checked (the SDCs of fast and rect also against the 640 ps period and bounds), and make fails unless the abstracts of eco, nvme, respin and fast equal the base's, and unless rect's abstract has release 3.0's port list with every pin group on its planned edge of the rectangle (the plan check). `handoff-base` to `handoff-rect` write one database | the final databases of `build/flow`, `build/eco`, `build/nvme`, `build/respin`, `build/fast` and `build/rect`, so `make final`, `eco`, `nvme`, `respin`, `fast` and `rect` run first | `build/handoff/base`, `eco`, `nvme`, `respin`, `fast` and `rect` |
 | `make signoff` | builds the six databases (release 1.0's flow, the kit-update ECO, the release 1.1 FC-NVMe ECO, the release 2.0 respin, the release 3.0 layout at 640 ps and release 4.0 in the rectangle) and runs every level's own checks, the netlist simulations of every level and the FC-NVMe runs. It then signs off the six levels `caprera_lro_fast`, `caprera_lro_rect`, `caprera_lro`, `caprera_lro_eco`, `caprera_lro_nvme` and `caprera_lro_respin`, three side by side at four threads each and the others in the first free place. A failed check does not stop the sign-off, and make fails at the end if any step failed. `SIGNOFF_ARGS=--record` or `--release` is passed on. Release 2.0's release run took 101 minutes, the first 14 of them building and checking (run 028) | the committed files and the installed kit | the six build folders, the sign-off reports in `build/signoff/LEVEL` and a log per level in `build/signoff-logs` |
 
 The project needs, besides Debian's packages that `.ci/run` installs: OpenROAD-flow-scripts and the
