@@ -406,8 +406,11 @@ Where the findings stand on the layout of run 037's chosen settings and its sign
   setup at sign-off is +107.0 ps, against +69.3 ps in release 3.0 (runs 032, 038). The first
   layout, with the reset cells placed by the placer at the east edge, had missed by 122.8 ps
   (run 037).
-- DR-22. Closed. ``width_um``, ``height_um`` and ``die_area_um2`` are goals of the level and pass
-  at sign-off (run 038).
+- DR-22. Open at the sign-off, closed in the design. ``die_area_um2`` passes at sign-off, but the
+  sign-off command measures the die's width and height as ``die_width_um`` and ``die_height_um``
+  and finds no figure by the goals' names ``width_um`` and ``height_um`` (run 038). Both goals
+  stand as ``tool:`` rows in ``signoff/pending``, and the floorplan check of ``make rect-checks``
+  judges them on the DEF's die: 268.92 um and 134.73 um, both within their bounds.
 - DR-23. Closed. ``make handoff-rect`` writes new Liberty, SPEF, netlist, GDS, SDC and abstract
   views from the rectangle's layout and passes its 21 items and the plan check's 14; the
   integration notes, section Release 4.0, hand them over.

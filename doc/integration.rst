@@ -532,8 +532,9 @@ the lines:
    PLAN PASS: 14 of 14 items passed
 
 The run wrote release 3.0's abstract first, in ``build/handoff/fast``, from release 3.0's layout
-built in the same folder. Checked against the rectangle's plan, that abstract fails 8 of the 14 items (the outline, its cover and the
-``xi_*``, ``clk``, ``rst_n``, ``rx_*``, ``reg_*`` and ``scan_*`` edges).
+built in the same folder. Checked against the rectangle's plan in an earlier run, that abstract
+failed 8 of the 14 items (the outline, its cover and the ``xi_*``, ``clk``, ``rst_n``, ``rx_*``,
+``reg_*`` and ``scan_*`` edges).
 
 =====================================  ======================  ======================
 abstract                               release 3.0             release 4.0
@@ -544,8 +545,13 @@ pin shapes                             1,709                   1,709
 obstructions                           40 on 20 layers         15 on 15 layers
 =====================================  ======================  ======================
 
-Not yet given here are release 4.0's sign-off figures (slack, power and IR drop), its test figures
-and its release commit. The whole ``make handoff`` with all six databases was not run for these
+Release 4.0's sign-off record (run 038) gives, on the workload at TT, 134.20 mW (release 3.0:
+134.78 mW), static IR drop of 2.09% on VDD and 1.38% on VSS, setup +9.2 ps and hold +10.0 ps at
+640 ps, and the workload figures of release 3.0 (1000, 500, 1000, 16 and 12). The supply bumps are
+12 VDD and 15 VSS pads on a 50 um grid, generated from the rectangle's straps. The sign-off command
+cannot judge the level's goals on the width and height, which name figures that it does not measure,
+so the level stands SIGNOFF OPEN with those two items; the project's floorplan check judges them
+(268.92 and 134.73 um). The whole ``make handoff`` with all six databases was not run for these
 notes.
 
 **For release 4.0, take the views in** ``build/handoff/rect``. ``ID`` reads the same in every
