@@ -175,9 +175,10 @@ the table. Runs 016 to 018 are on commit dc22b0f.
   4.6 ps below the sign-off, because it times both modes and both corners in one session; its
   margins (setup 4 ps, hold -0.1 ps) are set from that table (run 038). A hold margin at or above
   0 makes the repair pad endpoints that it judges narrow, which the sign-off reads at +10 ps.
-- No power breakdown of release 4.0's first placement was made: the sign-off power check extracts
-  routed nets and reports none on a placed layout. Its cell area at the first placement (11,923 um2
-  against release 3.0's 11,812 um2) is in run 036, and the final layout's power is in run 038.
+- The power at release 4.0's first placement is a vectorless estimate by kind (`make placed-power`,
+  run 039: 176.46 mW against release 3.0's 175.85 mW with the same method), because the sign-off
+  power check extracts routed nets and reports none on a placed layout. No estimate with the
+  workload's activity was made at placement.
 - The early sign-off on a placed design runs on release 1.0 only (`make early`); releases 2.0 to
   4.0 were judged at placement by the flow's timing and the path record.
 - Release 4.0's LEF abstract has obstructions on 15 layers where release 3.0's has 20: the L's notch
@@ -283,6 +284,7 @@ Other targets:
 | `make nvme-equivalence` | proves the release 1.1 netlist equal to the patched RTL (30 s) | `build/nvme/final.v` and `build/nvme/src` | a folder in `build/nvme` |
 | `make nvme-directed`, `make nvme-tests-on-1.0` | the FC-NVMe directed runs with the patched bench. They must pass on the patched RTL and the release 1.1 netlist, and fail on release 1.0's RTL and the kit-update ECO's netlist | `build/nvme/src`, `build/nvme/final.v` and `build/eco/final.v` | `build/nvme/directed` and `directed_1.0` |
 | `make spare-inventory` | the spare gates of the three release 1.x layouts, their state and the distance from logic to the nearest cluster. It writes the tables and then fails on the 30 um reach, which none of these layouts meets | the final DEFs of `build/flow`, `build/eco` and `build/nvme` as they stand | `build/spares/inventory.txt` |
+| `make placed-power` | a vectorless power estimate of a placed layout by kind of cell at TT, with ideal clocks, wires estimated from the placement and every net at `PLACED_POWER_ACTIVITY` transitions per period (run 039) | `PLACED_POWER_DEF` and the kit | `PLACED_POWER_TABLE` and its log |
 | `make power-report`, `make power-breakdown` | the sign-off power check alone for `POWER_LEVEL` (default `caprera_lro`), and the breakdown of its workload power by kind, unit and macro enable, which fails unless the parts add up to `power_mw` | `signoff/POWER_LEVEL.toml`, and for the breakdown the folder `POWER_REPORT` as it stands (default `build/signoff/power-breakdown`) | `POWER_REPORT` and `build/power/POWER_LEVEL.txt` |
 | `make respin-src` | release 1.1's patched copy with `respin/power.patch` on top. `respin/power_clocks.py` then holds every macro clock pin to a gate on its access enable, and the bench files to release 1.1's | `build/nvme/src` and `respin/` | `build/respin/src` |
 | `make respin` | the release 2.0 layout. The flow's stages run with `respin/config.mk` and its hooks on the patched copy, with the updated kit alone and release 1.0's pins. The closing ECO then repairs to 9 ps of setup and hold, the sign-off DEF is written without the soft placement blockage, and the GDS is merged | `build/respin/src`, `respin/`, `build/kit`, and `build/flow/final.def` for the pins | `build/respin/flow`, `build/respin/eco`, and `final.def`, `final.v`, `final.spef` and `final.gds` in `build/respin` |
