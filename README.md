@@ -257,8 +257,9 @@ and its own checks and FC-NVMe runs follow, and then the same for release 3.0 at
 release 4.0 in the rectangle. Each level's scan shift and four-state netlist simulations follow its
 layout, and the runs with planted faults follow release 1.0's. The steps run in lanes side by side
 (the Makefile's CI section), each with its log in `build/ci-logs`. A local `.ci/run` on a clean
-clone of commit c1439bb with an empty HOME, held to 10 of the machine's 15 cores (`taskset -c 0-9`)
-while other work ran, passed in 1406 s (23 minutes). Release 1.0's flow, the respin and release
+clone of commit 321354a with an empty HOME, held to 10 of the machine's 15 cores (`taskset -c 5-14`)
+while release 4.0's release run built its layouts beside it, passed in 1257 s (21 minutes); one of
+commit c1439bb under the same limit had taken 1406 s. Release 1.0's flow, the respin and release
 3.0's layout, which follow one another, set that time. Run one after another, the steps of commit
 88c18fe, without release 4.0, had taken 3255 s alone on the machine. The whole sign-off runs outside CI, in `make signoff`.
 Other targets:
