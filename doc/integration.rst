@@ -554,6 +554,10 @@ so the level stands SIGNOFF OPEN with those two items; the project's floorplan c
 (268.92 and 134.73 um). The whole ``make handoff`` with all six databases was not run for these
 notes.
 
+Release 4.0 is commit 55e3c9e. Its release run (run 040) passed every check of the level but the
+sign-off's goals on width and height, which name figures that the command does not measure; the
+other five levels passed with every figure equal to its record.
+
 **For release 4.0, take the views in** ``build/handoff/rect``. ``ID`` reads the same in every
 release, so the chip team must record which database a part was built from: ``build/handoff/fast``
 is release 3.0 and ``build/handoff/rect`` release 4.0.

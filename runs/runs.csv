@@ -85,3 +85,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances
 037-rect-layout,c1439bb,route,8.9,0.0,9.8,7,0,,
 038-rect-signoff-record,c651e4c,signoff,9.2,0.0,10.0,7,0,13405,84219
 039-rect-placed-power,55e3c9e,place,,,,,,11923,66322
+040-release-4.0,55e3c9e,signoff,9.2,0.0,10.0,7,0,13405,84219

@@ -22,13 +22,16 @@ gated by its access, the release 3.0 layout (`caprera_lro_fast`), release 2.0's 
 core period of 640 ps, and the release 4.0 layout (`caprera_lro_rect`), release 3.0's function and
 speed grade in a rectangle of 268.92 x 134.73 um. **Release 1.0 is commit e248ded** (run 020).
 **Release 1.1 is commit 758f33d** (run 024). **Release 2.0 is commit 179ae5e** (run 028).
-**Release 3.0 is commit 52cd41a** (run 034). Release 4.0 has had no release run yet. The rectangle's record is run 038,
+**Release 3.0 is commit 52cd41a** (run 034). **Release 4.0 is commit 55e3c9e** (run 040), with a reservation: `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout gave SIGNOFF PASS at the five earlier levels, every
+figure equal to its record, and SIGNOFF FAIL at `caprera_lro_rect` on the two outline goals below
+alone (29 checks passed, record 21 of 21), in 99 minutes. The rectangle's record is run 038,
 with setup +9.2 ps and hold +10.0 ps at 640 ps (goals at least 7 ps), power 134.20 mW (goal at
 most 140), IR drop 2.09% and 1.38%, utilization 63.2%, router violations 0, every logic cell within
 25.5 um of a spare cluster, and its own checks, netlist simulations and FC-NVMe runs passing. It
-is **not signed off**: 28 checks pass, and the locked goals on the die's width and height name
-figures (`width_um`, `height_um`) that the sign-off command 1.6d does not measure, so its verdict
-is SIGNOFF OPEN with two `tool:` rows in `signoff/pending`, and the floorplan check of
+is **not signed off**: every other check passes (29 at the release run), and the locked goals on the die's width and height name
+figures (`width_um`, `height_um`) that the sign-off command 1.6d does not measure, so it stands
+with two `tool:` rows in `signoff/pending`, which a release run does not accept, and the floorplan check of
 `make rect-checks` judges both goals in its place (268.92 um and 134.73 um, both within them).
 Open: the first global route keeps 2 tracks of overflow in release 2.0, 6 in release 3.0 and 7 in
 release 4.0 (runs 029, 035, 037), each listed after its tries, and the release 3.0 timing patch
@@ -109,8 +112,9 @@ the run named in the last one.
 | supply bumps | each rail on a 50 um grid, half a pitch apart | 16 VDD, 21 VSS | 12 VDD, 15 VSS, generated from the rectangle's straps | `signoff/caprera_lro_rect.toml` |
 | correlation of the closing ECO | margins from a table | path record 5.2 ps below the sign-off | ECO 4.8 ps, path record 1.4 ps below the sign-off (setup, func, SS); ECO margins setup 4 ps, hold -0.1 ps | run 038 |
 | workload figures | 1000, 500, 1000, 16, at most 22 | 1000, 500, 1000, 16, 12 | 1000, 500, 1000, 16, 12 | runs 032, 038 |
-| mutants, coverage | as the level's limits | 28 of 30, 783/783 lines | 29 of 30 with the install-close bench (survivor 25), 100% lines and branches | runs 032, 038 |
+| mutants, coverage | as the level's limits | 28 of 30, 783/783 lines | 29 of 30 with the install-close bench (survivor 25), 28 of 30 at the release run; 100% lines and branches | runs 032, 038, 040 |
 | scan | 16 chains, full scan | 33 of 33 shift items | 16 chains with the 59 spare flops, 33 of 33 shift items | `make netlist-sims-rect` |
+| release run from a clean checkout | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL on the goals `width_um` and `height_um` alone, which the sign-off cannot measure; 29 checks pass, record 21 of 21 | run 040 |
 
 ![Release 4.0 layout](doc/rect_layout.png)
 
@@ -160,6 +164,8 @@ the table. Runs 016 to 018 are on commit dc22b0f.
   `signoff/pending`, which makes the level's verdict SIGNOFF OPEN, and the floorplan check of
   `make rect-checks` (`--limits`) judges the goals on the DEF's die in their place; it was seen to
   fail release 3.0's layout on the height. The design meets both goals (268.92 um and 134.73 um).
+  A release run accepts no open row, so release 4.0's release run ends SIGNOFF FAIL at that level
+  on these two items alone (run 040).
 - Release 4.0's first global route keeps 7 tracks of overflow, one on each of seven gcell edges:
   five on M6 at the pin edges of state SRAMs 1, 2 and 3, where only M6 crosses a macro, and two on
   M2 and M4 in the band under the lookup group, below its tag channel, where its outputs turn east
@@ -201,8 +207,8 @@ the table. Runs 016 to 018 are on commit dc22b0f.
   period. With it the mutants check went from 28 to 29 of 30 (`--only mutants` runs into
   `build/signoff/mutant29` and `mutant29-extra`). The sign-off counts an extra bench only outside
   a release run, as its help and the check's note say, so a `--release` run judges the locked
-  bench alone (28 of 30, within the bar) and mutant 29 stays a survivor there. No release run was
-  made to show it, because a release run cannot be narrowed to one check.
+  bench alone and mutant 29 stays a survivor there: release 4.0's release run (run 040) caught
+  28 of 30 at releases 3.0 and 4.0 (survivors 25 and 29), within the bar of 85%.
 - Release 2.0's first global route keeps 2 tracks of overflow on two M6 gcell edges at slice 2's
   write-data pin edge (capacity 6, usage 7); the stage's later routes clear them and detailed
   routing is clean. Sixteen macro plans and settings were tried (run 026) and six more changes at
@@ -311,7 +317,7 @@ Other targets:
 | `make netlist-sims` | the scan shift through all 16 chains and the four-state runs on the routed netlist of each level as it stands: reset and workload on the flow and the ECO, reset and FC-NVMe on release 1.1, and reset, FC-NVMe and workload on release 2.0 and 3.0. The four-state runs fail on any unknown `xi_ready`, `pay_tvalid`, `pay_tlast`, `pay_tdest`, `desc_valid` or `reg_ack` after reset. `netlist-sims-flow`, `netlist-sims-eco`, `netlist-sims-nvme` and `netlist-sims-respin` run one level, the first three in about 15 s each (run 022) | each level's `final.v`, chain record and sources | `build/sims/flow`, `eco`, `nvme`, `respin` and `fast` |
 | `make netlist-sims-faults` | plants a cut chain, a swapped chain, a floating `pay_tlast` and a stuck `pay_tdest` in copies of the flow's netlist, and fails unless each fails its check (about 25 s) | `build/flow/final.v` and its chain record | `build/sims/faults` |
 | `make handoff` | the hand-off views of the six databases (base, eco, nvme, respin, fast and rect): GDS, LEF abstract, Liberty and SPEF at the slow and fast corners, netlist and the SDC of each mode. The ECOs are timed and extracted with the updated kit, the respin, fast and rect with the updated kit alone and their own flows' constraints, fast and rect at 640 ps. Each folder is checked (the SDCs of fast and rect also against the 640 ps period and bounds), and make fails unless the abstracts of eco, nvme, respin and fast equal the base's, and unless rect's abstract has release 3.0's port list with every pin group on its planned edge of the rectangle (the plan check). `handoff-base` to `handoff-rect` write one database | the final databases of `build/flow`, `build/eco`, `build/nvme`, `build/respin`, `build/fast` and `build/rect`, so `make final`, `eco`, `nvme`, `respin`, `fast` and `rect` run first | `build/handoff/base`, `eco`, `nvme`, `respin`, `fast` and `rect` |
-| `make signoff` | builds the six databases (release 1.0's flow, the kit-update ECO, the release 1.1 FC-NVMe ECO, the release 2.0 respin, the release 3.0 layout at 640 ps and release 4.0 in the rectangle) and runs every level's own checks, the netlist simulations of every level and the FC-NVMe runs. It then signs off the six levels `caprera_lro_fast`, `caprera_lro_rect`, `caprera_lro`, `caprera_lro_eco`, `caprera_lro_nvme` and `caprera_lro_respin`, three side by side at four threads each and the others in the first free place. A failed check does not stop the sign-off, and make fails at the end if any step failed. `SIGNOFF_ARGS=--record` or `--release` is passed on. Release 2.0's release run took 101 minutes, the first 14 of them building and checking (run 028) | the committed files and the installed kit | the six build folders, the sign-off reports in `build/signoff/LEVEL` and a log per level in `build/signoff-logs` |
+| `make signoff` | builds the six databases (release 1.0's flow, the kit-update ECO, the release 1.1 FC-NVMe ECO, the release 2.0 respin, the release 3.0 layout at 640 ps and release 4.0 in the rectangle) and runs every level's own checks, the netlist simulations of every level and the FC-NVMe runs. It then signs off the six levels `caprera_lro_fast`, `caprera_lro_rect`, `caprera_lro`, `caprera_lro_eco`, `caprera_lro_nvme` and `caprera_lro_respin`, three side by side at four threads each and the others in the first free place. A failed check does not stop the sign-off, and make fails at the end if any step failed. `SIGNOFF_ARGS=--record` or `--release` is passed on. Release 4.0's release run of the six levels took 99 minutes, the first 29 of them building and checking (run 040). Three sign-offs side by side is what the memory allows: one level peaked at 11 GB at four threads | the committed files and the installed kit | the six build folders, the sign-off reports in `build/signoff/LEVEL` and a log per level in `build/signoff-logs` |
 
 The project needs, besides Debian's packages that `.ci/run` installs: OpenROAD-flow-scripts and the
 ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, Python 3 with pytest, and the machine's
