@@ -34,7 +34,9 @@ Clocks and resets
   synchronizers of the register port. Its crossings are bounded to 711 ps by
   ``set_max_delay -ignore_clock_latency``, and hold is not checked between the clocks.
 - ``rst_n`` and ``reg_rst_n`` are asynchronous. Each passes through its own synchronizer, which
-  asserts and releases on that domain's clock. The two resets can be used alone or together.
+  asserts and releases on that domain's clock. The interface specification (section Resets)
+  gives the order of the two releases at power-up, and after power-up the two resets can be
+  used alone or together.
 - The clock tree of ``clk`` reaches the 18 SRAMs and about 17,900 registers, and the tree of
   ``reg_clk`` about 70 registers. The port registers lie within 30 ps of the mean register
   arrival, which the port budgets count from.
@@ -57,6 +59,10 @@ interface          clock          budget outside the block
 =================  =============  ==============================================
 
 Every port is registered inside the block. ``desc_ready`` loads only a skid register.
+
+Host write takes both ``pay_*`` and ``desc_*``. A descriptor can be presented up to 6 cycles
+before the last payload beat that it covers leaves ``pay_*``, so host write must hold each
+descriptor until that payload is written.
 
 Power
 -----

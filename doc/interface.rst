@@ -215,7 +215,8 @@ entry is written in cycle ``a`` + 2, or in ``a`` + 3 when a frame's lookup takes
 ``a`` + 2. A frame looks the table up in cycle ``h`` + 4, where ``h`` is the cycle of its
 first beat. A lookup before the write sees the old entry, and one after it the new entry.
 ``xi_ready`` is low in the cycle after such a last beat is taken and in the cycles until
-the write is done, so the next message waits at most 3 cycles.
+the write is done, so the next message waits at most 3 cycles. ``xi_ready`` is high in every
+other cycle outside reset and the table clear.
 
 Three cycles after the write (cycle ``w`` + 3 for a write in cycle ``w``), every open
 session of that way and set closes with reason ``install``. A session held in cycle
@@ -300,17 +301,18 @@ byte count + 2112 > ``SIZE_LIMIT`` or 255 frames        ``size``
 
 A session whose last frame had its E in cycle ``e`` times out in cycle ``e`` + ``TIMEOUT``,
 unless a frame that matches it reaches S1 before that cycle (``TIMEOUT`` = 0 turns
-timeouts off). A frame whose S1 is in the timeout cycle itself does not match the
-session. A timeout and an install close due on one entry in one cycle give reason
-``install``.
+timeouts off). The current ``TIMEOUT`` applies to every open session, so after a write a
+session that has been idle for at least the new value times out. A frame whose S1 is in the
+cycle in which the timeout acts does not match the session. A timeout and an install close
+due on one entry in one cycle give reason ``install``.
 
 At most one timeout or install close takes effect in a cycle. It is chosen one cycle
 ahead, the lowest due entry first, and it acts in the next cycle unless a frame's S1 in
 the choosing cycle takes that entry, in which case no such close acts in the next cycle.
 The ordering unit takes one descriptor per cycle. A frame's descriptors are handed to it
 in these cycles: a break at S2, the close of a session at E + 1, and a frame's own
-descriptor at E for a frame of one or two beats and at E + 1 otherwise (contract violators
-included). A timeout or install close that would act in cycle ``t`` is held back to the
+descriptor at E + 1 for a contract violator or a frame of three or more beats, and at E
+otherwise. A timeout or install close that would act in cycle ``t`` is held back to the
 next cycle when a frame's descriptor is handed over in cycle ``t``, when one with an
 ordering time of ``t`` or less is still to be handed over, or when ``t`` is the S2 of a
 one-beat frame that matched or opened a session or of a one-beat contract violator
@@ -370,14 +372,20 @@ Flow control and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``desc_valid`` and ``desc_data`` stay unchanged until taken. The reorder buffer holds 128
-descriptors, counting the one presented on ``desc_data``. When it is full, the next descriptor is lost, counted in ``DESC_LOST``, and
-the next descriptor that is written carries the ``lost`` flag.
+descriptors, counting the one presented on ``desc_data``. When it is full, the next
+descriptor is lost, counted in ``DESC_LOST``, and the next descriptor that is written carries
+the ``lost`` flag. A descriptor that is handed over in the cycle in which the presented one
+is taken from a full buffer is lost.
 
-With ``desc_ready`` high and no other descriptor waiting ahead of it, a descriptor is
-presented at most 22 cycles after its closing event (the first beat of a breaking frame,
-the last beat of a frame, or the timeout or install close cycle). A descriptor that waits
+With no other descriptor waiting ahead of it, a descriptor is presented at most 22 cycles
+after its closing event (the first beat of a breaking frame, the last beat of a frame, or
+the timeout or install close cycle), whatever ``desc_ready`` does. A descriptor that waits
 behind others is presented at most 22 cycles after its closing event or in the cycle
 after the one ahead of it is taken, whichever is later.
+
+A descriptor can be presented up to 6 cycles before the last payload beat that it covers
+leaves ``pay_*``. Host write must hold a descriptor until the payload that it covers is
+written.
 
 Register port
 -------------
@@ -386,7 +394,8 @@ A four-phase handshake on ``reg_clk``: the host raises ``reg_req`` with ``reg_we
 ``reg_addr`` and ``reg_wdata`` stable, the engine raises ``reg_ack`` (with ``reg_rdata``
 for a read), the host lowers ``reg_req``, and the engine lowers ``reg_ack``. The access
 itself is done in the core domain. Registers are 32 bits, selected by index. An unused
-index reads 0 and ignores writes, and a write to a read-only register is ignored.
+index reads 0 and ignores writes, and a write to a read-only register is ignored. Bits
+outside a register's fields read 0 and ignore writes, and ``CLEAR`` reads 0.
 
 =======  =====================  ====  ============  ==================================================
 index    name                   type  reset         content
@@ -399,7 +408,8 @@ index    name                   type  reset         content
 0x05     ``SESSIONS``           RO    0             [5:0] open sessions
 0x06     ``CLEAR``              WO    0             writing any value zeroes every counter
 0x10     ``RX_FRAMES``          RO    0             frames taken
-0x11     ``CANDIDATES``         RO    0             candidate frames, contract violators included
+0x11     ``CANDIDATES``         RO    0             candidate frames, contract violators that meet the
+                                                    candidate rule included
 0x12     ``PLACED``             RO    0             placed frames
 0x13     ``DESCRIPTORS``        RO    0             descriptors taken by host write
 0x14     ``OPENED``             RO    0             sessions opened
@@ -414,7 +424,8 @@ index    name                   type  reset         content
 =======  =====================  ====  ============  ==================================================
 
 Counters are 32 bits and wrap. A counter counts an event within 24 cycles of its cycle
-(for ``RX_FRAMES``, the frame's last beat). A register write takes effect in the
+(for ``RX_FRAMES``, the frame's last beat). ``SESSIONS`` gives the open count of a cycle at
+most 24 cycles before the access is done. A register write takes effect in the
 core before ``reg_ack`` rises. When an access and an event meet, the
 order is free: a read may or may not include an event of the same cycles, and a
 ``TIMEOUT``, ``SIZE_LIMIT`` or ``CONTROL`` write may or may not apply to a frame that is
@@ -426,14 +437,16 @@ Resets
 
 Each domain has its own reset. Assertion and release are both synchronized to the
 domain's clock, so an asserted reset acts after at most 3 cycles of that clock, and a
-released one after at most 5.
+released one after at most 5. Each reset must be held low for at least 3 cycles of its
+clock, with that clock running. At power-up, ``rst_n`` must not be released until
+``reg_rst_n`` has been low for 3 ``reg_clk`` cycles with ``reg_clk`` running.
 
 Core reset (``rst_n`` low), alone or with the register reset:
 
 - Within 3 ``clk`` cycles, ``pay_tvalid``, ``desc_valid`` and ``xi_ready`` fall, and they
   stay low until the reset is released. Beats in flight are not sent, so a frame on
   ``pay_*`` can end without ``pay_tlast``. Open sessions, waiting descriptors and install
-  messages in flight are lost without a descriptor.
+  messages in flight are lost without a descriptor, and a pending ``lost`` flag is cleared.
 - Configuration registers return to their reset values, counters to 0, and
   ``STATUS`` bit 0 is set.
 - After the release, the engine clears the valid bit of all 256 sets, one set per cycle,
@@ -457,10 +470,11 @@ Test mode
 ---------
 
 In functional mode ``scan_en`` and ``scan_mode`` are 0. With ``scan_mode`` = 1 both reset
-synchronizers are bypassed. With ``scan_en`` = 1, the 16 chains shift from ``scan_in`` to
-``scan_out`` at up to 100 MHz on both clocks. Each chain holds flops of one clock only,
-and a chain's output is inverted with respect to its input when it holds an odd number
-of inverting scan flops (chain lengths and polarities are given with the netlist).
+synchronizers are bypassed, and a reset acts at the next edge of its clock. With
+``scan_en`` = 1, the 16 chains shift from ``scan_in`` to ``scan_out`` at up to 100 MHz on
+both clocks. Each chain holds flops of one clock only, and a chain's output is inverted with
+respect to its input when it holds an odd number of inverting scan flops (chain lengths and
+polarities are given with the netlist).
 
 From release 2.0 the macro clocks are gated by their accesses (see the design plan), and
 ``scan_en`` = 1 opens every one of these gates, as it opens the other clock gates.
