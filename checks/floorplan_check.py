@@ -2,7 +2,6 @@
 import argparse
 import re
 import sys
-import tomllib
 from collections import Counter, defaultdict
 from pathlib import Path
 
@@ -24,10 +23,6 @@ REG_CHAIN = "scan_in[15]"  # the constraints time this chain on reg_clk and the 
 EDGE_UM = 0.12
 PLANS = ("L", "rect")  # PIN_PLAN values, L when unset
 MIDDLE_SHARE = 0.10  # clk and rst_n of the rectangle within this share of the die width of the north edge's centre
-# Outline goals of a level's limits, and how each is measured on the DEF's die: the width and height of
-# its bounding box, and its area. The sign-off measures the first two under other names (die_width_um
-# and die_height_um), so this check judges the goals by these names.
-OUTLINE_GOALS = ("width_um", "height_um", "die_area_um2")
 
 results = []
 
@@ -115,25 +110,6 @@ def check_outline(design, settings, plan):
     else:
         raise ReadError(f"the die outline {design.die} is neither a rectangle nor an L")
     return (west, south, east, north), notch
-
-
-def check_outline_goals(design, limits_path):
-    with open(limits_path, "rb") as handle:
-        limits = tomllib.load(handle)
-    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") in OUTLINE_GOALS]
-    if not goals:
-        raise ReadError(f"{limits_path} has no goal on {', '.join(OUTLINE_GOALS)}")
-    xs, ys = [x for x, _ in design.die], [y for _, y in design.die]
-    measured = {"width_um": max(xs) - min(xs), "height_um": max(ys) - min(ys), "die_area_um2": polygon_area(design.die)}
-    for goal in goals:
-        figure = goal["figure"]
-        if "min" not in goal and "max" not in goal:
-            raise ReadError(f"{limits_path}: the goal on {figure} has no bound")
-        value = measured[figure]
-        low, high = goal.get("min", float("-inf")), goal.get("max", float("inf"))
-        bounds = " to ".join(str(bound) for bound in (goal.get("min"), goal.get("max")) if bound is not None)
-        report(low <= value <= high, f"goal {figure}", f"{value:.2f} on the die, goal {bounds}"
-               + ("" if "min" in goal and "max" in goal else (" (at least)" if "min" in goal else " (at most)")))
 
 
 def check_notch_empty(design, masters, sites, bounds, notch):
@@ -457,7 +433,6 @@ def main():
     parser.add_argument("def_file", nargs="?", default="build/flow/place.def", help="placed or routed DEF")
     parser.add_argument("--config", default="flow/config.mk", help="the level's flow settings, with PIN_PLAN naming its pin plan")
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's)")
-    parser.add_argument("--limits", help="the level's limits, whose goals on the outline the die must meet")
     parser.add_argument("--unstitched", action="store_true", help="the layout is from before scan stitching")
     args = parser.parse_args()
     try:
@@ -475,8 +450,6 @@ def main():
             raise ReadError(f"the LEF files lack {some(missing)}")
         core = outline_points(settings["CORE_AREA"])
         bounds, notch = check_outline(design, settings, plan)
-        if args.limits:
-            check_outline_goals(design, args.limits)
         if plan == "L":
             check_notch_empty(design, masters, sites, bounds, notch)
         macro_boxes = check_macros(design, masters, settings, core)
@@ -484,7 +457,7 @@ def main():
         check_pins(design, plan, pin_rules(plan, bounds, notch))
         check_layers(design, settings)
         check_chains(design, masters, args.unstitched)
-    except (ReadError, OSError, ValueError, KeyError, IndexError, tomllib.TOMLDecodeError) as error:
+    except (ReadError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL read: {error}")
         return 1
     failed = results.count(False)

@@ -13,12 +13,8 @@ RECT_SRC = $(FAST_SRC)
 .PHONY: rect-checks rect-directed rect-macro-skew netlist-spares-rect
 
 # OWN CHECKS ON THE FINAL LAYOUT
-# The floorplan check also judges the level's goals on the outline (width_um, height_um and
-# die_area_um2) on the die of the DEF: the sign-off measures the die's width and height under other
-# names and cannot judge the first two (signoff/pending).
-RECT_LIMITS = $(FLOW_ROOT)/signoff/caprera_lro_rect.limits.toml
 rect-checks: $(RECT_DEF) $(RECT_CHAINS)
-	$(call layout_checks,rect,$(RECT_DEF),$(RECT_CHAINS),$(RECT_FLOW),$(RECT_CHECKS_DIR),$(RECT_CONFIG),$(RECT_LIMITS))
+	$(call layout_checks,rect,$(RECT_DEF),$(RECT_CHAINS),$(RECT_FLOW),$(RECT_CHECKS_DIR),$(RECT_CONFIG))
 
 # NETLIST SIMULATIONS
 # As release 3.0's, with the rectangle's own chain record and spare flops.

@@ -22,12 +22,11 @@ respin-spare-inventory: $(RESPIN_DEF) $(RESPIN_CHAINS)
 # OWN CHECKS ON THE FINAL LAYOUT
 # Each check runs, and the target fails when any of them does. The recipe takes the level's name, its
 # final layout, chain record, flow folder, checks folder and flow configuration, and serves the later
-# levels too. The configuration gives the floorplan check the level's outline and pin plan. A seventh
-# argument names the level's limits, whose goals on the outline the floorplan check then judges.
+# levels too. The configuration gives the floorplan check the level's outline and pin plan.
 define layout_checks
 	@echo "$(1) layout $(2)"
 	@status=0; \
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON) checks/floorplan_check.py $(2) --config $(6) $(if $(7),--limits $(7)) || status=1; \
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) checks/floorplan_check.py $(2) --config $(6) || status=1; \
 	$(PYTHON) checks/slvt_check.py $(2) || status=1; \
 	$(PYTHON) checks/banned_cells.py $(2) --banned $(KIT_DIR)/dont_use.txt || status=1; \
 	$(spare_inventory) $(2) --reach $(SPARE_REACH_UM) --kinds $(RESPIN_SPARE_KINDS) --chains $(3) \

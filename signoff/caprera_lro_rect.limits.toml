@@ -96,12 +96,12 @@ top_supply_layer = "M9"
 # A rectangle 268.92 um wide, the L's width. Its height is the whole row count, 493 to 501 rows
 # of 0.27 um, at which the first placement reads nearest 63% utilization.
 [[goal]]
-figure = "width_um"
+figure = "die_width_um"
 min = 268.91
 max = 268.93
 
 [[goal]]
-figure = "height_um"
+figure = "die_height_um"
 min = 133.10
 max = 135.28
 

@@ -103,10 +103,9 @@ def write_configs(tmp_path, plan="PIN_PLAN = rect", die_area=f"0 0 {WIDTH} {HEIG
     return tmp_path / "rect" / "config.mk"
 
 
-def run(tmp_path, layout, config, limits=None):
-    extra = ["--limits", str(limits)] if limits else []
-    result = subprocess.run([sys.executable, str(CHECK), str(layout), "--config", str(config), "--lef", str(write_lef(tmp_path / "t.lef"))]
-                            + extra, capture_output=True, text=True, timeout=60)
+def run(tmp_path, layout, config):
+    result = subprocess.run([sys.executable, str(CHECK), str(layout), "--config", str(config), "--lef", str(write_lef(tmp_path / "t.lef"))],
+                            capture_output=True, text=True, timeout=60)
     return result.returncode, result.stdout.splitlines()
 
 
@@ -171,45 +170,6 @@ def test_notched_die_fails_even_as_die_area_states(tmp_path):
 def test_unknown_pin_plan_fails(tmp_path):
     code, lines = run(tmp_path, write_def(tmp_path / "good.def"), write_configs(tmp_path, plan="PIN_PLAN = ring"))
     assert code == 1 and lines == [f"FAIL read: {tmp_path}/rect/config.mk sets PIN_PLAN to 'ring', which is none of L, rect"]
-
-
-# OUTLINE GOALS OF THE LEVEL'S LIMITS
-def write_limits(path, width=(159.99, 160.01), height=(59.0, 61.0), area=None, text=None):
-    goals = [("width_um", width), ("height_um", height)] + ([("die_area_um2", area)] if area else [])
-    body = text if text is not None else "".join(
-        f'[[goal]]\nfigure = "{figure}"\nmin = {low}\nmax = {high}\n\n' for figure, (low, high) in goals)
-    path.write_text('[[goal]]\nfigure = "power_mw"\nmax = 140\n\n' + body)
-    return path
-
-
-def test_outline_goals_pass(tmp_path):
-    limits = write_limits(tmp_path / "good.limits.toml", area=(9500, 9700))
-    code, lines = run(tmp_path, write_def(tmp_path / "good.def"), write_configs(tmp_path), limits)
-    assert code == 0, "\n".join(lines)
-    assert "PASS goal width_um: 160.00 on the die, goal 159.99 to 160.01" in lines
-    assert "PASS goal height_um: 60.00 on the die, goal 59.0 to 61.0" in lines
-    assert "PASS goal die_area_um2: 9600.00 on the die, goal 9500 to 9700" in lines
-    assert lines[-1] == "FLOORPLAN PASS: 43 of 43 items passed"
-
-
-def test_die_outside_the_height_goal_fails(tmp_path):
-    limits = write_limits(tmp_path / "tall.limits.toml", height=(40.0, 50.0))
-    code, lines = run(tmp_path, write_def(tmp_path / "good.def"), write_configs(tmp_path), limits)
-    assert code == 1 and items(lines, "FAIL") == {"goal height_um"}
-    assert "FAIL goal height_um: 60.00 on the die, goal 40.0 to 50.0" in lines
-
-
-def test_limits_without_an_outline_goal_fail(tmp_path):
-    limits = write_limits(tmp_path / "none.limits.toml", text="")
-    code, lines = run(tmp_path, write_def(tmp_path / "good.def"), write_configs(tmp_path), limits)
-    assert code == 1 and lines[-1].startswith("FAIL read:") and "has no goal on width_um" in lines[-1]
-
-
-def test_unread_limits_fail(tmp_path):
-    limits = tmp_path / "broken.limits.toml"
-    limits.write_text("[[goal]\nfigure = width_um\n")
-    code, lines = run(tmp_path, write_def(tmp_path / "good.def"), write_configs(tmp_path), limits)
-    assert code == 1 and lines[-1].startswith("FAIL read:")
 
 
 # SETTINGS
