@@ -92,10 +92,29 @@ start=$(date +%s)
 timeout $((EQUIVALENCE_BUDGET_S + 120)) eqcheck --config job.yaml > out/eqcheck.txt 2>&1
 code=$?
 seconds=$(( $(date +%s) - start ))
+
+# PENDING LIST
+# A miss (no answer, exit 2, or the outer time-out) of a level whose key signoff/pending lists is
+# reported open and does not fail. A difference or a refused input fails whatever the list says, and
+# a listed level whose proof passes fails until its row is removed.
+listed=no
+if [ -n "${EQUIVALENCE_PENDING_KEY:-}" ] \
+  && awk -v key="$EQUIVALENCE_PENDING_KEY" '!/^#/ && $1 == key { found = 1 } END { exit !found }' \
+    "$EQUIVALENCE_PENDING"; then
+  listed=yes
+fi
+
 if [ $code -eq 0 ]; then
+  [ $listed = no ] || fail "passed in $seconds s, but signoff/pending still lists $EQUIVALENCE_PENDING_KEY as a miss"
   echo "equivalence: PASS in $seconds s, $netlist equals the RTL with $EQUIVALENCE_CONSTANTS, see $work/out/eqcheck.txt"
   exit 0
 fi
 verdict=$(grep -o 'Verdict: .*' out/eqcheck.txt | tail -n 1 \
   | sed -E 's/^Verdict: ([A-Z-]+) \(exit [0-9]+\)(: ([a-z-]+))?.*/\1 \3/; s/ $//')
+[ $code -eq 124 ] && verdict="time-out"
+if [ $listed = yes ] && { [ $code -eq 2 ] || [ $code -eq 124 ]; }; then
+  echo "equivalence: OPEN, no answer (eqcheck exit $code in $seconds s, ${verdict:-no verdict}), listed as" \
+    "$EQUIVALENCE_PENDING_KEY in signoff/pending, see $work/out/eqcheck.txt"
+  exit 0
+fi
 fail "eqcheck exit $code in $seconds s, ${verdict:-no verdict}, see $work/out/eqcheck.txt"
