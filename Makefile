@@ -127,18 +127,19 @@ CI_SIGNOFF_CORES = $(shell cores=$$(( $(CI_CORES) / $(words $(CI_QUICK)) )); ech
 
 # LANES
 # The checks of each layout run in a lane after it, so that they read the files of its closing ECO.
+# They include the proof that the level's last netlist equals the sources it was built from.
 CI_LANE_sources = kit nvme-src respin-src fast-src rect-src
 CI_LANE_tests = pytest fourstate
 CI_LANE_flow = final
 CI_LANE_flow-checks = early checks scan-check equivalence netlist-sims-flow netlist-sims-faults
-CI_LANE_eco = eco eco-checks kit-measure netlist-sims-eco nvme nvme-checks nvme-equivalence nvme-directed \
-  nvme-tests-on-1.0 netlist-sims-nvme
+CI_LANE_eco = eco eco-checks eco-equivalence kit-measure netlist-sims-eco nvme nvme-checks nvme-equivalence \
+  nvme-directed nvme-tests-on-1.0 netlist-sims-nvme
 CI_LANE_respin = respin
-CI_LANE_respin-checks = respin-checks respin-directed netlist-sims-respin
+CI_LANE_respin-checks = respin-checks respin-equivalence respin-directed netlist-sims-respin
 CI_LANE_fast = fast
-CI_LANE_fast-checks = fast-checks fast-directed netlist-sims-fast
+CI_LANE_fast-checks = fast-checks fast-equivalence fast-directed netlist-sims-fast
 CI_LANE_rect = rect
-CI_LANE_rect-checks = rect-checks rect-directed netlist-sims-rect
+CI_LANE_rect-checks = rect-checks rect-equivalence rect-directed netlist-sims-rect
 $(foreach run,$(CI_QUICK),$(eval CI_LANE_$(run) = $(run)))
 CI_LANES = flow tests quick sources $(filter-out quick,$(CI_QUICK)) rect flow-checks eco respin respin-checks fast \
   fast-checks rect-checks
@@ -159,9 +160,10 @@ CI_ARGS_eco = $(CI_FLOW_BUILT)
 CI_ARGS_respin = $(CI_FLOW_BUILT)
 $(foreach run,$(CI_QUICK),$(eval CI_ARGS_$(run) = SIGNOFF_CORES=$$(CI_SIGNOFF_CORES)))
 
-# A level whose netlist simulations no lane names fails.
+# A level whose netlist simulations or equivalence proof no lane names fails.
 CI_SIMS = $(addprefix netlist-sims-,$(shell sed -n 's/.*call netlist_level,\([a-z0-9]*\),.*/\1/p' $(MAKEFILE_LIST)))
-CI_MISSING = $(filter-out $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane))),$(CI_SIMS))
+CI_PROOFS = $(shell sed -n 's/^\([a-z0-9-]*equivalence\):.*/\1/p' $(MAKEFILE_LIST))
+CI_MISSING = $(filter-out $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane))),$(CI_SIMS) $(CI_PROOFS))
 
 # One lane, with its result and its wall and CPU seconds in LANE.status
 ci-lane-%:
@@ -178,7 +180,7 @@ ci-lane-%:
 	test $$result = PASS
 
 # A failed lane shows the targets that failed and the lines ahead of its first error, which -k can
-# leave far from the end of the log.
+# leave far from the end of the log. A proof that stands open is shown below the table.
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@test -z "$(CI_MISSING)" || { echo "ci: $(CI_MISSING) in no lane"; exit 1; }
@@ -192,6 +194,7 @@ ci:
 	  [ "$$result" = PASS ] || status=1; \
 	  printf '%-14s %-8s %7s %7s\n' $$lane "$$result" $$wall $$cpu; \
 	done; \
+	grep -hs '^equivalence: OPEN' $(addprefix $(CI_LOGS)/,$(addsuffix .log,$(CI_LANES))); \
 	for lane in $(CI_LANES); do \
 	  log=$(CI_LOGS)/$$lane.log; \
 	  grep -qs '^FAIL' $(CI_LOGS)/$$lane.status || continue; \

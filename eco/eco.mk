@@ -59,6 +59,12 @@ $(ECO_BUILD)/final.def: $(KIT_DIR)/kit.json $(ECO_START)/6_final.odb $(ECO_SCRIP
 
 $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.def
 
+# EQUIVALENCE OF THE ECO NETLIST
+# The ECO changes no function, so its netlist is proved against release 1.0's sources.
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_BUILD)/final.def
+	+@$(call level_equivalence,eco,$(DESIGN_JSON),$(ECO_BUILD))
+
 # GDS
 # The flow's own merge streams the DEF with the platform's cell layouts and the macro stubs.
 ECO_ORFS = $(pin_cpus) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -50,6 +50,11 @@ $(FAST_BUILD)/final.def: $(FAST_FLOW)/final.def $(ECO_SCRIPTS) $(ECO_SDCS) $(FLO
 
 $(FAST_BUILD)/final.v $(FAST_BUILD)/final.spef: $(FAST_BUILD)/final.def
 
+# EQUIVALENCE OF THE CLOSING ECO'S NETLIST
+.PHONY: fast-equivalence
+fast-equivalence: $(FAST_BUILD)/final.def
+	+@$(call level_equivalence,fast,$(FAST_DESIGN_JSON),$(FAST_BUILD))
+
 # GDS
 FAST_ORFS = env CORE_PERIOD=$(FAST_PERIOD) $(pin_cpus) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FAST_CONFIG) WORK_HOME=$(FAST_ECO)/orfs FLOW_VARIANT=fast FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) \

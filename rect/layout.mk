@@ -52,6 +52,11 @@ $(RECT_BUILD)/final.def: $(RECT_FLOW)/final.def $(ECO_SCRIPTS) $(ECO_SDCS) $(FLO
 
 $(RECT_BUILD)/final.v $(RECT_BUILD)/final.spef: $(RECT_BUILD)/final.def
 
+# EQUIVALENCE OF THE CLOSING ECO'S NETLIST
+.PHONY: rect-equivalence
+rect-equivalence: $(RECT_BUILD)/final.def
+	+@$(call level_equivalence,rect,$(RECT_DESIGN_JSON),$(RECT_BUILD))
+
 # GDS
 RECT_ORFS = env CORE_PERIOD=$(RECT_PERIOD) $(pin_cpus) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(RECT_CONFIG) WORK_HOME=$(RECT_ECO)/orfs FLOW_VARIANT=rect FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) \

@@ -46,6 +46,11 @@ $(RESPIN_BUILD)/final.def: $(RESPIN_FLOW)/final.def $(ECO_SCRIPTS) $(ECO_SDCS) $
 
 $(RESPIN_BUILD)/final.v $(RESPIN_BUILD)/final.spef: $(RESPIN_BUILD)/final.def
 
+# EQUIVALENCE OF THE CLOSING ECO'S NETLIST
+.PHONY: respin-equivalence
+respin-equivalence: $(RESPIN_BUILD)/final.def
+	+@$(call level_equivalence,respin,$(RESPIN_DESIGN_JSON),$(RESPIN_BUILD))
+
 # GDS
 RESPIN_ORFS = $(pin_cpus) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(RESPIN_CONFIG) WORK_HOME=$(RESPIN_ECO)/orfs FLOW_VARIANT=respin FLOW_DIR=$(FLOW_DIR) KIT_DIR=$(KIT_DIR) \
