@@ -138,7 +138,11 @@ take the release from the part's hand-off database, which the integration notes 
 
 Release 2.0 has the function of release 1.1. Every output carries in every cycle the value
 that release 1.1 gives, whether its valid is high or not (``pay_tdata`` and ``desc_data``
-included), and ``ID`` reads the same in all three releases.
+included), and ``ID`` reads the same in all three releases. Releases 3.0 and 4.0 have the
+function of release 2.0. Release 4.1 has it with the install close of the sections Install
+link and Sessions below. Releases 1.0 to 4.0 hold an install close back without bound
+while frames hand descriptors over, so that a frame can extend a session after its way and
+set were installed anew, and a later install's descriptors can leave first.
 
 FC CRC
 ~~~~~~
@@ -206,9 +210,10 @@ Message framing and checks:
 - A valid install writes {valid, key, generation} and the state of the named way and set.
   A valid remove clears the entry's valid bit. Either is counted (``INSTALLS``, ``REMOVES``).
 - The manager gives each install of a way and set the next generation. The 7 bits wrap
-  after 128 installs, which take well over 384 cycles at the pace ``xi_ready`` allows, so
-  no session of an old generation can still be open when its number returns. Frames of
-  more than 384 beats are outside this rule.
+  after 128 installs, which take well over 384 cycles at the pace ``xi_ready`` allows, and
+  a session of an old generation closes within 208 cycles of the install that replaces it
+  and is never continued after it (see below). Frames of more than 384 beats are outside
+  this rule.
 
 Let ``a`` be the cycle in which the last beat of a valid install or remove is taken. The
 entry is written in cycle ``a`` + 2, or in ``a`` + 3 when a frame's lookup takes cycle
@@ -218,15 +223,26 @@ first beat. A lookup before the write sees the old entry, and one after it the n
 the write is done, so the next message waits at most 3 cycles. ``xi_ready`` is high in every
 other cycle outside reset and the table clear.
 
-Three cycles after the write (cycle ``w`` + 3 for a write in cycle ``w``), every open
-session of that way and set closes with reason ``install``. A session held in cycle
-``w`` + 2 by a frame (its S1 at or before ``w`` + 2 and its E at or after) closes at that
-E instead, as a close of that frame (ordering time ``L`` + 7), with reason ``install``
-unless ``error``, ``end`` or ``size`` applies.
+In cycle ``w`` + 2, for a write in cycle ``w``, an install close is **registered** on
+every open session of that way and set. A session held in cycle ``w`` + 2 by a frame (its
+S1 at or before ``w`` + 2 and its E at or after) closes at that E instead, as a close of
+that frame (ordering time ``L`` + 7), with reason ``install`` unless ``error``, ``end`` or
+``size`` applies. Every other session with a registered install close closes with reason
+``install`` at the first of two events: its install close acts (see Sessions), at the
+earliest in cycle ``w`` + 3, or a placed frame of the same way and set reaches S1 and
+closes it at S2. A session with a registered install close is never continued.
+
+An install close acts at most 4 x NUM_SESSIONS + 8 cycles after cycle ``w`` + 3 (200
+cycles with 48 sessions), and one cycle later for each contract violator that starts in
+that time. The design plan (section Sessions and ordering) derives the bound.
 
 A frame places no payload byte beyond the 2112th of its data field. So every beat that
 was placed with an entry's old contents has left ``pay_*`` within 64 cycles of cycle
-``a``, and the manager may give the old buffer to another exchange 64 cycles after ``a``.
+``a``, and every descriptor that covers such a beat has been handed to the ordering unit
+within 208 cycles of ``a``. The manager may give the old buffer to another exchange 224
+cycles after ``a``. The descriptors of the old contents then leave ahead of every
+descriptor of the buffer's next owner, and with no other descriptor waiting ahead of them
+they are presented before the first byte placed for the next owner leaves ``pay_*``.
 
 Lookup
 ~~~~~~
@@ -266,10 +282,13 @@ entries (48 in this design). Cycles of a frame with first beat ``h`` and last be
 - E = max(``h`` + 7, ``L`` + 5): the frame-end event. The frame's length, CRC verdict,
   End_Sequence, overrun and the size limit are applied.
 
-A placed frame **matches** an open session with its key. It **continues** that session
-when its way and generation are the session's, SEQ_ID is the session's, SEQ_CNT is the
-expected one (the last frame's plus 1, modulo 2^16) and ``ro`` is the expected offset (the
-last frame's plus its payload length, modulo 2^32). Then:
+A placed frame **matches** the open session of its own way and set when that session has
+the frame's key or a registered install close (see Install link). Failing that, it matches
+an open session with its key at another way of its set, the one in the lowest entry when
+there are several. It **continues** the session that it matches when that session has no
+registered install close, its way and generation are the session's, SEQ_ID is the
+session's, SEQ_CNT is the expected one (the last frame's plus 1, modulo 2^16) and ``ro`` is
+the expected offset (the last frame's plus its payload length, modulo 2^32). Then:
 
 ==============================  ===============================================================
 case                            outcome
@@ -280,14 +299,21 @@ no match, an entry is free      the frame opens a session in the lowest free ent
 no match, no entry is free      the frame gets a descriptor of its own (reason single)
 ==============================  ===============================================================
 
+A session with the frame's key at another way that the frame does not match, because the
+session of its own way and set is matched first, stays open. It closes later by timeout,
+install or another frame.
+
 With aggregation disabled (``CONTROL`` bit 0 = 0) frames bypass the session table: each
 gets a descriptor of its own, and open sessions close only by timeout or install. The
 own descriptor of such a frame can then leave before that of an earlier session of its
-exchange. An entry whose timeout or install close acts in a frame's S1 cycle counts as
-free for that frame.
+exchange. A placed frame that bypasses the table and finds at its S1 an open session of
+its own way and set with a registered install close closes that session at its S2, with
+reason ``install``, as a break does. It opens no session. An entry whose timeout or
+install close acts in a frame's S1 cycle counts as free for that frame.
 
-The reason of a break is ``install`` when the way or generation differs, else
-``sequence`` when SEQ_ID or SEQ_CNT differs, else ``offset``.
+The reason of a break is ``install`` when the session has a registered install close or
+its way or generation differs from the frame's, else ``sequence`` when SEQ_ID or SEQ_CNT
+differs, else ``offset``.
 
 At E, the frame's session closes with the first that applies:
 
@@ -310,16 +336,14 @@ At most one timeout or install close takes effect in a cycle. It is chosen one c
 ahead, the lowest due entry first, and it acts in the next cycle unless a frame's S1 in
 the choosing cycle takes that entry, in which case no such close acts in the next cycle.
 The ordering unit takes one descriptor per cycle. A frame's descriptors are handed to it
-in these cycles: a break at S2, the close of a session at E + 1, and a frame's own
-descriptor at E + 1 for a contract violator or a frame of three or more beats, and at E
-otherwise. A timeout or install close that would act in cycle ``t`` is held back to the
-next cycle when a frame's descriptor is handed over in cycle ``t``, when one with an
-ordering time of ``t`` or less is still to be handed over, or when ``t`` is the S2 of a
-one-beat frame that matched or opened a session or of a one-beat contract violator
-(whether or not that frame then closes anything). It is then chosen again, the lowest
-due entry first. Meanwhile the session stays open and can still be matched. A
-session that a frame holds between its S1 and E never closes by timeout or install
-until that E.
+in these cycles: a break (and the close by a bypassing frame) at S2, the close of a
+session at E + 1, and a frame's own descriptor at E + 1 for a contract violator, a frame
+of three or more beats or a bypassing frame that closed a session, and at E otherwise. A
+timeout or install close that would act in a cycle in which a frame's descriptor is
+handed over is held back, and one is chosen again in that cycle, the lowest due entry
+first. Meanwhile the session stays open and can still be matched, and one with a
+registered install close is broken, never continued. A session that a frame holds
+between its S1 and E never closes by timeout or install until that E.
 
 For two-beat frames of one exchange, the second extends the session when its first beat
 comes at most ``TIMEOUT`` cycles after the first one's. One cycle later it opens a new
@@ -356,17 +380,20 @@ Order
 Descriptors leave in the order of the events that close them. This is how we read
 "frame-arrival order". Each descriptor gets an ordering time:
 
-================================  ===========================================
-closing event                     ordering time
-================================  ===========================================
-break                             ``h`` of the breaking frame, plus 7
-close at E, or a frame's own      ``L`` of the frame, plus 7
-timeout or install close          the cycle in which it takes effect
-================================  ===========================================
+==============================================  ====================================
+closing event                                   ordering time
+==============================================  ====================================
+break, or the close by a bypassing frame at S2  ``h`` of the frame, plus 7
+close at E, or a frame's own                    ``L`` of the frame, plus 7
+timeout or install close                        the cycle in which it takes effect
+==============================================  ====================================
 
 Descriptors leave in increasing ordering time. At equal times a break comes first, then
-the closes of frames, then timeouts and install closes by entry number. Per exchange this
-is relative-offset order, and no descriptor waits for a session that is still open.
+the closes and own descriptors of frames of two or more beats, then a timeout or install
+close, then the closes and own descriptors of one-beat frames. Per install of
+an exchange this is relative-offset order, and no descriptor waits for a session that is
+still open. Every descriptor of an install of a way and set leaves ahead of every
+descriptor of a frame placed with a later install of that way and set.
 
 Flow control and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -378,8 +405,9 @@ the ``lost`` flag. A descriptor that is handed over in the cycle in which the pr
 is taken from a full buffer is lost.
 
 With no other descriptor waiting ahead of it, a descriptor is presented at most 22 cycles
-after its closing event (the first beat of a breaking frame, the last beat of a frame, or
-the timeout or install close cycle), whatever ``desc_ready`` does. A descriptor that waits
+after its closing event (the first beat of a breaking frame or of a bypassing frame that
+closes a session, the last beat of a frame, or the timeout or install close cycle),
+whatever ``desc_ready`` does. A descriptor that waits
 behind others is presented at most 22 cycles after its closing event or in the cycle
 after the one ahead of it is taken, whichever is later.
 

@@ -112,7 +112,8 @@ Aging and install closes of a locked entry wait until E.
 
 Every aging or install close is registered one cycle before it acts, S1 ignores an entry
 whose close is acting, and a lock set in between defers the close. At most one such close
-acts per cycle, and only when the ordering unit has room for its descriptor.
+acts per cycle, and only in a cycle in which no frame hands a descriptor over. At equal
+ordering times it goes ahead of the closes of frames, so nothing else holds it back.
 
 Closes are found at different depths: a break at S2, a frame end at E, a timeout when it
 acts. Each is delayed in flops to a common point and written in order into the reorder
@@ -120,10 +121,36 @@ buffer. Frame events are ordered by their beat plus seven cycles, and timeouts a
 install closes by the cycle in which they change the table, so that a timeout that a
 later frame of the same exchange finds already done is also described first.
 
-Install generation and way are part of the session compare, and an install close acts
-two cycles after the SRAM write. Together these keep every descriptor within one install
-and one host buffer, including a session that a lookup from before the write opens after
-the write.
+Install generation and way are part of the session compare, an install close is
+registered two cycles after the SRAM write, and a session with a registered install close
+is never continued. A placed frame compares its way and set with every entry at S1 and
+takes first the session of its own way and set, so that a frame of a later install breaks
+the replaced session at S2 before any descriptor of its own leaves, also when it bypasses
+the table. The entries compare their way and set on one bus, which carries the install
+close's in its cycle and the frame's otherwise, because a write never meets a lookup.
+Together these keep every descriptor within one install and one host buffer, including a
+session that a lookup from before the write opens after the write, and the descriptors of
+each way and set in install order.
+
+A waiting install close is bounded as follows. Take the frames in turn, each from its S2
+to the cycle before the next frame's S2 (a span of at least two cycles). A frame hands over
+at most two descriptors, all within its own span, and one more cycle of the span can go
+without a close when the frame at its S1 continues the entry chosen to close. In every
+other cycle a timeout or install close acts. Each span lowers the number of open sessions
+by at least one:
+
+- a frame that hands two descriptors over breaks a session and closes one at E, or closes
+  the replaced session as a bypassing frame;
+- a frame that hands one over opens a session only when it also closes one, and a close
+  acts in the cycle left over, unless the frame continued the chosen entry and closed it
+  at E;
+- a frame that hands none over leaves two cycles with a close in one at least, and in both
+  when it opens a session.
+
+So while the close waits at most NUM_SESSIONS - 1 spans pass, with at most two cycles each
+without a close, and the closes that act before it close at most the NUM_SESSIONS - 1 other
+sessions open at the start and one opened in each span. That gives 4 x NUM_SESSIONS
+cycles, and 8 more for the pipeline. Each contract violator adds one cycle of hand-over.
 
 Clocks, resets and modes
 ------------------------
