@@ -1,4 +1,4 @@
-# RELEASE 4.0 CHECKS
+# RELEASE 4.1 CHECKS
 # The own checks, netlist simulations, FC-NVMe runs and macro clock skew of release 3.0, on the layout
 # that the closing ECO writes in build/rect, and on the flow's until it exists. The floorplan check
 # takes the rectangle's configuration, outline and pin sides.
@@ -8,7 +8,6 @@ RECT_DEF = $(RECT_FINAL)/final.def
 RECT_NETLIST = $(RECT_FINAL)/final.v
 RECT_SPEF = $(if $(wildcard $(RECT_BUILD)/final.def),$(RECT_BUILD)/final.spef,$(RECT_FLOW)/route_timing.spef)
 RECT_CHAINS = $(RECT_RESULTS)/scan_chains.txt
-RECT_SRC = $(FAST_SRC)
 
 .PHONY: rect-checks rect-directed rect-macro-skew netlist-spares-rect
 
@@ -31,10 +30,37 @@ netlist-spares-rect: netlist-scan-rect $(RECT_DEF)
 	  echo "PASS spare flops shifted: $$netlist in the netlist, all in the chain record"; \
 	else echo "FAIL spare flops shifted: $$netlist in the netlist, $$record in the chain record"; exit 1; fi
 
-# FC-NVMe RUNS
+# FC-NVMe AND INSTALL CLOSE RUNS
+# The install run holds the directed cases of the mended install close. It passes on release 4.1's
+# RTL and netlist here, and with release 4.1's bench it fails on release 4.0's session table and on
+# release 3.0's routed netlist, which has release 4.0's function, each case on its own check.
+RECT_RUNS = $(NVME_RUNS);caprera_lro_tb +test=install
+RECT_OLD_SRC = $(RECT_BUILD)/release_4.0
+RECT_CASES = "generation wrap" "install order" "bypass close" "second way" "longest wait"
+
+.PHONY: rect-tests-on-4.0
 rect-directed: $(RECT_NETLIST)
-	FLOW_HOME=$(FLOW_HOME) DIRECTED_SOURCE=$(RECT_SRC) DIRECTED_RUNS="$(NVME_RUNS)" DIRECTED_OUT=$(SIMS_DIR)/rect-directed \
+	FLOW_HOME=$(FLOW_HOME) DIRECTED_SOURCE=$(RECT_SRC) DIRECTED_RUNS="$(RECT_RUNS)" DIRECTED_OUT=$(SIMS_DIR)/rect-directed \
 	  tools/directed.sh $(RECT_NETLIST)
+
+rect-tests-on-4.0: $(RECT_DESIGN_JSON) $(FAST_BUILD)/final.v
+	rm -rf $(RECT_OLD_SRC) && cp -r $(RECT_SRC) $(RECT_OLD_SRC) && mkdir -p $(SIMS_DIR)
+	rm -rf $(RECT_OLD_SRC)/rtl && cp -r $(FAST_SRC)/rtl $(RECT_OLD_SRC)/rtl
+	FLOW_HOME=$(FLOW_HOME) DIRECTED_SOURCE=$(RECT_OLD_SRC) DIRECTED_RUNS="caprera_lro_tb +test=install" \
+	  DIRECTED_OUT=$(SIMS_DIR)/rect-tests-on-4.0 tools/directed.sh $(FAST_BUILD)/final.v \
+	  > $(SIMS_DIR)/rect-tests-on-4.0.txt 2>&1; cat $(SIMS_DIR)/rect-tests-on-4.0.txt
+	@for view in rtl netlist; do \
+	  grep -Eq "^$$view\.caprera_lro\.install +FAIL " $(SIMS_DIR)/rect-tests-on-4.0.txt \
+	    || { echo "rect-tests-on-4.0: +test=install did not fail on release 4.0's $$view"; exit 1; }; \
+	  log=$$(ls $(SIMS_DIR)/rect-tests-on-4.0/logs/$$view*install*.log 2>/dev/null | head -1); \
+	  test -n "$$log" || { echo "rect-tests-on-4.0: no log of the $$view install run"; exit 1; }; \
+	  for name in $(RECT_CASES); do \
+	    grep -q "ERROR.*$$name" $$log || { echo "rect-tests-on-4.0: the $$name case did not fail on the $$view"; exit 1; }; \
+	  done; \
+	done
+	@grep -Eq "^8 passed, 2 failed$$" $(SIMS_DIR)/rect-tests-on-4.0.txt \
+	  || { echo "rect-tests-on-4.0: expected the other runs to pass and the two install runs to fail"; exit 1; }
+	@echo "rect-tests-on-4.0: the install run fails on release 4.0's RTL and netlist in each of its five cases, the other runs pass"
 
 # MACRO CLOCK SKEW
 rect-macro-skew: export CORE_PERIOD = $(RECT_PERIOD)

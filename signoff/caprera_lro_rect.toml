@@ -5,9 +5,10 @@ design = "$build/design.json"
 [vars]
 build = "build/rect"
 
-# Release 4.0 is release 3.0's function and speed grade in a rectangular outline. Its design description
-# is release 3.0's, which names the patched copy of the RTL and testbench under build/fast. It has its
-# own synthesis and layout, on the updated kit alone.
+# Release 4.1 is release 3.0's function and speed grade in a rectangular outline, with the install close
+# mended. Its design description names the patched copy of the RTL and testbench under build/rect,
+# release 3.0's copy with the session patch on top. It has its own synthesis and layout, on the updated
+# kit alone.
 [files]
 synth = "$build/flow/synth/synth.v"
 def = "$build/final.def"
@@ -22,7 +23,7 @@ gds = "$build/final.gds"
 # The sign-off counts it for coverage and mutants, but not at a release run.
 [[extra_bench]]
 top = "lro_install_close_tb"
-files = ["build/fast/src/tb/lro_tb_pkg.sv", "benches/lro_install_close_tb.sv"]
+files = ["build/rect/src/tb/lro_tb_pkg.sv", "benches/lro_install_close_tb.sv"]
 plusargs = ["+test=install_close"]
 
 # MODES
