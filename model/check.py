@@ -34,7 +34,7 @@ def compare_descriptor(label, actual, expected):
 
 def compare(result, expect):
     """Returns a list of differences between a model result and a case's expected outputs."""
-    problems = []
+    problems = list(result.get("bound", ()))
     descriptors = visible_descriptors(result)
 
     if "descriptors" in expect:

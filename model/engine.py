@@ -12,8 +12,12 @@ INSTALL_CLOSE_DELAY = 3
 COUNTER_LATENCY = 24
 
 # TYPE values of candidate frames by release
-CANDIDATE_TYPES = {"1.0": (0x08,), "1.1": (0x08, 0x28)}
+CANDIDATE_TYPES = {"1.0": (0x08,), "1.1": (0x08, 0x28), "2.0": (0x08, 0x28), "3.0": (0x08, 0x28),
+                   "4.0": (0x08, 0x28), "4.1": (0x08, 0x28)}
 DEFAULT_RELEASE = "1.0"
+
+# releases with the mended session rules
+MENDED_RELEASES = ("4.1",)
 
 MASK16 = (1 << 16) - 1
 MASK22 = (1 << 22) - 1
@@ -24,7 +28,17 @@ REASONS = ("single", "offset", "sequence", "end", "size", "timeout", "install", 
 SINGLE, OFFSET, SEQUENCE, END, SIZE, TIMEOUT, INSTALL, ERROR = range(8)
 
 # order at equal ordering time
+# Release 4.1 takes ties in the order of hand-over: the descriptors of frames of two or more beats
+# reach the ordering unit a cycle before their ordering time, those of one-beat frames a cycle after.
 BREAK_CLOSE, FRAME_CLOSE, TABLE_CLOSE = range(3)
+MENDED_TIES = {BREAK_CLOSE: 0, FRAME_CLOSE: 1, TABLE_CLOSE: 2}
+MENDED_ONE_BEAT_TIE = 3
+
+
+def mended_tie(rank, frame=None):
+    if rank == FRAME_CLOSE and frame is not None and len(frame.beats) == 1:
+        return MENDED_ONE_BEAT_TIE
+    return MENDED_TIES[rank]
 
 REGISTER_INDEX = {
     "ID": 0x00, "CONTROL": 0x01, "TIMEOUT": 0x02, "SIZE_LIMIT": 0x03, "STATUS": 0x04,
@@ -122,6 +136,7 @@ class Frame:
         self.mode = None
         self.session = None
         self.install_close = False
+        self.bypass_close = False
 
     @property
     def end_event(self):
@@ -154,12 +169,15 @@ class Session:
         self.last_end = None
         self.holder = frame
         self.install_due = None
+        self.registered = None
+        self.closed = None
 
 
 class Descriptor:
-    def __init__(self, order_time, rank, entry, close_cycle, made, epoch):
+    def __init__(self, order_time, rank, entry, close_cycle, made, epoch, tie=None):
         self.order_time = order_time
         self.rank = rank
+        self.tie = rank if tie is None else tie
         self.entry = entry
         self.close_cycle = close_cycle
         self.made = made
@@ -182,7 +200,7 @@ class Descriptor:
         self.take = None
 
     def sort_key(self):
-        return (self.order_time, self.rank, self.entry, self.frame_ids)
+        return (self.order_time, self.tie, self.entry, self.frame_ids)
 
     def fields(self):
         return {
@@ -271,6 +289,7 @@ class Engine:
         self.resets = sorted(resets)
         self.session_count = sessions
         self.candidate_types = CANDIDATE_TYPES[release]
+        self.mended = release in MENDED_RELEASES
 
     # RECEIVE FRAMING
 
@@ -384,6 +403,7 @@ class Engine:
         self.short_decisions = set()
         self.holds = []
         self.table_writes = []
+        self.registrations = []
 
         write_index = 0
         deferred_writes = []
@@ -467,6 +487,11 @@ class Engine:
         self.handovers = []
         self.short_decisions = set()
         self.zeroed.append(cycle)
+
+        # sessions lost by the reset end their wait here
+        for write, session in self.registrations:
+            if session.closed is None:
+                session.closed = cycle
 
     def register_write(self, cycle, index, value):
         name = REGISTER_NAME.get(index)
@@ -579,6 +604,8 @@ class Engine:
                     holder.install_close = True
             elif (session.way, session.set) in arriving and session.install_due is None:
                 session.install_due = cycle + 1
+                session.registered = cycle + 1 - INSTALL_CLOSE_DELAY
+                self.registrations.append((session.registered, session))
 
     def act(self, cycle):
         session = self.chosen
@@ -602,6 +629,8 @@ class Engine:
         # A one-beat frame's session close is handed over at E + 1 with an ordering time of E,
         # which is why a pending handover blocks as well as one in this very cycle.
         self.handovers = [item for item in self.handovers if item[0] >= cycle]
+        if self.mended:
+            return any(handover == cycle for handover, order_time in self.handovers)
         if cycle in self.short_decisions:
             return True
         return any(handover == cycle or order_time <= cycle for handover, order_time in self.handovers)
@@ -609,7 +638,16 @@ class Engine:
     def compare(self, cycle, frame):
         if not self.config["CONTROL"] & 1:
             frame.mode = "bypass"
+            if self.mended:
+                session = self.own_session(frame)
+                if session is not None and session.install_due is not None:
+                    session.holder = frame
+                    frame.session = session
+                    frame.bypass_close = True
+                    return session.entry
             return None
+        if self.mended:
+            return self.mended_compare(frame)
         for session in self.entries:
             if session is not None and session.key == frame.header.key:
                 session.holder = frame
@@ -625,20 +663,54 @@ class Engine:
         frame.mode = "single"
         return None
 
+    def own_session(self, frame):
+        way_set = (frame.hit["way"], frame.header.set)
+        for session in self.entries:
+            if session is not None and (session.way, session.set) == way_set:
+                return session
+        return None
+
+    def mended_compare(self, frame):
+        session = self.own_session(frame)
+        if session is None or (session.key != frame.header.key and session.install_due is None):
+            session = None
+            for other in self.entries:
+                if other is not None and other.key == frame.header.key:
+                    session = other
+                    break
+        if session is not None:
+            session.holder = frame
+            frame.session = session
+            frame.mode = "match"
+            return session.entry
+        for entry, other in enumerate(self.entries):
+            if other is None:
+                frame.session = Session(entry, frame)
+                self.entries[entry] = frame.session
+                frame.mode = "open"
+                return None
+        frame.mode = "single"
+        return None
+
     def decide(self, cycle, frame):
         if frame.mode == "open":
             self.count("OPENED", cycle)
+            return
+        if frame.bypass_close:
+            self.close(frame.session, INSTALL, frame.start + 7, BREAK_CLOSE, frame.start, cycle, frame.session.entry)
+            frame.session = None
             return
         if frame.mode != "match":
             return
         session = frame.session
         header = frame.header
+        registered = self.mended and session.install_due is not None
         same_install = session.way == frame.hit["way"] and session.generation == frame.hit["generation"]
         same_sequence = session.seq_id == header.seq_id and session.next_seq_cnt == header.seq_cnt
         same_offset = session.next_ro == header.ro
-        if same_install and same_sequence and same_offset:
+        if same_install and same_sequence and same_offset and not registered:
             return
-        if not same_install:
+        if registered or not same_install:
             reason = INSTALL
         elif not same_sequence:
             reason = SEQUENCE
@@ -687,14 +759,16 @@ class Engine:
         elif session.install_due is not None or frame.install_close or self.install_reaches(cycle, frame):
             reason = INSTALL
         if reason is not None:
-            self.close(session, reason, frame.last + 7, FRAME_CLOSE, frame.last, cycle, 0)
+            self.close(session, reason, frame.last + 7, FRAME_CLOSE, frame.last, cycle, 0, frame)
 
     def install_reaches(self, cycle, frame):
         # A frame whose E is w + 2 still held the session in w + 2, so the install close is its own.
         return (frame.hit["way"], frame.header.set) in self.arrivals.get(cycle + 1, ())
 
-    def close(self, session, reason, order_time, rank, close_cycle, made, entry):
-        descriptor = Descriptor(order_time, rank, entry, close_cycle, made, self.epoch)
+    def close(self, session, reason, order_time, rank, close_cycle, made, entry, frame=None):
+        descriptor = Descriptor(order_time, rank, entry, close_cycle, made, self.epoch,
+                                mended_tie(rank, frame) if self.mended else rank)
+        session.closed = made
         if rank == BREAK_CLOSE:
             self.hand_over(made, order_time)
         elif rank == FRAME_CLOSE:
@@ -714,8 +788,10 @@ class Engine:
         self.entries[session.entry] = None
 
     def own_descriptor(self, cycle, frame):
-        descriptor = Descriptor(frame.last + 7, FRAME_CLOSE, 0, frame.last, cycle, self.epoch)
-        self.hand_over(cycle if len(frame.beats) <= 2 else cycle + 1, frame.last + 7)
+        descriptor = Descriptor(frame.last + 7, FRAME_CLOSE, 0, frame.last, cycle, self.epoch,
+                                mended_tie(FRAME_CLOSE, frame) if self.mended else FRAME_CLOSE)
+        late = frame.contract or len(frame.beats) > 2 or frame.bypass_close
+        self.hand_over(cycle + 1 if late else cycle, frame.last + 7)
         descriptor.tag = frame.tag
         descriptor.frame_ids = (frame.start,)
         descriptor.contract = int(frame.contract)
@@ -730,3 +806,19 @@ class Engine:
         else:
             descriptor.byte_count = frame.length & MASK22
         self.descriptors.append(descriptor)
+
+    # INSTALL CLOSE BOUND
+
+    def install_close_problems(self):
+        contract_starts = sorted(frame.start for frame in self.frames if frame.contract)
+        problems = []
+        for write, session in self.registrations:
+            first = write + INSTALL_CLOSE_DELAY
+            end = session.closed if session.closed is not None else self.cycles - 1
+            violators = sum(1 for start in contract_starts if first <= start <= end)
+            limit = first + 4 * self.session_count + 8 + violators
+            if end > limit:
+                state = "closes at %d" % end if session.closed is not None else "still open at %d" % end
+                problems.append("install close of entry %d for the write at %d %s, after %d"
+                                % (session.entry, write, state, limit))
+        return problems

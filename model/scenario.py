@@ -159,6 +159,8 @@ def run_once(case, beats, writes, resets, ready):
         "counters": counters,
         "registers": register_values(engine, counters),
     }
+    if engine.mended:
+        result["bound"] = engine.install_close_problems()
     return result
 
 
@@ -284,7 +286,7 @@ def merge(runs, cycles):
 
     def position(identity):
         descriptor = table[identity]["descriptor"]
-        return (min(table[identity]["order_time"]), descriptor.rank, descriptor.entry, descriptor.frame_ids)
+        return (min(table[identity]["order_time"]), descriptor.tie, descriptor.entry, descriptor.frame_ids)
 
     descriptors_out = []
     for identity in sorted(table, key=position):
@@ -339,8 +341,11 @@ def merge(runs, cycles):
         if len(values) == 1 and None not in values:
             registers[name] = values.pop()
 
-    return {"variants": count, "pay": pay_out, "descriptors": descriptors_out, "xi_ready": ready_out,
-            "xi_taken": taken_out, "counters": counters, "registers": registers}
+    merged = {"variants": count, "pay": pay_out, "descriptors": descriptors_out, "xi_ready": ready_out,
+              "xi_taken": taken_out, "counters": counters, "registers": registers}
+    if any("bound" in run for run in runs):
+        merged["bound"] = sorted({problem for run in runs for problem in run.get("bound", ())})
+    return merged
 
 
 def visible_descriptors(result):

@@ -19,6 +19,7 @@ from model.ordering import ReadyTrace, resolve  # noqa: E402
 from model.engine import unpack_descriptor  # noqa: E402
 from model import scenario  # noqa: E402
 from model.scenario import load, run_case, frame_bytes, install_messages, payload_output  # noqa: E402
+from model.scenario import visible_descriptors  # noqa: E402
 
 PAYLOAD_LATENCY = 16
 FIELD_LIMIT = 2112
@@ -187,25 +188,45 @@ def test_fill_is_inside_crc():
 # RANDOM TRAFFIC
 
 NVME_SEEDS = [100, 101, 102, 103]
+MENDED_SEEDS = list(range(200, 208))
+
+
+def in_set(key, target):
+    s_id, ox_id, rx_id = key
+    rx_id &= 0xFF00
+    return (s_id, ox_id, rx_id | messages.set_hash(s_id, ox_id, rx_id) ^ target)
 
 
 class Traffic:
     def __init__(self, seed):
         rng = random.Random(seed)
         self.rng = rng
-        self.release = "1.1" if seed in NVME_SEEDS else "1.0"
-        self.dense = seed % 3 == 0
+        self.release = "1.1" if seed in NVME_SEEDS else "4.1" if seed in MENDED_SEEDS else "1.0"
+        self.sessions = 8 if self.release == "4.1" and seed % 2 else 48
+        # Release 4.1 traffic replaces exchanges often among short frames, so that install closes wait.
+        install_rate = 0.05 if self.release == "4.1" else 0.02
+        self.dense = seed % 3 == 0 or self.release == "4.1"
         self.frames = []
         self.messages = []
         self.low = []
         self.timeout = rng.choice([0, 40, 120, 400])
         self.size_limit = rng.choice([0x10000, 3000, 6000])
         self.disabled = []
-        if seed % 4 == 1:
+        if self.release == "4.1":
+            # short windows, so that sessions opened before them are still open
+            for first in range(300, 2500, 300):
+                first += rng.randrange(100)
+                self.disabled.append((first, first + rng.choice([20, 40, 80])))
+        elif seed % 4 == 1:
             first = rng.randrange(400, 2000)
             self.disabled.append((first, first + rng.choice([60, 200, 500])))
         self.keys = [(rng.randrange(1 << 24), rng.randrange(1 << 16), rng.randrange(1 << 16)) for _ in range(7)]
+        if self.release == "4.1":
+            # Three keys in each of two sets, so that installs replace other exchanges.
+            sets = [messages.set_hash(*self.keys[0]), messages.set_hash(*self.keys[3])]
+            self.keys = [in_set(key, sets[number // 3]) for number, key in enumerate(self.keys[:6])] + self.keys[6:]
         self.state = {}
+        self.ways = {}
         for number, key in enumerate(self.keys[:6]):
             self.install(5, key, number % 4, 1)
             self.state[key] = {"seq_id": 1, "seq_cnt": 0, "ro": 2048 + rng.randrange(4096)}
@@ -218,7 +239,10 @@ class Traffic:
                 cycle += self.timeout + rng.randrange(10)
             if self.dense and 1940 <= cycle < 2060:
                 cycle = 2060
-            if rng.random() < 0.02:
+            if self.release == "4.1" and rng.random() < 0.1:
+                previous_start, cycle = self.replace(max(cycle, previous_start + 2))
+                continue
+            if rng.random() < install_rate:
                 key = rng.choice(self.keys[:6])
                 if rng.random() < 0.7:
                     self.install(cycle, key, rng.randrange(4), rng.randrange(128))
@@ -238,13 +262,31 @@ class Traffic:
         if self.dense:
             self.low.append((500, 2000))
 
+    def replace(self, start):
+        # A one-beat frame that closes its session at E, or a one-beat contract violator, hands over
+        # in w + 3 for the install offered two cycles after its start. The replaced session's close
+        # then still waits at the S1 of the frame placed with that install.
+        rng = self.rng
+        if rng.random() < 0.5:
+            self.frames.append((start, self.frame(rng.choice(self.keys), short=True)))
+            start += 1
+        self.frames.append((start, self.frame(rng.choice(self.keys[:6]), short=True)))
+        replaced = rng.choice(self.keys[:6])
+        group = self.keys.index(replaced) // 3 * 3
+        key = rng.choice(self.keys[group:group + 3])
+        self.install(start + 2, key, self.ways[replaced], rng.randrange(128))
+        beats = self.frame(key)
+        self.frames.append((start + 2, beats))
+        return start + 2, start + 2 + len(beats) + rng.choice([0, 1, 2])
+
     def install(self, cycle, key, way, generation):
         rng = self.rng
+        self.ways[key] = way
         remaining = rng.choice([1 << 20, 1 << 20, 1 << 20, 20000])
         self.messages.append((cycle, messages.install_message(
             *key, generation, way, rng.randrange(1 << 40) << 6, remaining, rng.randrange(2048))))
 
-    def frame(self, key):
+    def frame(self, key, short=False):
         rng = self.rng
         state = self.state[key]
         choice = rng.random()
@@ -264,6 +306,8 @@ class Traffic:
         n = max(1, n)
         end_sequence = rng.random() < 0.08
         tagged = rng.random() < 0.3
+        if short:
+            n, fill, end_sequence, tagged = 4, 0, True, False
         crc = "bad" if rng.random() < 0.04 else "good"
         other = rng.random() < 0.03
         frame = framing.build_frame(
@@ -296,7 +340,8 @@ class Traffic:
         for first, end in self.disabled:
             writes += [(first, REGISTER_INDEX["CONTROL"], 0), (end, REGISTER_INDEX["CONTROL"], 1)]
         ready = ReadyTrace(self.low, self.end)
-        engine = Engine(self.end, receive, MessageDriver(self.messages), writes, release=self.release).run()
+        engine = Engine(self.end, receive, MessageDriver(self.messages), writes, sessions=self.sessions,
+                        release=self.release).run()
         resolve(engine.descriptors, [], ready)
         self.receive = receive
         return engine
@@ -334,11 +379,12 @@ def coverage_problems(engine):
     return problems
 
 
-def order_problems(descriptors, engine, timeout):
+def order_problems(descriptors, engine, timeout, ties=None):
     by_start = {frame.start: frame for frame in engine.frames}
+    tie = (lambda descriptor: descriptor.rank) if ties is None else ties
     problems = []
     for earlier, later in zip(descriptors, descriptors[1:]):
-        if (earlier.order_time, earlier.rank) > (later.order_time, later.rank):
+        if (earlier.order_time, tie(earlier)) > (later.order_time, tie(later)):
             problems.append("descriptor at %d after one at %d" % (later.order_time, earlier.order_time))
         if earlier.status == "required" and later.status == "required":
             if later.take[0] <= earlier.take[0] or later.take[1] <= earlier.take[1]:
@@ -354,7 +400,7 @@ def order_problems(descriptors, engine, timeout):
         elif descriptor.rank == BREAK_CLOSE:
             breaking = by_start.get(descriptor.close_cycle)
             if (breaking is None or descriptor.order_time != breaking.start + 7 or breaking.start <= last.start
-                    or breaking.header.key != last.header.key):
+                    or not breaks(breaking, last, descriptor, ties is not None)):
                 problems.append("break at %d without a breaking frame" % descriptor.order_time)
         else:
             if descriptor.order_time != descriptor.close_cycle or descriptor.order_time in table_closes:
@@ -368,6 +414,13 @@ def order_problems(descriptors, engine, timeout):
                     for write, way_set in engine.table_writes):
                 problems.append("install close at %d without a write three cycles before" % descriptor.close_cycle)
     return problems
+
+
+def breaks(breaking, last, descriptor, mended):
+    if breaking.header.key == last.header.key:
+        return True
+    # Release 4.1 also breaks the session of the frame's own way and set once a write has replaced it.
+    return mended and breaking.placed and (breaking.hit["way"], breaking.header.set) == (descriptor.way, descriptor.set)
 
 
 def handover_cycle(descriptor, frame):
@@ -755,3 +808,333 @@ def test_lost_flag_check_fails(traffic):
     required = [descriptor for descriptor in descriptors if descriptor.status == "required"]
     required[0].status = "lost"
     assert lost_flag_problems(descriptors)
+
+
+# RELEASE 4.1 SESSION RULES
+
+def descriptor_tie(descriptor):
+    return descriptor.tie
+
+
+def case_path(name):
+    return ROOT / "tests" / "cases" / (name + ".json")
+
+
+def case_as(name, release, sessions=None):
+    case = load(case_path(name))
+    case["release"] = release
+    if sessions is not None:
+        case["sessions"] = sessions
+    return case
+
+
+def case_engine(case):
+    writes = []
+    for first, last, index, value in scenario.register_writes(case):
+        assert first == last
+        writes.append((first, index, value))
+    engine = Engine(int(case["cycles"]), scenario.receive_beats(case), MessageDriver(install_messages(case)), writes,
+                    sessions=case.get("sessions", 48), release=case["release"]).run()
+    engine.descriptors.sort(key=lambda item: item.sort_key())
+    return engine
+
+
+def placed_on(descriptors, way, set_index):
+    return [item for item in descriptors if item["placed"] and item["way"] == way and item["set"] == set_index]
+
+
+def install_of(engine, frame):
+    way_set = (frame.hit["way"], frame.header.set)
+    writes = sum(1 for cycle, written in engine.table_writes if written == way_set and cycle < frame.start + 4)
+    return way_set + (writes,)
+
+
+def install_problems(engine, descriptors):
+    by_start = {frame.start: frame for frame in engine.frames}
+    problems = []
+    latest = {}
+    for descriptor in descriptors:
+        if not descriptor.placed:
+            continue
+        installs = {install_of(engine, by_start[start]) for start in descriptor.frame_ids}
+        if len(installs) > 1:
+            problems.append("descriptor at %d covers frames of installs %s" % (descriptor.order_time, sorted(installs)))
+        way, set_index, install = max(installs)
+        if install < latest.get((way, set_index), 0):
+            problems.append("descriptor at %d of install %d after one of install %d"
+                            % (descriptor.order_time, install, latest[way, set_index]))
+        latest[way, set_index] = max(latest.get((way, set_index), 0), install)
+        if descriptor.rank == BREAK_CLOSE:
+            breaking = by_start[descriptor.close_cycle]
+            replaced = breaking.placed and install_of(engine, breaking) != min(installs)
+            if replaced != (descriptor.reason == INSTALL):
+                problems.append("break at %d has reason %d" % (descriptor.order_time, descriptor.reason))
+    return problems
+
+
+def install_offset_problems(engine, descriptors):
+    by_start = {frame.start: frame for frame in engine.frames}
+    last = {}
+    problems = []
+    for descriptor in descriptors:
+        for start in descriptor.frame_ids:
+            frame = by_start[start]
+            if not frame.placed or frame.contract or frame.mode == "bypass":
+                continue
+            install = (frame.header.key,) + install_of(engine, frame)
+            if install in last and last[install] >= frame.header.ro:
+                problems.append("install %s: offset %d after %d" % (install, frame.header.ro, last[install]))
+            last[install] = frame.header.ro
+    return problems
+
+
+def mended_handovers(engine):
+    by_start = {frame.start: frame for frame in engine.frames}
+    by_last = {frame.last: frame for frame in engine.frames}
+    closed_at_s2 = {descriptor.close_cycle for descriptor in engine.descriptors if descriptor.rank == BREAK_CLOSE
+                    and by_start[descriptor.close_cycle].mode == "bypass"}
+    cycles = []
+    for descriptor in engine.descriptors:
+        if descriptor.rank == BREAK_CLOSE:
+            cycles.append(descriptor.close_cycle + 7)
+        elif descriptor.rank == FRAME_CLOSE:
+            frame = by_last[descriptor.close_cycle]
+            late = descriptor.reason != SINGLE or frame.contract or len(frame.beats) > 2 or frame.start in closed_at_s2
+            cycles.append(frame.end_event + 1 if late else frame.end_event)
+    return cycles
+
+
+def mended_hold_back_problems(engine):
+    handovers = mended_handovers(engine)
+    problems = ["table close at %d in a cycle taken by a frame's descriptor" % descriptor.close_cycle
+                for descriptor in engine.descriptors
+                if descriptor.rank == TABLE_CLOSE and descriptor.close_cycle in handovers]
+    seen = set()
+    for cycle in handovers:
+        if cycle in seen:
+            problems.append("two descriptors handed over at %d" % cycle)
+        seen.add(cycle)
+    return problems
+
+
+@pytest.fixture(scope="module")
+def mended_traffic():
+    runs = {}
+    for seed in MENDED_SEEDS:
+        stimulus = Traffic(seed)
+        runs[seed] = (stimulus, stimulus.run())
+    return runs
+
+
+@pytest.mark.parametrize("seed", MENDED_SEEDS)
+def test_mended_traffic_properties(mended_traffic, seed):
+    stimulus, engine = mended_traffic[seed]
+    assert not coverage_problems(engine)
+    assert not order_problems(engine.descriptors, engine, stimulus.timeout, descriptor_tie)
+    assert not payload_problems(stimulus.receive, pay_list(engine), engine)
+    assert not lost_flag_problems(engine.descriptors)
+    assert not type_problems(engine, CANDIDATE_TYPES["4.1"])
+
+
+@pytest.mark.parametrize("seed", MENDED_SEEDS)
+def test_mended_installs_in_order(mended_traffic, seed):
+    stimulus, engine = mended_traffic[seed]
+    assert not install_problems(engine, engine.descriptors)
+    assert not install_offset_problems(engine, engine.descriptors)
+
+
+@pytest.mark.parametrize("seed", MENDED_SEEDS)
+def test_mended_closes_held_back_by_handovers_only(mended_traffic, seed):
+    stimulus, engine = mended_traffic[seed]
+    assert not mended_hold_back_problems(engine)
+
+
+@pytest.mark.parametrize("seed", MENDED_SEEDS)
+def test_mended_install_close_bound(mended_traffic, seed):
+    stimulus, engine = mended_traffic[seed]
+    assert engine.registrations
+    assert not engine.install_close_problems()
+
+
+@pytest.mark.parametrize("seed", [seed for seed in MENDED_SEEDS if seed % 4 == 1])
+def test_mended_frames_bypass_sessions(mended_traffic, seed):
+    stimulus, engine = mended_traffic[seed]
+    problems, checked = bypass_problems(engine, stimulus.disabled)
+    assert checked > 0
+    assert not problems
+
+
+MENDED_CASES = ["install_close_alias", "install_close_order", "install_close_bypass", "install_second_way",
+                "install_close_bound"]
+FAULT_SIZES = [48, 8]
+
+
+@pytest.mark.parametrize("name", MENDED_CASES)
+def test_mended_case_fails_as_release_40(name):
+    case = case_as(name, "4.0")
+    assert compare(run_case(case), case["expect"])
+
+
+@pytest.mark.parametrize("name", NVME_CASES)
+@pytest.mark.parametrize("release", ["2.0", "3.0", "4.0"])
+def test_later_releases_keep_release_11_rules(name, release):
+    case = case_as(name, release)
+    assert not compare(run_case(case), case["expect"])
+
+
+@pytest.mark.parametrize("sessions", FAULT_SIZES)
+def test_replaced_session_described_alone(sessions):
+    result = run_case(case_as("install_close_alias", "4.1", sessions))
+    old, new = placed_on(visible_descriptors(result), 1, 4)
+    assert (old["reason"], old["frames"], old["bytes"], old["frame_starts"]) == ("install", 1, 60, [0])
+    assert old["address"] == 0x100000
+    assert old["close_cycle"] == 67
+    assert (new["frames"], new["bytes"], new["frame_starts"]) == (1, 60, [576])
+    assert 0x900000 <= new["address"] < 0x910000
+    assert result["bound"] == []
+
+
+@pytest.mark.parametrize("sessions", FAULT_SIZES)
+def test_release_40_extends_session_across_installs(sessions):
+    case = case_as("install_close_alias", "4.0", sessions)
+    result = run_case(case)
+    [joined] = placed_on(visible_descriptors(result), 1, 4)
+    assert (joined["reason"], joined["frames"], joined["bytes"]) == ("install", 2, 120)
+    assert joined["frame_starts"] == [0, 576]
+    assert joined["address"] == 0x100000
+    [second] = [beat for beat in result["pay"] if beat["cycle"] == 592]
+    assert second["user"] == 0x900008
+    assert case_engine(case).install_close_problems()
+
+
+@pytest.mark.parametrize("sessions", FAULT_SIZES)
+def test_install_close_ahead_of_next_install(sessions):
+    descriptors = visible_descriptors(run_case(case_as("install_close_order", "4.1", sessions)))
+    replaced = [number for number, item in enumerate(descriptors) if item["set"] == 4 and item["address"] == 0x100000]
+    later = [number for number, item in enumerate(descriptors) if item["set"] == 4 and item["address"] == 0x200000]
+    assert replaced == [1] and later == [3]
+    assert (descriptors[1]["reason"], descriptors[1]["close_cycle"]) == ("install", 106)
+    assert (descriptors[3]["reason"], descriptors[3]["frame_starts"]) == ("end", [101])
+
+
+@pytest.mark.parametrize("sessions", FAULT_SIZES)
+def test_release_40_orders_install_close_after_next_install(sessions):
+    case = case_as("install_close_order", "4.0", sessions)
+    descriptors = visible_descriptors(run_case(case))
+    placed = [(item["address"], item["reason"], item["close_cycle"]) for item in placed_on(descriptors, 0, 4)]
+    assert placed == [(0x200000, "end", 101), (0x100000, "install", 112)]
+    engine = case_engine(case)
+    assert install_problems(engine, engine.descriptors)
+
+
+def test_bypassing_frame_closes_replaced_session():
+    result = run_case(case_as("install_close_bypass", "4.1"))
+    descriptors = visible_descriptors(result)
+    assert [(item["reason"], item["address"]) for item in descriptors] == [
+        ("timeout", 0x300000), ("install", 0x100000), ("single", 0x200000), ("timeout", 0x400000)]
+    replaced, own = descriptors[1], descriptors[2]
+    assert (replaced["order_time"], replaced["close_cycle"], replaced["frame_starts"]) == (148, 141, [22, 44])
+    assert (own["order_time"], own["placed"], own["frame_starts"]) == (148, 1, [141])
+    # The own descriptor is handed over at E + 1, which holds the last timeout back by one cycle.
+    assert descriptors[3]["close_cycle"] == 150
+    assert result["registers"]["SESSIONS"] == 0
+
+
+def test_release_40_bypassing_frame_leaves_replaced_session_open():
+    descriptors = visible_descriptors(run_case(case_as("install_close_bypass", "4.0")))
+    assert [(item["reason"], item["address"], item["close_cycle"]) for item in descriptors] == [
+        ("timeout", 0x300000, 147), ("single", 0x200000, 141), ("install", 0x100000, 149), ("timeout", 0x400000, 150)]
+
+
+def test_second_way_breaks_replaced_session():
+    descriptors = visible_descriptors(run_case(case_as("install_second_way", "4.1")))
+    replaced, extended = placed_on(descriptors, 1, 4)
+    [first_way] = placed_on(descriptors, 2, 4)
+    assert (replaced["reason"], replaced["address"], replaced["frame_starts"]) == ("install", 0x300000, [22])
+    assert (extended["reason"], extended["address"], extended["frame_starts"]) == ("end", 0x200000, [97, 120])
+    assert (first_way["reason"], first_way["address"], first_way["frame_starts"]) == ("install", 0x100000, [20])
+    assert descriptors.index(first_way) == len(descriptors) - 1
+    assert first_way["close_cycle"] == 205
+
+
+def test_release_40_second_way_breaks_session_of_key():
+    descriptors = visible_descriptors(run_case(case_as("install_second_way", "4.0")))
+    assert [(item["way"], item["reason"], item["frame_starts"], item["close_cycle"]) for item in descriptors[1:]] == [
+        (2, "install", [20], 97), (1, "install", [22], 105), (1, "end", [97, 120], 121)]
+
+
+def test_install_close_within_bound():
+    case = case_as("install_close_bound", "4.1")
+    result = run_case(case)
+    descriptors = visible_descriptors(result)
+    [waiting] = [item for item in descriptors if item["reason"] == "install"]
+    assert (waiting["set"], waiting["frame_starts"]) == (0x17, [64, 120])
+    # written at 200, due from 203
+    assert waiting["close_cycle"] == 216 <= 203 + 4 * 8 + 8
+    assert [item["reason"] for item in descriptors[:14]] == ["sequence", "end"] * 7
+    assert result["bound"] == []
+    engine = case_engine(case)
+    [(write, session)] = engine.registrations
+    assert (write, session.closed) == (200, 216)
+
+
+def test_release_40_install_close_past_bound():
+    case = case_as("install_close_bound", "4.0")
+    descriptors = visible_descriptors(run_case(case))
+    [waiting] = [item for item in descriptors if item["reason"] == "install"]
+    assert waiting["close_cycle"] == 416
+    problems = case_engine(case).install_close_problems()
+    assert problems == ["install close of entry 7 for the write at 200 closes at 416, after 243"]
+
+
+# EACH RELEASE 4.1 CHECK FAILS ON A BAD RESULT
+
+def test_bound_check_fails_in_case(monkeypatch):
+    monkeypatch.setattr(Engine, "held_back", lambda self, cycle: True)
+    case = load(case_path("install_close_bound"))
+    problems = compare(run_case(case), case["expect"])
+    assert "install close of entry 7 for the write at 200 still open at 599, after 243" in problems
+
+
+def test_install_check_fails():
+    engine = case_engine(case_as("install_close_alias", "4.0"))
+    assert install_problems(engine, engine.descriptors)
+    engine = case_engine(case_as("install_close_alias", "4.1"))
+    assert not install_problems(engine, engine.descriptors)
+
+
+def test_install_offset_check_fails(mended_traffic):
+    stimulus, engine = mended_traffic[MENDED_SEEDS[0]]
+    placed = [descriptor for descriptor in engine.descriptors if descriptor.placed]
+    assert install_offset_problems(engine, list(reversed(placed)))
+
+
+def test_mended_tie_check_fails():
+    engine = case_engine(case_as("install_close_order", "4.1"))
+    descriptors = sorted(engine.descriptors, key=lambda item: (item.order_time, -item.tie))
+    assert not order_problems(engine.descriptors, engine, 0, descriptor_tie)
+    assert order_problems(descriptors, engine, 0, descriptor_tie)
+
+
+def test_mended_hold_back_check_fails(monkeypatch):
+    monkeypatch.setattr(Engine, "held_back", lambda self, cycle: False)
+    failures = 0
+    for seed in MENDED_SEEDS[:4]:
+        failures += bool(mended_hold_back_problems(Traffic(seed).run()))
+    assert failures > 0
+
+
+def test_mended_traffic_reaches_the_new_rules(mended_traffic):
+    bypass_closes = cross_breaks = holds = 0
+    for stimulus, engine in mended_traffic.values():
+        by_start = {frame.start: frame for frame in engine.frames}
+        for descriptor in engine.descriptors:
+            if descriptor.rank != BREAK_CLOSE:
+                continue
+            breaking = by_start[descriptor.close_cycle]
+            bypass_closes += breaking.mode == "bypass"
+            cross_breaks += breaking.header.key != by_start[descriptor.frame_ids[-1]].header.key
+        holds += len(engine.holds)
+    assert bypass_closes > 0
+    assert cross_breaks > 0
+    assert holds > 0
