@@ -34,22 +34,28 @@ $(PROTOCOL_LOGS): $(PROTOCOL_BUILD)/%.log: $(PROTOCOL_BUILD)/%
 	@echo "$*: passed, $$(grep -o '[0-9]* states, [0-9]* rules fired in [0-9]*s' $@)"
 
 # FAULT RUNS
-# Each run sets one or two constants of a model and must end in an error
-# trace. DRAIN is raised with ACT_ORDER because late closes drain later.
+# Each run sets constants of a model and must end in an error trace. DRAIN is
+# raised with ACT_ORDER because late closes drain later. REGISTERED_BREAKS is
+# cleared with WAY_IN_CONTINUES and GENS because a session with a registered
+# install close is never continued, which alone keeps either fault out of a
+# descriptor. The first two runs are the session rules of release 4.0.
 PROTOCOL_FAULTS := \
+  pipeline:REGISTERED_BREAKS=false,OWN_WAY_FIRST=false,BYPASS_CLOSES=false,HANDOVER_HOLDS=false \
+  messages:REGISTERED_BREAKS=false,OWN_WAY_FIRST=false,BYPASS_CLOSES=false \
   pipeline:ACT_ORDER=false,DRAIN=19 \
   pipeline:S1_SKIPS_ACTING=false \
   pipeline:CLOSE_AFTER_TWO=false \
-  pipeline:MISS_TAKES_PART=false \
   pipeline:ONE_CLOSE=false \
-  pipeline:WRITE_SLOTS=1 \
-  pipeline:MAX_WAIT=3 \
+  pipeline:MAX_WAIT=2 \
   pipeline:DRAIN=11 \
+  pipeline:BYPASS_CLOSES=false \
+  pipeline:HANDOVER_HOLDS=false \
   messages:FIRST_MARKS_HEADER=false \
   messages:CLOSE_AFTER_LOOKUPS=false \
-  messages:WAY_IN_CONTINUES=false \
-  messages:MISS_TAKES_PART=false \
-  messages:GENS=2
+  messages:WAY_IN_CONTINUES=false,REGISTERED_BREAKS=false \
+  messages:REGISTERED_BREAKS=false,GENS=2 \
+  messages:OWN_WAY_FIRST=false \
+  messages:BYPASS_CLOSES=false
 
 model-faults:
 	@mkdir -p $(PROTOCOL_BUILD)/faults

@@ -15,7 +15,12 @@ const
   FIRST_MARKS_HEADER: true;   -- xi_first tells a header from a state beat
   CLOSE_AFTER_LOOKUPS: true;  -- install close registered after older lookups reach S1
   WAY_IN_CONTINUES: true;     -- continues compares the way with the generation
-  MISS_TAKES_PART: true;      -- a lookup miss still matches and breaks its session
+
+-- RELEASE 4.1 RULES
+-- Setting all three to false gives the session rules of release 4.0.
+  REGISTERED_BREAKS: true;    -- a session with a registered install close is never continued
+  OWN_WAY_FIRST: true;        -- a frame matches a registered session of its way first
+  BYPASS_CLOSES: true;        -- a bypassing frame closes a registered session of its way
 
 type
   Entry: 0..ENTRIES-1;
@@ -70,6 +75,7 @@ type
     key: Key;
     offset: Offset;
     ends: boolean;        -- End_Sequence, CRC error or size limit
+    bypass: boolean;      -- aggregation disabled at its S1
     hit: boolean;
     way: Way;
     gen: Gen;
@@ -111,10 +117,12 @@ var
   looked_up: FrameCount;
   in_session: FrameCount;
   next_offset: array [Key] of Offset;
+  aggregation: boolean;
 
   -- descriptors
   described: FrameSet;
-  last_described: array [Key] of LastFrame;
+  last_described: array [InstallId] of LastFrame;
+  last_install: array [Way] of InstallId;
 
 -- FUNCTIONS
 function manager_key_elsewhere(key: Key; way: Way): boolean;
@@ -148,16 +156,25 @@ begin
 end;
 
 -- DESCRIPTOR OUT
-procedure describe(key: Key; frames: FrameSet);
+-- A bypassing frame is placed but not ordered within its install.
+procedure describe(frames: FrameSet; placed: boolean; ordered: boolean;
+                   way: Way; install: InstallId);
 var empty: boolean;
 begin
+  if placed then
+    assert install >= last_install[way] "descriptor of an earlier install of a way after a later one";
+    last_install[way] := install;
+  end;
+
   empty := true;
   for i: FrameId do
     if frames[i] then
       assert !described[i] "frame in two descriptors";
-      assert i > last_described[key] "descriptors of one exchange out of arrival order";
+      if ordered then
+        assert i > last_described[install] "descriptors of one install out of arrival order";
+        last_described[install] := i;
+      end;
       described[i] := true;
-      last_described[key] := i;
       empty := false;
     end;
   end;
@@ -169,6 +186,7 @@ procedure open_entry(k: Entry; i: FrameId);
 begin
   alias e: entry[k]; f: frame[i] do
     e.state := OPEN;
+    e.pending := false;
     e.key := f.key;
     e.way := f.way;
     e.gen := f.gen;
@@ -194,7 +212,7 @@ end;
 
 procedure close_entry(k: Entry);
 begin
-  describe(entry[k].key, entry[k].frames);
+  describe(entry[k].frames, true, true, entry[k].way, entry[k].install);
   free_entry(k);
 end;
 
@@ -253,7 +271,13 @@ begin
   in_session := 0;
   for x: Key do
     next_offset[x] := 0;
-    last_described[x] := -1;
+  end;
+  aggregation := true;
+  for n: InstallId do
+    last_described[n] := -1;
+  end;
+  for w: Way do
+    last_install[w] := 0;
   end;
 end;
 
@@ -328,8 +352,10 @@ begin
   undefine header;
 end;
 
+-- The install close of a write is registered before the next write, which
+-- comes at least three cycles later.
 rule "engine takes install beat"
-  link_full
+  link_full & !(exists w: Way do request[w].valid end)
 ==>
 begin
   -- Without xi_first the engine can only go by position.
@@ -442,56 +468,79 @@ ruleset key: Key; gap: boolean; ends: boolean do
   end;
 end;
 
+-- The pipeline registers an install close in cycle w + 2, after the S1 of
+-- every lookup before the write and before the S1 of any lookup after it.
 rule "frame session step"
   in_session < looked_up & !frame_busy()
+  & !(exists w: Way do request[w].valid & request[w].after <= in_session end)
 ==>
-var matched: boolean;
+var found: boolean;
 begin
   alias i: in_session; f: frame[in_session] do
     cover "close registration waits for an older lookup"
       exists w: Way do request[w].valid & request[w].after > in_session end;
-    matched := false;
-    if f.hit | MISS_TAKES_PART then
-      for k: Entry do
-        if !matched & entry[k].state = OPEN & entry[k].key = f.key then
-          matched := true;
-          f.has_entry := true;
-          f.entry := k;
-        end;
-      end;
-    end;
-
-    if matched then
-      alias e: entry[f.entry] do
-        e.lock := true;
-        if f.hit & e.gen = f.gen & e.expected = f.offset
-           & (e.way = f.way | !WAY_IN_CONTINUES) then
-          assert e.install = f.install "descriptor spans two installs";
-          e.frames[i] := true;
-          e.expected := f.offset + 1;
-          cover "session extended" true;
-        else
-          describe(e.key, e.frames);
-          if f.hit then
-            open_entry(f.entry, i);
-          else
-            free_entry(f.entry);
-            cover "lookup miss breaks a session" true;
+    f.bypass := !aggregation;
+    found := false;
+    if f.hit & f.bypass then
+      if BYPASS_CLOSES then
+        for k: Entry do
+          if !found & entry[k].state = OPEN & entry[k].way = f.way & entry[k].pending then
+            found := true;
+            close_entry(k);
+            cover "bypassing frame closes a registered session" true;
           end;
         end;
       end;
     elsif f.hit then
+      if OWN_WAY_FIRST then
+        for k: Entry do
+          alias e: entry[k] do
+            if !found & e.state = OPEN & e.way = f.way & (e.pending | e.key = f.key) then
+              found := true;
+              f.entry := k;
+              cover "frame of a later install meets a registered session" e.pending & e.key != f.key;
+            end;
+          end;
+        end;
+      end;
       for k: Entry do
-        if !f.has_entry & entry[k].state = FREE & !entry[k].lock then
-          f.has_entry := true;
+        if !found & entry[k].state = OPEN & entry[k].key = f.key then
+          found := true;
           f.entry := k;
-          entry[k].lock := true;
-          open_entry(k, i);
+          cover "frame meets a registered session at another way" entry[k].pending & entry[k].way != f.way;
+        end;
+      end;
+
+      if found then
+        f.has_entry := true;
+        alias e: entry[f.entry] do
+          e.lock := true;
+          if e.gen = f.gen & e.expected = f.offset & (e.way = f.way | !WAY_IN_CONTINUES)
+             & !(e.pending & REGISTERED_BREAKS) then
+            assert !e.pending "session continued after its install close was registered";
+            assert e.install = f.install "descriptor spans two installs";
+            e.frames[i] := true;
+            e.expected := f.offset + 1;
+            cover "session extended" true;
+          else
+            close_entry(f.entry);
+            e.lock := true;
+            open_entry(f.entry, i);
+          end;
+        end;
+      else
+        for k: Entry do
+          if !f.has_entry & entry[k].state = FREE & !entry[k].lock then
+            f.has_entry := true;
+            f.entry := k;
+            entry[k].lock := true;
+            open_entry(k, i);
+          end;
         end;
       end;
     end;
     cover "session opened from a lookup before a write"
-      f.has_entry & f.hit & !(table[f.way].valid & table[f.way].install = f.install);
+      f.has_entry & !(table[f.way].valid & table[f.way].install = f.install);
     f.state := IN_SESSION;
   end;
   in_session := in_session + 1;
@@ -507,13 +556,18 @@ ruleset i: FrameId do
       if f.has_entry then
         entry[f.entry].lock := false;
       end;
-      if f.has_entry & f.hit then
-        if f.ends then
+      if f.has_entry then
+        cover "held session closes at its frame's end" entry[f.entry].pending & !f.ends;
+        if f.ends | entry[f.entry].pending then
           close_entry(f.entry);
         end;
       else
         for j: FrameId do own[j] := (j = i); end;
-        describe(f.key, own);
+        if f.hit then
+          describe(own, true, !f.bypass, f.way, f.install);
+        else
+          describe(own, false, false, 0, 0);
+        end;
       end;
       undefine f;
       f.state := GONE;
@@ -545,10 +599,19 @@ rule "run complete"
 begin
 end;
 
+-- REGISTERS
+rule "aggregation off"
+  aggregation
+==>
+begin
+  aggregation := false;
+end;
+
 -- OWNERSHIP
-invariant "one open session per exchange"
+invariant "one session per exchange without an install close"
   forall k: Entry do forall j: Entry do
-    (k != j & entry[k].state = OPEN & entry[j].state = OPEN) -> entry[k].key != entry[j].key
+    (k != j & entry[k].state = OPEN & entry[j].state = OPEN
+     & !entry[k].pending & !entry[j].pending) -> entry[k].key != entry[j].key
   end end;
 
 invariant "lock held only by a frame between S1 and E"

@@ -4,13 +4,13 @@ const
   WAYS: 2;                -- one set
   KEYS: 2;
   GENS: 4;                -- two-bit install generation
-  FRAMES: 3;              -- frames in one run
+  FRAMES: 2;              -- frames of the two exchanges in one run
   WRITES: 2;              -- installs and removes in one run
   MAX_BEATS: 4;
-  TIMEOUT: 4;             -- idle cycles before an aging close acts
-  MAX_WAIT: 4;            -- cycles a registered close may wait
+  TIMEOUT: 4;             -- cycles from a session's last E to its timeout
+  MAX_WAIT: 16;           -- cycles after w + 3 by which an install close has acted
   DRAIN: 12;              -- cycles after the last input to an empty table
-  WRITE_SLOTS: 2;         -- reorder buffer writes in one cycle
+  OTHER_SET: true;        -- frames of an exchange of another set
 
 -- PIPELINE
 -- Cycles count from the header beat on rx_* (cycle 0). Cycles 1 to 3 (input
@@ -20,20 +20,28 @@ const
   S1_CYCLE: 6;
   S2_CYCLE: 7;
   VERDICT_DELAY: 5;       -- last beat to CRC verdict
-  ORDER_DELAY: 7;         -- closing time to reorder buffer write
-  LAST_AGE: MAX_BEATS - 1 + ORDER_DELAY;
+  ORDER_DELAY: 7;         -- last beat to ordering time
+  REGISTER_DELAY: 2;      -- table write to install close registration
+  LAST_AGE: MAX_BEATS - 1 + VERDICT_DELAY + 1;
 
 -- SETTLED RULES
 -- Each can be turned off for a fault run.
-  ACT_ORDER: true;        -- aging and install closes take closing time act - 7
+  ACT_ORDER: true;        -- a timeout or install close is handed over in the cycle it acts
   S1_SKIPS_ACTING: true;  -- S1 ignores an entry whose close acts in that cycle
-  CLOSE_AFTER_TWO: true;  -- install close registered one cycle after the write
+  CLOSE_AFTER_TWO: true;  -- install close registered two cycles after the write
   WAY_IN_CONTINUES: true; -- continues compares the way with the generation
-  ONE_CLOSE: true;        -- one aging or install close a cycle, in a free slot
-  MISS_TAKES_PART: true;  -- a lookup miss still matches and breaks its session
+  ONE_CLOSE: true;        -- one timeout or install close a cycle
+
+-- RELEASE 4.1 RULES
+-- Setting all four to false gives the session rules of release 4.0.
+  REGISTERED_BREAKS: true; -- a session with a registered install close is never continued
+  OWN_WAY_FIRST: true;     -- S1 matches a registered session of the frame's way first
+  BYPASS_CLOSES: true;     -- a bypassing frame closes a registered session of its way at S2
+  HANDOVER_HOLDS: true;    -- only a hand-over in its cycle holds a close back
 
 type
   Entry: 0..ENTRIES-1;
+  LastEntry: -1..ENTRIES-1;
   Way: 0..WAYS-1;
   Key: 0..KEYS-1;
   Gen: 0..GENS-1;
@@ -44,13 +52,20 @@ type
   Offset: 0..2*FRAMES;
   Age: 0..LAST_AGE;
   Beat: 0..MAX_BEATS-1;
-  Idle: 1..TIMEOUT-1;
-  SlotCount: 0..WRITE_SLOTS+ENTRIES+2;
+  Idle: 0..TIMEOUT;
+  Lead: -1..1;              -- ordering time minus hand-over cycle
+  Lag: -1..1;               -- cycles since the last ordering time, saturated
   FrameSet: array [FrameId] of boolean;
   EntrySet: array [Entry] of boolean;
 
+  OtherFrame: record
+    present: boolean;
+    entry: LastEntry;
+  end;
+
   EntryState: enum { FREE, RESERVED, OPEN };
   FrameState: enum { COMING, FLIGHT, GONE };
+  FrameMode: enum { UNPLACED, BYPASS, BYPASS_CLOSE, SINGLE, MATCH, ALLOCATE };
 
   TableWay: record
     valid: boolean;
@@ -62,8 +77,8 @@ type
   SessionEntry: record
     state: EntryState;
     lock: boolean;
-    pending: boolean;     -- aging or install close registered
-    wait: 0..MAX_WAIT;
+    registered: boolean;  -- install close registered
+    wait: 0..MAX_WAIT+1;
     key: Key;
     way: Way;
     gen: Gen;
@@ -73,11 +88,22 @@ type
     idle: Idle;
   end;
 
+  Descriptor: record
+    valid: boolean;
+    placed: boolean;
+    ordered: boolean;     -- in arrival order within its install
+    way: Way;
+    install: InstallId;
+    frames: FrameSet;
+    lead: Lead;
+  end;
+
   Frame: record
     state: FrameState;
     key: Key;
     offset: Offset;
     ends: boolean;        -- End_Sequence, CRC error or size limit
+    bypass: boolean;      -- aggregation disabled
     age: Age;
     last_beat: Beat;
     complete: boolean;
@@ -85,13 +111,12 @@ type
     way: Way;
     gen: Gen;
     install: InstallId;
-    has_entry: boolean;
+    mode: FrameMode;
     entry: Entry;
-    matched: boolean;
     continues: boolean;
+    install_close: boolean;  -- held in the registration cycle, closes at E
     ended: boolean;
-    closing: boolean;     -- own close waits for its write cycle
-    close_frames: FrameSet;
+    late: Descriptor;        -- handed over at E + 1
   end;
 
   XiWrite: record
@@ -101,10 +126,9 @@ type
     key: Key;
   end;
 
-  LateWrite: record
+  Request: record
     valid: boolean;
-    key: Key;
-    frames: FrameSet;
+    way: Way;
   end;
 
 var
@@ -112,16 +136,21 @@ var
   manager_gen: array [Way] of Gen;
   writes: 0..WRITES;
   xi: XiWrite;
-  install_request: record valid: boolean; way: Way; end;
+  request: array [1..REGISTER_DELAY] of Request;
   entry: array [Entry] of SessionEntry;
+  chosen: LastEntry;
   frame: array [FrameId] of Frame;
   arrived: FrameCount;
+  other: array [0..S2_CYCLE+1] of OtherFrame;   -- by age
+  aggregation: boolean;
   since_start: 0..2;
   since_input: 0..DRAIN;
   next_offset: array [Key] of Offset;
-  late: array [0..ORDER_DELAY] of LateWrite;   -- used only without ACT_ORDER
+  delayed: array [0..ORDER_DELAY] of Descriptor;   -- used only without ACT_ORDER
   described: FrameSet;
-  last_described: array [Key] of LastFrame;
+  last_described: array [InstallId] of LastFrame;
+  last_install: array [Way] of InstallId;
+  order_lag: Lag;
 
 -- FUNCTIONS
 function receiving(): boolean;
@@ -142,14 +171,16 @@ begin
   return S2_CYCLE;
 end;
 
-function placed(i: FrameId): boolean;
+function in_session(i: FrameId): boolean;
 begin
-  return frame[i].has_entry & frame[i].hit;
+  return frame[i].mode = MATCH | frame[i].mode = ALLOCATE;
 end;
 
-function owes_close(i: FrameId): boolean;
+function holds(i: FrameId; k: Entry): boolean;
 begin
-  return !placed(i) | frame[i].ends;
+  return frame[i].state = FLIGHT & !frame[i].ended
+       & (in_session(i) | (frame[i].mode = BYPASS_CLOSE & frame[i].age <= S2_CYCLE))
+       & frame[i].entry = k;
 end;
 
 function key_elsewhere(key: Key; way: Way): boolean;
@@ -157,73 +188,123 @@ begin
   return exists w: Way do w != way & table[w].valid & table[w].key = key end;
 end;
 
+function due(k: Entry): boolean;
+begin
+  return entry[k].state = OPEN & (entry[k].registered | entry[k].idle >= TIMEOUT - 1);
+end;
+
+function due_now(k: Entry): boolean;
+begin
+  return entry[k].state = OPEN
+       & ((entry[k].registered & entry[k].wait > 0) | entry[k].idle = TIMEOUT);
+end;
+
 function quiet(): boolean;
 begin
   return (forall i: FrameId do frame[i].state != FLIGHT end)
+       & (forall a: 0..S2_CYCLE+1 do !other[a].present end)
        & (forall k: Entry do entry[k].state = FREE & !entry[k].lock end)
-       & (forall d: 0..ORDER_DELAY do !late[d].valid end)
-       & !install_request.valid;
+       & (forall d: 0..ORDER_DELAY do !delayed[d].valid end)
+       & (forall d: 1..REGISTER_DELAY do !request[d].valid end);
 end;
 
--- Frame closes written in this cycle: a break at S2 and own closes due now.
-function frame_writes_now(): SlotCount;
-var count: SlotCount;
+-- Release 4.0 also holds a close back in the S2 cycle of a one-beat frame and
+-- while a descriptor with an ordering time of this cycle waits for E + 1.
+function short_hold(): boolean;
 begin
-  count := 0;
-  for i: FrameId do
-    alias f: frame[i] do
-      if f.state = FLIGHT then
-        if f.age = S2_CYCLE & f.matched & !f.continues then
-          count := count + 1;
-        end;
-        if f.complete & f.age = f.last_beat + ORDER_DELAY & owes_close(i) then
-          count := count + 1;
-        end;
-      end;
-    end;
-  end;
-  if late[0].valid then
-    count := count + 1;
-  end;
-  return count;
+  return exists i: FrameId do
+    frame[i].state = FLIGHT
+    & ((frame[i].age = S2_CYCLE & frame[i].complete & frame[i].last_beat = 0 & in_session(i))
+       | (frame[i].late.valid & frame[i].late.lead = -1))
+  end
+  | (other[S2_CYCLE].present & other[S2_CYCLE].entry >= 0);
 end;
 
--- REORDER BUFFER WRITE
-procedure write_descriptor(key: Key; frames: FrameSet; var slots: SlotCount);
+-- ORDERING UNIT
+-- Descriptors leave in the order they are handed over. Ties in ordering time
+-- are not checked (see the findings in README.rst).
+procedure take_descriptor(lead: Lead; var handed: boolean);
+begin
+  assert !handed "two descriptors handed over in one cycle";
+  handed := true;
+  assert lead >= -order_lag "descriptor handed over after one with a later ordering time";
+  order_lag := -lead;
+end;
+
+procedure hand_over(d: Descriptor; var handed: boolean);
 var first: boolean;
 begin
-  assert slots < WRITE_SLOTS "more descriptors than write slots in one cycle";
-  slots := slots + 1;
-  cover "two descriptors written in one cycle" slots = 2;
+  take_descriptor(d.lead, handed);
+
+  if d.placed then
+    assert d.install >= last_install[d.way] "descriptor of an earlier install of a way after a later one";
+    last_install[d.way] := d.install;
+  end;
+
   first := true;
   for i: FrameId do
-    if frames[i] then
+    if d.frames[i] then
       assert !described[i] "frame in two descriptors";
-      assert i > last_described[key] "descriptors of one exchange out of arrival order";
+      if d.ordered then
+        assert i > last_described[d.install] "descriptors of one install out of arrival order";
+        last_described[d.install] := i;
+      end;
       described[i] := true;
       first := false;
     end;
   end;
   assert !first "empty descriptor";
-  for i: FrameId do
-    if frames[i] then
-      last_described[key] := i;
+end;
+
+procedure session_descriptor(k: Entry; lead: Lead; var d: Descriptor);
+begin
+  d.valid := true;
+  d.placed := true;
+  d.ordered := true;
+  d.way := entry[k].way;
+  d.install := entry[k].install;
+  d.frames := entry[k].frames;
+  d.lead := lead;
+end;
+
+procedure own_descriptor(i: FrameId; lead: Lead; var d: Descriptor);
+begin
+  alias f: frame[i] do
+    d.valid := true;
+    d.placed := f.hit;
+    d.ordered := f.hit & !f.bypass;
+    if f.hit then
+      d.way := f.way;
+      d.install := f.install;
+    else
+      undefine d.way;
+      undefine d.install;
     end;
+    for j: FrameId do d.frames[j] := (j = i); end;
+    d.lead := lead;
   end;
 end;
 
+procedure clear_descriptor(var d: Descriptor);
+begin
+  undefine d;
+  d.valid := false;
+end;
+
 -- ENTRY UPDATES
-procedure open_entry(k: Entry; i: FrameId; var written: EntrySet);
+procedure open_entry(k: Entry; i: FrameId);
 begin
   alias e: entry[k]; f: frame[i] do
     e.state := OPEN;
+    e.registered := false;
+    undefine e.wait;
     e.key := f.key;
     e.way := f.way;
     e.gen := f.gen;
     e.install := f.install;
     e.expected := f.offset + 1;
     for j: FrameId do e.frames[j] := (j = i); end;
-    written[k] := true;
+    e.idle := 0;
   end;
 end;
 
@@ -231,7 +312,7 @@ procedure free_entry(k: Entry);
 begin
   alias e: entry[k] do
     e.state := FREE;
-    e.pending := false;
+    e.registered := false;
     undefine e.wait;
     undefine e.key;
     undefine e.way;
@@ -243,20 +324,23 @@ begin
   end;
 end;
 
-procedure register_close(k: Entry);
-begin
-  if !entry[k].pending then
-    entry[k].pending := true;
-    entry[k].wait := 0;
-  end;
-end;
-
-procedure mark_way(way: Way);
+-- INSTALL CLOSE REGISTRATION
+-- A held session follows the way of its frame, which writes the entry at S2.
+procedure register_way(way: Way);
 begin
   for k: Entry do
-    if entry[k].state != FREE & entry[k].way = way then
-      register_close(k);
-      cover "install close catches an entry reserved at S1" entry[k].state = RESERVED;
+    if entry[k].state != FREE then
+      if entry[k].lock then
+        for i: FrameId do
+          if holds(i, k) & frame[i].way = way then
+            frame[i].install_close := true;
+            cover "install close of a held session" true;
+          end;
+        end;
+      elsif entry[k].way = way & !entry[k].registered then
+        entry[k].registered := true;
+        entry[k].wait := 0;
+      end;
     end;
   end;
 end;
@@ -274,126 +358,207 @@ begin
         f.install := table[w].install;
       end;
     end;
+    if !f.hit then
+      f.mode := UNPLACED;
+    end;
   end;
 end;
 
 -- S1: MATCH, CONTINUES, ALLOCATE, LOCK
-procedure stage_one(i: FrameId; acting: EntrySet);
+procedure stage_one(i: FrameId; acting: EntrySet; var taken: LastEntry);
+var found: boolean;
 begin
   alias f: frame[i] do
-    if !f.hit & !MISS_TAKES_PART then
+    if !f.hit then
       return;
     end;
 
-    for k: Entry do
-      if !f.matched & entry[k].state = OPEN & entry[k].key = f.key
-         & !(S1_SKIPS_ACTING & acting[k]) then
-        f.matched := true;
-        f.entry := k;
+    f.bypass := !aggregation;
+    found := false;
+    if f.bypass then
+      if BYPASS_CLOSES then
+        for k: Entry do
+          alias e: entry[k] do
+            if !found & e.state = OPEN & !(S1_SKIPS_ACTING & acting[k])
+               & e.way = f.way & e.registered then
+              found := true;
+              f.entry := k;
+            end;
+          end;
+        end;
       end;
-      cover "S1 skips an entry whose close acts" entry[k].state = OPEN & entry[k].key = f.key & acting[k];
-    end;
+      if !found then
+        f.mode := BYPASS;
+        return;
+      end;
+      f.mode := BYPASS_CLOSE;
+      cover "bypassing frame meets a registered session" true;
+    else
+      if OWN_WAY_FIRST then
+        for k: Entry do
+          alias e: entry[k] do
+            if !found & e.state = OPEN & !(S1_SKIPS_ACTING & acting[k]) & e.way = f.way
+               & (e.registered | e.key = f.key) then
+              found := true;
+              f.entry := k;
+              cover "frame of a later install meets a registered session" e.registered & e.key != f.key;
+            end;
+          end;
+        end;
+      end;
+      for k: Entry do
+        if !found & entry[k].state = OPEN & entry[k].key = f.key
+           & !(S1_SKIPS_ACTING & acting[k]) then
+          found := true;
+          f.entry := k;
+        end;
+      end;
 
-    if f.matched then
-      alias e: entry[f.entry] do
-        assert !e.lock "S1 before the previous frame's E";
-        f.has_entry := true;
-        e.lock := true;
-        if f.hit then
+      if found then
+        f.mode := MATCH;
+        alias e: entry[f.entry] do
           f.continues := e.gen = f.gen & e.expected = f.offset
-                       & (e.way = f.way | !WAY_IN_CONTINUES);
-          cover "S1 locks an entry in its pending cycle" e.idle = TIMEOUT - 1 & !e.pending;
+                       & (e.way = f.way | !WAY_IN_CONTINUES)
+                       & !(e.registered & REGISTERED_BREAKS);
+          assert !(f.continues & e.registered) "session continued after its install close was registered";
           cover "frame meets a session of an older install" e.install != f.install & e.expected = f.offset;
         end;
-      end;
-    elsif f.hit then
-      for k: Entry do
-        if !f.has_entry & entry[k].state = FREE & !entry[k].lock then
-          f.has_entry := true;
-          f.entry := k;
-          entry[k].state := RESERVED;
-          entry[k].lock := true;
-          entry[k].way := f.way;
-          entry[k].install := f.install;
+      else
+        for k: Entry do
+          if !found & entry[k].state = FREE & !entry[k].lock then
+            found := true;
+            f.entry := k;
+            entry[k].state := RESERVED;
+            entry[k].way := f.way;
+            entry[k].install := f.install;
+          end;
         end;
+        if !found then
+          f.mode := SINGLE;
+          return;
+        end;
+        f.mode := ALLOCATE;
       end;
-      cover "frame passes alone with no free entry" !f.has_entry;
     end;
+
+    assert !entry[f.entry].lock "S1 before the previous frame's E";
+    entry[f.entry].lock := true;
+    taken := f.entry;
   end;
 end;
 
 -- S2: EXTEND, BREAK OR OPEN
-procedure stage_two(i: FrameId; acting: EntrySet; var written: EntrySet; var slots: SlotCount);
+procedure stage_two(i: FrameId; var handed: boolean);
+var d: Descriptor;
 begin
   alias f: frame[i] do
-    if !f.has_entry then
-      return;
-    end;
-    alias e: entry[f.entry] do
-      if f.continues then
-        assert e.state = OPEN & !acting[f.entry] "extend of an entry that is closed or closing";
-        assert e.install = f.install "descriptor spans two installs";
-        assert e.key = f.key & e.expected = f.offset "descriptor not contiguous";
-        e.frames[i] := true;
-        e.expected := f.offset + 1;
-        written[f.entry] := true;
-        cover "session extended" true;
-      elsif f.matched then
-        assert e.state = OPEN & !acting[f.entry] "break of an entry that is closed or closing";
-        write_descriptor(e.key, e.frames, slots);
-        if f.hit then
-          open_entry(f.entry, i, written);
+    switch f.mode
+    case MATCH:
+      alias e: entry[f.entry] do
+        assert e.state = OPEN "extend or break of a closed entry";
+        if f.continues then
+          assert e.install = f.install "descriptor spans two installs";
+          assert e.key = f.key & e.expected = f.offset "descriptor not contiguous";
+          e.frames[i] := true;
+          e.expected := f.offset + 1;
+          cover "session extended" true;
         else
-          free_entry(f.entry);
-          cover "lookup miss breaks a session" true;
+          session_descriptor(f.entry, 0, d);
+          hand_over(d, handed);
+          open_entry(f.entry, i);
         end;
-      else
-        assert e.state = RESERVED "allocated entry in use";
-        open_entry(f.entry, i, written);
       end;
+    case BYPASS_CLOSE:
+      assert entry[f.entry].state = OPEN "extend or break of a closed entry";
+      session_descriptor(f.entry, 0, d);
+      hand_over(d, handed);
+      entry[f.entry].lock := false;
+      free_entry(f.entry);
+      cover "bypassing frame closes a session" true;
+    case ALLOCATE:
+      assert entry[f.entry].state = RESERVED "allocated entry in use";
+      open_entry(f.entry, i);
+    else
     end;
   end;
 end;
 
 -- FRAME END E
-procedure frame_end(i: FrameId; var written: EntrySet);
+procedure frame_end(i: FrameId; var handed: boolean);
+var d: Descriptor;
 begin
   alias f: frame[i] do
-    assert f.age <= f.last_beat + ORDER_DELAY "frame close found after its write cycle";
-    if f.has_entry then
-      entry[f.entry].lock := false;
-    end;
-    if placed(i) then
+    if in_session(i) then
       alias e: entry[f.entry] do
         assert e.state = OPEN "frame end on a closed entry";
-        written[f.entry] := true;
-        if f.ends then
-          f.close_frames := e.frames;
-          f.closing := true;
+        e.lock := false;
+        if f.ends | f.install_close | e.registered then
+          session_descriptor(f.entry, f.last_beat + ORDER_DELAY - f.age - 1, f.late);
           free_entry(f.entry);
+          cover "held session closes at E for its install" f.install_close & !f.ends;
+        else
+          e.idle := 0;
         end;
       end;
+    elsif f.last_beat >= 2 | f.mode = BYPASS_CLOSE then
+      own_descriptor(i, f.last_beat + ORDER_DELAY - f.age - 1, f.late);
     else
-      for j: FrameId do f.close_frames[j] := (j = i); end;
-      f.closing := true;
+      own_descriptor(i, f.last_beat + ORDER_DELAY - f.age, d);
+      hand_over(d, handed);
     end;
     f.ended := true;
+    cover "frame end after S2" f.age > S2_CYCLE;
   end;
 end;
 
--- AGING AND INSTALL CLOSE
-procedure act_close(k: Entry; var slots: SlotCount);
+-- TIMEOUT AND INSTALL CLOSE
+procedure act_close(k: Entry; var handed: boolean);
+var d: Descriptor;
 begin
-  alias e: entry[k] do
-    if ACT_ORDER then
-      write_descriptor(e.key, e.frames, slots);
-    else
-      late[ORDER_DELAY].valid := true;
-      late[ORDER_DELAY].key := e.key;
-      late[ORDER_DELAY].frames := e.frames;
-    end;
+  cover "install close acts" entry[k].registered;
+  if entry[k].registered then
+    cover "install close waits" entry[k].wait > 2;
+  end;
+  if ACT_ORDER then
+    session_descriptor(k, 0, d);
+    hand_over(d, handed);
+  else
+    session_descriptor(k, 0, delayed[ORDER_DELAY]);
   end;
   free_entry(k);
+end;
+
+-- OTHER SET
+-- One-beat frames with End_Sequence of an exchange of another set. Each
+-- opens a session at S2 and closes it at E, or passes alone, so it only
+-- takes entries and hand-over cycles.
+procedure other_stage_one(var taken: LastEntry);
+begin
+  alias o: other[S1_CYCLE] do
+    o.entry := -1;
+    if aggregation then
+      for k: Entry do
+        if o.entry = -1 & entry[k].state = FREE & !entry[k].lock then
+          o.entry := k;
+          entry[k].state := RESERVED;
+          entry[k].lock := true;
+        end;
+      end;
+      taken := o.entry;
+    end;
+  end;
+end;
+
+procedure other_frame_end(var handed: boolean);
+begin
+  alias o: other[S2_CYCLE] do
+    if o.entry >= 0 then
+      entry[o.entry].lock := false;
+      free_entry(o.entry);
+    else
+      take_descriptor(0, handed);
+    end;
+  end;
 end;
 
 -- START
@@ -405,6 +570,7 @@ begin
     undefine table[w].gen;
     undefine table[w].install;
     manager_gen[w] := 0;
+    last_install[w] := 0;
   end;
   table[0].valid := true;
   table[0].key := 0;
@@ -415,41 +581,52 @@ begin
   undefine xi.remove;
   undefine xi.way;
   undefine xi.key;
-  install_request.valid := false;
-  undefine install_request.way;
+  for d: 1..REGISTER_DELAY do
+    request[d].valid := false;
+    undefine request[d].way;
+  end;
   for k: Entry do
     entry[k].lock := false;
     free_entry(k);
   end;
+  chosen := -1;
   for d: 0..ORDER_DELAY do
-    undefine late[d];
-    late[d].valid := false;
+    clear_descriptor(delayed[d]);
   end;
   for i: FrameId do
     undefine frame[i];
     frame[i].state := COMING;
     described[i] := false;
   end;
+  for n: InstallId do
+    last_described[n] := -1;
+  end;
   arrived := 0;
+  for a: 0..S2_CYCLE+1 do
+    other[a].present := false;
+    undefine other[a].entry;
+  end;
+  aggregation := true;
   since_start := 2;
   since_input := DRAIN;
   for x: Key do
     next_offset[x] := 0;
-    last_described[x] := -1;
   end;
+  order_lag := 1;
 end;
 
 -- CLOCK
 procedure clock();
 var
   acting: EntrySet;
-  written: EntrySet;
-  slots: SlotCount;
-  free_slots: SlotCount;
-  chosen: boolean;
+  handed: boolean;
+  taken: LastEntry;
+  held: boolean;
   input: boolean;
 begin
   input := xi.valid | since_start = 0;
+  handed := false;
+  taken := -1;
 
   -- lookup read
   for i: FrameId do
@@ -458,118 +635,131 @@ begin
     end;
   end;
 
-  -- close arbitration
-  -- Frame closes keep their write cycle. An aging or install close takes a
-  -- slot that they leave free, lowest entry first.
-  slots := 0;
-  free_slots := 0;
-  if frame_writes_now() < WRITE_SLOTS then
-    free_slots := WRITE_SLOTS - frame_writes_now();
-  end;
-  chosen := false;
-  for k: Entry do
-    written[k] := false;
-    acting[k] := false;
-    cover "close deferred by a lock" entry[k].pending & entry[k].lock;
-    if entry[k].pending & !entry[k].lock & entry[k].state = OPEN then
-      cover "close waits for a write slot" free_slots = 0;
-      if !ONE_CLOSE then
-        acting[k] := true;
-      elsif !chosen & free_slots > 0 then
-        acting[k] := true;
-        chosen := true;
-      end;
-    end;
+  -- install close registration
+  if request[REGISTER_DELAY].valid then
+    register_way(request[REGISTER_DELAY].way);
   end;
 
-  -- session stages
-  for i: FrameId do
-    if frame[i].state = FLIGHT & frame[i].age = S1_CYCLE then
-      stage_one(i, acting);
-    end;
-  end;
+  -- S2 and E
   for i: FrameId do
     if frame[i].state = FLIGHT & frame[i].age = S2_CYCLE then
-      stage_two(i, acting, written, slots);
+      stage_two(i, handed);
     end;
   end;
   for i: FrameId do
     if frame[i].state = FLIGHT & frame[i].complete & !frame[i].ended
        & frame[i].age = end_age(i) then
-      frame_end(i, written);
+      frame_end(i, handed);
     end;
   end;
-
-  cover "frame end after S2" exists i: FrameId do
-    frame[i].state = FLIGHT & frame[i].ended & frame[i].last_beat + VERDICT_DELAY > S2_CYCLE
+  if other[S2_CYCLE].present then
+    other_frame_end(handed);
   end;
 
-  -- frame closes at closing time + 7
+  -- hand-overs at E + 1
   for i: FrameId do
     alias f: frame[i] do
-      if f.state = FLIGHT & f.closing & f.age = f.last_beat + ORDER_DELAY then
-        write_descriptor(f.key, f.close_frames, slots);
-        f.closing := false;
-        undefine f.close_frames;
+      if f.state = FLIGHT & f.late.valid & f.age = end_age(i) + 1 then
+        hand_over(f.late, handed);
+        clear_descriptor(f.late);
+      end;
+    end;
+  end;
+  if other[S2_CYCLE+1].present & other[S2_CYCLE+1].entry >= 0 then
+    take_descriptor(-1, handed);
+  end;
+  if delayed[0].valid then
+    hand_over(delayed[0], handed);
+  end;
+
+  -- the close chosen last cycle
+  for k: Entry do
+    acting[k] := false;
+  end;
+  if ONE_CLOSE then
+    if chosen >= 0 then
+      if due_now(chosen) & !entry[chosen].lock then
+        held := handed | (!HANDOVER_HOLDS & short_hold());
+        cover "close held back" held;
+        cover "install close held back" held & entry[chosen].registered;
+        acting[chosen] := !held;
+      end;
+    end;
+  else
+    for k: Entry do
+      acting[k] := due_now(k) & !entry[k].lock;
+    end;
+  end;
+  for i: FrameId do
+    if frame[i].state = FLIGHT & frame[i].age = S1_CYCLE & frame[i].hit then
+      cover "S1 in the cycle a close of its exchange acts"
+        exists k: Entry do acting[k] & entry[k].key = frame[i].key end;
+    end;
+  end;
+  if S1_SKIPS_ACTING then
+    for k: Entry do
+      if acting[k] then
+        act_close(k, handed);
       end;
     end;
   end;
 
-  -- aging and install closes by entry
-  if late[0].valid then
-    write_descriptor(late[0].key, late[0].frames, slots);
-  end;
-  for k: Entry do
-    if acting[k] then
-      act_close(k, slots);
+  -- S1
+  for i: FrameId do
+    if frame[i].state = FLIGHT & frame[i].age = S1_CYCLE then
+      stage_one(i, acting, taken);
     end;
   end;
-  for d: 0..ORDER_DELAY-1 do
-    late[d] := late[d+1];
+  if other[S1_CYCLE].present then
+    other_stage_one(taken);
   end;
-  undefine late[ORDER_DELAY];
-  late[ORDER_DELAY].valid := false;
-
-  -- waiting closes
-  for k: Entry do
-    if entry[k].pending then
-      assert entry[k].wait < MAX_WAIT "close starved";
-      entry[k].wait := entry[k].wait + 1;
+  if !S1_SKIPS_ACTING then
+    for k: Entry do
+      if acting[k] then
+        act_close(k, handed);
+      end;
     end;
   end;
 
-  -- aging
+  -- choice for the next cycle
+  -- An S1 that takes the entry due first leaves the next cycle without a close.
+  chosen := -1;
+  for n: Entry do
+    if chosen = -1 & due(n) & (!entry[n].lock | n = taken) then
+      chosen := n;
+    end;
+  end;
+  if chosen >= 0 & chosen = taken then
+    chosen := -1;
+    cover "S1 takes the entry chosen to close" true;
+  end;
+
+  -- waiting install closes
   for k: Entry do
     alias e: entry[k] do
-      if e.state = OPEN then
-        if written[k] then
-          e.idle := 1;
-        elsif e.idle = TIMEOUT - 1 then
-          register_close(k);
-        else
-          e.idle := e.idle + 1;
-        end;
+      if e.state = OPEN & e.registered then
+        assert e.wait <= MAX_WAIT "install close waits too long";
+        e.wait := e.wait + 1;
       end;
-    end;
-  end;
-
-  -- install close registration
-  if install_request.valid then
-    mark_way(install_request.way);
-    install_request.valid := false;
-    undefine install_request.way;
-  end;
-  if xi.valid then
-    if CLOSE_AFTER_TWO then
-      install_request.valid := true;
-      install_request.way := xi.way;
-    else
-      mark_way(xi.way);
+      if e.state = OPEN & !e.lock & e.idle < TIMEOUT then
+        e.idle := e.idle + 1;
+      end;
     end;
   end;
 
   -- tag and state write
+  for d: 2..REGISTER_DELAY do
+    request[d] := request[d-1];
+  end;
+  request[1].valid := false;
+  undefine request[1].way;
   if xi.valid then
+    if CLOSE_AFTER_TWO then
+      request[1].valid := true;
+      request[1].way := xi.way;
+    else
+      register_way(xi.way);
+    end;
     writes := writes + 1;
     alias t: table[xi.way] do
       if xi.remove then
@@ -591,11 +781,22 @@ begin
     undefine xi.key;
   end;
 
+  -- delayed closes
+  for d: 0..ORDER_DELAY-1 do
+    delayed[d] := delayed[d+1];
+  end;
+  clear_descriptor(delayed[ORDER_DELAY]);
+
   -- frame ages
+  for a: 1..S2_CYCLE+1 do
+    other[S2_CYCLE+2-a] := other[S2_CYCLE+1-a];
+  end;
+  other[0].present := false;
+  undefine other[0].entry;
   for i: FrameId do
     alias f: frame[i] do
       if f.state = FLIGHT then
-        if f.ended & !f.closing then
+        if f.ended & !f.late.valid then
           undefine f;
           f.state := GONE;
         else
@@ -603,6 +804,9 @@ begin
         end;
       end;
     end;
+  end;
+  if order_lag < 1 then
+    order_lag := order_lag + 1;
   end;
   if since_start < 2 then
     since_start := since_start + 1;
@@ -659,11 +863,11 @@ ruleset key: Key; gap: boolean; ends: boolean; single: boolean do
       f.age := 0;
       f.last_beat := 0;
       f.complete := single;
-      f.has_entry := false;
-      f.matched := false;
+      f.mode := UNPLACED;
       f.continues := false;
+      f.install_close := false;
       f.ended := false;
-      f.closing := false;
+      clear_descriptor(f.late);
     end;
     arrived := arrived + 1;
     since_start := 0;
@@ -695,24 +899,49 @@ begin
   clock();
 end;
 
+rule "other set frame"
+  OTHER_SET & since_start = 2 & !receiving()
+==>
+begin
+  other[0].present := true;
+  since_start := 0;
+  clock();
+end;
+
+-- REGISTERS
+rule "aggregation off"
+  aggregation
+==>
+begin
+  aggregation := false;
+end;
+
 -- OWNERSHIP
-invariant "one open session per exchange"
+invariant "one session per exchange without an install close"
   forall k: Entry do forall j: Entry do
-    (k != j & entry[k].state = OPEN & entry[j].state = OPEN) -> entry[k].key != entry[j].key
+    (k != j & entry[k].state = OPEN & entry[j].state = OPEN
+     & !entry[k].registered & !entry[j].registered) -> entry[k].key != entry[j].key
   end end;
 
 invariant "lock held only by a frame between S1 and E"
   forall k: Entry do
-    entry[k].lock -> exists i: FrameId do
-      frame[i].state = FLIGHT & frame[i].has_entry & frame[i].entry = k & !frame[i].ended
-    end
+    entry[k].lock -> ((exists i: FrameId do holds(i, k) end)
+                      | (other[S2_CYCLE].present & other[S2_CYCLE].entry = k))
   end;
 
 invariant "every session of a replaced install is closing"
   forall k: Entry do
-    (entry[k].state != FREE & !entry[k].pending)
+    (entry[k].state = OPEN & !entry[k].lock & !entry[k].registered)
     -> ((table[entry[k].way].valid & table[entry[k].way].install = entry[k].install)
-        | (install_request.valid & install_request.way = entry[k].way))
+        | exists d: 1..REGISTER_DELAY do request[d].valid & request[d].way = entry[k].way end)
+  end;
+
+invariant "every held session of a replaced install is closing"
+  forall i: FrameId do
+    (frame[i].state = FLIGHT & in_session(i) & !frame[i].ended & frame[i].age > S2_CYCLE)
+    -> ((table[frame[i].way].valid & table[frame[i].way].install = frame[i].install)
+        | frame[i].install_close
+        | exists d: 1..REGISTER_DELAY do request[d].valid & request[d].way = frame[i].way end)
   end;
 
 -- ORDER
@@ -722,4 +951,3 @@ invariant "every frame in exactly one descriptor"
 -- DEADLOCK
 invariant "table drains once input stops"
   since_input = DRAIN -> quiet();
-
