@@ -374,7 +374,7 @@ the level before its layout.
        keeps only the ports.
      - moderate
      - Width and height are locked as goals beside the area.
-     - the level's goals ``width_um``, ``height_um`` and ``die_area_um2``
+     - the level's goals ``die_width_um``, ``die_height_um`` and ``die_area_um2``
    * - DR-23
      - The plan called the ports' timing views release 3.0's, but the Liberty and SPEF of the
        hand-off are written from the new layout, so port arcs and clock latency move.
@@ -406,13 +406,58 @@ Where the findings stand on the layout of run 037's chosen settings and its sign
   setup at sign-off is +107.0 ps, against +69.3 ps in release 3.0 (runs 032, 038). The first
   layout, with the reset cells placed by the placer at the east edge, had missed by 122.8 ps
   (run 037).
-- DR-22. Open at the sign-off, closed in the design. ``die_area_um2`` passes at sign-off, but the
-  sign-off command measures the die's width and height as ``die_width_um`` and ``die_height_um``
-  and finds no figure by the goals' names ``width_um`` and ``height_um`` (run 038). Both goals
-  stand as ``tool:`` rows in ``signoff/pending``, and the floorplan check of ``make rect-checks``
-  judges them on the DEF's die: 268.92 um and 134.73 um, both within their bounds.
+- DR-22. Closed. The goals name the sign-off's figures ``die_width_um`` and ``die_height_um``, and
+  release 4.1's sign-off passes both on the same outline, 268.92 um and 134.73 um (run 041). Release
+  4.0's sign-off, whose goals named ``width_um`` and ``height_um``, found no figure for them
+  (runs 038, 040).
 - DR-23. Closed. ``make handoff-rect`` writes new Liberty, SPEF, netlist, GDS, SDC and abstract
   views from the rectangle's layout and passes its 21 items and the plan check's 14; the
   integration notes, section Release 4.0, hand them over.
 - DR-24. Closed. CI runs in lanes side by side and passed in 1406 s from a clean clone with an
   empty HOME, held to 10 of 15 cores (README, section Building and testing).
+
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0 with the install close of the session table mended, laid out anew with
+release 4.0's flow, outline, pins and macro plan. The fault below was found after release 4.0 with
+two failing cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-25
+     - An install close waited without bound while frames handed descriptors over, for example
+       one-beat frames two cycles apart that open and close sessions. A frame of the 128th
+       install of a way and set extended the replaced session across two host buffers, and the
+       descriptors of a later install left ahead of the replaced session's.
+     - serious
+     - A session with a registered install close is never continued. A frame takes the session of
+       its own way and set first and breaks a replaced one at S2, also when it bypasses the table.
+       A close waits only for hand-overs, within 4 x NUM_SESSIONS + 8 cycles.
+     - the install run's five cases, ``make rect-tests-on-4.0``, the reference model's release
+       4.1 cases and the protocol models (CE-11 to CE-15)
+   * - DR-26
+     - A key installed in a second way of its set while its session at the first way is open, with
+       a replaced session waiting at the new way, asks one frame for two closes ahead of its own
+       descriptors, and a frame hands over at most two descriptors.
+     - moderate
+     - The frame takes the replaced session of its own way and set. The session of its key at the
+       other way stays open and closes later, so relative-offset order holds per install.
+     - the install run's second-way case, ``install_second_way`` of the reference model
+
+Where the findings stand on the layout and sign-off of run 041:
+
+- DR-25. Closed. The bench's twelve runs pass on the mended RTL and its netlists, and the install
+  run fails on release 4.0's RTL and release 3.0's routed netlist in each of its five cases. The
+  longest install close wait in the bench is 93 cycles, against the bound of 200. Release 4.1
+  signs off with setup +8.5 ps, hold +10.1 ps and 62.7% utilization.
+- DR-26. Closed in the design. The order across two installs of one key is the order of their
+  closes, which the interface specification (section Order) gives per install.
+

@@ -98,8 +98,8 @@ Hand-off views
 - ``build/handoff/respin``: the release 2.0 layout, timed and extracted with the updated kit.
 - ``build/handoff/fast``: the release 3.0 layout, timed and extracted with the updated kit at a
   core period of 640 ps.
-- ``build/handoff/rect``: the release 4.0 layout in its rectangle, timed and extracted as the
-  release 3.0 layout.
+- ``build/handoff/rect``: the release 4.1 layout in release 4.0's rectangle, timed and extracted
+  as the release 3.0 layout. Release 4.0's views are built by the same target at its commit.
 
 Each holds GDS, a LEF abstract, Liberty timing views at the slow and the fast corner (each corner
 written in a session of its own, from the SDC without its driving cell), the final netlist, SPEF
@@ -564,6 +564,51 @@ Release 4.0 is commit 55e3c9e. Its release run (run 040) passed every check of t
 sign-off's goals on width and height, which name figures that the command does not measure; the
 other five levels passed with every figure equal to its record.
 
-**For release 4.0, take the views in** ``build/handoff/rect``. ``ID`` reads the same in every
-release, so the chip team must record which database a part was built from: ``build/handoff/fast``
-is release 3.0 and ``build/handoff/rect`` release 4.0.
+**For release 4.0, take the views that** ``make handoff-rect`` **writes at commit 55e3c9e.**
+``ID`` reads the same in every release, so the chip team must record which database a part was
+built from: ``build/handoff/fast`` is release 3.0, and ``build/handoff/rect`` is release 4.1 at
+this commit and release 4.0 at commit 55e3c9e.
+
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0 with the install close of the session table mended (the interface
+specification, sections Install link, Sessions and Order). It is built by ``make rect`` into
+``build/rect`` from release 3.0's sources with the session patch on top, with release 4.0's flow,
+outline, pin plan, macro plan, power grid and bumps. Releases 1.0 to 4.0 keep the fault: an install
+close there can wait without bound while frames hand descriptors over.
+
+What changes for the exchange manager and host write:
+
+- A session of a replaced install is never extended, and every descriptor of an install of a way
+  and set leaves ahead of those of a later install of it.
+- An install close acts within 200 cycles of cycle ``w`` + 3, and every descriptor of an entry's old
+  contents reaches the ordering unit within 208 cycles of cycle ``a``. The manager gives the old
+  buffer to another exchange 224 cycles after ``a``, where release 4.0 allowed 64.
+- Ties of ordering time are taken in the order of hand-over, which moves a timeout or install close
+  against the descriptors of frames at equal ordering times only.
+
+What stays: the ports, cycle counts, latencies and rates, the budgets, the outline of
+268.92 x 134.73 um and the pin groups on their edges. The pins are placed anew within their
+groups, so their centres moved by up to 3 um:
+
+=========================================  =====  ========================
+group                                      edge   pin centres (um)
+=========================================  =====  ========================
+``xi_*``                                   north  x 21.42 to 108.30
+``clk``                                    north  x = 133.45
+``rst_n``                                  north  x = 135.47
+``rx_*``                                   north  x 138.51 to 264.85
+``desc_*``                                 south  x 12.82 to 37.84
+``pay_*``                                  south  x 138.51 to 259.73
+``reg_*``, ``reg_clk``, ``reg_rst_n``      east   y 4.04 to 130.70
+``scan_*``                                 west   y 4.75 to 42.64
+=========================================  =====  ========================
+
+Release 4.1's sign-off (run 041) gives setup +8.5 ps and hold +10.1 ps at 640 ps, 135.57 mW on
+the workload at TT, static IR drop of 2.09% on VDD and 1.41% on VSS, 62.7% utilization and the
+workload figures of release 3.0 (1000, 500, 1000, 16 and 12). ``make handoff-rect`` writes its
+views and passes its 21 items and the plan check's 14.
+
+**For release 4.1, take the views in** ``build/handoff/rect`` **with the new abstract.**
+
