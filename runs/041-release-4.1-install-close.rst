@@ -95,8 +95,7 @@ Not done or still open
 
 - Mutants 26 (``lro_order.sv`` line 88, ``read_valid_q``'s reset value stuck at 1) and 27 (bit 23 of
   ``~link_equal | pend_install_q`` stuck at 0, the install reason of a break of entry 23) survive.
-  No run breaks a session with a registered install close in entry 23; a case for it was not
-  written in this round.
+  No run broke a session with a registered install close in entry 23; run 043 adds the case.
 - The closing ECO's margins (setup 4 ps, hold -0.1 ps) are run 038's; the correlation tables were
   not made again on this layout.
 - ``make handoff-rect`` and the path record were not run on this layout.
