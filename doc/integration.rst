@@ -610,5 +610,8 @@ the workload at TT, static IR drop of 2.09% on VDD and 1.41% on VSS, 62.7% utili
 workload figures of release 3.0 (1000, 500, 1000, 16 and 12). ``make handoff-rect`` writes its
 views and passes its 21 items and the plan check's 14.
 
+Release 4.1 is commit f933e22. Its release run (run 042) passed all six levels with every figure
+equal to its record.
+
 **For release 4.1, take the views in** ``build/handoff/rect`` **with the new abstract.**
 

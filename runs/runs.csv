@@ -90,3 +90,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances
 041-rect-trial-b,36e234e,eco,8.3,0.0,10.1,37,0,13609,85132
 041-release-4.1,f933e22,signoff,8.5,0.0,10.1,14,0,13315,81907
 043-rect-mutant-27,eea59de,signoff,,,,,,,
+042-release-4.1,f933e22,signoff,8.5,0.0,10.1,14,0,13315,81907
