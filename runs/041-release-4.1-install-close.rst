@@ -35,13 +35,13 @@ Layout trials
 Three layouts of ``make rect`` in folders of their own (``RECT_BUILD``, ``RECT_PATCH_FILE``), with
 the flow and its settings unchanged:
 
-=====  ==========================================  ==========  =============  ===========  ========
-trial  session table                               synthesis   ECO setup/hold utilization  overflow
-=====  ==========================================  ==========  =============  ===========  ========
-A      compares of its own, closes in turn         20,714 um2  14.1 / 9.0 ps  64.5%        13
-B      compare bus, closes in turn                 20,703 um2  8.3 / 10.1 ps  64.1%        37
-C      compare bus, lowest due entry first         20,464 um2  4.1 / 8.8 ps   62.7%        14
-=====  ==========================================  ==========  =============  ===========  ========
+=====  ==========================================  ==========  ==============  ===========  ========
+trial  session table                               synthesis   ECO setup/hold  utilization  overflow
+=====  ==========================================  ==========  ==============  ===========  ========
+A      compares of its own, closes in turn         20,714 um2  14.1 / 9.0 ps   64.5%        13
+B      compare bus, closes in turn                 20,703 um2  8.3 / 10.1 ps   64.1%        37
+C      compare bus, lowest due entry first         20,464 um2  4.1 / 8.8 ps    62.7%        14
+=====  ==========================================  ==========  ==============  ===========  ========
 
 A and B miss the utilization target of 63 +/- 1%, so the round-robin choice of closes, which only
 tightened the bound from 4 x to 3 x NUM_SESSIONS, was dropped. The final sources differ from C's in
@@ -66,29 +66,31 @@ Sign-off
      setup_slack_ns=0.008515 hold_slack_ns=0.010072 ...
    SIGNOFF PASS caprera_lro_rect: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-======================================  ====================  ====================
-figure                                  release 4.0 (run 038) release 4.1 (run 041)
-======================================  ====================  ====================
-setup, func SS                          +9.2 ps               +8.5 ps
-hold                                    +10.0 ps              +10.1 ps
-power at TT on the workload             134.20 mW             135.57 mW
-IR drop VDD, VSS                        2.09%, 1.38%          2.09%, 1.41%
-cell area, utilization                  13,405 um2, 63.2%     13,315 um2, 62.7%
-hold buffers, only ahead of scan inputs 14,614, 11,494        12,587, 9,805
-SLVT share                              14.2%                 16.0%
-spare reach                             25.5 um               25.9 um
-first global route overflow             7                     14
-router violations                       0                     0
-mutants                                 29 of 30              28 of 30 (26, 27 survive)
-lines, branches                         100%                  787 of 787, 274 of 274
-width, height goals                     not measured          pass
-======================================  ====================  ====================
+=========================================  ======================  ======================
+figure                                     release 4.0 (run 038)   release 4.1 (run 041)
+=========================================  ======================  ======================
+setup, func SS                             +9.2 ps                 +8.5 ps
+hold                                       +10.0 ps                +10.1 ps
+power at TT on the workload                134.20 mW               135.57 mW
+IR drop VDD, VSS                           2.09%, 1.38%            2.09%, 1.41%
+cell area, utilization                     13,405 um2, 63.2%       13,315 um2, 62.7%
+hold buffers, only ahead of scan inputs    14,614, 11,494          12,587, 9,805
+SLVT share                                 14.2%                   16.0%
+spare reach                                25.5 um                 25.9 um
+first global route overflow                7                       14
+router violations                          0                       0
+mutants                                    29 of 30                28 of 30 (26, 27 survive)
+lines, branches                            100%                    787 of 787, 274 of 274
+width, height goals                        not measured            pass
+=========================================  ======================  ======================
 
 Own checks on the layout: ``make rect-checks`` RECT CHECKS PASS (overflow OPEN, listed),
 ``make rect-equivalence`` PASS in 50 s, ``make rect-directed`` 14 of 14 (the install run passes on
 the RTL and the netlist), ``make netlist-sims-rect`` 16 chains and 59 spare flops shifted, and
 ``make rect-tests-on-4.0`` sees the install run fail on release 4.0's RTL and on release 3.0's
-routed netlist in each of its five cases, with the other eight runs passing.
+routed netlist in each of its five cases, with the other eight runs passing. With release 4.1's
+RTL put in place of release 4.0's (``FAST_SRC`` on the command line) the target fails: "+test=install
+did not fail on release 4.0's rtl".
 
 Not done or still open
 ----------------------
