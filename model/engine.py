@@ -13,11 +13,15 @@ COUNTER_LATENCY = 24
 
 # TYPE values of candidate frames by release
 CANDIDATE_TYPES = {"1.0": (0x08,), "1.1": (0x08, 0x28), "2.0": (0x08, 0x28), "3.0": (0x08, 0x28),
-                   "4.0": (0x08, 0x28), "4.1": (0x08, 0x28)}
+                   "4.0": (0x08, 0x28), "4.1": (0x08, 0x28), "4.2": (0x08, 0x28)}
 DEFAULT_RELEASE = "1.0"
 
 # releases with the mended session rules
-MENDED_RELEASES = ("4.1",)
+MENDED_RELEASES = ("4.1", "4.2")
+
+# releases with companion and held closes
+COMPANION_RELEASES = ("4.2",)
+HELD_CLOSE_DELAY = 2
 
 MASK16 = (1 << 16) - 1
 MASK22 = (1 << 22) - 1
@@ -30,13 +34,14 @@ SINGLE, OFFSET, SEQUENCE, END, SIZE, TIMEOUT, INSTALL, ERROR = range(8)
 # order at equal ordering time
 # Release 4.1 takes ties in the order of hand-over: the descriptors of frames of two or more beats
 # reach the ordering unit a cycle before their ordering time, those of one-beat frames a cycle after.
-BREAK_CLOSE, FRAME_CLOSE, TABLE_CLOSE = range(3)
-MENDED_TIES = {BREAK_CLOSE: 0, FRAME_CLOSE: 1, TABLE_CLOSE: 2}
+# A companion close ranks as the close of the frame that makes it, a held close as a table close.
+BREAK_CLOSE, FRAME_CLOSE, TABLE_CLOSE, COMPANION_CLOSE, HELD_CLOSE = range(5)
+MENDED_TIES = {BREAK_CLOSE: 0, FRAME_CLOSE: 1, TABLE_CLOSE: 2, COMPANION_CLOSE: 1, HELD_CLOSE: 2}
 MENDED_ONE_BEAT_TIE = 3
 
 
 def mended_tie(rank, frame=None):
-    if rank == FRAME_CLOSE and frame is not None and len(frame.beats) == 1:
+    if rank in (FRAME_CLOSE, COMPANION_CLOSE) and frame is not None and len(frame.beats) == 1:
         return MENDED_ONE_BEAT_TIE
     return MENDED_TIES[rank]
 
@@ -136,7 +141,9 @@ class Frame:
         self.mode = None
         self.session = None
         self.install_close = False
+        self.install_write = None
         self.bypass_close = False
+        self.companion = None
 
     @property
     def end_event(self):
@@ -171,6 +178,9 @@ class Session:
         self.install_due = None
         self.registered = None
         self.closed = None
+        self.held = None          # reason of a held close
+        self.held_due = None
+        self.reserved = None      # frame that closes it as its companion
 
 
 class Descriptor:
@@ -290,6 +300,7 @@ class Engine:
         self.session_count = sessions
         self.candidate_types = CANDIDATE_TYPES[release]
         self.mended = release in MENDED_RELEASES
+        self.companions = release in COMPANION_RELEASES
 
     # RECEIVE FRAMING
 
@@ -404,6 +415,8 @@ class Engine:
         self.holds = []
         self.table_writes = []
         self.registrations = []
+        self.held_closes = []
+        self.companion_due = {}
 
         write_index = 0
         deferred_writes = []
@@ -465,6 +478,13 @@ class Engine:
             frame = first_at.get(cycle)
             if frame is not None and frame.epoch == self.epoch and frame.placed and not frame.contract:
                 taken = self.compare(cycle, frame)
+
+            # COMPANION CLOSE
+            # The session is still reserved at E + 1, so a frame whose S1 is this cycle neither
+            # matches it nor finds its entry free.
+            frame = self.companion_due.pop(cycle, None)
+            if frame is not None:
+                self.companion_close(cycle, frame)
             self.choose(cycle, taken)
 
         self.open_sessions = sum(1 for entry in self.entries if entry is not None)
@@ -486,10 +506,14 @@ class Engine:
         self.chosen = None
         self.handovers = []
         self.short_decisions = set()
+        self.companion_due = {}
         self.zeroed.append(cycle)
 
         # sessions lost by the reset end their wait here
         for write, session in self.registrations:
+            if session.closed is None:
+                session.closed = cycle
+        for due, session in self.held_closes:
             if session.closed is None:
                 session.closed = cycle
 
@@ -566,6 +590,8 @@ class Engine:
     # SESSION TABLE
 
     def due_reason(self, session, cycle, arriving=()):
+        if session.held_due is not None and session.held_due <= cycle:
+            return session.held
         if session.install_due is not None and session.install_due <= cycle:
             return INSTALL
         if (session.way, session.set) in arriving:
@@ -588,6 +614,8 @@ class Engine:
             for session in self.entries:
                 if session is None or (session.holder is not None and session.entry != taken):
                     continue
+                if session.reserved is not None:
+                    continue
                 if self.due_reason(session, cycle + 1, arriving) is not None:
                     if session.entry != taken:
                         self.chosen = session
@@ -602,6 +630,7 @@ class Engine:
             if holder is not None:
                 if (holder.hit["way"], holder.header.set) in arriving:
                     holder.install_close = True
+                    holder.install_write = cycle + 1 - INSTALL_CLOSE_DELAY
             elif (session.way, session.set) in arriving and session.install_due is None:
                 session.install_due = cycle + 1
                 session.registered = cycle + 1 - INSTALL_CLOSE_DELAY
@@ -612,11 +641,18 @@ class Engine:
         self.chosen = None
         if session is None or self.entries[session.entry] is not session or session.holder is not None:
             return
+        if session.reserved is not None:
+            return
         reason = self.due_reason(session, cycle)
         if reason is None:
             return
         if self.held_back(cycle):
             self.holds.append(cycle)
+            return
+        # A timeout or install close of a session with a held close acts as the held close, so
+        # it carries the held reason and TIMEOUTS does not count it.
+        if session.held is not None:
+            self.close(session, session.held, cycle, HELD_CLOSE, cycle, cycle, session.entry)
             return
         self.close(session, reason, cycle, TABLE_CLOSE, cycle, cycle, session.entry)
         if reason == TIMEOUT:
@@ -666,7 +702,14 @@ class Engine:
     def own_session(self, frame):
         way_set = (frame.hit["way"], frame.header.set)
         for session in self.entries:
-            if session is not None and (session.way, session.set) == way_set:
+            if session is not None and session.reserved is None and (session.way, session.set) == way_set:
+                return session
+        return None
+
+    def other_session(self, frame):
+        for session in self.entries:
+            if (session is not None and session.reserved is None and session.key == frame.header.key
+                    and session.way != frame.hit["way"]):
                 return session
         return None
 
@@ -675,9 +718,14 @@ class Engine:
         if session is None or (session.key != frame.header.key and session.install_due is None):
             session = None
             for other in self.entries:
-                if other is not None and other.key == frame.header.key:
+                if other is not None and other.reserved is None and other.key == frame.header.key:
                     session = other
                     break
+        elif self.companions:
+            companion = self.other_session(frame)
+            if companion is not None:
+                companion.reserved = frame
+                frame.companion = companion
         if session is not None:
             session.holder = frame
             frame.session = session
@@ -697,20 +745,23 @@ class Engine:
             self.count("OPENED", cycle)
             return
         if frame.bypass_close:
-            self.close(frame.session, INSTALL, frame.start + 7, BREAK_CLOSE, frame.start, cycle, frame.session.entry)
+            reason = INSTALL if frame.session.held is None else frame.session.held
+            self.close(frame.session, reason, frame.start + 7, BREAK_CLOSE, frame.start, cycle, frame.session.entry)
             frame.session = None
             return
         if frame.mode != "match":
             return
         session = frame.session
         header = frame.header
-        registered = self.mended and session.install_due is not None
+        registered = self.mended and (session.install_due is not None or session.held is not None)
         same_install = session.way == frame.hit["way"] and session.generation == frame.hit["generation"]
         same_sequence = session.seq_id == header.seq_id and session.next_seq_cnt == header.seq_cnt
         same_offset = session.next_ro == header.ro
         if same_install and same_sequence and same_offset and not registered:
             return
-        if registered or not same_install:
+        if session.held is not None:
+            reason = session.held
+        elif registered or not same_install:
             reason = INSTALL
         elif not same_sequence:
             reason = SEQUENCE
@@ -758,8 +809,33 @@ class Engine:
             reason = SIZE
         elif session.install_due is not None or frame.install_close or self.install_reaches(cycle, frame):
             reason = INSTALL
-        if reason is not None:
+
+        if frame.companion is not None:
+            self.hold_for_companion(cycle, frame, session, reason)
+        elif reason is not None:
             self.close(session, reason, frame.last + 7, FRAME_CLOSE, frame.last, cycle, 0, frame)
+
+    def hold_for_companion(self, cycle, frame, session, reason):
+        # The companion close takes the frame's hand-over at E + 1, so the session stays open.
+        # An install close of a write during the frame is registered here. One that reaches
+        # E + 1 is registered by the choice in this cycle.
+        self.hand_over(cycle + 1, frame.last + 7)
+        self.companion_due[cycle + 1] = frame
+        if frame.install_close and session.install_due is None:
+            session.install_due = frame.install_write + INSTALL_CLOSE_DELAY
+            session.registered = frame.install_write
+            self.registrations.append((session.registered, session))
+        if reason in (ERROR, END, SIZE):
+            session.held = reason
+            session.held_due = cycle + HELD_CLOSE_DELAY
+            self.held_closes.append((session.held_due, session))
+
+    def companion_close(self, cycle, frame):
+        session = frame.companion
+        if frame.epoch != self.epoch or self.entries[session.entry] is not session:
+            return
+        reason = INSTALL if session.held is None else session.held
+        self.close(session, reason, frame.last + 7, COMPANION_CLOSE, frame.last, cycle, 0, frame)
 
     def install_reaches(self, cycle, frame):
         # A frame whose E is w + 2 still held the session in w + 2, so the install close is its own.
@@ -811,14 +887,16 @@ class Engine:
 
     def install_close_problems(self):
         contract_starts = sorted(frame.start for frame in self.frames if frame.contract)
+        waits = [("install close", "the write at %d" % write, write + INSTALL_CLOSE_DELAY, session)
+                 for write, session in self.registrations]
+        waits += [("held close", "the frame end at %d" % (due - HELD_CLOSE_DELAY), due, session)
+                  for due, session in self.held_closes]
         problems = []
-        for write, session in self.registrations:
-            first = write + INSTALL_CLOSE_DELAY
+        for kind, cause, first, session in waits:
             end = session.closed if session.closed is not None else self.cycles - 1
             violators = sum(1 for start in contract_starts if first <= start <= end)
             limit = first + 4 * self.session_count + 8 + violators
             if end > limit:
                 state = "closes at %d" % end if session.closed is not None else "still open at %d" % end
-                problems.append("install close of entry %d for the write at %d %s, after %d"
-                                % (session.entry, write, state, limit))
+                problems.append("%s of entry %d for %s %s, after %d" % (kind, session.entry, cause, state, limit))
         return problems

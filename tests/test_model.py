@@ -14,7 +14,8 @@ from model import install as messages  # noqa: E402
 from model.check import compare  # noqa: E402
 from model import engine as engine_module  # noqa: E402
 from model.engine import (Engine, MessageDriver, WireDriver, REGISTER_INDEX, BREAK_CLOSE, FRAME_CLOSE,  # noqa: E402
-                          TABLE_CLOSE, TIMEOUT, INSTALL, SINGLE, END, CANDIDATE_TYPES, ModelError, parse_header)
+                          TABLE_CLOSE, COMPANION_CLOSE, HELD_CLOSE, TIMEOUT, INSTALL, SINGLE, END, SIZE, ERROR,
+                          CANDIDATE_TYPES, Frame, ModelError, mended_tie, parse_header)
 from model.ordering import ReadyTrace, resolve  # noqa: E402
 from model.engine import unpack_descriptor  # noqa: E402
 from model import scenario  # noqa: E402
@@ -189,6 +190,7 @@ def test_fill_is_inside_crc():
 
 NVME_SEEDS = [100, 101, 102, 103]
 MENDED_SEEDS = list(range(200, 208))
+COMPANION_SEEDS = list(range(300, 308))
 
 
 def in_set(key, target):
@@ -201,18 +203,20 @@ class Traffic:
     def __init__(self, seed):
         rng = random.Random(seed)
         self.rng = rng
-        self.release = "1.1" if seed in NVME_SEEDS else "4.1" if seed in MENDED_SEEDS else "1.0"
-        self.sessions = 8 if self.release == "4.1" and seed % 2 else 48
+        self.release = ("1.1" if seed in NVME_SEEDS else "4.1" if seed in MENDED_SEEDS
+                        else "4.2" if seed in COMPANION_SEEDS else "1.0")
+        mended = self.release in ("4.1", "4.2")
+        self.sessions = 8 if mended and seed % 2 else 48
         # Release 4.1 traffic replaces exchanges often among short frames, so that install closes wait.
-        install_rate = 0.05 if self.release == "4.1" else 0.02
-        self.dense = seed % 3 == 0 or self.release == "4.1"
+        install_rate = 0.05 if mended else 0.02
+        self.dense = seed % 3 == 0 or mended
         self.frames = []
         self.messages = []
         self.low = []
         self.timeout = rng.choice([0, 40, 120, 400])
         self.size_limit = rng.choice([0x10000, 3000, 6000])
         self.disabled = []
-        if self.release == "4.1":
+        if mended:
             # short windows, so that sessions opened before them are still open
             for first in range(300, 2500, 300):
                 first += rng.randrange(100)
@@ -221,12 +225,13 @@ class Traffic:
             first = rng.randrange(400, 2000)
             self.disabled.append((first, first + rng.choice([60, 200, 500])))
         self.keys = [(rng.randrange(1 << 24), rng.randrange(1 << 16), rng.randrange(1 << 16)) for _ in range(7)]
-        if self.release == "4.1":
+        if mended:
             # Three keys in each of two sets, so that installs replace other exchanges.
             sets = [messages.set_hash(*self.keys[0]), messages.set_hash(*self.keys[3])]
             self.keys = [in_set(key, sets[number // 3]) for number, key in enumerate(self.keys[:6])] + self.keys[6:]
         self.state = {}
         self.ways = {}
+        self.table = {}
         for number, key in enumerate(self.keys[:6]):
             self.install(5, key, number % 4, 1)
             self.state[key] = {"seq_id": 1, "seq_cnt": 0, "ro": 2048 + rng.randrange(4096)}
@@ -239,15 +244,18 @@ class Traffic:
                 cycle += self.timeout + rng.randrange(10)
             if self.dense and 1940 <= cycle < 2060:
                 cycle = 2060
-            if self.release == "4.1" and rng.random() < 0.1:
-                previous_start, cycle = self.replace(max(cycle, previous_start + 2))
+            if mended and rng.random() < 0.1:
+                if self.release == "4.2" and rng.random() < 0.5:
+                    previous_start, cycle = self.move(max(cycle, previous_start + 2))
+                else:
+                    previous_start, cycle = self.replace(max(cycle, previous_start + 2))
                 continue
             if rng.random() < install_rate:
                 key = rng.choice(self.keys[:6])
                 if rng.random() < 0.7:
                     self.install(cycle, key, rng.randrange(4), rng.randrange(128))
                 else:
-                    self.messages.append((cycle, messages.remove_message(*key, way=rng.randrange(4))))
+                    self.remove(cycle, key, rng.randrange(4))
             start = max(cycle, previous_start + 2)
             if rng.random() < 0.02 and self.frames and len(self.frames[-1][1]) == 1:
                 start = previous_start + 1
@@ -279,14 +287,51 @@ class Traffic:
         self.frames.append((start + 2, beats))
         return start + 2, start + 2 + len(beats) + rng.choice([0, 1, 2])
 
+    def move(self, start):
+        # K and J of one set are installed afresh at two ways, K at the higher one, and send a
+        # frame each. K is then installed at the way of J as well and takes it for its lookups.
+        # A contract violator holds J's install close back as in replace, so that K's next frame
+        # breaks J's session while K's session at the higher way is still open.
+        rng = self.rng
+        group = rng.choice((0, 3))
+        key, other = rng.sample(self.keys[group:group + 3], 2)
+        old_way = rng.randrange(1, 4)
+        new_way = rng.randrange(old_way)
+        set_index = messages.set_hash(*key)
+        for way in range(4):
+            if self.table.get((way, set_index)) in (key, other):
+                self.remove(start, key, way)
+                start += 4
+        self.install(start, key, old_way, rng.randrange(128))
+        self.install(start, other, new_way, rng.randrange(128))
+        start += 12
+        for item in (key, other):
+            beats = self.frame(item)
+            self.frames.append((start, beats))
+            start += len(beats) + 1
+        for _ in range(2):
+            beats = self.frame(self.keys[6], short=True)
+            self.frames.append((start, beats))
+            start += len(beats)
+        start -= 1
+        self.install(start + 2, key, new_way, rng.randrange(128))
+        beats = self.frame(key, ending=rng.random() < 0.5)
+        self.frames.append((start + 2, beats))
+        return start + 2, start + 2 + len(beats) + rng.choice([0, 1, 2])
+
+    def remove(self, cycle, key, way):
+        self.table.pop((way, messages.set_hash(*key)), None)
+        self.messages.append((cycle, messages.remove_message(*key, way=way)))
+
     def install(self, cycle, key, way, generation):
         rng = self.rng
         self.ways[key] = way
+        self.table[way, messages.set_hash(*key)] = key
         remaining = rng.choice([1 << 20, 1 << 20, 1 << 20, 20000])
         self.messages.append((cycle, messages.install_message(
             *key, generation, way, rng.randrange(1 << 40) << 6, remaining, rng.randrange(2048))))
 
-    def frame(self, key, short=False):
+    def frame(self, key, short=False, ending=False):
         rng = self.rng
         state = self.state[key]
         choice = rng.random()
@@ -304,7 +349,7 @@ class Traffic:
         else:
             n = rng.choice([1, 4 - fill, 30, 60, 60, 60, 60, 150, 150, 600, 600, 2200])
         n = max(1, n)
-        end_sequence = rng.random() < 0.08
+        end_sequence = rng.random() < 0.08 or ending
         tagged = rng.random() < 0.3
         if short:
             n, fill, end_sequence, tagged = 4, 0, True, False
@@ -329,7 +374,7 @@ class Traffic:
             return base ^ (1 << self.rng.choice((0, 1, 2, 3, 4, 6, 7)))
         return base
 
-    def run(self):
+    def run(self, release=None):
         receive = {}
         tag = 0
         for start, beats in self.frames:
@@ -341,7 +386,7 @@ class Traffic:
             writes += [(first, REGISTER_INDEX["CONTROL"], 0), (end, REGISTER_INDEX["CONTROL"], 1)]
         ready = ReadyTrace(self.low, self.end)
         engine = Engine(self.end, receive, MessageDriver(self.messages), writes, sessions=self.sessions,
-                        release=self.release).run()
+                        release=release or self.release).run()
         resolve(engine.descriptors, [], ready)
         self.receive = receive
         return engine
@@ -381,6 +426,7 @@ def coverage_problems(engine):
 
 def order_problems(descriptors, engine, timeout, ties=None):
     by_start = {frame.start: frame for frame in engine.frames}
+    by_last = {frame.last: frame for frame in engine.frames}
     tie = (lambda descriptor: descriptor.rank) if ties is None else ties
     problems = []
     for earlier, later in zip(descriptors, descriptors[1:]):
@@ -402,10 +448,17 @@ def order_problems(descriptors, engine, timeout, ties=None):
             if (breaking is None or descriptor.order_time != breaking.start + 7 or breaking.start <= last.start
                     or not breaks(breaking, last, descriptor, ties is not None)):
                 problems.append("break at %d without a breaking frame" % descriptor.order_time)
+        elif descriptor.rank == COMPANION_CLOSE:
+            closing = by_last.get(descriptor.close_cycle)
+            if (closing is None or descriptor.order_time != closing.last + 7 or closing.start <= last.start
+                    or closing.header.key != last.header.key or closing.hit["way"] == descriptor.way):
+                problems.append("companion close at %d without a frame of its exchange" % descriptor.order_time)
         else:
             if descriptor.order_time != descriptor.close_cycle or descriptor.order_time in table_closes:
                 problems.append("table close at %d" % descriptor.order_time)
             table_closes.add(descriptor.order_time)
+            if descriptor.rank == HELD_CLOSE and descriptor.close_cycle < last.end_event + 2:
+                problems.append("held close at %d for a frame end at %d" % (descriptor.close_cycle, last.end_event))
             if descriptor.reason == TIMEOUT and descriptor.close_cycle < last.end_event + timeout:
                 problems.append("timeout at %d for a frame end at %d" % (descriptor.close_cycle, last.end_event))
             # A frame that still held the session two cycles after the write closes it at its own E.
@@ -849,6 +902,9 @@ def install_of(engine, frame):
     return way_set + (writes,)
 
 
+HELD_REASONS = (ERROR, END, SIZE)
+
+
 def install_problems(engine, descriptors):
     by_start = {frame.start: frame for frame in engine.frames}
     problems = []
@@ -864,7 +920,8 @@ def install_problems(engine, descriptors):
             problems.append("descriptor at %d of install %d after one of install %d"
                             % (descriptor.order_time, install, latest[way, set_index]))
         latest[way, set_index] = max(latest.get((way, set_index), 0), install)
-        if descriptor.rank == BREAK_CLOSE:
+        # A session with a held close keeps the held reason in a break.
+        if descriptor.rank == BREAK_CLOSE and descriptor.reason not in HELD_REASONS:
             breaking = by_start[descriptor.close_cycle]
             replaced = breaking.placed and install_of(engine, breaking) != min(installs)
             if replaced != (descriptor.reason == INSTALL):
@@ -901,6 +958,8 @@ def mended_handovers(engine):
             frame = by_last[descriptor.close_cycle]
             late = descriptor.reason != SINGLE or frame.contract or len(frame.beats) > 2 or frame.start in closed_at_s2
             cycles.append(frame.end_event + 1 if late else frame.end_event)
+        elif descriptor.rank == COMPANION_CLOSE:
+            cycles.append(by_last[descriptor.close_cycle].end_event + 1)
     return cycles
 
 
@@ -908,7 +967,7 @@ def mended_hold_back_problems(engine):
     handovers = mended_handovers(engine)
     problems = ["table close at %d in a cycle taken by a frame's descriptor" % descriptor.close_cycle
                 for descriptor in engine.descriptors
-                if descriptor.rank == TABLE_CLOSE and descriptor.close_cycle in handovers]
+                if descriptor.rank in (TABLE_CLOSE, HELD_CLOSE) and descriptor.close_cycle in handovers]
     seen = set()
     for cycle in handovers:
         if cycle in seen:
@@ -1138,3 +1197,236 @@ def test_mended_traffic_reaches_the_new_rules(mended_traffic):
     assert bypass_closes > 0
     assert cross_breaks > 0
     assert holds > 0
+
+
+# RELEASE 4.2 COMPANION AND HELD CLOSES
+
+def exchange_order_problems(engine, descriptors):
+    # Frames that bypass the table keep their own descriptors at once and are left out.
+    by_start = {frame.start: frame for frame in engine.frames}
+    latest = {}
+    problems = []
+    for descriptor in descriptors:
+        frames = [by_start[start] for start in descriptor.frame_ids]
+        frames = [frame for frame in frames if frame.placed and frame.mode != "bypass"]
+        if not frames:
+            continue
+        key = frames[0].header.key
+        first = min(frame.start for frame in frames)
+        if first < latest.get(key, -1):
+            problems.append("exchange %06x/%04x/%04x: frame at %d leaves after the frame at %d"
+                            % (key + (first, latest[key])))
+        latest[key] = max([latest.get(key, -1)] + [frame.start for frame in frames])
+    return problems
+
+
+def companion_counts(engine):
+    companions = sum(1 for descriptor in engine.descriptors if descriptor.rank == COMPANION_CLOSE)
+    held = sum(1 for descriptor in engine.descriptors if descriptor.rank == HELD_CLOSE)
+    return companions, len(engine.held_closes), held
+
+
+@pytest.fixture(scope="module")
+def companion_traffic():
+    runs = {}
+    for seed in COMPANION_SEEDS:
+        stimulus = Traffic(seed)
+        runs[seed] = (stimulus, stimulus.run())
+    return runs
+
+
+@pytest.mark.parametrize("seed", COMPANION_SEEDS)
+def test_companion_traffic_properties(companion_traffic, seed):
+    stimulus, engine = companion_traffic[seed]
+    assert not coverage_problems(engine)
+    assert not order_problems(engine.descriptors, engine, stimulus.timeout, descriptor_tie)
+    assert not payload_problems(stimulus.receive, pay_list(engine), engine)
+    assert not lost_flag_problems(engine.descriptors)
+    assert not mended_hold_back_problems(engine)
+    assert not engine.install_close_problems()
+
+
+@pytest.mark.parametrize("seed", COMPANION_SEEDS)
+def test_companion_descriptors_in_frame_order(companion_traffic, seed):
+    stimulus, engine = companion_traffic[seed]
+    assert not exchange_order_problems(engine, engine.descriptors)
+    assert not offset_order_problems(engine, engine.descriptors)
+    assert not install_problems(engine, engine.descriptors)
+    assert not install_offset_problems(engine, engine.descriptors)
+
+
+@pytest.mark.parametrize("seed", MENDED_SEEDS)
+def test_release_42_keeps_frame_order_on_release_41_traffic(seed):
+    stimulus = Traffic(seed)
+    engine = stimulus.run(release="4.2")
+    assert not coverage_problems(engine)
+    assert not order_problems(engine.descriptors, engine, stimulus.timeout, descriptor_tie)
+    assert not mended_hold_back_problems(engine)
+    assert not engine.install_close_problems()
+    assert not exchange_order_problems(engine, engine.descriptors)
+    assert not install_problems(engine, engine.descriptors)
+
+
+@pytest.mark.parametrize("seed", COMPANION_SEEDS)
+def test_companion_traffic_reaches_companion_and_held_closes(companion_traffic, seed):
+    stimulus, engine = companion_traffic[seed]
+    companions, held, acted = companion_counts(engine)
+    assert companions > 0
+    assert held > 0 and acted > 0
+
+
+@pytest.mark.parametrize("seed", [seed for seed in COMPANION_SEEDS if seed % 4 == 1])
+def test_companion_frames_bypass_sessions(companion_traffic, seed):
+    stimulus, engine = companion_traffic[seed]
+    problems, checked = bypass_problems(engine, stimulus.disabled)
+    assert checked > 0
+    assert not problems
+
+
+def test_frame_order_check_fails_on_release_41_traffic():
+    failures = []
+    for seed in COMPANION_SEEDS:
+        engine = Traffic(seed).run(release="4.1")
+        if exchange_order_problems(engine, engine.descriptors):
+            failures.append(seed)
+    assert failures == COMPANION_SEEDS
+
+
+COMPANION_CASES = ["key_two_ways", "key_two_ways_8", "moved_exchange", "moved_exchange_8"]
+RELEASE_41_CASES = ["key_two_ways_41", "key_two_ways_41_8", "moved_exchange_41", "moved_exchange_41_8"]
+
+
+def on_set(descriptors):
+    return [(item["way"], item["reason"], item["frame_starts"], item["order_time"], item["close_cycle"])
+            for item in descriptors if item["placed"] and item["set"] == 4 and item["way"] in (1, 2)]
+
+
+@pytest.mark.parametrize("name", COMPANION_CASES + RELEASE_41_CASES)
+def test_companion_case_fails_under_the_other_release(name):
+    case = load(case_path(name))
+    case["release"] = "4.1" if case["release"] == "4.2" else "4.2"
+    assert compare(run_case(case), case["expect"])
+
+
+@pytest.mark.parametrize("name", ["key_two_ways", "key_two_ways_8"])
+def test_companion_close_ahead_of_later_session(name):
+    case = load(case_path(name))
+    assert on_set(visible_descriptors(run_case(case))) == [
+        (1, "install", [22], 104, 97), (2, "install", [20], 104, 97), (1, "end", [97, 129], 136, 129)]
+    engine = case_engine(case)
+    # handed over at E + 1 of the frame at 97
+    assert [(item.made, item.close_cycle) for item in engine.descriptors if item.rank == COMPANION_CLOSE] == [(105, 97)]
+    assert not exchange_order_problems(engine, engine.descriptors)
+
+
+@pytest.mark.parametrize("name", ["key_two_ways_41", "key_two_ways_41_8"])
+def test_release_41_leaves_first_way_session_behind(name):
+    case = load(case_path(name))
+    assert on_set(visible_descriptors(run_case(case))) == [
+        (1, "install", [22], 104, 97), (1, "end", [97, 129], 136, 129), (2, "install", [20], 203, 203)]
+    engine = case_engine(case)
+    assert exchange_order_problems(engine, engine.descriptors) == [
+        "exchange 010203/0004/0000: frame at 20 leaves after the frame at 129"]
+
+
+# K's frame starts at 402 and ends at E = 409. Its held close is due from 411.
+MOVED = {"moved_exchange": (48, 285, 494), "moved_exchange_8": (8, 205, 414)}
+
+
+@pytest.mark.parametrize("name", sorted(MOVED))
+def test_held_close_after_break_and_companion(name):
+    sessions, j_start, held_at = MOVED[name]
+    case = load(case_path(name))
+    result = run_case(case)
+    assert on_set(visible_descriptors(result)) == [
+        (1, "install", [j_start], 409, 402), (2, "install", [j_start + 2], 409, 402), (1, "end", [402], held_at, held_at)]
+    assert result["counters"]["TIMEOUTS"] == [sessions - 2, sessions - 2]
+    assert result["bound"] == []
+    engine = case_engine(case)
+    [(due, session)] = engine.held_closes
+    assert (due, session.closed) == (411, held_at)
+    assert held_at <= due + 4 * sessions + 8
+    assert not exchange_order_problems(engine, engine.descriptors)
+
+
+@pytest.mark.parametrize("name", sorted(MOVED))
+def test_release_41_leaves_moved_session_behind(name):
+    sessions, j_start, held_at = MOVED[name]
+    case = load(case_path(name.replace("exchange", "exchange_41", 1)))
+    assert on_set(visible_descriptors(run_case(case))) == [
+        (1, "install", [j_start], 409, 402), (1, "end", [402], 409, 402), (2, "install", [j_start + 2], held_at, held_at)]
+    engine = case_engine(case)
+    assert exchange_order_problems(engine, engine.descriptors) == [
+        "exchange 010203/0004/0000: frame at %d leaves after the frame at 402" % (j_start + 2)]
+
+
+def test_held_close_bound_check_fails(monkeypatch):
+    monkeypatch.setattr(Engine, "held_back", lambda self, cycle: True)
+    case = load(case_path("moved_exchange_8"))
+    problems = compare(run_case(case), case["expect"])
+    assert "held close of entry 6 for the frame end at 409 still open at 799, after 451" in problems
+
+
+def test_reserved_session_waits_for_companion_close():
+    # K's frame at 97 has five beats, so its E is 106 and K's way-2 session falls due at 105.
+    case = load(case_path("key_two_ways"))
+    case["writes"][0]["value"] = 78
+    case["frames"][3]["n"] = 200
+    case["frames"][4]["ro"] = 204
+    result = run_case(case)
+    assert on_set(visible_descriptors(result)) == [
+        (1, "install", [22], 104, 97), (2, "install", [20], 108, 101), (1, "end", [97, 129], 136, 129)]
+    assert result["counters"]["TIMEOUTS"] == [0, 0]
+
+
+def test_companion_close_ties_as_frame_close():
+    one_beat = Frame(0, 0, False, 0)
+    one_beat.beats = [None]
+    two_beats = Frame(0, 0, False, 0)
+    two_beats.beats = [None, None]
+    for frame in (one_beat, two_beats):
+        assert mended_tie(COMPANION_CLOSE, frame) == mended_tie(FRAME_CLOSE, frame)
+    assert mended_tie(HELD_CLOSE) == mended_tie(TABLE_CLOSE)
+
+
+def test_companion_close_keeps_held_reason():
+    # K's frame at 402 fails its CRC and leaves a held close at way 1. K is then installed at way 0
+    # in the place of T30, whose session waits for its install close behind the frame at 438.
+    case = load(case_path("moved_exchange"))
+    case["exchanges"]["T30"] = {"s_id": "0x010203", "ox_id": "0x0002", "rx_id": "0x0006"}
+    case["installs"].append({"cycle": 439, "op": "install", "x": "K", "way": 0, "gen": 3, "buffer": "0x500000",
+                             "remaining": 65536, "resume": 8})
+    frames = {item["start"]: item for item in case["frames"]}
+    frames[402]["crc"] = "bad"
+    frames[438] = {"start": 438, "x": "T40", "seq_id": 1, "seq_cnt": 5, "ro": 4, "n": 4, "end": True}
+    frames[440] = {"start": 440, "x": "K", "seq_id": 1, "seq_cnt": 2, "ro": 8, "n": 4}
+    case["frames"] = [frames[start] for start in sorted(frames)]
+    result = run_case(case)
+    descriptors = [item for item in visible_descriptors(result) if item["placed"] and item["set"] == 4]
+    assert [(item["way"], item["reason"], item["frame_starts"], item["order_time"], item["close_cycle"], item["crc_error"])
+            for item in descriptors] == [
+        (1, "install", [285], 409, 402, 0), (2, "install", [287], 409, 402, 0), (0, "install", [253], 447, 440, 0),
+        (1, "error", [402], 447, 440, 1), (0, "timeout", [440], 647, 647, 0)]
+    assert result["bound"] == []
+    engine = case_engine(case)
+    [(due, session)] = engine.held_closes
+    assert (due, session.closed) == (411, 448)
+
+
+def test_install_close_during_companion_frame():
+    # K is installed at way 1 once more, written at 104 while K's five-beat frame holds its new
+    # session up to E = 106. The session stays open past E and closes by install after the
+    # companion close, which takes 107.
+    case = load(case_path("key_two_ways"))
+    case["frames"][3]["n"] = 200
+    case["frames"][4]["ro"] = 204
+    case["installs"].insert(4, {"cycle": 101, "op": "install", "x": "K", "way": 1, "gen": 3, "buffer": "0x200000",
+                                "remaining": 65536, "resume": 4})
+    result = run_case(case)
+    assert on_set(visible_descriptors(result)) == [
+        (1, "install", [22], 104, 97), (2, "install", [20], 108, 101), (1, "install", [97], 108, 108),
+        (1, "end", [129], 136, 129)]
+    assert result["bound"] == []
+    engine = case_engine(case)
+    assert [(write, session.closed) for write, session in engine.registrations] == [(100, 104), (104, 108)]
+    assert not engine.held_closes
