@@ -1,6 +1,6 @@
-# RELEASE 4.1 LAYOUT
+# RELEASE 4.2 LAYOUT
 # The flow's stages run in build/rect/flow with release 3.0's configuration and hook scripts, on
-# release 4.1's sources and the updated kit alone, at 640 ps, with release 4.0's outline, pins and
+# release 4.2's sources and the updated kit alone, at 640 ps, with release 4.0's outline, pins and
 # macro plan.
 RECT_FLOW = $(RECT_BUILD)/flow
 RECT_RESULTS = $(RECT_FLOW)/results/asap7/$(DESIGN_TOP)/base

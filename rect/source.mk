@@ -1,7 +1,7 @@
-# RELEASE 4.1 SOURCES
+# RELEASE 4.2 SOURCES
 # Release 3.0's patched copy with the session patch on top, in build/rect/src, so that the files of
-# the earlier releases stay as they are. The patch mends the install close and carries the bench's
-# directed tests and reference model for it.
+# the earlier releases stay as they are. The patch mends the install close, adds the companion and
+# held closes, and carries the bench's directed tests and reference model for them.
 RECT_BUILD ?= $(FLOW_ROOT)/build/rect
 RECT_SRC = $(RECT_BUILD)/src
 RECT_PATCH_FILE = $(FLOW_ROOT)/rect/session.patch

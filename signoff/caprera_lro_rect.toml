@@ -5,8 +5,8 @@ design = "$build/design.json"
 [vars]
 build = "build/rect"
 
-# Release 4.1 is release 3.0's function and speed grade in a rectangular outline, with the install close
-# mended. Its design description names the patched copy of the RTL and testbench under build/rect,
+# Release 4.2 is release 3.0's function and speed grade in a rectangular outline, with the install close
+# mended and the companion close added. Its design description names the patched copy of the RTL and testbench under build/rect,
 # release 3.0's copy with the session patch on top. It has its own synthesis and layout, on the updated
 # kit alone.
 [files]
