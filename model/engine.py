@@ -34,14 +34,14 @@ SINGLE, OFFSET, SEQUENCE, END, SIZE, TIMEOUT, INSTALL, ERROR = range(8)
 # order at equal ordering time
 # Release 4.1 takes ties in the order of hand-over: the descriptors of frames of two or more beats
 # reach the ordering unit a cycle before their ordering time, those of one-beat frames a cycle after.
-# A companion close ranks as the close of the frame that makes it, a held close as a table close.
+# A companion close ranks as a break, a held close as a table close.
 BREAK_CLOSE, FRAME_CLOSE, TABLE_CLOSE, COMPANION_CLOSE, HELD_CLOSE = range(5)
-MENDED_TIES = {BREAK_CLOSE: 0, FRAME_CLOSE: 1, TABLE_CLOSE: 2, COMPANION_CLOSE: 1, HELD_CLOSE: 2}
+MENDED_TIES = {BREAK_CLOSE: 0, FRAME_CLOSE: 1, TABLE_CLOSE: 2, COMPANION_CLOSE: 0, HELD_CLOSE: 2}
 MENDED_ONE_BEAT_TIE = 3
 
 
 def mended_tie(rank, frame=None):
-    if rank in (FRAME_CLOSE, COMPANION_CLOSE) and frame is not None and len(frame.beats) == 1:
+    if rank == FRAME_CLOSE and frame is not None and len(frame.beats) == 1:
         return MENDED_ONE_BEAT_TIE
     return MENDED_TIES[rank]
 
@@ -416,6 +416,7 @@ class Engine:
         self.table_writes = []
         self.registrations = []
         self.held_closes = []
+        self.deferred_installs = []
         self.companion_due = {}
 
         write_index = 0
@@ -480,7 +481,7 @@ class Engine:
                 taken = self.compare(cycle, frame)
 
             # COMPANION CLOSE
-            # The session is still reserved at E + 1, so a frame whose S1 is this cycle neither
+            # The session is still reserved at S2 + 1, so a frame whose S1 is this cycle neither
             # matches it nor finds its entry free.
             frame = self.companion_due.pop(cycle, None)
             if frame is not None:
@@ -513,7 +514,7 @@ class Engine:
         for write, session in self.registrations:
             if session.closed is None:
                 session.closed = cycle
-        for due, session in self.held_closes:
+        for due, session in self.held_closes + self.deferred_installs:
             if session.closed is None:
                 session.closed = cycle
 
@@ -726,6 +727,8 @@ class Engine:
             if companion is not None:
                 companion.reserved = frame
                 frame.companion = companion
+                self.companion_due[frame.start + 8] = frame
+                self.hand_over(frame.start + 8, frame.start + 8)
         if session is not None:
             session.holder = frame
             frame.session = session
@@ -810,32 +813,36 @@ class Engine:
         elif session.install_due is not None or frame.install_close or self.install_reaches(cycle, frame):
             reason = INSTALL
 
-        if frame.companion is not None:
+        if frame.companion is not None and frame.end_event == frame.start + 7:
             self.hold_for_companion(cycle, frame, session, reason)
         elif reason is not None:
             self.close(session, reason, frame.last + 7, FRAME_CLOSE, frame.last, cycle, 0, frame)
 
     def hold_for_companion(self, cycle, frame, session, reason):
-        # The companion close takes the frame's hand-over at E + 1, so the session stays open.
-        # An install close of a write during the frame is registered here. One that reaches
-        # E + 1 is registered by the choice in this cycle.
-        self.hand_over(cycle + 1, frame.last + 7)
-        self.companion_due[cycle + 1] = frame
-        if frame.install_close and session.install_due is None:
-            session.install_due = frame.install_write + INSTALL_CLOSE_DELAY
-            session.registered = frame.install_write
-            self.registrations.append((session.registered, session))
+        # E is S2 here, so the companion close takes the hand-over at E + 1 and the session stays
+        # open. An install close of a write during the frame, or of one that reaches E + 1, is
+        # registered here and bounded from E + 2 like the held close.
+        write = None
+        if frame.install_close:
+            write = frame.install_write
+        elif self.install_reaches(cycle, frame):
+            write = cycle + 1 - INSTALL_CLOSE_DELAY
+        if write is not None and session.install_due is None:
+            session.install_due = write + INSTALL_CLOSE_DELAY
+            session.registered = write
         if reason in (ERROR, END, SIZE):
             session.held = reason
             session.held_due = cycle + HELD_CLOSE_DELAY
             self.held_closes.append((session.held_due, session))
+        elif session.install_due is not None:
+            self.deferred_installs.append((cycle + HELD_CLOSE_DELAY, session))
 
     def companion_close(self, cycle, frame):
         session = frame.companion
         if frame.epoch != self.epoch or self.entries[session.entry] is not session:
             return
         reason = INSTALL if session.held is None else session.held
-        self.close(session, reason, frame.last + 7, COMPANION_CLOSE, frame.last, cycle, 0, frame)
+        self.close(session, reason, frame.start + 8, COMPANION_CLOSE, frame.start, cycle, session.entry, frame)
 
     def install_reaches(self, cycle, frame):
         # A frame whose E is w + 2 still held the session in w + 2, so the install close is its own.
@@ -891,6 +898,8 @@ class Engine:
                  for write, session in self.registrations]
         waits += [("held close", "the frame end at %d" % (due - HELD_CLOSE_DELAY), due, session)
                   for due, session in self.held_closes]
+        waits += [("install close", "the frame end at %d" % (due - HELD_CLOSE_DELAY), due, session)
+                  for due, session in self.deferred_installs]
         problems = []
         for kind, cause, first, session in waits:
             end = session.closed if session.closed is not None else self.cycles - 1

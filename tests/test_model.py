@@ -291,7 +291,8 @@ class Traffic:
         # K and J of one set are installed afresh at two ways, K at the higher one, and send a
         # frame each. K is then installed at the way of J as well and takes it for its lookups.
         # A contract violator holds J's install close back as in replace, so that K's next frame
-        # breaks J's session while K's session at the higher way is still open.
+        # breaks J's session while K's session at the higher way is still open. That frame has
+        # one to five beats, because only a frame of at most three beats leaves a held close.
         rng = self.rng
         group = rng.choice((0, 3))
         key, other = rng.sample(self.keys[group:group + 3], 2)
@@ -315,7 +316,7 @@ class Traffic:
             start += len(beats)
         start -= 1
         self.install(start + 2, key, new_way, rng.randrange(128))
-        beats = self.frame(key, ending=rng.random() < 0.5)
+        beats = self.frame(key, ending=rng.random() < 0.5, size=rng.choice((None, None, 100, 150, 250)))
         self.frames.append((start + 2, beats))
         return start + 2, start + 2 + len(beats) + rng.choice([0, 1, 2])
 
@@ -331,7 +332,7 @@ class Traffic:
         self.messages.append((cycle, messages.install_message(
             *key, generation, way, rng.randrange(1 << 40) << 6, remaining, rng.randrange(2048))))
 
-    def frame(self, key, short=False, ending=False):
+    def frame(self, key, short=False, ending=False, size=None):
         rng = self.rng
         state = self.state[key]
         choice = rng.random()
@@ -348,7 +349,7 @@ class Traffic:
             n = rng.choice([1, 2, 4 - fill, 30, 60])
         else:
             n = rng.choice([1, 4 - fill, 30, 60, 60, 60, 60, 150, 150, 600, 600, 2200])
-        n = max(1, n)
+        n = max(1, n if size is None else size)
         end_sequence = rng.random() < 0.08 or ending
         tagged = rng.random() < 0.3
         if short:
@@ -426,7 +427,6 @@ def coverage_problems(engine):
 
 def order_problems(descriptors, engine, timeout, ties=None):
     by_start = {frame.start: frame for frame in engine.frames}
-    by_last = {frame.last: frame for frame in engine.frames}
     tie = (lambda descriptor: descriptor.rank) if ties is None else ties
     problems = []
     for earlier, later in zip(descriptors, descriptors[1:]):
@@ -449,8 +449,8 @@ def order_problems(descriptors, engine, timeout, ties=None):
                     or not breaks(breaking, last, descriptor, ties is not None)):
                 problems.append("break at %d without a breaking frame" % descriptor.order_time)
         elif descriptor.rank == COMPANION_CLOSE:
-            closing = by_last.get(descriptor.close_cycle)
-            if (closing is None or descriptor.order_time != closing.last + 7 or closing.start <= last.start
+            closing = by_start.get(descriptor.close_cycle)
+            if (closing is None or descriptor.order_time != closing.start + 8 or closing.start <= last.start
                     or closing.header.key != last.header.key or closing.hit["way"] == descriptor.way):
                 problems.append("companion close at %d without a frame of its exchange" % descriptor.order_time)
         else:
@@ -459,6 +459,9 @@ def order_problems(descriptors, engine, timeout, ties=None):
             table_closes.add(descriptor.order_time)
             if descriptor.rank == HELD_CLOSE and descriptor.close_cycle < last.end_event + 2:
                 problems.append("held close at %d for a frame end at %d" % (descriptor.close_cycle, last.end_event))
+            # Only a frame whose E is its S2 leaves a held close.
+            if descriptor.rank == HELD_CLOSE and last.end_event != last.start + 7:
+                problems.append("held close at %d for a frame of %d beats" % (descriptor.close_cycle, len(last.beats)))
             if descriptor.reason == TIMEOUT and descriptor.close_cycle < last.end_event + timeout:
                 problems.append("timeout at %d for a frame end at %d" % (descriptor.close_cycle, last.end_event))
             # A frame that still held the session two cycles after the write closes it at its own E.
@@ -959,7 +962,7 @@ def mended_handovers(engine):
             late = descriptor.reason != SINGLE or frame.contract or len(frame.beats) > 2 or frame.start in closed_at_s2
             cycles.append(frame.end_event + 1 if late else frame.end_event)
         elif descriptor.rank == COMPANION_CLOSE:
-            cycles.append(by_last[descriptor.close_cycle].end_event + 1)
+            cycles.append(descriptor.close_cycle + 8)
     return cycles
 
 
@@ -1283,6 +1286,38 @@ def test_companion_frames_bypass_sessions(companion_traffic, seed):
     assert not problems
 
 
+def long_companion_frames(engine):
+    return [frame for frame in engine.frames if frame.companion is not None and frame.end_event > frame.start + 7]
+
+
+def test_companion_traffic_has_long_frames(companion_traffic):
+    # Frames of four or five beats with a companion close end their own sessions at E.
+    frames = closed = 0
+    for stimulus, engine in companion_traffic.values():
+        frame_closes = {item.close_cycle for item in engine.descriptors if item.rank == FRAME_CLOSE}
+        for frame in long_companion_frames(engine):
+            frames += 1
+            closed += frame.last in frame_closes
+    assert frames > 0 and closed > 0
+
+
+def test_companion_checks_fail(companion_traffic):
+    # a companion close at L + 7, and a held close left by a frame of four or more beats
+    stimulus, engine, frame, position = next(
+        (stimulus, engine, frame, position) for stimulus, engine in companion_traffic.values()
+        for frame in long_companion_frames(engine) for position, item in enumerate(engine.descriptors)
+        if item.rank == FRAME_CLOSE and item.close_cycle == frame.last)
+    descriptors = copy.deepcopy(engine.descriptors)
+    companion = next(item for item in descriptors if item.rank == COMPANION_CLOSE and item.close_cycle == frame.start)
+    companion.order_time, companion.close_cycle = frame.last + 7, frame.last
+    own = descriptors[position]
+    own.rank = HELD_CLOSE
+    own.order_time = own.close_cycle = frame.end_event + 2
+    problems = order_problems(descriptors, engine, stimulus.timeout, descriptor_tie)
+    assert "companion close at %d without a frame of its exchange" % (frame.last + 7) in problems
+    assert "held close at %d for a frame of %d beats" % (frame.end_event + 2, len(frame.beats)) in problems
+
+
 def test_frame_order_check_fails_on_release_41_traffic():
     failures = []
     for seed in COMPANION_SEEDS:
@@ -1312,10 +1347,11 @@ def test_companion_case_fails_under_the_other_release(name):
 def test_companion_close_ahead_of_later_session(name):
     case = load(case_path(name))
     assert on_set(visible_descriptors(run_case(case))) == [
-        (1, "install", [22], 104, 97), (2, "install", [20], 104, 97), (1, "end", [97, 129], 136, 129)]
+        (1, "install", [22], 104, 97), (2, "install", [20], 105, 97), (1, "end", [97, 129], 136, 129)]
     engine = case_engine(case)
-    # handed over at E + 1 of the frame at 97
+    # handed over at S2 + 1 of the frame at 97
     assert [(item.made, item.close_cycle) for item in engine.descriptors if item.rank == COMPANION_CLOSE] == [(105, 97)]
+    assert not engine.held_closes
     assert not exchange_order_problems(engine, engine.descriptors)
 
 
@@ -1339,7 +1375,7 @@ def test_held_close_after_break_and_companion(name):
     case = load(case_path(name))
     result = run_case(case)
     assert on_set(visible_descriptors(result)) == [
-        (1, "install", [j_start], 409, 402), (2, "install", [j_start + 2], 409, 402), (1, "end", [402], held_at, held_at)]
+        (1, "install", [j_start], 409, 402), (2, "install", [j_start + 2], 410, 402), (1, "end", [402], held_at, held_at)]
     assert result["counters"]["TIMEOUTS"] == [sessions - 2, sessions - 2]
     assert result["bound"] == []
     engine = case_engine(case)
@@ -1368,24 +1404,76 @@ def test_held_close_bound_check_fails(monkeypatch):
 
 
 def test_reserved_session_waits_for_companion_close():
-    # K's frame at 97 has five beats, so its E is 106 and K's way-2 session falls due at 105.
+    # K's frame at 97 has five beats, so its E is 106. K's way-2 session falls due at 105, the
+    # frame's S2 + 1, in which the companion close takes it.
     case = load(case_path("key_two_ways"))
     case["writes"][0]["value"] = 78
     case["frames"][3]["n"] = 200
     case["frames"][4]["ro"] = 204
     result = run_case(case)
     assert on_set(visible_descriptors(result)) == [
-        (1, "install", [22], 104, 97), (2, "install", [20], 108, 101), (1, "end", [97, 129], 136, 129)]
+        (1, "install", [22], 104, 97), (2, "install", [20], 105, 97), (1, "end", [97, 129], 136, 129)]
     assert result["counters"]["TIMEOUTS"] == [0, 0]
+    engine = case_engine(case)
+    assert [(item.made, item.close_cycle) for item in engine.descriptors if item.rank == COMPANION_CLOSE] == [(105, 97)]
 
 
-def test_companion_close_ties_as_frame_close():
+# K's frame at 97 with End_Sequence: payload size, beats, E, and its own close
+# (ordering time and closing event). Up to three beats E is S2 = 104, and the held
+# close acts at E + 2. A longer frame closes at E and hands over at E + 1.
+FRAME_LENGTHS = [(4, 1, 104, 106, 106), (60, 2, 104, 106, 106), (100, 3, 104, 106, 106),
+                 (150, 4, 105, 107, 100), (200, 5, 106, 108, 101)]
+
+
+@pytest.mark.parametrize("size, beats, end_event, order_time, close_cycle", FRAME_LENGTHS)
+def test_held_close_only_when_e_is_s2(size, beats, end_event, order_time, close_cycle):
+    case = load(case_path("key_two_ways"))
+    case["frames"][3].update(n=size, end=True)
+    case["frames"][4]["ro"] = 4 + size
+    result = run_case(case)
+    assert on_set(visible_descriptors(result)) == [
+        (1, "install", [22], 104, 97), (2, "install", [20], 105, 97), (1, "end", [97], order_time, close_cycle),
+        (1, "end", [129], 136, 129)]
+    assert result["bound"] == []
+    engine = case_engine(case)
+    [frame] = [frame for frame in engine.frames if frame.start == 97]
+    assert (len(frame.beats), frame.end_event) == (beats, end_event)
+    assert [(item.made, item.close_cycle) for item in engine.descriptors if item.rank == COMPANION_CLOSE] == [(105, 97)]
+    ranks = {item.frame_ids: item.rank for item in engine.descriptors}
+    if end_event == 104:
+        assert [(due, session.closed) for due, session in engine.held_closes] == [(106, 106)]
+        assert ranks[(97,)] == HELD_CLOSE
+    else:
+        assert not engine.held_closes
+        assert ranks[(97,)] == FRAME_CLOSE
+    assert not mended_hold_back_problems(engine)
+
+
+def test_five_beat_frame_with_end_closes_at_e():
+    # K's frame at 97 has five beats and End_Sequence. The companion close leaves at its
+    # S2 + 1 = 105, and the frame's own session closes at E = 106 with no held close.
+    case = load(case_path("key_two_ways"))
+    case["frames"][3].update(n=200, end=True)
+    case["frames"][4]["ro"] = 204
+    result = run_case(case)
+    assert on_set(visible_descriptors(result)) == [
+        (1, "install", [22], 104, 97), (2, "install", [20], 105, 97), (1, "end", [97], 108, 101),
+        (1, "end", [129], 136, 129)]
+    engine = case_engine(case)
+    assert [(item.rank, item.made) for item in engine.descriptors if item.frame_ids == (97,)] == [(FRAME_CLOSE, 106)]
+    # C's close, J's break, the companion close, then the frame's own close at E + 1
+    assert sorted(cycle for cycle in mended_handovers(engine) if 100 <= cycle < 110) == [103, 104, 105, 107]
+    assert not engine.held_closes
+    assert not exchange_order_problems(engine, engine.descriptors)
+
+
+def test_companion_close_ties_as_break():
     one_beat = Frame(0, 0, False, 0)
     one_beat.beats = [None]
     two_beats = Frame(0, 0, False, 0)
     two_beats.beats = [None, None]
     for frame in (one_beat, two_beats):
-        assert mended_tie(COMPANION_CLOSE, frame) == mended_tie(FRAME_CLOSE, frame)
+        assert mended_tie(COMPANION_CLOSE, frame) == mended_tie(BREAK_CLOSE) < mended_tie(FRAME_CLOSE, frame)
     assert mended_tie(HELD_CLOSE) == mended_tie(TABLE_CLOSE)
 
 
@@ -1405,8 +1493,8 @@ def test_companion_close_keeps_held_reason():
     descriptors = [item for item in visible_descriptors(result) if item["placed"] and item["set"] == 4]
     assert [(item["way"], item["reason"], item["frame_starts"], item["order_time"], item["close_cycle"], item["crc_error"])
             for item in descriptors] == [
-        (1, "install", [285], 409, 402, 0), (2, "install", [287], 409, 402, 0), (0, "install", [253], 447, 440, 0),
-        (1, "error", [402], 447, 440, 1), (0, "timeout", [440], 647, 647, 0)]
+        (1, "install", [285], 409, 402, 0), (2, "install", [287], 410, 402, 0), (0, "install", [253], 447, 440, 0),
+        (1, "error", [402], 448, 440, 1), (0, "timeout", [440], 647, 647, 0)]
     assert result["bound"] == []
     engine = case_engine(case)
     [(due, session)] = engine.held_closes
@@ -1415,8 +1503,8 @@ def test_companion_close_keeps_held_reason():
 
 def test_install_close_during_companion_frame():
     # K is installed at way 1 once more, written at 104 while K's five-beat frame holds its new
-    # session up to E = 106. The session stays open past E and closes by install after the
-    # companion close, which takes 107.
+    # session up to E = 106. The frame closes that session at E by install, as in release 4.1,
+    # after the companion close at 105.
     case = load(case_path("key_two_ways"))
     case["frames"][3]["n"] = 200
     case["frames"][4]["ro"] = 204
@@ -1424,9 +1512,42 @@ def test_install_close_during_companion_frame():
                                 "remaining": 65536, "resume": 4})
     result = run_case(case)
     assert on_set(visible_descriptors(result)) == [
-        (1, "install", [22], 104, 97), (2, "install", [20], 108, 101), (1, "install", [97], 108, 108),
+        (1, "install", [22], 104, 97), (2, "install", [20], 105, 97), (1, "install", [97], 108, 101),
         (1, "end", [129], 136, 129)]
     assert result["bound"] == []
     engine = case_engine(case)
-    assert [(write, session.closed) for write, session in engine.registrations] == [(100, 104), (104, 108)]
+    assert [(write, session.closed) for write, session in engine.registrations] == [(100, 104)]
+    assert not engine.held_closes and not engine.deferred_installs
+
+
+@pytest.mark.parametrize("name", sorted(MOVED))
+def test_install_close_after_one_beat_companion_frame(name):
+    # K's frame at 402 has no End_Sequence, and a remove of K from way 1 is written at 407, so
+    # its install close reaches E + 1 = 410. The session stays open with that close registered,
+    # which acts from E + 2 behind the timeouts, as the held close does.
+    sessions, j_start, held_at = MOVED[name]
+    case = load(case_path(name))
+    frames = {item["start"]: item for item in case["frames"]}
+    frames[402]["end"] = False
+    case["installs"].append({"cycle": 405, "op": "remove", "x": "K", "way": 1, "gen": 2})
+    result = run_case(case)
+    assert on_set(visible_descriptors(result)) == [
+        (1, "install", [j_start], 409, 402), (2, "install", [j_start + 2], 410, 402),
+        (1, "install", [402], held_at, held_at)]
+    assert result["bound"] == []
+    engine = case_engine(case)
+    assert (407, (1, 4)) in engine.table_writes
     assert not engine.held_closes
+    [(due, session)] = engine.deferred_installs
+    assert (due, session.registered, session.closed) == (411, 407, held_at)
+    assert session not in [item for write, item in engine.registrations]
+
+
+def test_install_close_bound_from_e_plus_two(monkeypatch):
+    monkeypatch.setattr(Engine, "held_back", lambda self, cycle: True)
+    case = load(case_path("moved_exchange_8"))
+    frames = {item["start"]: item for item in case["frames"]}
+    frames[402]["end"] = False
+    case["installs"].append({"cycle": 405, "op": "remove", "x": "K", "way": 1, "gen": 2})
+    problems = run_case(case)["bound"]
+    assert "install close of entry 6 for the frame end at 409 still open at 799, after 451" in problems
