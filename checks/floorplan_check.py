@@ -24,12 +24,23 @@ EDGE_UM = 0.12
 PLANS = ("L", "rect")  # PIN_PLAN values, L when unset
 MIDDLE_SHARE = 0.10  # clk and rst_n of the rectangle within this share of the die width of the north edge's centre
 
+ROOT = Path(__file__).resolve().parent.parent
+
 results = []
+opened = []
 
 
 def report(passed, item, words):
     results.append(passed)
     print(f"{'PASS' if passed else 'FAIL'} {item}: {words}")
+
+
+def listed_keys(path):
+    keys = set()
+    for line in Path(path).read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
 
 
 def some(names, count=3):
@@ -180,7 +191,7 @@ def on_outline(x, y, points):
     return False
 
 
-def check_utilization(design, masters, core, macro_boxes):
+def check_utilization(design, masters, core, macro_boxes, listed=None):
     core_area = polygon_area(core)
     kept = covered_area([(box[0] - HALO_UM, box[1] - HALO_UM, box[2] + HALO_UM, box[3] + HALO_UM) for box in macro_boxes.values()], core)
     free = core_area - kept
@@ -190,9 +201,19 @@ def check_utilization(design, masters, core, macro_boxes):
         if master and master.kind.startswith("CORE") and not master.kind.endswith(("SPACER", "WELLTAP")):
             cells += master.width * master.height
     share = 100 * cells / free if free > 0 else 0.0
-    report(abs(share - UTILIZATION_PCT) <= UTILIZATION_ROOM_PCT, "utilization",
-           f"{share:.1f}% ({cells:.0f} um2 of cells in {free:.0f} um2: core {core_area:.0f} less {kept:.0f} of macros and halos; "
-           f"target {UTILIZATION_PCT:g} +/- {UTILIZATION_ROOM_PCT:g})")
+    words = (f"{share:.1f}% ({cells:.0f} um2 of cells in {free:.0f} um2: core {core_area:.0f} less {kept:.0f} of macros and halos; "
+             f"target {UTILIZATION_PCT:g} +/- {UTILIZATION_ROOM_PCT:g})")
+    met = abs(share - UTILIZATION_PCT) <= UTILIZATION_ROOM_PCT
+    # A miss listed in the pending file is reported open and never passed. A listed item that is met
+    # fails, so that its row is removed.
+    if listed:
+        if met:
+            report(False, "utilization", f"{words}, met, but the pending file still lists {listed}")
+        else:
+            opened.append(listed)
+            print(f"OPEN utilization: {words} (listed as {listed})")
+        return
+    report(met, "utilization", words)
 
 
 # PINS
@@ -434,8 +455,13 @@ def main():
     parser.add_argument("--config", default="flow/config.mk", help="the level's flow settings, with PIN_PLAN naming its pin plan")
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's)")
     parser.add_argument("--unstitched", action="store_true", help="the layout is from before scan stitching")
+    parser.add_argument("--level", help="the level's name, under which a miss of the utilization target may be listed")
+    parser.add_argument("--pending", default=str(ROOT / "signoff/pending"), help="the file of items that stand open")
     args = parser.parse_args()
     try:
+        listed = None
+        if args.level and f"{args.level}_utilization" in listed_keys(args.pending):
+            listed = f"{args.level}_utilization"
         settings = read_settings(args.config)
         plan = settings.get("PIN_PLAN", "L")
         if plan not in PLANS:
@@ -453,7 +479,7 @@ def main():
         if plan == "L":
             check_notch_empty(design, masters, sites, bounds, notch)
         macro_boxes = check_macros(design, masters, settings, core)
-        check_utilization(design, masters, core, macro_boxes)
+        check_utilization(design, masters, core, macro_boxes, listed)
         check_pins(design, plan, pin_rules(plan, bounds, notch))
         check_layers(design, settings)
         check_chains(design, masters, args.unstitched)
@@ -461,7 +487,9 @@ def main():
         print(f"FAIL read: {error}")
         return 1
     failed = results.count(False)
-    print(f"{'FLOORPLAN PASS' if not failed else 'FLOORPLAN FAIL'}: {len(results) - failed} of {len(results)} items passed")
+    total = len(results) + len(opened)
+    print(f"{'FLOORPLAN PASS' if not failed else 'FLOORPLAN FAIL'}: {len(results) - failed} of {total} items passed"
+          + (f", {len(opened)} open" if opened else ""))
     return 1 if failed else 0
 
 

@@ -26,7 +26,7 @@ respin-spare-inventory: $(RESPIN_DEF) $(RESPIN_CHAINS)
 define layout_checks
 	@echo "$(1) layout $(2)"
 	@status=0; \
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON) checks/floorplan_check.py $(2) --config $(6) || status=1; \
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) checks/floorplan_check.py $(2) --config $(6) --level $(1) || status=1; \
 	$(PYTHON) checks/slvt_check.py $(2) || status=1; \
 	$(PYTHON) checks/banned_cells.py $(2) --banned $(KIT_DIR)/dont_use.txt || status=1; \
 	$(spare_inventory) $(2) --reach $(SPARE_REACH_UM) --kinds $(RESPIN_SPARE_KINDS) --chains $(3) \

@@ -25,16 +25,16 @@ def core_free_area():
     return core - len(MACRO_TYPES) * (MACRO_UM + 4) ** 2  # halos kept apart, all inside the core
 
 
-def block_width():
-    """The one large standard cell that brings the cells to 63% of the free area."""
-    return (0.63 * core_free_area() - 16 * FLOP[0] * FLOP[1]) / BLOCK_HEIGHT
+def block_width(share=0.63):
+    """The one large standard cell that brings the cells to a share of the free area, 63% by default."""
+    return (share * core_free_area() - 16 * FLOP[0] * FLOP[1]) / BLOCK_HEIGHT
 
 
-def write_lef(path):
+def write_lef(path, share=0.63):
     lines = ["VERSION 5.8 ;"]
     for name in sorted(set(MACRO_TYPES)):
         lines += [f"MACRO {name}", "  CLASS BLOCK ;", f"  SIZE {MACRO_UM} BY {MACRO_UM} ;", f"END {name}"]
-    lines += ["MACRO BLOCK_CORE", "  CLASS CORE ;", f"  SIZE {block_width():.4f} BY {BLOCK_HEIGHT} ;", "END BLOCK_CORE"]
+    lines += ["MACRO BLOCK_CORE", "  CLASS CORE ;", f"  SIZE {block_width(share):.4f} BY {BLOCK_HEIGHT} ;", "END BLOCK_CORE"]
     lines += ["MACRO SDFH_TEST", "  CLASS CORE ;", f"  SIZE {FLOP[0]} BY {FLOP[1]} ;"]
     for pin, direction in [("CLK", "INPUT"), ("D", "INPUT"), ("SI", "INPUT"), ("SE", "INPUT"), ("QN", "OUTPUT")]:
         lines += [f"  PIN {pin}", f"    DIRECTION {direction} ;", "    USE SIGNAL ;", f"  END {pin}"]
@@ -103,8 +103,9 @@ def write_configs(tmp_path, plan="PIN_PLAN = rect", die_area=f"0 0 {WIDTH} {HEIG
     return tmp_path / "rect" / "config.mk"
 
 
-def run(tmp_path, layout, config):
-    result = subprocess.run([sys.executable, str(CHECK), str(layout), "--config", str(config), "--lef", str(write_lef(tmp_path / "t.lef"))],
+def run(tmp_path, layout, config, share=0.63, extra=()):
+    result = subprocess.run([sys.executable, str(CHECK), str(layout), "--config", str(config),
+                             "--lef", str(write_lef(tmp_path / "t.lef", share)), *extra],
                             capture_output=True, text=True, timeout=60)
     return result.returncode, result.stdout.splitlines()
 
@@ -218,3 +219,33 @@ def test_missing_include_fails_the_check(tmp_path):
     code, lines = run(tmp_path, write_def(tmp_path / "good.def"), config)
     assert code == 1 and len(lines) == 1
     assert lines[0].startswith("FAIL read:") and "the included file" in lines[0] and "base/config.mk does not exist" in lines[0]
+
+
+# UTILIZATION LISTED AS OPEN
+def pending_file(tmp_path, rows):
+    path = tmp_path / "pending"
+    path.write_text("# LAYOUT\n" + "".join(f"{row}  reason\n" for row in rows))
+    return path
+
+
+def test_utilization_miss_fails_unless_listed(tmp_path):
+    layout, config = write_def(tmp_path / "full.def"), write_configs(tmp_path)
+    code, lines = run(tmp_path, layout, config, 0.655, ["--level", "rect", "--pending", str(pending_file(tmp_path, []))])
+    assert code == 1 and "utilization" in items(lines, "FAIL")
+    code, lines = run(tmp_path, layout, config, 0.655, ["--level", "rect", "--pending", str(pending_file(tmp_path, ["rect_utilization"]))])
+    assert code == 0, "\n".join(lines)
+    assert any(line.startswith("OPEN utilization: 65.5%") and line.endswith("(listed as rect_utilization)") for line in lines)
+    assert lines[-1] == "FLOORPLAN PASS: 39 of 40 items passed, 1 open"
+
+
+def test_utilization_listed_for_another_level_still_fails(tmp_path):
+    code, lines = run(tmp_path, write_def(tmp_path / "full.def"), write_configs(tmp_path), 0.655,
+                      ["--level", "fast", "--pending", str(pending_file(tmp_path, ["rect_utilization"]))])
+    assert code == 1 and "utilization" in items(lines, "FAIL")
+
+
+def test_utilization_listed_but_met_fails(tmp_path):
+    code, lines = run(tmp_path, write_def(tmp_path / "good.def"), write_configs(tmp_path), 0.63,
+                      ["--level", "rect", "--pending", str(pending_file(tmp_path, ["rect_utilization"]))])
+    assert code == 1
+    assert any(line.startswith("FAIL utilization: 63.0%") and "still lists rect_utilization" in line for line in lines)
