@@ -8,6 +8,8 @@ export RECT_DIR = $(abspath $(dir $(DESIGN_CONFIG)))
 # The L's width, and a height of 499 rows of 0.27 um, at which the first placement with release 3.0's
 # growth to its final layout gives 63.0% utilization (run 036)
 export PIN_PLAN = rect
+# Release 4.2 keeps release 4.1's pins, so that the chip's routes to the block stay as they are
+export RECT_PIN_FILE = $(RECT_DIR)/pins_release_4.1.tcl
 export DIE_AREA = 0 0 268.92 134.73
 export CORE_AREA = 2.16 2.16 266.76 132.57
 export FOOTPRINT_TCL = $(RECT_DIR)/floorplan.tcl

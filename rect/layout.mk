@@ -5,7 +5,7 @@
 RECT_FLOW = $(RECT_BUILD)/flow
 RECT_RESULTS = $(RECT_FLOW)/results/asap7/$(DESIGN_TOP)/base
 RECT_CONFIG = $(FLOW_ROOT)/rect/config.mk
-RECT_SCRIPTS = $(addprefix $(FLOW_ROOT)/rect/,floorplan.tcl macros.tcl pins.tcl tapcell.tcl reset.tcl) $(FAST_SCRIPTS) $(FAST_CONFIG)
+RECT_SCRIPTS = $(addprefix $(FLOW_ROOT)/rect/,floorplan.tcl macros.tcl pins.tcl pins_release_4.1.tcl tapcell.tcl reset.tcl) $(FAST_SCRIPTS) $(FAST_CONFIG)
 RECT_STAGES = synth floorplan place cts grt route final flow-picture
 
 rect_flow = env CORE_PERIOD=$(RECT_PERIOD) $(MAKE) --no-print-directory -f $(FLOW_ROOT)/Makefile \

@@ -1,3 +1,34 @@
+# PINS OF AN EARLIER RELEASE
+# When RECT_PIN_FILE names a list of pins, every signal pin takes the layer and box that it gives, is
+# made firm, and nothing places it again.
+if {[info exists ::env(RECT_PIN_FILE)] && $::env(RECT_PIN_FILE) ne ""} {
+  source $::env(RECT_PIN_FILE)
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set kept 0
+  foreach {name layer x0 y0 x1 y1} $kept_pins {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pins: $::env(RECT_PIN_FILE) has the pin $name, which the design lacks"
+    }
+    foreach old [$bterm getBPins] {
+      odb::dbBPin_destroy $old
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [$tech findLayer $layer] [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    $pin setPlacementStatus FIRM
+    incr kept
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "POWER" && [$bterm getSigType] ne "GROUND" && [llength [$bterm getBPins]] == 0} {
+      error "pins: [$bterm getName] has no pin in $::env(RECT_PIN_FILE)"
+    }
+  }
+  puts "Pins kept from $::env(RECT_PIN_FILE): $kept"
+  return
+}
+
 # PIN PLAN
 # Every group keeps to the edge that the chip gives it. Along an edge the groups stand over the units
 # that they serve. The first run places them on the floorplan, and the run ahead of the global
