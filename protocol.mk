@@ -38,10 +38,19 @@ $(PROTOCOL_LOGS): $(PROTOCOL_BUILD)/%.log: $(PROTOCOL_BUILD)/%
 # raised with ACT_ORDER because late closes drain later. REGISTERED_BREAKS is
 # cleared with WAY_IN_CONTINUES and GENS because a session with a registered
 # install close is never continued, which alone keeps either fault out of a
-# descriptor. The first two runs are the session rules of release 4.0.
+# descriptor. The first two runs are the session rules of release 4.0 and the
+# next two those of release 4.1.
 PROTOCOL_FAULTS := \
-  pipeline:REGISTERED_BREAKS=false,OWN_WAY_FIRST=false,BYPASS_CLOSES=false,HANDOVER_HOLDS=false \
-  messages:REGISTERED_BREAKS=false,OWN_WAY_FIRST=false,BYPASS_CLOSES=false \
+  pipeline:REGISTERED_BREAKS=false,OWN_WAY_FIRST=false,BYPASS_CLOSES=false,HANDOVER_HOLDS=false,COMPANION_CLOSES=false \
+  messages:REGISTERED_BREAKS=false,OWN_WAY_FIRST=false,BYPASS_CLOSES=false,COMPANION_CLOSES=false \
+  pipeline:COMPANION_CLOSES=false \
+  messages:COMPANION_CLOSES=false \
+  pipeline:HELD_CLOSES=false \
+  messages:HELD_CLOSES=false \
+  pipeline:COMPANION_RESERVES=false \
+  messages:COMPANION_RESERVES=false \
+  pipeline:COMPANION_AT_S2=false \
+  messages:HELD_BREAKS=false \
   pipeline:ACT_ORDER=false,DRAIN=19 \
   pipeline:S1_SKIPS_ACTING=false \
   pipeline:CLOSE_AFTER_TWO=false \
@@ -50,6 +59,7 @@ PROTOCOL_FAULTS := \
   pipeline:DRAIN=11 \
   pipeline:BYPASS_CLOSES=false \
   pipeline:HANDOVER_HOLDS=false \
+  pipeline:OWN_WAY_FIRST=false \
   messages:FIRST_MARKS_HEADER=false \
   messages:CLOSE_AFTER_LOOKUPS=false \
   messages:WAY_IN_CONTINUES=false,REGISTERED_BREAKS=false \

@@ -4,7 +4,9 @@ const
   WAYS: 2;                -- one set
   KEYS: 2;
   GENS: 4;                -- two-bit install generation
-  FRAMES: 3;              -- frames in one run
+  FRAMES: 3;              -- frames in a run from an empty table
+  EARLIER: 2;             -- frames in the idle sessions a run may start from
+  LATER: 2;               -- frames in a run from those sessions
   MESSAGES: 3;            -- install and remove headers in one run
   CUTS: 1;                -- installs the manager abandons after the header
   LOSSES: 1;              -- headers the engine loses to a core reset
@@ -22,16 +24,24 @@ const
   OWN_WAY_FIRST: true;        -- a frame matches a registered session of its way first
   BYPASS_CLOSES: true;        -- a bypassing frame closes a registered session of its way
 
+-- RELEASE 4.2 RULES
+-- Setting COMPANION_CLOSES to false gives the session rules of release 4.1.
+  COMPANION_CLOSES: true;     -- a frame that matches its own way closes its key's session at another way
+  COMPANION_RESERVES: true;   -- that session is reserved until the companion close
+  HELD_CLOSES: true;          -- a frame that ends before its companion close gets a held close instead
+  HELD_BREAKS: true;          -- a session with a held close is never continued
+
 type
   Entry: 0..ENTRIES-1;
+  LastEntry: -1..ENTRIES-1;
   Way: 0..WAYS-1;
   Key: 0..KEYS-1;
   Gen: 0..GENS-1;
-  FrameId: 0..FRAMES-1;
-  FrameCount: 0..FRAMES;
-  LastFrame: -1..FRAMES-1;
+  FrameId: 0..EARLIER+FRAMES-1;
+  FrameCount: 0..EARLIER+FRAMES;
+  LastFrame: -1..EARLIER+FRAMES-1;
   InstallId: 0..MESSAGES;
-  Offset: 0..2*FRAMES;
+  Offset: 0..2*FRAMES+1;
   MessageId: 0..MESSAGES;
   FrameSet: array [FrameId] of boolean;
 
@@ -62,6 +72,7 @@ type
     state: EntryState;
     lock: boolean;
     pending: boolean;     -- install close registered
+    held: boolean;        -- held close of a frame with a companion close
     key: Key;
     way: Way;
     gen: Gen;
@@ -82,6 +93,7 @@ type
     install: InstallId;
     has_entry: boolean;
     entry: Entry;
+    companion: LastEntry; -- session of its key at another way, closed at S2 + 1
   end;
 
   CloseRequest: record
@@ -115,19 +127,21 @@ var
   entry: array [Entry] of SessionEntry;
   frame: array [FrameId] of Frame;
   looked_up: FrameCount;
+  last_frame: FrameCount;
   in_session: FrameCount;
   next_offset: array [Key] of Offset;
   aggregation: boolean;
 
   -- descriptors
   described: FrameSet;
-  last_described: array [InstallId] of LastFrame;
+  last_described: array [Key] of LastFrame;
   last_install: array [Way] of InstallId;
 
 -- FUNCTIONS
-function manager_key_elsewhere(key: Key; way: Way): boolean;
+function closing(k: Entry): boolean;
 begin
-  return exists w: Way do w != way & manager_table[w].valid & manager_table[w].key = key end;
+  return entry[k].pending | entry[k].held
+       | exists i: FrameId do frame[i].state = IN_SESSION & frame[i].companion = k end;
 end;
 
 function frame_busy(): boolean;
@@ -158,7 +172,7 @@ end;
 -- DESCRIPTOR OUT
 -- A bypassing frame is placed but not ordered within its install.
 procedure describe(frames: FrameSet; placed: boolean; ordered: boolean;
-                   way: Way; install: InstallId);
+                   key: Key; way: Way; install: InstallId);
 var empty: boolean;
 begin
   if placed then
@@ -171,8 +185,8 @@ begin
     if frames[i] then
       assert !described[i] "frame in two descriptors";
       if ordered then
-        assert i > last_described[install] "descriptors of one install out of arrival order";
-        last_described[install] := i;
+        assert i > last_described[key] "descriptors of one exchange out of arrival order";
+        last_described[key] := i;
       end;
       described[i] := true;
       empty := false;
@@ -187,6 +201,7 @@ begin
   alias e: entry[k]; f: frame[i] do
     e.state := OPEN;
     e.pending := false;
+    e.held := false;
     e.key := f.key;
     e.way := f.way;
     e.gen := f.gen;
@@ -201,6 +216,7 @@ begin
   alias e: entry[k] do
     e.state := FREE;
     e.pending := false;
+    e.held := false;
     undefine e.key;
     undefine e.way;
     undefine e.gen;
@@ -212,7 +228,7 @@ end;
 
 procedure close_entry(k: Entry);
 begin
-  describe(entry[k].frames, true, true, entry[k].way, entry[k].install);
+  describe(entry[k].frames, true, true, entry[k].key, entry[k].way, entry[k].install);
   free_entry(k);
 end;
 
@@ -226,6 +242,11 @@ begin
 end;
 
 -- START
+-- A run starts from an empty table or from an idle session of each
+-- exchange, J's (key 0) at way 0 and K's (key 1) at way 1. A run from the
+-- idle sessions has no cut, lost or dropped message, because the runs from
+-- an empty table cover those and with them the model takes too long.
+ruleset idle: boolean do
 startstate
 begin
   manager := MANAGER_IDLE;
@@ -267,25 +288,58 @@ begin
     frame[i].state := COMING;
     described[i] := false;
   end;
-  looked_up := 0;
-  in_session := 0;
+  looked_up := EARLIER;
+  in_session := EARLIER;
   for x: Key do
     next_offset[x] := 0;
   end;
   aggregation := true;
-  for n: InstallId do
-    last_described[n] := -1;
+  for x: Key do
+    last_described[x] := -1;
   end;
   for w: Way do
     last_install[w] := 0;
   end;
+
+  -- earlier frames
+  for i: 0..EARLIER-1 do
+    frame[i].state := GONE;
+    described[i] := !idle;
+  end;
+  if idle then
+    last_frame := EARLIER + LATER;
+    cuts := CUTS;
+    losses := LOSSES;
+    bad_sets := BAD_SETS;
+    manager_table[1].valid := true;
+    manager_table[1].key := 1;
+    table[1].valid := true;
+    table[1].key := 1;
+    table[1].gen := 0;
+    table[1].install := 0;
+    for x: Key do
+      alias e: entry[x] do
+        e.state := OPEN;
+        e.key := x;
+        e.way := x;
+        e.gen := 0;
+        e.install := 0;
+        e.expected := 1;
+        for j: FrameId do e.frames[j] := (j = x); end;
+      end;
+      next_offset[x] := 1;
+    end;
+  else
+    last_frame := EARLIER + FRAMES;
+  end;
+end;
 end;
 
 -- EXCHANGE MANAGER
 ruleset way: Way; key: Key; set_ok: boolean do
   rule "manager sends install header"
     manager = MANAGER_IDLE & !link_full & messages < MESSAGES & !manager_stopped
-    & !manager_key_elsewhere(key, way) & (set_ok | bad_sets < BAD_SETS)
+    & (set_ok | bad_sets < BAD_SETS)
   ==>
   begin
     manager_gen[way] := (manager_gen[way] + 1) % GENS;
@@ -441,7 +495,7 @@ end;
 -- because the entry is locked from S1 on.
 ruleset key: Key; gap: boolean; ends: boolean do
   rule "frame looks up"
-    looked_up < FRAMES & looked_up = in_session & (gap -> next_offset[key] > 0)
+    looked_up < last_frame & looked_up = in_session & (gap -> next_offset[key] > 0)
   ==>
   begin
     alias f: frame[looked_up] do
@@ -454,9 +508,10 @@ ruleset key: Key; gap: boolean; ends: boolean do
       next_offset[key] := f.offset + 1;
       f.ends := ends;
       f.has_entry := false;
+      f.companion := -1;
       f.hit := false;
       for w: Way do
-        if table[w].valid & table[w].key = key then
+        if !f.hit & table[w].valid & table[w].key = key then
           f.hit := true;
           f.way := w;
           f.gen := table[w].gen;
@@ -475,6 +530,7 @@ rule "frame session step"
   & !(exists w: Way do request[w].valid & request[w].after <= in_session end)
 ==>
 var found: boolean;
+var own: boolean;
 begin
   alias i: in_session; f: frame[in_session] do
     cover "close registration waits for an older lookup"
@@ -503,6 +559,7 @@ begin
           end;
         end;
       end;
+      own := found;
       for k: Entry do
         if !found & entry[k].state = OPEN & entry[k].key = f.key then
           found := true;
@@ -511,13 +568,29 @@ begin
         end;
       end;
 
+      -- companion close, made at S2 + 1
+      if own & COMPANION_CLOSES then
+        for k: Entry do
+          alias e: entry[k] do
+            if f.companion = -1 & k != f.entry & e.state = OPEN
+               & e.key = f.key & e.way != f.way then
+              f.companion := k;
+              e.lock := COMPANION_RESERVES;
+              cover "companion close of a registered session" e.pending;
+            end;
+          end;
+        end;
+      end;
+
       if found then
         f.has_entry := true;
         alias e: entry[f.entry] do
           e.lock := true;
+          cover "frame meets a session with a held close" e.held;
           if e.gen = f.gen & e.expected = f.offset & (e.way = f.way | !WAY_IN_CONTINUES)
-             & !(e.pending & REGISTERED_BREAKS) then
+             & !(e.pending & REGISTERED_BREAKS) & !(e.held & HELD_BREAKS) then
             assert !e.pending "session continued after its install close was registered";
+            assert !e.held "session continued after its close was held";
             assert e.install = f.install "descriptor spans two installs";
             e.frames[i] := true;
             e.expected := f.offset + 1;
@@ -546,7 +619,32 @@ begin
   in_session := in_session + 1;
 end;
 
+-- COMPANION CLOSE AND FRAME END
+-- The companion close is handed over at S2 + 1. A frame of four or more
+-- beats ends after it and closes its session as in release 4.1. A frame of
+-- at most three beats ends at S2, one cycle before it, and only such a frame
+-- gets a held close.
+procedure companion_close(i: FrameId);
+begin
+  alias f: frame[i] do
+    assert entry[f.companion].state = OPEN & entry[f.companion].key = f.key
+         & entry[f.companion].way != f.way "companion close of a closed entry";
+    entry[f.companion].lock := false;
+    close_entry(f.companion);
+    f.companion := -1;
+    cover "companion close" true;
+  end;
+end;
+
 ruleset i: FrameId do
+  rule "companion close ahead of the frame end"
+    frame[i].state = IN_SESSION & frame[i].companion >= 0
+  ==>
+  begin
+    companion_close(i);
+    cover "companion close ahead of the frame end" true;
+  end;
+
   rule "frame end"
     frame[i].state = IN_SESSION
   ==>
@@ -556,7 +654,22 @@ ruleset i: FrameId do
       if f.has_entry then
         entry[f.entry].lock := false;
       end;
-      if f.has_entry then
+
+      if f.companion >= 0 then
+        alias e: entry[f.entry] do
+          -- Without the held close the frame's own session closes first.
+          if !HELD_CLOSES & (f.ends | e.pending) then
+            close_entry(f.entry);
+          end;
+          companion_close(i);
+          if HELD_CLOSES & f.ends then
+            e.held := true;
+            cover "held close with an install close" e.pending;
+          end;
+          cover "held close" HELD_CLOSES & f.ends;
+          cover "install close kept past the frame's end" HELD_CLOSES & e.pending & !f.ends;
+        end;
+      elsif f.has_entry then
         cover "held session closes at its frame's end" entry[f.entry].pending & !f.ends;
         if f.ends | entry[f.entry].pending then
           close_entry(f.entry);
@@ -564,9 +677,9 @@ ruleset i: FrameId do
       else
         for j: FrameId do own[j] := (j = i); end;
         if f.hit then
-          describe(own, true, !f.bypass, f.way, f.install);
+          describe(own, true, !f.bypass, f.key, f.way, f.install);
         else
-          describe(own, false, false, 0, 0);
+          describe(own, false, false, f.key, 0, 0);
         end;
       end;
       undefine f;
@@ -591,6 +704,14 @@ ruleset k: Entry do
     close_entry(k);
     cover "install close acts" true;
   end;
+
+  rule "held close acts"
+    entry[k].state = OPEN & !entry[k].lock & entry[k].held
+  ==>
+  begin
+    close_entry(k);
+    cover "held close acts" true;
+  end;
 end;
 
 rule "run complete"
@@ -608,23 +729,21 @@ begin
 end;
 
 -- OWNERSHIP
-invariant "one session per exchange without an install close"
+-- Across ways the Order property stands in for this check, because release
+-- 4.1 leaves two open sessions of one exchange at two ways.
+invariant "one session per exchange and way without a close to come"
   forall k: Entry do forall j: Entry do
-    (k != j & entry[k].state = OPEN & entry[j].state = OPEN
-     & !entry[k].pending & !entry[j].pending) -> entry[k].key != entry[j].key
+    (k != j & entry[k].state = OPEN & entry[j].state = OPEN & entry[k].way = entry[j].way
+     & !closing(k) & !closing(j)) -> entry[k].key != entry[j].key
   end end;
 
-invariant "lock held only by a frame between S1 and E"
+invariant "lock held only by a frame between S1 and its end"
   forall k: Entry do
     entry[k].lock -> exists i: FrameId do
-      frame[i].state = IN_SESSION & frame[i].has_entry & frame[i].entry = k
+      frame[i].state = IN_SESSION
+      & ((frame[i].has_entry & frame[i].entry = k) | frame[i].companion = k)
     end
   end;
-
-invariant "an exchange in one way"
-  forall v: Way do forall w: Way do
-    (v != w & table[v].valid & table[w].valid) -> table[v].key != table[w].key
-  end end;
 
 invariant "every session of a replaced install is closing"
   forall k: Entry do

@@ -1,14 +1,19 @@
 -- SIZES
 const
-  ENTRIES: 2;
+  ENTRIES: 3;
+  TIMEOUT_ENTRIES: 2;     -- entries in use in a run with timeouts
   WAYS: 2;                -- one set
   KEYS: 2;
   GENS: 4;                -- two-bit install generation
-  FRAMES: 2;              -- frames of the two exchanges in one run
+  FRAMES: 2;              -- frames of the two exchanges in a run with timeouts
+  EARLIER: 2;             -- frames in the open sessions a run without timeouts starts from
+  LATER: 1;               -- frames of the two exchanges in a run without timeouts
+  OTHERS: 1;              -- frames of the other set in a run without timeouts
+  FOLLOW_GAP: 2;          -- cycles from the last tracked frame to one more frame without timeouts
   WRITES: 2;              -- installs and removes in one run
   MAX_BEATS: 4;
   TIMEOUT: 4;             -- cycles from a session's last E to its timeout
-  MAX_WAIT: 16;           -- cycles after w + 3 by which an install close has acted
+  MAX_WAIT: 20;           -- cycles after w + 3 or E + 2 by which an install or held close has acted
   DRAIN: 12;              -- cycles after the last input to an empty table
   OTHER_SET: true;        -- frames of an exchange of another set
 
@@ -39,22 +44,31 @@ const
   BYPASS_CLOSES: true;     -- a bypassing frame closes a registered session of its way at S2
   HANDOVER_HOLDS: true;    -- only a hand-over in its cycle holds a close back
 
+-- RELEASE 4.2 RULES
+-- Setting COMPANION_CLOSES to false gives the session rules of release 4.1.
+  COMPANION_CLOSES: true;  -- a frame that matches its own way closes its key's session at another way
+  COMPANION_AT_S2: true;   -- that close is handed over at S2 + 1, not at E + 1
+  COMPANION_RESERVES: true; -- that session is reserved from S1 to the close
+  HELD_CLOSES: true;       -- the session of such a frame with E = S2 gets a held close instead of closing at E
+  HELD_BREAKS: true;       -- a session with a held close is never continued
+
 type
   Entry: 0..ENTRIES-1;
   LastEntry: -1..ENTRIES-1;
   Way: 0..WAYS-1;
   Key: 0..KEYS-1;
   Gen: 0..GENS-1;
-  FrameId: 0..FRAMES-1;
-  FrameCount: 0..FRAMES;
-  LastFrame: -1..FRAMES-1;
+  FrameId: 0..EARLIER+FRAMES-1;
+  FrameCount: 0..EARLIER+FRAMES;
+  LastFrame: -1..EARLIER+FRAMES-1;
   InstallId: 0..WRITES;
-  Offset: 0..2*FRAMES;
+  Offset: 0..2*FRAMES+1;
   Age: 0..LAST_AGE;
   Beat: 0..MAX_BEATS-1;
   Idle: 0..TIMEOUT;
   Lead: -1..1;              -- ordering time minus hand-over cycle
   Lag: -1..1;               -- cycles since the last ordering time, saturated
+  Wait: -1..MAX_WAIT+1;     -- cycles since w + 2 or E + 1
   FrameSet: array [FrameId] of boolean;
   EntrySet: array [Entry] of boolean;
 
@@ -78,7 +92,8 @@ type
     state: EntryState;
     lock: boolean;
     registered: boolean;  -- install close registered
-    wait: 0..MAX_WAIT+1;
+    held: boolean;        -- held close of a frame with a companion close
+    wait: Wait;
     key: Key;
     way: Way;
     gen: Gen;
@@ -91,7 +106,8 @@ type
   Descriptor: record
     valid: boolean;
     placed: boolean;
-    ordered: boolean;     -- in arrival order within its install
+    ordered: boolean;     -- in arrival order within its exchange
+    key: Key;
     way: Way;
     install: InstallId;
     frames: FrameSet;
@@ -115,6 +131,7 @@ type
     entry: Entry;
     continues: boolean;
     install_close: boolean;  -- held in the registration cycle, closes at E
+    companion: LastEntry;    -- session of the frame's key at another way, closed at S2 + 1
     ended: boolean;
     late: Descriptor;        -- handed over at E + 1
   end;
@@ -141,6 +158,8 @@ var
   chosen: LastEntry;
   frame: array [FrameId] of Frame;
   arrived: FrameCount;
+  timeouts: boolean;        -- TIMEOUT set, or 0
+  others: 0..OTHERS;
   other: array [0..S2_CYCLE+1] of OtherFrame;   -- by age
   aggregation: boolean;
   since_start: 0..2;
@@ -148,7 +167,7 @@ var
   next_offset: array [Key] of Offset;
   delayed: array [0..ORDER_DELAY] of Descriptor;   -- used only without ACT_ORDER
   described: FrameSet;
-  last_described: array [InstallId] of LastFrame;
+  last_described: array [Key] of LastFrame;
   last_install: array [Way] of InstallId;
   order_lag: Lag;
 
@@ -183,27 +202,69 @@ begin
        & frame[i].entry = k;
 end;
 
-function key_elsewhere(key: Key; way: Way): boolean;
+function free(k: Entry): boolean;
 begin
-  return exists w: Way do w != way & table[w].valid & table[w].key = key end;
+  return entry[k].state = FREE & !entry[k].lock & (!timeouts | k < TIMEOUT_ENTRIES);
 end;
 
+function companion_age(i: FrameId): Age;
+begin
+  if COMPANION_AT_S2 then
+    return S2_CYCLE + 1;
+  end;
+  return end_age(i) + 1;
+end;
+
+function reserves(i: FrameId; k: Entry): boolean;
+begin
+  return frame[i].state = FLIGHT & frame[i].companion = k;
+end;
+
+function reserved(k: Entry): boolean;
+begin
+  return exists i: FrameId do reserves(i, k) end;
+end;
+
+-- A close kept past E is due from E + 1, so that it acts from E + 2.
 function due(k: Entry): boolean;
 begin
-  return entry[k].state = OPEN & (entry[k].registered | entry[k].idle >= TIMEOUT - 1);
+  return entry[k].state = OPEN
+       & (((entry[k].registered | entry[k].held) & entry[k].wait >= 0)
+          | (timeouts & entry[k].idle >= TIMEOUT - 1));
 end;
 
 function due_now(k: Entry): boolean;
 begin
   return entry[k].state = OPEN
-       & ((entry[k].registered & entry[k].wait > 0) | entry[k].idle = TIMEOUT);
+       & (((entry[k].registered | entry[k].held) & entry[k].wait > 0)
+          | (timeouts & entry[k].idle = TIMEOUT));
 end;
 
+function closing(k: Entry): boolean;
+begin
+  return entry[k].registered | entry[k].held | reserved(k);
+end;
+
+-- A run without timeouts may add one frame, a one-beat frame of the tracked
+-- frame's key or one of the other set, exactly FOLLOW_GAP cycles after its
+-- last tracked frame. Such a frame can hand over in S2 + 2 of a companion
+-- frame and has its S1 in S2 + 1. A frame of any shape took the run too close
+-- to the time limit.
+function follower_due(): boolean;
+begin
+  return !timeouts & arrived = EARLIER + LATER
+       & frame[EARLIER+LATER-1].state = FLIGHT & frame[EARLIER+LATER-1].age = FOLLOW_GAP;
+end;
+
+-- Without timeouts an idle session with no close to come stays open.
 function quiet(): boolean;
 begin
   return (forall i: FrameId do frame[i].state != FLIGHT end)
        & (forall a: 0..S2_CYCLE+1 do !other[a].present end)
-       & (forall k: Entry do entry[k].state = FREE & !entry[k].lock end)
+       & (forall k: Entry do
+            (entry[k].state = FREE & !entry[k].lock)
+            | (!timeouts & entry[k].state = OPEN & !entry[k].lock & !closing(k))
+          end)
        & (forall d: 0..ORDER_DELAY do !delayed[d].valid end)
        & (forall d: 1..REGISTER_DELAY do !request[d].valid end);
 end;
@@ -246,8 +307,8 @@ begin
     if d.frames[i] then
       assert !described[i] "frame in two descriptors";
       if d.ordered then
-        assert i > last_described[d.install] "descriptors of one install out of arrival order";
-        last_described[d.install] := i;
+        assert i > last_described[d.key] "descriptors of one exchange out of arrival order";
+        last_described[d.key] := i;
       end;
       described[i] := true;
       first := false;
@@ -261,6 +322,7 @@ begin
   d.valid := true;
   d.placed := true;
   d.ordered := true;
+  d.key := entry[k].key;
   d.way := entry[k].way;
   d.install := entry[k].install;
   d.frames := entry[k].frames;
@@ -273,6 +335,7 @@ begin
     d.valid := true;
     d.placed := f.hit;
     d.ordered := f.hit & !f.bypass;
+    d.key := f.key;
     if f.hit then
       d.way := f.way;
       d.install := f.install;
@@ -297,6 +360,7 @@ begin
   alias e: entry[k]; f: frame[i] do
     e.state := OPEN;
     e.registered := false;
+    e.held := false;
     undefine e.wait;
     e.key := f.key;
     e.way := f.way;
@@ -313,6 +377,7 @@ begin
   alias e: entry[k] do
     e.state := FREE;
     e.registered := false;
+    e.held := false;
     undefine e.wait;
     undefine e.key;
     undefine e.way;
@@ -332,14 +397,16 @@ begin
     if entry[k].state != FREE then
       if entry[k].lock then
         for i: FrameId do
-          if holds(i, k) & frame[i].way = way then
+          if holds(i, k) & frame[i].way = way & !frame[i].install_close then
             frame[i].install_close := true;
             cover "install close of a held session" true;
           end;
         end;
       elsif entry[k].way = way & !entry[k].registered then
         entry[k].registered := true;
-        entry[k].wait := 0;
+        if !entry[k].held | entry[k].wait < 0 then
+          entry[k].wait := 0;
+        end;
       end;
     end;
   end;
@@ -351,7 +418,7 @@ begin
   alias f: frame[i] do
     f.hit := false;
     for w: Way do
-      if table[w].valid & table[w].key = f.key then
+      if !f.hit & table[w].valid & table[w].key = f.key then
         f.hit := true;
         f.way := w;
         f.gen := table[w].gen;
@@ -365,8 +432,17 @@ begin
 end;
 
 -- S1: MATCH, CONTINUES, ALLOCATE, LOCK
-procedure stage_one(i: FrameId; acting: EntrySet; var taken: LastEntry);
+-- An entry reserved for a companion close stays locked to the end of the
+-- cycle of that close, so a frame whose S1 falls in it neither matches the
+-- session nor takes the entry as free.
+function usable(k: Entry; acting: EntrySet): boolean;
+begin
+  return entry[k].state = OPEN & !entry[k].lock & !(S1_SKIPS_ACTING & acting[k]);
+end;
+
+procedure stage_one(i: FrameId; acting: EntrySet; var taken: LastEntry; var reserving: LastEntry);
 var found: boolean;
+var own: boolean;
 begin
   alias f: frame[i] do
     if !f.hit then
@@ -379,8 +455,7 @@ begin
       if BYPASS_CLOSES then
         for k: Entry do
           alias e: entry[k] do
-            if !found & e.state = OPEN & !(S1_SKIPS_ACTING & acting[k])
-               & e.way = f.way & e.registered then
+            if !found & usable(k, acting) & e.way = f.way & e.registered then
               found := true;
               f.entry := k;
             end;
@@ -397,7 +472,7 @@ begin
       if OWN_WAY_FIRST then
         for k: Entry do
           alias e: entry[k] do
-            if !found & e.state = OPEN & !(S1_SKIPS_ACTING & acting[k]) & e.way = f.way
+            if !found & usable(k, acting) & e.way = f.way
                & (e.registered | e.key = f.key) then
               found := true;
               f.entry := k;
@@ -406,9 +481,9 @@ begin
           end;
         end;
       end;
+      own := found;
       for k: Entry do
-        if !found & entry[k].state = OPEN & entry[k].key = f.key
-           & !(S1_SKIPS_ACTING & acting[k]) then
+        if !found & usable(k, acting) & entry[k].key = f.key then
           found := true;
           f.entry := k;
         end;
@@ -419,13 +494,29 @@ begin
         alias e: entry[f.entry] do
           f.continues := e.gen = f.gen & e.expected = f.offset
                        & (e.way = f.way | !WAY_IN_CONTINUES)
-                       & !(e.registered & REGISTERED_BREAKS);
+                       & !(e.registered & REGISTERED_BREAKS)
+                       & !(e.held & HELD_BREAKS);
           assert !(f.continues & e.registered) "session continued after its install close was registered";
+          assert !(f.continues & e.held) "session continued after its close was held";
           cover "frame meets a session of an older install" e.install != f.install & e.expected = f.offset;
+        end;
+
+        -- companion close
+        if own & COMPANION_CLOSES then
+          for k: Entry do
+            if f.companion = -1 & k != f.entry & usable(k, acting)
+               & entry[k].key = f.key & entry[k].way != f.way then
+              f.companion := k;
+              reserving := k;
+              if COMPANION_RESERVES then
+                entry[k].lock := true;
+              end;
+            end;
+          end;
         end;
       else
         for k: Entry do
-          if !found & entry[k].state = FREE & !entry[k].lock then
+          if !found & free(k) then
             found := true;
             f.entry := k;
             entry[k].state := RESERVED;
@@ -492,10 +583,28 @@ begin
       alias e: entry[f.entry] do
         assert e.state = OPEN "frame end on a closed entry";
         e.lock := false;
-        if f.ends | f.install_close | e.registered then
+        if (f.ends | f.install_close | e.registered) & f.companion >= 0
+           & end_age(i) = S2_CYCLE & HELD_CLOSES then
+          -- The session stays open past the companion close at S2 + 1, and
+          -- its held or install close counts its bound from E + 2.
+          if !e.registered then
+            e.wait := -1;
+          end;
+          if f.install_close then
+            e.registered := true;
+          end;
+          if f.ends then
+            e.held := true;
+          end;
+          e.idle := 0;
+          cover "held close" f.ends;
+          cover "held close with an install close" f.ends & e.registered;
+          cover "install close kept past E" f.install_close & !f.ends;
+        elsif f.ends | f.install_close | e.registered then
           session_descriptor(f.entry, f.last_beat + ORDER_DELAY - f.age - 1, f.late);
           free_entry(f.entry);
           cover "held session closes at E for its install" f.install_close & !f.ends;
+          cover "frame with a companion close closes at E" f.companion >= 0 & end_age(i) > S2_CYCLE;
         else
           e.idle := 0;
         end;
@@ -519,6 +628,10 @@ begin
   if entry[k].registered then
     cover "install close waits" entry[k].wait > 2;
   end;
+  cover "held close acts" entry[k].held;
+  if entry[k].held then
+    cover "held close waits" entry[k].wait > 2;
+  end;
   if ACT_ORDER then
     session_descriptor(k, 0, d);
     hand_over(d, handed);
@@ -538,7 +651,7 @@ begin
     o.entry := -1;
     if aggregation then
       for k: Entry do
-        if o.entry = -1 & entry[k].state = FREE & !entry[k].lock then
+        if o.entry = -1 & free(k) then
           o.entry := k;
           entry[k].state := RESERVED;
           entry[k].lock := true;
@@ -562,8 +675,16 @@ begin
 end;
 
 -- START
+-- A run without timeouts starts from an idle session of each exchange, J's
+-- (key 0) at way 0 and K's (key 1) at way 1, in either order in the entries
+-- and with the third entry free. A run with timeouts starts from an empty
+-- table and uses two of the entries, as the release 4.1 model did, to stay
+-- within the time limit.
+ruleset aging: boolean; first: Entry do
 startstate
 begin
+  timeouts := aging;
+  others := 0;
   for w: Way do
     table[w].valid := false;
     undefine table[w].key;
@@ -598,10 +719,9 @@ begin
     frame[i].state := COMING;
     described[i] := false;
   end;
-  for n: InstallId do
-    last_described[n] := -1;
+  for x: Key do
+    last_described[x] := -1;
   end;
-  arrived := 0;
   for a: 0..S2_CYCLE+1 do
     other[a].present := false;
     undefine other[a].entry;
@@ -613,6 +733,33 @@ begin
     next_offset[x] := 0;
   end;
   order_lag := 1;
+
+  -- earlier frames
+  arrived := EARLIER;
+  for i: 0..EARLIER-1 do
+    frame[i].state := GONE;
+    described[i] := aging;
+  end;
+  if !aging then
+    table[1].valid := true;
+    table[1].key := 1;
+    table[1].gen := 0;
+    table[1].install := 0;
+    for x: Key do
+      alias e: entry[(first + x) % ENTRIES] do
+        e.state := OPEN;
+        e.key := x;
+        e.way := x;
+        e.gen := 0;
+        e.install := 0;
+        e.expected := 1;
+        for j: FrameId do e.frames[j] := (j = x); end;
+        e.idle := 0;
+      end;
+      next_offset[x] := 1;
+    end;
+  end;
+end;
 end;
 
 -- CLOCK
@@ -621,12 +768,15 @@ var
   acting: EntrySet;
   handed: boolean;
   taken: LastEntry;
+  reserving: LastEntry;
   held: boolean;
   input: boolean;
+  d: Descriptor;
 begin
   input := xi.valid | since_start = 0;
   handed := false;
   taken := -1;
+  reserving := -1;
 
   -- lookup read
   for i: FrameId do
@@ -656,12 +806,29 @@ begin
     other_frame_end(handed);
   end;
 
-  -- hand-overs at E + 1
+  -- hand-overs at E + 1 and companion closes
+  -- A companion close at S2 + 1 has its own cycle as ordering time. The
+  -- entry stays locked until the ages move on.
   for i: FrameId do
     alias f: frame[i] do
       if f.state = FLIGHT & f.late.valid & f.age = end_age(i) + 1 then
         hand_over(f.late, handed);
         clear_descriptor(f.late);
+      end;
+      if f.state = FLIGHT & f.companion >= 0 & f.age = companion_age(i) then
+        alias e: entry[f.companion] do
+          assert e.state = OPEN & e.key = f.key & e.way != f.way "companion close of a closed entry";
+          if COMPANION_AT_S2 then
+            session_descriptor(f.companion, 0, d);
+          else
+            session_descriptor(f.companion, f.last_beat + ORDER_DELAY - f.age, d);
+          end;
+          hand_over(d, handed);
+          free_entry(f.companion);
+        end;
+        cover "companion close" true;
+        cover "companion close of a frame of at most three beats" f.complete & end_age(i) = S2_CYCLE;
+        cover "companion close of a four-beat frame" f.complete & f.last_beat = MAX_BEATS - 1;
       end;
     end;
   end;
@@ -682,6 +849,7 @@ begin
         held := handed | (!HANDOVER_HOLDS & short_hold());
         cover "close held back" held;
         cover "install close held back" held & entry[chosen].registered;
+        cover "held close held back" held & entry[chosen].held;
         acting[chosen] := !held;
       end;
     end;
@@ -707,7 +875,7 @@ begin
   -- S1
   for i: FrameId do
     if frame[i].state = FLIGHT & frame[i].age = S1_CYCLE then
-      stage_one(i, acting, taken);
+      stage_one(i, acting, taken, reserving);
     end;
   end;
   if other[S1_CYCLE].present then
@@ -722,26 +890,31 @@ begin
   end;
 
   -- choice for the next cycle
-  -- An S1 that takes the entry due first leaves the next cycle without a close.
+  -- An S1 that takes or reserves the entry due first leaves the next cycle
+  -- without a close.
   chosen := -1;
   for n: Entry do
-    if chosen = -1 & due(n) & (!entry[n].lock | n = taken) then
+    if chosen = -1 & due(n) & (!entry[n].lock | n = taken | n = reserving) then
       chosen := n;
     end;
   end;
-  if chosen >= 0 & chosen = taken then
+  if chosen >= 0 & (chosen = taken | chosen = reserving) then
+    cover "S1 takes the entry chosen to close" chosen = taken;
     chosen := -1;
-    cover "S1 takes the entry chosen to close" true;
   end;
 
-  -- waiting install closes
+  -- waiting install and held closes
+  -- Both bounds are equal, so the earlier start is the one checked.
   for k: Entry do
     alias e: entry[k] do
       if e.state = OPEN & e.registered then
         assert e.wait <= MAX_WAIT "install close waits too long";
         e.wait := e.wait + 1;
+      elsif e.state = OPEN & e.held then
+        assert e.wait <= MAX_WAIT "held close waits too long";
+        e.wait := e.wait + 1;
       end;
-      if e.state = OPEN & !e.lock & e.idle < TIMEOUT then
+      if timeouts & e.state = OPEN & !e.lock & e.idle < TIMEOUT then
         e.idle := e.idle + 1;
       end;
     end;
@@ -795,8 +968,12 @@ begin
   undefine other[0].entry;
   for i: FrameId do
     alias f: frame[i] do
+      if f.state = FLIGHT & f.companion >= 0 & f.age = companion_age(i) then
+        entry[f.companion].lock := false;
+        f.companion := -1;
+      end;
       if f.state = FLIGHT then
-        if f.ended & !f.late.valid then
+        if f.ended & !f.late.valid & f.companion = -1 then
           undefine f;
           f.state := GONE;
         else
@@ -820,10 +997,11 @@ end;
 
 -- EXCHANGE INSTALL
 -- A write is given before the cycle's beat and takes a cycle without a
--- lookup read.
+-- lookup read. A key may be installed at a second way, and lookups then take
+-- the lower way.
 ruleset way: Way; key: Key do
   rule "install write"
-    !xi.valid & writes < WRITES & !lookup_now() & !key_elsewhere(key, way)
+    !xi.valid & writes < WRITES & !lookup_now()
   ==>
   begin
     xi.valid := true;
@@ -848,7 +1026,9 @@ end;
 -- Each of these rules is one cycle.
 ruleset key: Key; gap: boolean; ends: boolean; single: boolean do
   rule "frame header"
-    arrived < FRAMES & since_start = 2 & !receiving() & (gap -> next_offset[key] > 0)
+    (arrived < EARLIER + (timeouts ? FRAMES : LATER)
+     | (follower_due() & key = frame[EARLIER+LATER-1].key & single))
+    & since_start = 2 & !receiving() & (gap -> next_offset[key] > 0)
   ==>
   begin
     alias f: frame[arrived] do
@@ -866,6 +1046,7 @@ ruleset key: Key; gap: boolean; ends: boolean; single: boolean do
       f.mode := UNPLACED;
       f.continues := false;
       f.install_close := false;
+      f.companion := -1;
       f.ended := false;
       clear_descriptor(f.late);
     end;
@@ -900,9 +1081,12 @@ begin
 end;
 
 rule "other set frame"
-  OTHER_SET & since_start = 2 & !receiving()
+  OTHER_SET & since_start = 2 & !receiving() & (timeouts | others < OTHERS | follower_due())
 ==>
 begin
+  if !timeouts & others < OTHERS then
+    others := others + 1;
+  end;
   other[0].present := true;
   since_start := 0;
   clock();
@@ -917,15 +1101,18 @@ begin
 end;
 
 -- OWNERSHIP
-invariant "one session per exchange without an install close"
+-- Across ways the Order property stands in for this check, because release
+-- 4.1 leaves two open sessions of one exchange at two ways.
+invariant "one session per exchange and way without a close to come"
   forall k: Entry do forall j: Entry do
-    (k != j & entry[k].state = OPEN & entry[j].state = OPEN
-     & !entry[k].registered & !entry[j].registered) -> entry[k].key != entry[j].key
+    (k != j & entry[k].state = OPEN & entry[j].state = OPEN & entry[k].way = entry[j].way
+     & !closing(k) & !closing(j)) -> entry[k].key != entry[j].key
   end end;
 
-invariant "lock held only by a frame between S1 and E"
+invariant "lock held only by a frame between S1 and E, or to its companion close"
   forall k: Entry do
     entry[k].lock -> ((exists i: FrameId do holds(i, k) end)
+                      | (exists i: FrameId do reserves(i, k) end)
                       | (other[S2_CYCLE].present & other[S2_CYCLE].entry = k))
   end;
 
@@ -945,8 +1132,11 @@ invariant "every held session of a replaced install is closing"
   end;
 
 -- ORDER
-invariant "every frame in exactly one descriptor"
-  quiet() -> forall i: FrameId do i < arrived -> described[i] end;
+invariant "every frame in exactly one descriptor or idle session"
+  quiet() -> forall i: FrameId do
+    i < arrived -> (described[i]
+                    | exists k: Entry do entry[k].state = OPEN & entry[k].frames[i] end)
+  end;
 
 -- DEADLOCK
 invariant "table drains once input stops"
