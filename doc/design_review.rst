@@ -416,12 +416,13 @@ Where the findings stand on the layout of run 037's chosen settings and its sign
 - DR-24. Closed. CI runs in lanes side by side and passed in 1406 s from a clean clone with an
   empty HOME, held to 10 of 15 cores (README, section Building and testing).
 
-Release 4.1
------------
+Releases 4.1 and 4.2
+--------------------
 
-Release 4.1 is release 4.0 with the install close of the session table mended, laid out anew with
-release 4.0's flow, outline, pins and macro plan. The fault below was found after release 4.0 with
-two failing cases.
+Release 4.1 is release 4.0 with the install close of the session table mended, and release 4.2 is
+release 4.1 with the companion close. Each was laid out anew with release 4.0's flow, outline, pins
+and macro plan. DR-25 was found after release 4.0 and DR-26 after release 4.1, each with two
+failing cases.
 
 .. list-table::
    :header-rows: 1
@@ -444,20 +445,30 @@ two failing cases.
      - the install run's five cases, ``make rect-tests-on-4.0``, the reference model's release
        4.1 cases and the protocol models (CE-11 to CE-15)
    * - DR-26
-     - A key installed in a second way of its set while its session at the first way is open, with
-       a replaced session waiting at the new way, asks one frame for two closes ahead of its own
-       descriptors, and a frame hands over at most two descriptors.
-     - moderate
-     - The frame takes the replaced session of its own way and set. The session of its key at the
-       other way stays open and closes later, so relative-offset order holds per install.
-     - the install run's second-way case, ``install_second_way`` of the reference model
+     - An exchange moved to another way of its set, by a second install or by a remove and an
+       install, while its session at the old way was open and a replaced session waited at the
+       new way. Its next frame broke the replaced session only, so the old way's session left
+       after the descriptors of the exchange's later frames.
+     - serious
+     - Release 4.2. The frame also closes the session of its key at the old way at its S2 + 1
+       (the companion close), reserved from S1 on. A frame of at most three beats, whose E is its
+       S2, holds its own session's close at E back as a pending close with its reason (the held
+       close). A frame still hands over at most two descriptors, and the bound of DR-25 covers
+       held closes.
+     - the install run's cases "second way", "key in two ways" and "moved exchange",
+       ``make rect-tests-on-4.1``, the reference model's release 4.2 cases and the protocol
+       models
 
-Where the findings stand on the layout and sign-off of run 041:
+Where the findings stand on the layouts and sign-offs of runs 041 and 044:
 
 - DR-25. Closed. The bench's twelve runs pass on the mended RTL and its netlists, and the install
   run fails on release 4.0's RTL and release 3.0's routed netlist in each of its five cases. The
   longest install close wait in the bench is 93 cycles, against the bound of 200. Release 4.1
   signs off with setup +8.5 ps, hold +10.1 ps and 62.7% utilization.
-- DR-26. Closed in the design. The order across two installs of one key is the order of their
-  closes, which the interface specification (section Order) gives per install.
+- DR-26. Closed by release 4.2 (run 044). The install run's "key in two ways" and "moved
+  exchange" cases and the second way case pass on release 4.2's RTL and routed netlist and fail on
+  release 4.1's session table (``make rect-tests-on-4.1``). The reference model checks the order of
+  each exchange over eight random seeds, which fail it as release 4.1, and the protocol models hold
+  the order per exchange. Release 4.2 signs off with setup +13.2 ps, hold +11.3 ps and 64.3%
+  utilization, over the floorplan check's band (listed open).
 

@@ -98,8 +98,9 @@ Hand-off views
 - ``build/handoff/respin``: the release 2.0 layout, timed and extracted with the updated kit.
 - ``build/handoff/fast``: the release 3.0 layout, timed and extracted with the updated kit at a
   core period of 640 ps.
-- ``build/handoff/rect``: the release 4.1 layout in release 4.0's rectangle, timed and extracted
-  as the release 3.0 layout. Release 4.0's views are built by the same target at its commit.
+- ``build/handoff/rect``: the release 4.2 layout in release 4.0's rectangle, timed and extracted
+  as the release 3.0 layout. Release 4.0's and 4.1's views are built by the same target at their
+  commits.
 
 Each holds GDS, a LEF abstract, Liberty timing views at the slow and the fast corner (each corner
 written in a session of its own, from the SDC without its driving cell), the final netlist, SPEF
@@ -566,8 +567,8 @@ other five levels passed with every figure equal to its record.
 
 **For release 4.0, take the views that** ``make handoff-rect`` **writes at commit 55e3c9e.**
 ``ID`` reads the same in every release, so the chip team must record which database a part was
-built from: ``build/handoff/fast`` is release 3.0, and ``build/handoff/rect`` is release 4.1 at
-this commit and release 4.0 at commit 55e3c9e.
+built from: ``build/handoff/fast`` is release 3.0, and ``build/handoff/rect`` is release 4.2 at
+this commit, release 4.1 at commit f933e22 and release 4.0 at commit 55e3c9e.
 
 Release 4.1
 -----------
@@ -613,5 +614,39 @@ views and passes its 21 items and the plan check's 14.
 Release 4.1 is commit f933e22. Its release run (run 042) passed all six levels with every figure
 equal to its record.
 
-**For release 4.1, take the views in** ``build/handoff/rect`` **with the new abstract.**
+**For release 4.1, take the views that** ``make handoff-rect`` **writes at commit f933e22.**
 
+Release 4.2
+-----------
+
+Release 4.2 is release 4.1 with the companion close of the session table (the interface
+specification, sections Install link, Sessions and Order). It is built by ``make rect`` into
+``build/rect`` from release 3.0's sources with the session patch on top, with release 4.1's flow,
+outline, macro plan, power grid, bumps and pins. Release 4.1 keeps its fault: when an exchange
+moves to another way of its set while a replaced session waits at the new way, its session at
+the old way can leave after the descriptors of its later frames. Releases 1.0 to 4.0 keep the
+install close fault of release 4.0.
+
+What changes for the exchange manager and host write:
+
+- The descriptors of an exchange leave in frame order whatever ways its frames were placed
+  with, so moving an exchange to another way of its set by a second install, or by a remove and
+  an install, needs no wait on the manager's side.
+- A frame of at most three beats that closes its session at E while it closes its key's
+  session at another way gives its descriptor as a held close, which acts as an install close
+  does. Under load that descriptor can leave more than 22 cycles after the frame's last beat,
+  within 4 x NUM_SESSIONS + 8 cycles of its E + 2.
+
+What stays: the ports, cycle counts, latencies and rates, the install close bound and the 224
+cycles after which an old buffer may be given away, the budgets, the outline of 268.92 x 134.73
+um, and every pin. The pins have release 4.1's layers and boxes exactly (``rect/config.mk`` keeps
+them), so the chip's routes to the block stay as they are.
+
+Release 4.2's sign-off (run 044) gives setup +13.2 ps and hold +11.3 ps at 640 ps, 134.96 mW on
+the workload at TT, static IR drop of 2.09% on VDD and 1.38% on VSS, and the workload figures of
+release 3.0 (1000, 500, 1000, 16 and 12). Utilization is 64.3%, over the floorplan check's band
+of 63 +/- 1 (listed open). ``make handoff-rect`` writes its views and passes its 21 items and the plan
+check's 14, and ``flow/handoff_compare.py`` finds its LEF abstract equal to release 4.1's (1,613
+pins with 1,709 shapes and 15 obstructions), built at commit f933e22.
+
+**For release 4.2, take the views in** ``build/handoff/rect``.

@@ -139,10 +139,13 @@ take the release from the part's hand-off database, which the integration notes 
 Release 2.0 has the function of release 1.1. Every output carries in every cycle the value
 that release 1.1 gives, whether its valid is high or not (``pay_tdata`` and ``desc_data``
 included), and ``ID`` reads the same in all three releases. Releases 3.0 and 4.0 have the
-function of release 2.0. Release 4.1 has it with the install close of the sections Install
-link and Sessions below. Releases 1.0 to 4.0 hold an install close back without bound
-while frames hand descriptors over, so that a frame can extend a session after its way and
-set were installed anew, and a later install's descriptors can leave first.
+function of release 2.0. Release 4.2 has it with the install close and the companion close
+of the sections Install link and Sessions below. Releases 1.0 to 4.0 hold an install close
+back without bound while frames hand descriptors over, so that a frame can extend a session
+after its way and set were installed anew, and a later install's descriptors can leave
+first. Release 4.1 has the install close of release 4.2 without the companion close, so an
+exchange's session at one way can stay open while the descriptors of its later frames,
+placed with another way, leave.
 
 FC CRC
 ~~~~~~
@@ -227,14 +230,18 @@ In cycle ``w`` + 2, for a write in cycle ``w``, an install close is **registered
 every open session of that way and set. A session held in cycle ``w`` + 2 by a frame (its
 S1 at or before ``w`` + 2 and its E at or after) closes at that E instead, as a close of
 that frame (ordering time ``L`` + 7), with reason ``install`` unless ``error``, ``end`` or
-``size`` applies. Every other session with a registered install close closes with reason
-``install`` at the first of two events: its install close acts (see Sessions), at the
-earliest in cycle ``w`` + 3, or a placed frame of the same way and set reaches S1 and
-closes it at S2. A session with a registered install close is never continued.
+``size`` applies. A frame of at most three beats with a companion close (see Sessions) keeps
+its session open instead, with the install close registered or a held close, and that close
+acts within the bound below from the frame's E + 2. Every other session with a registered
+install close closes with reason ``install`` at the first of two events: its install close
+acts (see Sessions), at the earliest in cycle ``w`` + 3, or a placed frame of the same way
+and set reaches S1 and closes it at S2. A session with a registered install close is never
+continued.
 
 An install close acts at most 4 x NUM_SESSIONS + 8 cycles after cycle ``w`` + 3 (200
 cycles with 48 sessions), and one cycle later for each contract violator that starts in
-that time. The design plan (section Sessions and ordering) derives the bound.
+that time. A held close (see Sessions) acts within the same bound after its E + 2. The
+design plan (section Sessions and ordering) derives the bound.
 
 A frame places no payload byte beyond the 2112th of its data field. So every beat that
 was placed with an entry's old contents has left ``pay_*`` within 64 cycles of cycle
@@ -299,9 +306,18 @@ no match, an entry is free      the frame opens a session in the lowest free ent
 no match, no entry is free      the frame gets a descriptor of its own (reason single)
 ==============================  ===============================================================
 
-A session with the frame's key at another way that the frame does not match, because the
-session of its own way and set is matched first, stays open. It closes later by timeout,
-install or another frame.
+A frame that matches the session of its own way and set while an open session with its key
+at another way of its set exists also closes that session (a **companion close**, reason
+``install``), at its S2 + 1. From the frame's S1 to that S2 + 1 no timeout or install close acts
+on the session, and a frame whose S1 is in that S2 + 1 neither matches it nor takes its entry as
+free. A frame of at most three beats has its E at S2, so its own session's close at E would be
+handed over in S2 + 1 too. If that session would close at E with reason ``error``, ``end`` or
+``size``, it stays open with a **held close** instead, which keeps that reason and the frame's
+CRC error and overrun flags.
+A held close is chosen and held back as an install close is. A session with a held close is
+never continued, and every close of it, by a frame, a timeout or an install close, carries
+the held reason and flags. So an exchange has at most one open session, apart from a
+replaced one, whatever ways it was placed with.
 
 With aggregation disabled (``CONTROL`` bit 0 = 0) frames bypass the session table: each
 gets a descriptor of its own, and open sessions close only by timeout or install. The
@@ -332,18 +348,19 @@ session that has been idle for at least the new value times out. A frame whose S
 cycle in which the timeout acts does not match the session. A timeout and an install close
 due on one entry in one cycle give reason ``install``.
 
-At most one timeout or install close takes effect in a cycle. It is chosen one cycle
+At most one timeout, install or held close takes effect in a cycle. It is chosen one cycle
 ahead, the lowest due entry first, and it acts in the next cycle unless a frame's S1 in
 the choosing cycle takes that entry, in which case no such close acts in the next cycle.
 The ordering unit takes one descriptor per cycle. A frame's descriptors are handed to it
-in these cycles: a break (and the close by a bypassing frame) at S2, the close of a
-session at E + 1, and a frame's own descriptor at E + 1 for a contract violator, a frame
-of three or more beats or a bypassing frame that closed a session, and at E otherwise. A
-timeout or install close that would act in a cycle in which a frame's descriptor is
-handed over is held back, and one is chosen again in that cycle, the lowest due entry
-first. Meanwhile the session stays open and can still be matched, and one with a
-registered install close is broken, never continued. A session that a frame holds
-between its S1 and E never closes by timeout or install until that E.
+in these cycles: a break (and the close by a bypassing frame) at S2, a companion close at
+S2 + 1, the close of a session at E + 1, and a frame's own descriptor at E + 1 for a
+contract violator, a frame of three or more beats or a bypassing frame that closed a
+session, and at E otherwise. A timeout, install or held close that would act in a cycle in
+which a frame's descriptor is handed over is held back, and one is chosen again in that
+cycle, the lowest due entry first. Meanwhile the session stays open and can still be
+matched, and one with a registered install close or a held close is broken, never
+continued. A session that a frame holds between its S1 and E never closes by timeout or
+install until that E.
 
 For two-beat frames of one exchange, the second extends the session when its first beat
 comes at most ``TIMEOUT`` cycles after the first one's. One cycle later it opens a new
@@ -384,16 +401,19 @@ Descriptors leave in the order of the events that close them. This is how we rea
 closing event                                   ordering time
 ==============================================  ====================================
 break, or the close by a bypassing frame at S2  ``h`` of the frame, plus 7
+companion close                                 ``h`` of the frame, plus 8
 close at E, or a frame's own                    ``L`` of the frame, plus 7
-timeout or install close                        the cycle in which it takes effect
+timeout, install or held close                  the cycle in which it takes effect
 ==============================================  ====================================
 
-Descriptors leave in increasing ordering time. At equal times a break comes first, then
-the closes and own descriptors of frames of two or more beats, then a timeout or install
-close, then the closes and own descriptors of one-beat frames. Per install of
-an exchange this is relative-offset order, and no descriptor waits for a session that is
-still open. Every descriptor of an install of a way and set leaves ahead of every
-descriptor of a frame placed with a later install of that way and set.
+Descriptors leave in increasing ordering time. At equal times a break or a companion close
+comes first, then the closes and own descriptors of frames of two or more beats, then a
+timeout, install or held close, then those of one-beat frames. Per exchange this is
+relative-offset order, whatever ways its frames were placed with, and no descriptor waits
+for a session that is still open. Frames that bypass the table and unplaced frames are the
+exception, since their own descriptors leave at once. Every descriptor of an install of a
+way and set leaves ahead of every descriptor of a frame placed with a later install of
+that way and set.
 
 Flow control and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -405,8 +425,9 @@ the ``lost`` flag. A descriptor that is handed over in the cycle in which the pr
 is taken from a full buffer is lost.
 
 With no other descriptor waiting ahead of it, a descriptor is presented at most 22 cycles
-after its closing event (the first beat of a breaking frame or of a bypassing frame that
-closes a session, the last beat of a frame, or the timeout or install close cycle),
+after its closing event (the first beat of a breaking frame, of a bypassing frame that
+closes a session or of a frame with a companion close, the last beat of a frame, or the
+timeout, install or held close cycle),
 whatever ``desc_ready`` does. A descriptor that waits
 behind others is presented at most 22 cycles after its closing event or in the cycle
 after the one ahead of it is taken, whichever is later.

@@ -132,6 +132,25 @@ Together these keep every descriptor within one install and one host buffer, inc
 session that a lookup from before the write opens after the write, and the descriptors of
 each way and set in install order.
 
+An exchange that moves to another way of its set, by a second install or by a remove and
+an install, can leave a session at the old way while its frames meet a replaced session at
+the new one. The frame then needs two closes ahead of its own descriptors. It breaks the
+replaced session at S2 and closes the session of its key at the old way at S2 + 1 (the
+companion close). A frame of four or more beats has its E later than S2, so its own close
+follows at E + 1 as usual. A shorter frame has its E at S2, and its own close would meet the
+companion close in S2 + 1, while the next frame may start two cycles later and hand over at
+S2 + 2. So a close at E of such a frame is held back as a pending close with its reason (the
+held close), which acts as an install close does. The old-way session is reserved from S1 so
+that no timeout or install close takes it first, and a lookup in S2 + 1 skips it. Each entry
+keeps the CRC error, overrun and End_Sequence bits of a held close, three flops. A third
+hand-over cycle would have needed a queue in front of the reorder buffer that grows by one
+descriptor with each such frame in a run of fully used cycles, about NUM_SESSIONS / 3
+records deep. Holding the close of a long frame instead would have let an install close
+registered during that frame wait 4 x NUM_SESSIONS + 8 cycles from its E, past the 208
+cycles after ``a`` that the interface specification gives for an entry's old contents. For a
+frame of at most three beats E comes at most 6 cycles after that install's ``a``, so its
+close still acts within the 208 cycles.
+
 A waiting install close is bounded as follows. Take the frames in turn, each from its S2
 to the cycle before the next frame's S2 (a span of at least two cycles). A frame hands over
 at most two descriptors, all within its own span, and one more cycle of the span can go
@@ -139,8 +158,8 @@ without a close when the frame at its S1 continues the entry chosen to close. In
 other cycle a timeout or install close acts. Each span lowers the number of open sessions
 by at least one:
 
-- a frame that hands two descriptors over breaks a session and closes one at E, or closes
-  the replaced session as a bypassing frame;
+- a frame that hands two descriptors over breaks a session and closes one at E, breaks a
+  session and makes a companion close, or closes the replaced session as a bypassing frame;
 - a frame that hands one over opens a session only when it also closes one, and a close
   acts in the cycle left over, unless the frame continued the chosen entry and closed it
   at E;
@@ -151,6 +170,8 @@ So while the close waits at most NUM_SESSIONS - 1 spans pass, with at most two c
 without a close, and the closes that act before it close at most the NUM_SESSIONS - 1 other
 sessions open at the start and one opened in each span. That gives 4 x NUM_SESSIONS
 cycles, and 8 more for the pipeline. Each contract violator adds one cycle of hand-over.
+A held close is a close of one of these sessions, so the same count bounds its wait from
+E + 2, and it bounds install and timeout closes with held closes among them.
 
 Clocks, resets and modes
 ------------------------

@@ -91,3 +91,10 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances
 041-release-4.1,f933e22,signoff,8.5,0.0,10.1,14,0,13315,81907
 043-rect-mutant-27,eea59de,signoff,,,,,,,
 042-release-4.1,f933e22,signoff,8.5,0.0,10.1,14,0,13315,81907
+044-rect-trial-b,dde5a8d,eco,13.0,0.0,10.5,109,0,13830,87523
+044-rect-trial-c,dde5a8d,eco,5.0,0.0,10.7,118,0,13759,87071
+044-rect-trial-d,dde5a8d,eco,2.7,0.0,9.6,20,0,13803,87022
+044-rect-trial-e,dde5a8d,eco,11.0,0.0,10.6,21,0,13791,86619
+044-rect-trial-f,26f6d70,eco,3.3,0.0,10.3,17,0,13885,87793
+044-rect-trial-s,26f6d70,eco,10.2,0.0,10.9,369,0,13849,87290
+044-release-4.2,01ca1fa,signoff,13.2,0.0,11.3,298,0,13649,85286
