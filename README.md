@@ -28,7 +28,10 @@ commit e248ded** (run 020). **Release 1.1 is commit 758f33d** (run 024). **Relea
 the rectangle on the width and height goals alone, which then named figures that the sign-off does
 not measure. **Release 4.1 is commit f933e22**
 (run 042): `make signoff SIGNOFF_ARGS=--release` from a clean checkout gave SIGNOFF PASS at all six
-levels, every figure equal to its record, in 127 minutes.
+levels, every figure equal to its record, in 127 minutes. **Release 4.2 is commit b6851ce**
+(run 045): its release run from a clean checkout signed off release 4.2's level with SIGNOFF PASS
+and every figure equal to its record, and release 1.0's and 3.0's levels likewise; the other three
+levels LEVELS45.
 Release 4.2's sign-off record (run 044) gives setup +13.2 ps and hold +11.3 ps at 640 ps (goals at
 least 7 ps), power 134.96 mW (goal at most 140), IR drop 2.09% and 1.38%, router violations 0 and
 the width and height goals passed; utilization is 64.3%, over the floorplan check's 63 +/- 1
@@ -138,10 +141,10 @@ of the run named in the last one.
 | supply bumps | each rail on a 50 um grid, half a pitch apart | 16 VDD, 21 VSS | 12 VDD, 15 VSS, generated from the rectangle's straps | as release 4.0 | as release 4.0 | `signoff/caprera_lro_rect.toml` |
 | correlation of the closing ECO | margins from a table | path record 5.2 ps below the sign-off | ECO 4.8 ps, path record 1.4 ps below the sign-off (setup, func, SS); ECO margins setup 4 ps, hold -0.1 ps | ECO 4.1 ps, sign-off 8.5 ps (setup, func, SS), with run 038's margins; no new table | ECO 8.9 ps, sign-off 13.2 ps (setup, func, SS), with run 038's margins; no new table | runs 038, 041 |
 | workload figures | 1000, 500, 1000, 16, at most 22 | 1000, 500, 1000, 16, 12 | 1000, 500, 1000, 16, 12 | 1000, 500, 1000, 16, 12 | 1000, 500, 1000, 16, 12 | runs 032, 038, 041 |
-| mutants, coverage | as the level's limits | 28 of 30, 783/783 lines | 29 of 30 with the install-close bench (survivor 25), 28 of 30 at the release run; 100% lines and branches | 29 of 30 (survivor 26; 28 of 30 in run 041, before the entry-23 case); 787 of 787 lines, 274 of 274 branches | 28 of 30 in run 044 (survivors `other_q[20]`, entry 42's overrun flag, caught by the bench's seventh key-in-two-ways variant since); 808 of 808 lines, 282 of 282 branches | runs 032, 038, 040, 041, 043 |
+| mutants, coverage | as the level's limits | 28 of 30, 783/783 lines | 29 of 30 with the install-close bench (survivor 25), 28 of 30 at the release run; 100% lines and branches | 29 of 30 (survivor 26; 28 of 30 in run 041, before the entry-23 case); 787 of 787 lines, 274 of 274 branches | 28 of 30 in run 044 (survivors `other_q[20]`, entry 42's overrun flag, caught by the bench's seventh key-in-two-ways variant since), no survivor at the release run (run 045) and 30 of 30 in CI; 808 of 808 lines, 282 of 282 branches | runs 032, 038, 040, 041, 043 |
 | equivalence of the last netlist | proved | no answer in CI (open) | -- | PASS in 50 s | PASS in 35 s | `make fast-equivalence`, `make rect-equivalence` |
 | scan | 16 chains, full scan | 33 of 33 shift items | 16 chains with the 59 spare flops, 33 of 33 shift items | 16 chains with the 59 spare flops, all shifted | 16 chains with the 59 spare flops, 33 of 33 shift items | `make netlist-sims-rect` |
-| release run from a clean checkout | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL on the goals `width_um` and `height_um` alone; 29 checks pass, record 21 of 21 | SIGNOFF PASS, 30 checks, record 21 of 21; the five earlier levels pass too | not yet run | runs 040, 042 |
+| release run from a clean checkout | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL on the goals `width_um` and `height_um` alone; 29 checks pass, record 21 of 21 | SIGNOFF PASS, 30 checks, record 21 of 21; the five earlier levels pass too | SIGNOFF PASS, 30 checks, record 21 of 21, mutants with no survivor (run 045) | runs 040, 042 |
 
 ![Release 4.2 layout](doc/rect_layout.png)
 
@@ -198,8 +201,8 @@ the table. Runs 016 to 018 are on commit dc22b0f.
   interface specification states.
 - The sign-off's mutants check left two survivors in release 4.2's new logic in run 044
   (`other_q[20]` stuck at 0 and entry 42's overrun flag inverted). A bench variant added after it
-  catches both when they are planted by hand; the mutants check itself was not run again before
-  the release run.
+  catches both when they are planted by hand, and the release run (run 045) and CI's quick
+  sign-off caught 30 of 30.
 - Release 4.2's closing ECO runs with release 4.0's margins (setup 4 ps, hold -0.1 ps, run 038); the
   correlation tables and the path record were not made again on its layout.
 - The protocol models follow release 4.2, but `make model` fails: the pipeline model's cover
@@ -314,7 +317,10 @@ release 4.0's RTL and on release 3.0's routed netlist in each of its seven cases
 exchange that moves between ways. Each
 level's scan shift and four-state netlist simulations follow its layout, and the runs with planted
 faults follow release 1.0's. The steps run in lanes side by side (the Makefile's CI section), each
-with its log in `build/ci-logs`. The whole sign-off runs outside CI, in
+with its log in `build/ci-logs`. A local `.ci/run` on a clean clone of commit c3eaf10 with an
+empty HOME, held to 10 of the machine's 15 cores (`taskset -c 5-14`) while release 4.2's release
+run built its layouts beside it, passed in 1365 s (23 minutes), with release 3.0's proof OPEN as
+listed. The whole sign-off runs outside CI, in
 `make signoff`.
 Other targets:
 
