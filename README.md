@@ -31,8 +31,8 @@ not measure. **Release 4.1 is commit f933e22**
 levels, every figure equal to its record, in 127 minutes. **Release 4.2 is commit b6851ce**
 (run 045): its release run from a clean checkout signed off release 4.2's level with SIGNOFF PASS
 and every figure equal to its record, and release 1.0's and 3.0's levels likewise. The run was
-stopped before the other three levels began, and they were signed off from the same build
-afterwards (run 045 gives their verdicts).
+stopped before the other three levels began, and they passed with the same command on the same
+build afterwards, so all six levels give SIGNOFF PASS with every figure equal to its record.
 Release 4.2's sign-off record (run 044) gives setup +13.2 ps and hold +11.3 ps at 640 ps (goals at
 least 7 ps), power 134.96 mW (goal at most 140), IR drop 2.09% and 1.38%, router violations 0 and
 the width and height goals passed; utilization is 64.3%, over the floorplan check's 63 +/- 1
