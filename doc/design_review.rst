@@ -453,8 +453,9 @@ failing cases.
      - Release 4.2. The frame also closes the session of its key at the old way at its S2 + 1
        (the companion close), reserved from S1 on. A frame of at most three beats, whose E is its
        S2, holds its own session's close at E back as a pending close with its reason (the held
-       close). A frame still hands over at most two descriptors, and the bound of DR-25 covers
-       held closes.
+       close). A frame hands over at most three descriptors (a break, a companion close and a
+       close at E, when it has four beats or more), and the bound of DR-25 covers such frames
+       and the held closes.
      - the install run's cases "second way", "key in two ways" and "moved exchange",
        ``make rect-tests-on-4.1``, the reference model's release 4.2 cases and the protocol
        models

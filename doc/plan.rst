@@ -153,11 +153,13 @@ close still acts within the 208 cycles.
 
 A waiting install close is bounded as follows. Take the frames in turn, each from its S2
 to the cycle before the next frame's S2 (a span of at least two cycles). A frame hands over
-at most two descriptors, all within its own span, and one more cycle of the span can go
+at most three descriptors, all within its own span, and one more cycle of the span can go
 without a close when the frame at its S1 continues the entry chosen to close. In every
 other cycle a timeout or install close acts. Each span lowers the number of open sessions
-by at least one:
+by at least one, and by two where three of its cycles go without a close:
 
+- a frame that hands three descriptors over (a break, a companion close and a close at E) has
+  a span of at least four cycles and lowers the open sessions by two;
 - a frame that hands two descriptors over breaks a session and closes one at E, breaks a
   session and makes a companion close, or closes the replaced session as a bypassing frame;
 - a frame that hands one over opens a session only when it also closes one, and a close
@@ -166,9 +168,10 @@ by at least one:
 - a frame that hands none over leaves two cycles with a close in one at least, and in both
   when it opens a session.
 
-So while the close waits at most NUM_SESSIONS - 1 spans pass, with at most two cycles each
-without a close, and the closes that act before it close at most the NUM_SESSIONS - 1 other
-sessions open at the start and one opened in each span. That gives 4 x NUM_SESSIONS
+So while the close waits the spans lower the open sessions by at most NUM_SESSIONS - 1 in
+all, with at most two cycles without a close for each session taken away, and the closes that
+act before it close at most the NUM_SESSIONS - 1 other sessions open at the start and one
+opened in each span. That gives 4 x NUM_SESSIONS
 cycles, and 8 more for the pipeline. Each contract violator adds one cycle of hand-over.
 A held close is a close of one of these sessions, so the same count bounds its wait from
 E + 2, and it bounds install and timeout closes with held closes among them.
