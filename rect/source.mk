@@ -1,4 +1,4 @@
-# RELEASE 4.2 SOURCES
+# RELEASE 4.3 SOURCES
 # Release 3.0's patched copy with the session patch on top, in build/rect/src, so that the files of
 # the earlier releases stay as they are. The patch mends the install close, adds the companion and
 # held closes, and carries the bench's directed tests and reference model for them.
