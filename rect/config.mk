@@ -8,7 +8,7 @@ export RECT_DIR = $(abspath $(dir $(DESIGN_CONFIG)))
 # The L's width, and a height of 499 rows of 0.27 um, at which the first placement with release 3.0's
 # growth to its final layout gives 63.0% utilization (run 036)
 export PIN_PLAN = rect
-# Release 4.2 keeps release 4.1's pins, so that the chip's routes to the block stay as they are
+# Releases 4.2 and 4.3 keep release 4.1's pins, so that the chip's routes to the block stay as they are
 export RECT_PIN_FILE = $(RECT_DIR)/pins_release_4.1.tcl
 export DIE_AREA = 0 0 268.92 134.73
 export CORE_AREA = 2.16 2.16 266.76 132.57
@@ -26,6 +26,8 @@ export DESC_PINS_WEST = 4
 export PRE_GLOBAL_PLACE_TCL = $(RECT_DIR)/pins.tcl
 
 # CLOCK TREE
+# The chains are stitched again by clock leaf before any hold repair (rect/scan_reorder.tcl).
+export POST_CTS_TCL = $(RECT_DIR)/post_cts.tcl
 # Repair aims 10 ps above zero, where release 3.0 aimed at 5. With 5, the routed layout kept
 # +5.3 ps and the closing ECO, which reads about 5 ps worse than the sign-off, could not lift it
 # (run 037).

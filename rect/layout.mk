@@ -1,11 +1,12 @@
-# RELEASE 4.2 LAYOUT
+# RELEASE 4.3 LAYOUT
 # The flow's stages run in build/rect/flow with release 3.0's configuration and hook scripts, on
-# release 4.2's sources and the updated kit alone, at 640 ps, with release 4.0's outline, pins and
-# macro plan.
+# release 4.3's sources and the updated kit alone, at 640 ps, with release 4.0's outline and macro
+# plan and release 4.1's pins. The scan chains are stitched again by clock leaf after the tree.
 RECT_FLOW = $(RECT_BUILD)/flow
 RECT_RESULTS = $(RECT_FLOW)/results/asap7/$(DESIGN_TOP)/base
 RECT_CONFIG = $(FLOW_ROOT)/rect/config.mk
-RECT_SCRIPTS = $(addprefix $(FLOW_ROOT)/rect/,floorplan.tcl macros.tcl pins.tcl pins_release_4.1.tcl tapcell.tcl reset.tcl) $(FAST_SCRIPTS) $(FAST_CONFIG)
+RECT_SCRIPTS = $(addprefix $(FLOW_ROOT)/rect/,floorplan.tcl macros.tcl pins.tcl pins_release_4.1.tcl tapcell.tcl reset.tcl \
+  post_cts.tcl scan_reorder.tcl) $(FAST_SCRIPTS) $(FAST_CONFIG)
 RECT_STAGES = synth floorplan place cts grt route final flow-picture
 
 rect_flow = env CORE_PERIOD=$(RECT_PERIOD) $(MAKE) --no-print-directory -f $(FLOW_ROOT)/Makefile \

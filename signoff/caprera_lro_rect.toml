@@ -69,7 +69,7 @@ model = ["macros/fakeregfile_128x64.v"]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched into 16 chains after global placement, so the functional mode is compared with both test inputs low"
+reason = "scan flops are swapped in after the floorplan, stitched into 16 chains after global placement and stitched again by clock leaf after the clock tree, so the functional mode is compared with both test inputs low"
 
 # STRUCTURE
 [[allow]]
