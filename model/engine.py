@@ -13,14 +13,15 @@ COUNTER_LATENCY = 24
 
 # TYPE values of candidate frames by release
 CANDIDATE_TYPES = {"1.0": (0x08,), "1.1": (0x08, 0x28), "2.0": (0x08, 0x28), "3.0": (0x08, 0x28),
-                   "4.0": (0x08, 0x28), "4.1": (0x08, 0x28), "4.2": (0x08, 0x28)}
+                   "4.0": (0x08, 0x28), "4.1": (0x08, 0x28), "4.2": (0x08, 0x28),
+                   "4.3": (0x08, 0x28)}
 DEFAULT_RELEASE = "1.0"
 
 # releases with the mended session rules
-MENDED_RELEASES = ("4.1", "4.2")
+MENDED_RELEASES = ("4.1", "4.2", "4.3")
 
 # releases with companion and held closes
-COMPANION_RELEASES = ("4.2",)
+COMPANION_RELEASES = ("4.2", "4.3")
 HELD_CLOSE_DELAY = 2
 
 MASK16 = (1 << 16) - 1
@@ -756,6 +757,8 @@ class Engine:
             return
         session = frame.session
         header = frame.header
+        # The held close is set at its frame's E, which comes before the S2 of any later frame, so a
+        # frame whose S1 is S2 + 1 of the companion frame breaks the session as well.
         registered = self.mended and (session.install_due is not None or session.held is not None)
         same_install = session.way == frame.hit["way"] and session.generation == frame.hit["generation"]
         same_sequence = session.seq_id == header.seq_id and session.next_seq_cnt == header.seq_cnt

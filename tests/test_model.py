@@ -15,7 +15,7 @@ from model.check import compare  # noqa: E402
 from model import engine as engine_module  # noqa: E402
 from model.engine import (Engine, MessageDriver, WireDriver, REGISTER_INDEX, BREAK_CLOSE, FRAME_CLOSE,  # noqa: E402
                           TABLE_CLOSE, COMPANION_CLOSE, HELD_CLOSE, TIMEOUT, INSTALL, SINGLE, END, SIZE, ERROR,
-                          CANDIDATE_TYPES, Frame, ModelError, mended_tie, parse_header)
+                          CANDIDATE_TYPES, HELD_CLOSE_DELAY, REASONS, Frame, ModelError, mended_tie, parse_header)
 from model.ordering import ReadyTrace, resolve  # noqa: E402
 from model.engine import unpack_descriptor  # noqa: E402
 from model import scenario  # noqa: E402
@@ -191,6 +191,7 @@ def test_fill_is_inside_crc():
 NVME_SEEDS = [100, 101, 102, 103]
 MENDED_SEEDS = list(range(200, 208))
 COMPANION_SEEDS = list(range(300, 308))
+HELD_SEEDS = list(range(400, 408))
 
 
 def in_set(key, target):
@@ -204,8 +205,8 @@ class Traffic:
         rng = random.Random(seed)
         self.rng = rng
         self.release = ("1.1" if seed in NVME_SEEDS else "4.1" if seed in MENDED_SEEDS
-                        else "4.2" if seed in COMPANION_SEEDS else "1.0")
-        mended = self.release in ("4.1", "4.2")
+                        else "4.2" if seed in COMPANION_SEEDS else "4.3" if seed in HELD_SEEDS else "1.0")
+        mended = self.release in ("4.1", "4.2", "4.3")
         self.sessions = 8 if mended and seed % 2 else 48
         # Release 4.1 traffic replaces exchanges often among short frames, so that install closes wait.
         install_rate = 0.05 if mended else 0.02
@@ -245,7 +246,7 @@ class Traffic:
             if self.dense and 1940 <= cycle < 2060:
                 cycle = 2060
             if mended and rng.random() < 0.1:
-                if self.release == "4.2" and rng.random() < 0.5:
+                if self.release in ("4.2", "4.3") and rng.random() < 0.5:
                     previous_start, cycle = self.move(max(cycle, previous_start + 2))
                 else:
                     previous_start, cycle = self.replace(max(cycle, previous_start + 2))
@@ -317,8 +318,15 @@ class Traffic:
         start -= 1
         self.install(start + 2, key, new_way, rng.randrange(128))
         beats = self.frame(key, ending=rng.random() < 0.5, size=rng.choice((None, None, 100, 150, 250)))
-        self.frames.append((start + 2, beats))
-        return start + 2, start + 2 + len(beats) + rng.choice([0, 1, 2])
+        start += 2
+        self.frames.append((start, beats))
+        if self.release == "4.3" and rng.random() < 0.5:
+            # K's next frame follows at once, so that its S1 falls in S2 or S2 + 1 of the frame above
+            # while that frame's held close is still fresh.
+            start += max(len(beats), rng.choice((1, 2)))
+            beats = self.frame(key)
+            self.frames.append((start, beats))
+        return start, start + len(beats) + rng.choice([0, 1, 2])
 
     def remove(self, cycle, key, way):
         self.table.pop((way, messages.set_hash(*key)), None)
@@ -1223,6 +1231,38 @@ def exchange_order_problems(engine, descriptors):
     return problems
 
 
+def held_frames(engine):
+    # the frame whose E set each held close
+    frames = []
+    for due, session in engine.held_closes:
+        frames += [frame for frame in engine.frames if frame.session is session and frame.companion is not None
+                   and frame.end_event == due - HELD_CLOSE_DELAY]
+    return frames
+
+
+def held_close_problems(engine, descriptors):
+    covering = {start: descriptor for descriptor in descriptors for start in descriptor.frame_ids}
+    problems = []
+    for frame in held_frames(engine):
+        descriptor = covering.get(frame.start)
+        if descriptor is None:
+            continue
+        if frame.overrun or not frame.header.crc_good:
+            reason = ERROR
+        elif frame.header.end_sequence:
+            reason = END
+        else:
+            reason = SIZE
+        if descriptor.frame_ids[-1] != frame.start:
+            problems.append("held session of the frame at %d continued by the frame at %d"
+                            % (frame.start, descriptor.frame_ids[descriptor.frame_ids.index(frame.start) + 1]))
+        if (descriptor.reason, descriptor.crc_error, descriptor.overrun) != (
+                reason, int(not frame.header.crc_good), int(frame.overrun)):
+            problems.append("held close of the frame at %d leaves with reason %s, crc error %d, overrun %d"
+                            % (frame.start, REASONS[descriptor.reason], descriptor.crc_error, descriptor.overrun))
+    return problems
+
+
 def companion_counts(engine):
     companions = sum(1 for descriptor in engine.descriptors if descriptor.rank == COMPANION_CLOSE)
     held = sum(1 for descriptor in engine.descriptors if descriptor.rank == HELD_CLOSE)
@@ -1256,6 +1296,7 @@ def test_companion_descriptors_in_frame_order(companion_traffic, seed):
     assert not offset_order_problems(engine, engine.descriptors)
     assert not install_problems(engine, engine.descriptors)
     assert not install_offset_problems(engine, engine.descriptors)
+    assert not held_close_problems(engine, engine.descriptors)
 
 
 @pytest.mark.parametrize("seed", MENDED_SEEDS)
@@ -1551,3 +1592,136 @@ def test_install_close_bound_from_e_plus_two(monkeypatch):
     case["installs"].append({"cycle": 405, "op": "remove", "x": "K", "way": 1, "gen": 2})
     problems = run_case(case)["bound"]
     assert "install close of entry 6 for the frame end at 409 still open at 799, after 451" in problems
+
+
+# RELEASE 4.3 HELD SESSIONS
+
+HELD_CASES = ["held_break_error", "held_break_end", "held_break_size", "held_break_error_two_beats",
+              "held_break_end_two_beats", "held_break_size_two_beats"]
+HELD_CASES += [name + "_8" for name in HELD_CASES]
+HELD_S1_CASES = ["held_close_at_s1", "held_close_at_s1_8"]
+
+
+def continue_held_sessions(monkeypatch):
+    # A model that loses the held close in the S2 of a frame whose S1 is S2 + 1 of the held
+    # frame, so that an in-order frame there continues the session.
+    decide = Engine.decide
+
+    def forgetful(self, cycle, frame):
+        session = frame.session
+        if frame.mode == "match" and session is not None and session.held_due == cycle:
+            session.held = session.held_due = None
+        return decide(self, cycle, frame)
+
+    monkeypatch.setattr(Engine, "decide", forgetful)
+
+
+def held_breaks(engine):
+    # held frames and the frames that break their sessions with an S1 at S2 + 1
+    by_start = {frame.start: frame for frame in engine.frames}
+    held = {frame.start for frame in held_frames(engine)}
+    return [(descriptor.frame_ids[-1], descriptor.close_cycle) for descriptor in engine.descriptors
+            if descriptor.rank == BREAK_CLOSE and descriptor.frame_ids[-1] in held
+            and by_start[descriptor.close_cycle].start + 6 == descriptor.frame_ids[-1] + 8]
+
+
+def descriptor_list(engine):
+    return [(item.frame_ids, item.rank, item.order_time, item.close_cycle, sorted(item.fields().items()))
+            for item in engine.descriptors]
+
+
+@pytest.mark.parametrize("name", HELD_CASES)
+def test_held_session_broken_at_s2_plus_one(name):
+    engine = case_engine(load(case_path(name)))
+    [frame] = held_frames(engine)
+    assert (frame.start, frame.end_event) == (97, 104)
+    assert held_breaks(engine) == [(97, 99)]
+    [descriptor] = [item for item in engine.descriptors if item.frame_ids == (97,)]
+    assert (descriptor.rank, descriptor.order_time, descriptor.made) == (BREAK_CLOSE, 106, 106)
+    assert not held_close_problems(engine, engine.descriptors)
+    assert not mended_hold_back_problems(engine)
+    assert not exchange_order_problems(engine, engine.descriptors)
+
+
+@pytest.mark.parametrize("name", HELD_S1_CASES)
+def test_held_close_acts_in_next_frame_s1(name):
+    # K's next frame starts at 100, so its S1 is 106, the cycle in which the held close acts.
+    engine = case_engine(load(case_path(name)))
+    [(due, session)] = engine.held_closes
+    assert (due, session.closed) == (106, 106)
+    [descriptor] = [item for item in engine.descriptors if item.frame_ids == (97,)]
+    assert (descriptor.rank, descriptor.reason, descriptor.crc_error) == (HELD_CLOSE, ERROR, 1)
+    assert not held_breaks(engine)
+    assert not held_close_problems(engine, engine.descriptors)
+
+
+@pytest.mark.parametrize("name", HELD_CASES + HELD_S1_CASES)
+def test_release_42_model_breaks_held_session(name):
+    # The model's release 4.2 rule never continues a held session either.
+    case = case_as(name, "4.2")
+    assert not compare(run_case(case), case["expect"])
+
+
+@pytest.mark.parametrize("name", HELD_CASES)
+def test_held_case_fails_when_held_session_continues(monkeypatch, name):
+    continue_held_sessions(monkeypatch)
+    case = load(case_path(name))
+    assert compare(run_case(case), case["expect"])
+    engine = case_engine(case)
+    problems = held_close_problems(engine, engine.descriptors)
+    assert "held session of the frame at 97 continued by the frame at 99" in problems
+
+
+@pytest.fixture(scope="module")
+def held_traffic():
+    runs = {}
+    for seed in HELD_SEEDS:
+        stimulus = Traffic(seed)
+        runs[seed] = (stimulus, stimulus.run())
+    return runs
+
+
+@pytest.mark.parametrize("seed", HELD_SEEDS)
+def test_held_traffic_properties(held_traffic, seed):
+    stimulus, engine = held_traffic[seed]
+    assert not coverage_problems(engine)
+    assert not order_problems(engine.descriptors, engine, stimulus.timeout, descriptor_tie)
+    assert not payload_problems(stimulus.receive, pay_list(engine), engine)
+    assert not lost_flag_problems(engine.descriptors)
+    assert not mended_hold_back_problems(engine)
+    assert not engine.install_close_problems()
+    assert not exchange_order_problems(engine, engine.descriptors)
+    assert not offset_order_problems(engine, engine.descriptors)
+    assert not install_problems(engine, engine.descriptors)
+    assert not held_close_problems(engine, engine.descriptors)
+
+
+def test_held_traffic_breaks_held_sessions_at_s2_plus_one(held_traffic):
+    breaks = {seed: len(held_breaks(engine)) for seed, (stimulus, engine) in held_traffic.items()}
+    assert sum(breaks.values()) == 10
+    assert [seed for seed in HELD_SEEDS if breaks[seed]] == [402, 403, 404, 406, 407]
+
+
+@pytest.mark.parametrize("seed", HELD_SEEDS)
+def test_release_42_model_matches_release_43_traffic(held_traffic, seed):
+    stimulus, engine = held_traffic[seed]
+    assert descriptor_list(stimulus.run(release="4.2")) == descriptor_list(engine)
+
+
+def test_held_check_fails_when_held_session_continues(monkeypatch):
+    continue_held_sessions(monkeypatch)
+    failures = []
+    for seed in HELD_SEEDS:
+        engine = Traffic(seed).run()
+        if held_close_problems(engine, engine.descriptors):
+            failures.append(seed)
+    assert failures == [402, 403, 404, 406, 407]
+
+
+def test_held_check_fails_on_relabeled_descriptor(held_traffic):
+    stimulus, engine = held_traffic[HELD_SEEDS[0]]
+    frame = held_frames(engine)[0]
+    descriptors = copy.deepcopy(engine.descriptors)
+    [descriptor] = [item for item in descriptors if frame.start in item.frame_ids]
+    descriptor.reason = TIMEOUT
+    assert held_close_problems(engine, descriptors)
