@@ -51,6 +51,7 @@ PROTOCOL_FAULTS := \
   messages:COMPANION_RESERVES=false \
   pipeline:COMPANION_AT_S2=false \
   messages:HELD_BREAKS=false \
+  pipeline:HELD_FROM_E=false \
   pipeline:ACT_ORDER=false,DRAIN=19 \
   pipeline:S1_SKIPS_ACTING=false \
   pipeline:CLOSE_AFTER_TWO=false \

@@ -652,6 +652,7 @@ ruleset i: FrameId do
   begin
     alias f: frame[i] do
       if f.has_entry then
+        assert !entry[f.entry].held "held reason and flags overwritten at a frame's end";
         entry[f.entry].lock := false;
       end;
 

@@ -45,12 +45,14 @@ const
   HANDOVER_HOLDS: true;    -- only a hand-over in its cycle holds a close back
 
 -- RELEASE 4.2 RULES
--- Setting COMPANION_CLOSES to false gives the session rules of release 4.1.
+-- Setting COMPANION_CLOSES to false gives the session rules of release 4.1,
+-- and HELD_FROM_E false the continue condition of the release 4.2 RTL.
   COMPANION_CLOSES: true;  -- a frame that matches its own way closes its key's session at another way
   COMPANION_AT_S2: true;   -- that close is handed over at S2 + 1, not at E + 1
   COMPANION_RESERVES: true; -- that session is reserved from S1 to the close
   HELD_CLOSES: true;       -- the session of such a frame with E = S2 gets a held close instead of closing at E
   HELD_BREAKS: true;       -- a session with a held close is never continued
+  HELD_FROM_E: true;       -- from its frame's E on, and not only from S2 + 2
 
 type
   Entry: 0..ENTRIES-1;
@@ -238,6 +240,16 @@ begin
   return entry[k].state = OPEN
        & (((entry[k].registered | entry[k].held) & entry[k].wait > 0)
           | (timeouts & entry[k].idle = TIMEOUT));
+end;
+
+-- In S2 + 1 of its frame the RTL has a held close only as that cycle's
+-- decision, and takes it as pending from S2 + 2.
+function held_now(k: Entry): boolean;
+begin
+  return entry[k].held & exists i: FrameId do
+    frame[i].state = FLIGHT & frame[i].companion >= 0 & frame[i].age = S2_CYCLE + 1
+    & in_session(i) & frame[i].entry = k
+  end;
 end;
 
 function closing(k: Entry): boolean;
@@ -495,9 +507,12 @@ begin
           f.continues := e.gen = f.gen & e.expected = f.offset
                        & (e.way = f.way | !WAY_IN_CONTINUES)
                        & !(e.registered & REGISTERED_BREAKS)
-                       & !(e.held & HELD_BREAKS);
+                       & !(e.held & HELD_BREAKS & (HELD_FROM_E | !held_now(f.entry)));
           assert !(f.continues & e.registered) "session continued after its install close was registered";
           assert !(f.continues & e.held) "session continued after its close was held";
+          cover "S1 in S2 + 1 of a held session's frame" held_now(f.entry);
+          cover "S1 in S2 + 1 of a held session's frame, RO continuing"
+            held_now(f.entry) & e.way = f.way & e.gen = f.gen & e.expected = f.offset;
           cover "frame meets a session of an older install" e.install != f.install & e.expected = f.offset;
         end;
 
@@ -582,6 +597,7 @@ begin
     if in_session(i) then
       alias e: entry[f.entry] do
         assert e.state = OPEN "frame end on a closed entry";
+        assert !e.held "held reason and flags overwritten at a frame's E";
         e.lock := false;
         if (f.ends | f.install_close | e.registered) & f.companion >= 0
            & end_age(i) = S2_CYCLE & HELD_CLOSES then
