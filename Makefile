@@ -137,7 +137,8 @@ CI_LANE_eco = eco eco-checks eco-equivalence kit-measure netlist-sims-eco nvme n
 CI_LANE_respin = respin
 CI_LANE_respin-checks = respin-checks respin-equivalence respin-directed netlist-sims-respin
 CI_LANE_fast = fast
-CI_LANE_fast-checks = fast-checks fast-equivalence fast-directed netlist-sims-fast rect-tests-on-4.0 rect-tests-on-4.1
+CI_LANE_fast-checks = fast-checks fast-equivalence fast-directed netlist-sims-fast rect-tests-on-4.0 rect-tests-on-4.1 \
+  rect-tests-on-4.2
 CI_LANE_rect = rect
 CI_LANE_rect-checks = rect-checks rect-equivalence rect-directed netlist-sims-rect
 $(foreach run,$(CI_QUICK),$(eval CI_LANE_$(run) = $(run)))
