@@ -81,19 +81,19 @@ caprera_lro_rect,bench_descriptors_per_kcycle,1000
 caprera_lro_rect,bench_frame_starts_per_kcycle,500
 caprera_lro_rect,bench_payload_beats_per_kcycle,1000
 caprera_lro_rect,bench_payload_latency_cycles,16
-caprera_lro_rect,cell_area_um2,13648.6
+caprera_lro_rect,cell_area_um2,13275.5
 caprera_lro_rect,core_area_um2,34506.5
 caprera_lro_rect,die_area_um2,36231.6
 caprera_lro_rect,excepted_endpoints,2194
 caprera_lro_rect,exceptions,16
-caprera_lro_rect,hold_slack_ns,0.011328
+caprera_lro_rect,hold_slack_ns,0.010115
 caprera_lro_rect,max_delays_ns,0.64
 caprera_lro_rect,period_ns,0.64
-caprera_lro_rect,power_mw,134.961
-caprera_lro_rect,setup_slack_ns,0.013248
-caprera_lro_rect,synth_cells,59537
+caprera_lro_rect,power_mw,136.825
+caprera_lro_rect,setup_slack_ns,0.016342
+caprera_lro_rect,synth_cells,60121
 caprera_lro_rect,timed_endpoints,78334
-caprera_lro_rect,wire_length_um,712110
+caprera_lro_rect,wire_length_um,716981
 caprera_lro_respin,bench_cycles,4427
 caprera_lro_respin,bench_descriptor_latency_max_cycles,12
 caprera_lro_respin,bench_descriptors_per_kcycle,1000
