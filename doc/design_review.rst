@@ -416,13 +416,13 @@ Where the findings stand on the layout of run 037's chosen settings and its sign
 - DR-24. Closed. CI runs in lanes side by side and passed in 1406 s from a clean clone with an
   empty HOME, held to 10 of 15 cores (README, section Building and testing).
 
-Releases 4.1 and 4.2
---------------------
+Releases 4.1 to 4.3
+-------------------
 
-Release 4.1 is release 4.0 with the install close of the session table mended, and release 4.2 is
-release 4.1 with the companion close. Each was laid out anew with release 4.0's flow, outline, pins
-and macro plan. DR-25 was found after release 4.0 and DR-26 after release 4.1, each with two
-failing cases.
+Release 4.1 is release 4.0 with the install close of the session table mended, release 4.2 is
+release 4.1 with the companion close, and release 4.3 is release 4.2 with the held close mended.
+Each was laid out anew with release 4.0's flow, outline and macro plan. DR-25 was found after
+release 4.0 and DR-26 after release 4.1, each with two failing cases, and DR-28 after release 4.2.
 
 .. list-table::
    :header-rows: 1
@@ -459,8 +459,17 @@ failing cases.
      - the install run's cases "second way", "key in two ways" and "moved exchange",
        ``make rect-tests-on-4.1``, the reference model's release 4.2 cases and the protocol
        models
+   * - DR-28
+     - A frame whose S1 fell in S2 + 1 of a companion frame of its exchange with E = S2 continued
+       that frame's session although its close was held, so one descriptor covered both frames
+       with reason size and lost a CRC error or End_Sequence.
+     - serious
+     - Release 4.3. The continue condition also excludes the held close taken in that cycle, so the
+       frame breaks the session with the held reason and flags.
+     - the install run's case "behind a held close", ``make rect-tests-on-4.2``, the reference
+       model's release 4.3 cases and the protocol models (CE-21)
 
-Where the findings stand on the layouts and sign-offs of runs 041 and 044:
+Where the findings stand on the layouts and sign-offs of runs 041, 044 and 046:
 
 - DR-25. Closed. The bench's twelve runs pass on the mended RTL and its netlists, and the install
   run fails on release 4.0's RTL and release 3.0's routed netlist in each of its five cases. The
@@ -471,5 +480,8 @@ Where the findings stand on the layouts and sign-offs of runs 041 and 044:
   release 4.1's session table (``make rect-tests-on-4.1``). The reference model checks the order of
   each exchange over eight random seeds, which fail it as release 4.1, and the protocol models hold
   the order per exchange. Release 4.2 signs off with setup +13.2 ps, hold +11.3 ps and 64.3%
-  utilization, over the floorplan check's band (listed open).
+  utilization, over the floorplan check's band.
+- DR-28. Closed by release 4.3 (run 046). The held close case passes on release 4.3's RTL and
+  routed netlist and fails on release 4.2's session table in its six fault variants. Release 4.3
+  signs off with setup +16.3 ps, hold +10.1 ps and 62.6% utilization.
 

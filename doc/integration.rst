@@ -98,9 +98,9 @@ Hand-off views
 - ``build/handoff/respin``: the release 2.0 layout, timed and extracted with the updated kit.
 - ``build/handoff/fast``: the release 3.0 layout, timed and extracted with the updated kit at a
   core period of 640 ps.
-- ``build/handoff/rect``: the release 4.2 layout in release 4.0's rectangle, timed and extracted
-  as the release 3.0 layout. Release 4.0's and 4.1's views are built by the same target at their
-  commits.
+- ``build/handoff/rect``: the release 4.3 layout in release 4.0's rectangle, timed and extracted
+  as the release 3.0 layout. Release 4.0's, 4.1's and 4.2's views are built by the same target at
+  their commits.
 
 Each holds GDS, a LEF abstract, Liberty timing views at the slow and the fast corner (each corner
 written in a session of its own, from the SDC without its driving cell), the final netlist, SPEF
@@ -567,8 +567,9 @@ other five levels passed with every figure equal to its record.
 
 **For release 4.0, take the views that** ``make handoff-rect`` **writes at commit 55e3c9e.**
 ``ID`` reads the same in every release, so the chip team must record which database a part was
-built from: ``build/handoff/fast`` is release 3.0, and ``build/handoff/rect`` is release 4.2 at
-this commit, release 4.1 at commit f933e22 and release 4.0 at commit 55e3c9e.
+built from: ``build/handoff/fast`` is release 3.0, and ``build/handoff/rect`` is release 4.3 at
+this commit, release 4.2 at commit b6851ce, release 4.1 at commit f933e22 and release 4.0 at
+commit 55e3c9e.
 
 Release 4.1
 -----------
@@ -649,4 +650,37 @@ of 63 +/- 1 (listed open). ``make handoff-rect`` writes its views and passes its
 check's 14, and ``flow/handoff_compare.py`` finds its LEF abstract equal to release 4.1's (1,613
 pins with 1,709 shapes and 15 obstructions), built at commit f933e22.
 
-**For release 4.2, take the views in** ``build/handoff/rect``.
+Release 4.2's views are built by ``make handoff-rect`` at commit b6851ce.
+
+Release 4.3
+-----------
+
+Release 4.3 is release 4.2 with the held close mended (the interface specification, section
+Sessions, states the rule unchanged). A session with a held close is never continued from its
+frame's E on, so a frame whose S1 falls in the cycle after that E breaks the session, and the
+break carries the held reason and the CRC error and overrun flags. Release 4.2 keeps the fault:
+such a frame continues the session, whose descriptor then covers both frames with reason
+``size`` and loses the first frame's CRC error or End_Sequence. Releases before 4.2 have no held
+close.
+
+It is built by ``make rect`` into ``build/rect`` with release 4.2's flow, outline, macro plan,
+power grid, bumps and pins, and one change of the flow: the scan chains are stitched again by
+clock leaf after the clock tree, before hold repair (``rect/scan_reorder.tcl``). What changes for
+the chip:
+
+- The order of the flops on each chain is new. Each of the 16 chains keeps its ports and its
+  length (1,217 flops on chains 0 to 13, 1,206 on chain 14, 70 on chain 15 on ``reg_clk``),
+  and the test program takes the order from ``build/rect/flow/results/asap7/caprera_lro/base/scan_chains.txt``.
+  Chains 0 to 13 invert from ``scan_in`` to ``scan_out`` and chains 14 and 15 do not.
+- The hold buffers fell from 13,019 to 4,917 and the placed instances from 85,286 to 78,163.
+
+What stays: the ports, cycle counts, latencies and rates, the install and held close bounds, the
+budgets, the outline of 268.92 x 134.73 um and every pin, with release 4.1's layers and boxes.
+
+Release 4.3's sign-off (run 046) gives setup +16.3 ps and hold +10.1 ps at 640 ps, 136.83 mW on
+the workload at TT, static IR drop of 2.11% on VDD and 1.43% on VSS, 62.6% utilization and the
+workload figures of release 3.0 (1000, 500, 1000, 16 and 12). ``make handoff-rect`` writes its
+views and passes its 21 items and the plan check's 14, and ``flow/handoff_compare.py`` finds its LEF abstract equal to release
+4.1's.
+
+**For release 4.3, take the views in** ``build/handoff/rect``.

@@ -204,7 +204,9 @@ Modes are ``func`` and ``shift``. Scan is full, with mux-D scan flops in 16 chai
 crossing a clock domain, shifted at 100 MHz on both clocks. ``scan_en`` drives the test
 enable of every clock gate, and ``scan_mode`` bypasses both reset synchronizers. The
 asynchronous stages of the reset synchronizers are not scanned, and no chain ends on a
-synchronizer's first stage.
+synchronizer's first stage. The chains are stitched by location after global placement, and in
+the rectangle from release 4.3 on again by clock leaf after the clock tree, so that hold repair
+leaves most shift paths alone.
 
 Size
 ----

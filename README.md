@@ -19,9 +19,9 @@ layout (`caprera_lro`), the kit-update ECO on it (`caprera_lro_eco`), the releas
 ECO on that (`caprera_lro_nvme`), which makes FC-NVMe data frames aggregation candidates, the
 release 2.0 respin (`caprera_lro_respin`), built anew on the updated kit with every macro clock
 gated by its access, the release 3.0 layout (`caprera_lro_fast`), release 2.0's function at a
-core period of 640 ps, and the release 4.2 layout (`caprera_lro_rect`), release 3.0's function and
+core period of 640 ps, and the release 4.3 layout (`caprera_lro_rect`), release 3.0's function and
 speed grade in a rectangle of 268.92 x 134.73 um with the install close mended and the companion
-close added. **Release 1.0 is
+and held closes added. **Release 1.0 is
 commit e248ded** (run 020). **Release 1.1 is commit 758f33d** (run 024). **Release 2.0 is commit
 179ae5e** (run 028). **Release 3.0 is commit 52cd41a** (run 034). **Release 4.0 is commit 55e3c9e**
 (run 040), and `make rect` builds its layout at that commit; its release run ended SIGNOFF FAIL at
@@ -33,10 +33,10 @@ levels, every figure equal to its record, in 127 minutes. **Release 4.2 is commi
 and every figure equal to its record, and release 1.0's and 3.0's levels likewise. The run was
 stopped before the other three levels began, and they passed with the same command on the same
 build afterwards, so all six levels give SIGNOFF PASS with every figure equal to its record.
-Release 4.2's sign-off record (run 044) gives setup +13.2 ps and hold +11.3 ps at 640 ps (goals at
-least 7 ps), power 134.96 mW (goal at most 140), IR drop 2.09% and 1.38%, router violations 0 and
-the width and height goals passed; utilization is 64.3%, over the floorplan check's 63 +/- 1
-(listed open).
+Release 4.3's sign-off record (run 046) gives SIGNOFF PASS with setup +16.3 ps and hold +10.1 ps
+at 640 ps (goals at least 7 ps), power 136.83 mW (goal at most 140), IR drop 2.11% and 1.43%,
+router violations 0, the width and height goals passed, 30 of 30 mutants caught, and 62.6%
+utilization, within the floorplan check's 63 +/- 1.
 
 **Releases 1.0 to 4.0 carry a fault of the session table**: an install close waits without bound
 while frames hand descriptors over (for example one-beat frames two cycles apart that open and
@@ -56,12 +56,22 @@ run 044): that frame also closes its key's session at the old way at S2 + 1 (the
 and a frame of at most three beats holds its own close at E behind it as a pending close with its
 reason (the held close). The interface specification states the rules; rates, latencies, the
 install close bound and the 224 cycles are unchanged. Release 4.1 builds at commit f933e22, and
-release 4.2 keeps its pins exactly.
+releases 4.2 and 4.3 keep its pins exactly.
 
-Open: the first global route keeps 2 tracks of overflow in release 2.0, 6 in release 3.0 and 298 in
-release 4.2 (runs 029, 035, 044), each listed, release 4.2's utilization is 64.3% (listed), the
-release 3.0 timing patch holds no RTL hunk (run 031), and CI's equivalence proof of release 3.0's
-netlist ends without an answer. The open items below list the rest.
+**Release 4.2 carries a fault of its own**: a frame whose S1 falls in the cycle after the E of a
+companion frame of its exchange with E = S2 continues that frame's session although its close
+is held. The descriptor then covers both frames, loses the first frame's CRC error or
+End_Sequence, or passes the size limit. Only release 4.2 has it, since earlier releases have no
+held close. Release 4.3 mends it (`rect/session.patch`, run 046): a session with a held close is
+never continued from its frame's E on, so that frame breaks it with the held reason and flags.
+Release 4.2 builds at commit b6851ce. Release 4.3's layout also stitches the scan chains again by
+clock leaf after the clock tree (`rect/scan_reorder.tcl`), which took the hold buffers from 13,019
+to 4,917 and utilization from 64.3% to 62.6%.
+
+Open: the first global route keeps 2 tracks of overflow in release 2.0, 6 in release 3.0 and 16 in
+release 4.3 (runs 029, 035, 046), each listed, the release 3.0 timing patch holds no RTL hunk (run
+031), and CI's equivalence proof of release 3.0's netlist ends without an answer. The open items
+below list the rest.
 
 ![Release 2.0 layout](doc/respin_layout.png)
 
@@ -112,7 +122,7 @@ The release 3.0 layout of run 031, drawn by `make respin-picture RESPIN_PICTURE_
 RESPIN_PICTURE=build/fast/final.png`. Its global-route map, `doc/fast_congestion.png`, was drawn by
 `make respin-congestion-picture CONGESTION_FLOW=build/fast/flow CONGESTION_PICTURE=build/fast/congestion.png`.
 
-### Releases 4.0 to 4.2 at a glance
+### Releases 4.0 to 4.3 at a glance
 
 Release 4.0 is release 3.0's function and speed grade laid out anew in a plain rectangle 268.92 um
 wide, for a die where the block sits between the MAC above it and host write below it (`make rect`).
@@ -120,36 +130,39 @@ Its sources, testbench, constraints, port budgets and goals are release 3.0's; i
 macro plan, power grid, bumps, abstract and timing views are new. Release 4.1 is release 4.0 with
 the install close mended, built by the same `make rect` and flow on release 3.0's sources with
 `rect/session.patch` on top; its pins are placed anew within their edge groups. Release 4.2 adds
-the companion close to the same patch and keeps release 4.1's pins. Each column gives the figure
+the companion close to the same patch and keeps release 4.1's pins. Release 4.3 mends the held
+close in the same patch, and its layout stitches the scan chains again by clock leaf after the
+clock tree. Each column gives the figure
 of the run named in the last one.
 
-| target | goal | release 3.0 (L, 640 ps) | release 4.0 (rectangle, 640 ps) | release 4.1 (rectangle, 640 ps) | release 4.2 (rectangle, 640 ps) | source |
-|---|---|---|---|---|---|
-| outline | 268.92 um wide, 493 to 501 rows | L, 268.92 x 179.28 um | 268.92 x 134.73 um, 499 rows, the row count nearest 63% at the first placement; the sign-off then named the goals `width_um` and `height_um`, which it did not measure | 268.92 x 134.73 um; the goals on `die_width_um`, `die_height_um` and `die_area_um2` pass at sign-off | as release 4.1 | runs 036, 038, 041 |
-| install close | no descriptor across two installs, install order per way and set | waits without bound (fault) | waits without bound (fault) | at most 4 x NUM_SESSIONS + 8 cycles after w + 3; longest in the bench 93 | as release 4.1; a held close within 4 x NUM_SESSIONS + 8 cycles after E + 2; longest in the bench 93 and 83 | runs 041 |
-| exchange order across ways | a moved exchange's descriptors in frame order | kept | kept | broken when a replaced session waits at the new way (fault) | kept: the companion close and the held close | run 044 |
-| sign-off setup and hold, both modes, every corner | at least +7 ps | setup +14.4 ps, hold +10.5 ps | setup +9.2 ps (func, SS, `xi_data` into `u_lookup`), hold +10.0 ps (FF) | setup +8.5 ps (func, SS, `xi_data` into `u_lookup`), hold +10.1 ps | setup +13.2 ps, hold +11.3 ps | runs 032, 038, 041 |
-| power on the workload at TT | at most 140 mW | 134.78 mW | 134.20 mW | 135.57 mW | 134.96 mW | runs 032, 038, 041 |
-| static IR drop, VDD and VSS | at most 3% | 1.72%, 1.13% | 2.09%, 1.38% | 2.09%, 1.41% | 2.09%, 1.38% | runs 032, 038, 041 |
-| utilization | 63% +/- 1 | 62.9% | 63.2% (13,405 um2 of cells in 21,220 um2) | 62.7% (13,315 um2) | 64.3% (13,649 um2), over the band, open (`rect_utilization`) | `make rect-checks`, runs 038, 041 |
-| hold buffers, of them only ahead of scan inputs | padded to the goal's margin only | 11,719, 8,887 | 14,614, 11,494 | 12,587, 9,805 | 13,019, 10,224 | `checks/hold_buffers.py` |
-| SLVT share, banned cells | at most 35%, none | 13.4%, none | 14.2%, none | 16.0%, none | 15.2%, none | `make rect-checks` |
-| spare cells | every logic cell within 30 um | largest 25.2 um, 58 clusters | largest 25.5 um, 59 clusters, 59 spare flops on chains | largest 25.9 um, 59 clusters, 59 spare flops on chains | largest 25.8 um, 59 clusters, 59 spare flops on chains | `make rect-checks` |
-| router violations | 0 | 0 | 0 | 0 | 0 | runs 038, 041 |
-| global-route overflow, first route | 0 | 6 tracks, open (`fast_overflow`, traced in run 035) | 7 tracks; four tries gave 5 to 16 | 14 tracks, all on M6, open (`rect_overflow`, traced in run 041) | 298 tracks, open (`rect_overflow`, traced in run 044); trials of the same logic gave 17 to 369 | runs 035, 037, 041 |
-| pins | by edge as the chip fixes them | release 1.0's | `xi_*`, `clk`, `rst_n`, `rx_*` north (`clk`, `rst_n` at its middle), `desc_*`, `pay_*` south, `reg_*` east, `scan_*` west | the same edges, centres moved by up to 3 um (integration notes, section Release 4.1) | release 4.1's, layer and box for every pin (`rect/pins_release_4.1.tcl`) | `make rect-checks`, `make handoff-rect` |
-| LEF abstract | release 3.0's port list | -- | 1,613 pins in 34 ports, equal to release 3.0's by name, direction and width | as release 4.0; plan check 14 of 14 | equal to release 4.1's (1,613 pins, 1,709 shapes, 15 obstructions); plan check 14 of 14 | `make handoff-rect` |
-| supply bumps | each rail on a 50 um grid, half a pitch apart | 16 VDD, 21 VSS | 12 VDD, 15 VSS, generated from the rectangle's straps | as release 4.0 | as release 4.0 | `signoff/caprera_lro_rect.toml` |
-| correlation of the closing ECO | margins from a table | path record 5.2 ps below the sign-off | ECO 4.8 ps, path record 1.4 ps below the sign-off (setup, func, SS); ECO margins setup 4 ps, hold -0.1 ps | ECO 4.1 ps, sign-off 8.5 ps (setup, func, SS), with run 038's margins; no new table | ECO 8.9 ps, sign-off 13.2 ps (setup, func, SS), with run 038's margins; no new table | runs 038, 041 |
-| workload figures | 1000, 500, 1000, 16, at most 22 | 1000, 500, 1000, 16, 12 | 1000, 500, 1000, 16, 12 | 1000, 500, 1000, 16, 12 | 1000, 500, 1000, 16, 12 | runs 032, 038, 041 |
-| mutants, coverage | as the level's limits | 28 of 30, 783/783 lines | 29 of 30 with the install-close bench (survivor 25), 28 of 30 at the release run; 100% lines and branches | 29 of 30 (survivor 26; 28 of 30 in run 041, before the entry-23 case); 787 of 787 lines, 274 of 274 branches | 28 of 30 in run 044 (survivors `other_q[20]`, entry 42's overrun flag, caught by the bench's seventh key-in-two-ways variant since), no survivor at the release run (run 045) and 30 of 30 in CI; 808 of 808 lines, 282 of 282 branches | runs 032, 038, 040, 041, 043 |
-| equivalence of the last netlist | proved | no answer in CI (open) | -- | PASS in 50 s | PASS in 35 s | `make fast-equivalence`, `make rect-equivalence` |
-| scan | 16 chains, full scan | 33 of 33 shift items | 16 chains with the 59 spare flops, 33 of 33 shift items | 16 chains with the 59 spare flops, all shifted | 16 chains with the 59 spare flops, 33 of 33 shift items | `make netlist-sims-rect` |
-| release run from a clean checkout | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL on the goals `width_um` and `height_um` alone; 29 checks pass, record 21 of 21 | SIGNOFF PASS, 30 checks, record 21 of 21; the five earlier levels pass too | SIGNOFF PASS, 30 checks, record 21 of 21, mutants with no survivor (run 045) | runs 040, 042 |
+| target | goal | release 3.0 (L, 640 ps) | release 4.0 (rectangle, 640 ps) | release 4.1 (rectangle, 640 ps) | release 4.2 (rectangle, 640 ps) | release 4.3 (rectangle, 640 ps) | source |
+|---|---|---|---|---|---|---|---|
+| outline | 268.92 um wide, 493 to 501 rows | L, 268.92 x 179.28 um | 268.92 x 134.73 um, 499 rows, the row count nearest 63% at the first placement; the sign-off then named the goals `width_um` and `height_um`, which it did not measure | 268.92 x 134.73 um; the goals on `die_width_um`, `die_height_um` and `die_area_um2` pass at sign-off | as release 4.1 | as release 4.1 | runs 036, 038, 041, 046 |
+| install close | no descriptor across two installs, install order per way and set | waits without bound (fault) | waits without bound (fault) | at most 4 x NUM_SESSIONS + 8 cycles after w + 3; longest in the bench 93 | as release 4.1; a held close within 4 x NUM_SESSIONS + 8 cycles after E + 2; longest in the bench 93 and 83 | as release 4.2; longest in the bench 93 and 83 | runs 041, 046 |
+| exchange order across ways | a moved exchange's descriptors in frame order | kept | kept | broken when a replaced session waits at the new way (fault) | kept: the companion close and the held close | kept | runs 044, 046 |
+| held close | a held session never continued | -- | -- | -- | continued by a frame whose S1 falls in S2 + 1 of its frame (fault) | never continued from its frame's E on | run 046 |
+| sign-off setup and hold, both modes, every corner | at least +7 ps | setup +14.4 ps, hold +10.5 ps | setup +9.2 ps (func, SS, `xi_data` into `u_lookup`), hold +10.0 ps (FF) | setup +8.5 ps (func, SS, `xi_data` into `u_lookup`), hold +10.1 ps | setup +13.2 ps, hold +11.3 ps | setup +16.3 ps, hold +10.1 ps | runs 032, 038, 041, 046 |
+| power on the workload at TT | at most 140 mW | 134.78 mW | 134.20 mW | 135.57 mW | 134.96 mW | 136.83 mW | runs 032, 038, 041, 046 |
+| static IR drop, VDD and VSS | at most 3% | 1.72%, 1.13% | 2.09%, 1.38% | 2.09%, 1.41% | 2.09%, 1.38% | 2.11%, 1.43% | runs 032, 038, 041, 046 |
+| utilization | 63% +/- 1 | 62.9% | 63.2% (13,405 um2 of cells in 21,220 um2) | 62.7% (13,315 um2) | 64.3% (13,649 um2), over the band, open (`rect_utilization`) | 62.6% (13,275 um2) | `make rect-checks`, runs 038, 041, 046 |
+| hold buffers, of them only ahead of scan inputs | padded to the goal's margin only | 11,719, 8,887 | 14,614, 11,494 | 12,587, 9,805 | 13,019, 10,224 | 4,917, 992 (chains stitched by clock leaf) | `checks/hold_buffers.py` |
+| SLVT share, banned cells | at most 35%, none | 13.4%, none | 14.2%, none | 16.0%, none | 15.2%, none | 15.6%, none | `make rect-checks` |
+| spare cells | every logic cell within 30 um | largest 25.2 um, 58 clusters | largest 25.5 um, 59 clusters, 59 spare flops on chains | largest 25.9 um, 59 clusters, 59 spare flops on chains | largest 25.8 um, 59 clusters, 59 spare flops on chains | largest 25.6 um, 59 clusters, 59 spare flops on chains | `make rect-checks` |
+| router violations | 0 | 0 | 0 | 0 | 0 | 0 | runs 038, 041, 046 |
+| global-route overflow, first route | 0 | 6 tracks, open (`fast_overflow`, traced in run 035) | 7 tracks; four tries gave 5 to 16 | 14 tracks, all on M6, open (`rect_overflow`, traced in run 041) | 298 tracks, open (`rect_overflow`, traced in run 044); trials of the same logic gave 17 to 369 | 16 tracks, open (`rect_overflow`, traced in run 046) | runs 035, 037, 041, 046 |
+| pins | by edge as the chip fixes them | release 1.0's | `xi_*`, `clk`, `rst_n`, `rx_*` north (`clk`, `rst_n` at its middle), `desc_*`, `pay_*` south, `reg_*` east, `scan_*` west | the same edges, centres moved by up to 3 um (integration notes, section Release 4.1) | release 4.1's, layer and box for every pin (`rect/pins_release_4.1.tcl`) | release 4.1's | `make rect-checks`, `make handoff-rect` |
+| LEF abstract | release 3.0's port list | -- | 1,613 pins in 34 ports, equal to release 3.0's by name, direction and width | as release 4.0; plan check 14 of 14 | equal to release 4.1's (1,613 pins, 1,709 shapes, 15 obstructions); plan check 14 of 14 | equal to release 4.1's; plan check 14 of 14 | `make handoff-rect` |
+| supply bumps | each rail on a 50 um grid, half a pitch apart | 16 VDD, 21 VSS | 12 VDD, 15 VSS, generated from the rectangle's straps | as release 4.0 | as release 4.0 | as release 4.0 | `signoff/caprera_lro_rect.toml` |
+| correlation of the closing ECO | margins from a table | path record 5.2 ps below the sign-off | ECO 4.8 ps, path record 1.4 ps below the sign-off (setup, func, SS); ECO margins setup 4 ps, hold -0.1 ps | ECO 4.1 ps, sign-off 8.5 ps (setup, func, SS), with run 038's margins; no new table | ECO 8.9 ps, sign-off 13.2 ps (setup, func, SS), with run 038's margins; no new table | ECO 8.5 ps, sign-off 16.3 ps (setup, func, SS), with run 038's margins; no new table | runs 038, 041, 046 |
+| workload figures | 1000, 500, 1000, 16, at most 22 | 1000, 500, 1000, 16, 12 | 1000, 500, 1000, 16, 12 | 1000, 500, 1000, 16, 12 | 1000, 500, 1000, 16, 12 | 1000, 500, 1000, 16, 12 | runs 032, 038, 041, 046 |
+| mutants, coverage | as the level's limits | 28 of 30, 783/783 lines | 29 of 30 with the install-close bench (survivor 25), 28 of 30 at the release run; 100% lines and branches | 29 of 30 (survivor 26; 28 of 30 in run 041, before the entry-23 case); 787 of 787 lines, 274 of 274 branches | 28 of 30 in run 044 (survivors `other_q[20]`, entry 42's overrun flag, caught by the bench's seventh key-in-two-ways variant since), no survivor at the release run (run 045) and 30 of 30 in CI; 808 of 808 lines, 282 of 282 branches | 30 of 30, control 20 of 20 (run 046); 808 of 808 lines, 282 of 282 branches | runs 032, 038, 040, 041, 043, 046 |
+| equivalence of the last netlist | proved | no answer in CI (open) | -- | PASS in 50 s | PASS in 35 s | PASS in 30 s | `make fast-equivalence`, `make rect-equivalence` |
+| scan | 16 chains, full scan | 33 of 33 shift items | 16 chains with the 59 spare flops, 33 of 33 shift items | 16 chains with the 59 spare flops, all shifted | 16 chains with the 59 spare flops, 33 of 33 shift items | 16 chains stitched by clock leaf after the tree, with the 59 spare flops, 33 of 33 shift items | `make netlist-sims-rect` |
+| release run from a clean checkout | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL on the goals `width_um` and `height_um` alone; 29 checks pass, record 21 of 21 | SIGNOFF PASS, 30 checks, record 21 of 21; the five earlier levels pass too | SIGNOFF PASS, 30 checks, record 21 of 21, mutants with no survivor (run 045) | not yet run | runs 040, 042, 046 |
 
-![Release 4.2 layout](doc/rect_layout.png)
+![Release 4.3 layout](doc/rect_layout.png)
 
-The release 4.2 layout of run 044, drawn by `make respin-picture RESPIN_PICTURE_DEF=build/rect/final.def
+The release 4.3 layout of run 046, drawn by `make respin-picture RESPIN_PICTURE_DEF=build/rect/final.def
 RESPIN_PICTURE=build/rect/final.png`:
 the lookup group in the north-west corner against the north and west core edges, the reorder pair
 in the south-west beside `desc_*`, and the eight payload-delay slices along the south edge in the
@@ -187,29 +200,24 @@ the table. Runs 016 to 018 are on commit dc22b0f.
 
 ### Open items
 
-- Release 4.2's utilization is 64.3% (13,649 um2 of cells in 21,220 um2, run 044), over the
-  floorplan check's 63 +/- 1. The companion and held closes add about 240 um2 at synthesis in the
-  locked outline, which allows at most one more row (about 71 um2). The row `rect_utilization`
-  stands open in `signoff/pending`, and the check reports it OPEN. Reordering the scan chains after
-  the clock tree, which takes out hold buffers ahead of scan inputs, was not tried in this release.
-- Release 4.2's first global route keeps 298 tracks of overflow on 271 gcell edges (run 044),
-  nearly all at x 180 to 205 um, y 40 to 70 um, where the session table's per-entry close logic
-  sits; trials of the same logic with the same settings gave 17 to 369. The stage's later routes
-  leave 272, detailed routing is clean, and the row `rect_overflow` stands open. No change was
-  tried on the final layout.
+- Release 4.3's first global route keeps 16 tracks of overflow on 16 gcell edges (run 046), 14 of
+  them on M6, seven in a row at x 115 to 120 um, y 116 um under the entries' set vectors and the
+  session table's close record, and the others single edges. Release 4.1 had 14. The stage's later
+  routes leave 4, detailed routing is clean, and the row `rect_overflow` stands open. No change
+  was tried for them.
 - A held close is bounded as an install close: under load its descriptor can leave more than 22
   cycles after the frame's last beat (bench: 83 cycles after E + 2 at the longest), which the
   interface specification states.
-- The sign-off's mutants check left two survivors in release 4.2's new logic in run 044
-  (`other_q[20]` stuck at 0 and entry 42's overrun flag inverted). A bench variant added after it
-  catches both when they are planted by hand, and the release run (run 045) and CI's quick
-  sign-off caught 30 of 30.
-- Release 4.2's closing ECO runs with release 4.0's margins (setup 4 ps, hold -0.1 ps, run 038); the
-  correlation tables and the path record were not made again on its layout.
-- The protocol models follow release 4.2, but `make model` fails: the pipeline model's cover
+- Release 4.3's closing ECO runs with release 4.0's margins (setup 4 ps, hold -0.1 ps, run 038); the
+  correlation tables and the path record were not made again on its layout. The ECO read setup
+  +8.5 ps where the sign-off reads +16.3 ps.
+- Release 4.3 has 78,163 placed instances with the macros (run 046), against the specification's
+  estimate of about 85,000, at NUM_SESSIONS = 48, the top of its range. The chains stitched by
+  clock leaf took out about 8,100 hold buffers, which release 4.2's 85,286 still held.
+- The protocol models follow release 4.3, but `make model` fails: the pipeline model's cover
   "held close waits" is not hit, because a held close that waits past E + 3 needs more frames or
   an install close of a lower entry than its three entries and one following frame reach
-  (`protocol/README.rst`). No error trace is found, every other cover is hit, and all 25 fault
+  (`protocol/README.rst`). No error trace is found, every other cover is hit, and all 26 fault
   copies end in an error trace.
 - CI's equivalence proof of release 3.0's closing ECO netlist (`make fast-equivalence`) ends without
   an answer after 117 to 141 s in three runs (budget 3600 s, 4 threads), with registers that the
@@ -217,12 +225,15 @@ the table. Runs 016 to 018 are on commit dc22b0f.
   proved in 44 to 48 s, release 3.0's synthesis netlist in 16 s, and its routed netlist before the
   closing ECO has no answer either (130 s). The row `fast_equivalence` stands open in
   `signoff/pending`, and the sign-off's own equivalence check passes that level. A trial layout of
-  release 4.2 (pins placed anew) had no answer either (138 s); the final one is proved in 35 s.
+  release 4.2 (pins placed anew) had no answer either (138 s); release 4.3's final one is proved in
+  30 s.
 - The locked limits hold a seventh level, `caprera_lro_compact` (release 4.0's function in a
   rectangle 12 to 20 rows lower, with at most 12,900 um2 of cells). Its limits file stands in
   `signoff/`, and no configuration or layout of it exists yet.
-- Release 4.2 holds 13,019 hold buffers, 10,224 of them only ahead of scan inputs (release 4.1:
-  12,587 and 9,805, release 4.0: 14,614 and 11,494; `checks/hold_buffers.py`).
+- Release 4.3 holds 4,917 hold buffers, 992 of them only ahead of scan inputs, with its chains
+  stitched by clock leaf after the tree (release 4.2: 13,019 and 10,224, release 4.1: 12,587 and
+  9,805, release 4.0: 14,614 and 11,494; `checks/hold_buffers.py`). The other levels still stitch
+  by location only.
 - Release 4.0's closing ECO reads the worst setup 4.8 ps and the shift mode's worst hold at FF
   4.6 ps below the sign-off, because it times both modes and both corners in one session; its
   margins (setup 4 ps, hold -0.1 ps) are set from that table (run 038). A hold margin at or above
@@ -298,7 +309,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model's tests and the sign-off command's lock, design, bench, coverage and
-mutants checks on the release 1.0, 1.1, 2.0, 3.0 and 4.2 designs, and the four-state simulation of
+mutants checks on the release 1.0, 1.1, 2.0, 3.0 and 4.3 designs, and the four-state simulation of
 the RTL.
 Release 1.0's flow is built at full size to GDS, followed by the early sign-off on the placed
 design, the floorplan, SLVT and flow-result checks, the scan shift simulation and the equivalence
@@ -307,15 +318,16 @@ the equivalence of its netlist with release 1.0's RTL and the kit update's measu
 then the release 1.1 ECO with its checks, equivalence proof and FC-NVMe runs. The release 2.0
 respin is built with its closing ECO and GDS, and its own checks, the equivalence proof of the
 closing ECO's netlist against the level's sources and its FC-NVMe runs follow, and then the same
-for release 3.0 at 640 ps and for release 4.2 in the rectangle, whose directed runs add the install
+for release 3.0 at 640 ps and for release 4.3 in the rectangle, whose directed runs add the install
 run. So CI proves the last netlist of every level against the sources named by the level's design
-description: the kit-update ECO in 38 to 41 s, release 2.0 in 44 to 48 s and release 4.2 in 33 to
-35 s on 4 threads. Release 3.0's proof ends without an answer after 117 to 141 s; it is reported
+description: the kit-update ECO in 38 to 41 s, release 2.0 in 44 to 48 s and release 4.3 in 30 s
+on 4 threads. Release 3.0's proof ends without an answer after 117 to 141 s; it is reported
 OPEN while `fast_equivalence` stands in `signoff/pending`, and never counted as passed. After
-release 3.0's layout, `make rect-tests-on-4.0` sees the install run of release 4.2's bench fail on
-release 4.0's RTL and on release 3.0's routed netlist in each of its seven cases, and
+release 3.0's layout, `make rect-tests-on-4.0` sees the install run of release 4.3's bench fail on
+release 4.0's RTL and on release 3.0's routed netlist in each of its seven cases,
 `make rect-tests-on-4.1` sees it fail on release 4.1's session table in the three cases of an
-exchange that moves between ways. Each
+exchange that moves between ways, and `make rect-tests-on-4.2` sees it fail on release 4.2's
+session table in the case of a frame behind a held close. Each
 level's scan shift and four-state netlist simulations follow its layout, and the runs with planted
 faults follow release 1.0's. The steps run in lanes side by side (the Makefile's CI section), each
 with its log in `build/ci-logs`. A local `.ci/run` on a clean clone of commit c3eaf10 with an
@@ -363,12 +375,13 @@ Other targets:
 | `make quick-fast` | the sign-off command's lock, design, bench, coverage and mutants checks on the release 3.0 design at 640 ps | `signoff/caprera_lro_fast.toml`, `build/fast/src` and `build/kit` | `build/signoff/quick-fast` |
 | `make fast-checks` | the own checks of release 3.0, as `respin-checks` at the fast level (overflow open while `fast_overflow` lists it). It prints FAST CHECKS PASS or FAIL | `build/fast/final.def`, or the fast flow's until the closing ECO has run, and the fast flow's reports and chain record | `build/checks-fast/spares.txt` |
 | `make fast-directed`, `netlist-sims-fast`, `fast-macro-skew` | as the respin's targets, on release 3.0's RTL, netlist and layout at 640 ps | `build/fast/src` and the fast level's netlist, DEF, SPEF and chain record | `build/sims/fast-directed`, `build/sims/fast`, `build/checks-fast/skew` |
-| `make rect-src` | release 4.2's sources: release 3.0's patched copy with `rect/session.patch` on top, which mends the install close in the session table, adds the companion and held closes, and adds the bench's install close cases and reference model | `build/fast/src`, `rect/session.patch` | `build/rect/src`, `build/rect/design.json` |
-| `make rect` | the release 4.2 layout in the rectangle of 268.92 x 134.73 um at 640 ps. The flow's stages run with `rect/config.mk`, which takes release 3.0's configuration and sets the outline, release 4.1's pins (`rect/pins_release_4.1.tcl`, written by `rect/pin_file.py`; without `RECT_PIN_FILE` the pin plan by edge of `rect/pins.tcl` places them), the macro plan (`rect/macros.tcl`: release 3.0's lookup group, the slices on the south edge in the east half, the reorder pair in the south-west), the core reset fixed at the middle of the core (`rect/reset.tcl`) and a setup margin of 10 ps. The closing ECO then repairs with the margins of run 038, the sign-off DEF is written and the GDS is merged | release 4.2's sources in `build/rect/src`, `rect/`, `fast/`, `respin/` and `build/kit` | `build/rect/flow`, `build/rect/eco`, and `final.def`, `final.v`, `final.spef` and `final.gds` in `build/rect` |
-| `make rect-synth` to `rect-final`, `rect-flow-picture` | one stage of the release 4.2 flow; `RECT_BUILD`, `RECT_PATCH_FILE` and any setting on the command line make a trial in a folder of its own (runs 036, 037, 041, 044) | as `make rect` | `build/rect/flow` |
-| `make quick-rect`, `rect-checks`, `rect-directed`, `netlist-sims-rect`, `rect-macro-skew` | as release 3.0's targets, on release 4.2's layout, with the install run among the directed runs. The floorplan check reads `rect/config.mk`, whose `PIN_PLAN = rect` gives the rectangle's rules: no notch, `xi_*`, `clk`, `rst_n` and `rx_*` on the north edge (`clk` and `rst_n` within 10% of the width of its middle), `desc_*` and `pay_*` south, `reg_*` east, `scan_*` west. Overflow and utilization are OPEN while `rect_overflow` and `rect_utilization` list them | `build/rect` and `build/rect/src` | `build/signoff/quick-rect`, `build/checks-rect`, `build/sims/rect` and `rect-directed` |
-| `make rect-tests-on-4.0` | release 4.2's bench with release 4.0's session table: the install run must fail on release 4.0's RTL and on release 3.0's routed netlist, which has release 4.0's function, in each of its seven cases, and the other directed runs must pass (runs 041, 044) | `build/rect/src`, `build/fast/src/rtl`, `build/fast/final.v` | `build/sims/rect-tests-on-4.0` |
-| `make rect-tests-on-4.1` | release 4.2's bench with release 4.1's session table, which `rect/session_4.1.patch` makes from release 4.2's: the install run must fail on the RTL in the cases "second way", "key in two ways" and "moved exchange", and the other directed runs must pass (run 044) | `build/rect/src`, `rect/session_4.1.patch` | `build/sims/rect-tests-on-4.1` |
+| `make rect-src` | release 4.3's sources: release 3.0's patched copy with `rect/session.patch` on top, which mends the install close in the session table, adds the companion and held closes, and adds the bench's install close cases and reference model | `build/fast/src`, `rect/session.patch` | `build/rect/src`, `build/rect/design.json` |
+| `make rect` | the release 4.3 layout in the rectangle of 268.92 x 134.73 um at 640 ps. The flow's stages run with `rect/config.mk`, which takes release 3.0's configuration and sets the outline, release 4.1's pins (`rect/pins_release_4.1.tcl`, written by `rect/pin_file.py`; without `RECT_PIN_FILE` the pin plan by edge of `rect/pins.tcl` places them), the macro plan (`rect/macros.tcl`: release 3.0's lookup group, the slices on the south edge in the east half, the reorder pair in the south-west), the core reset fixed at the middle of the core (`rect/reset.tcl`), the scan chains stitched again by clock leaf after the clock tree and before hold repair (`rect/post_cts.tcl`, `rect/scan_reorder.tcl`, which also writes the chain record) and a setup margin of 10 ps. The closing ECO then repairs with the margins of run 038, the sign-off DEF is written and the GDS is merged | release 4.3's sources in `build/rect/src`, `rect/`, `fast/`, `respin/` and `build/kit` | `build/rect/flow`, `build/rect/eco`, and `final.def`, `final.v`, `final.spef` and `final.gds` in `build/rect` |
+| `make rect-synth` to `rect-final`, `rect-flow-picture` | one stage of the release 4.3 flow; `RECT_BUILD`, `RECT_PATCH_FILE` and any setting on the command line make a trial in a folder of its own inside the repository's build folder (runs 036, 037, 041, 044, 046) | as `make rect` | `build/rect/flow` |
+| `make quick-rect`, `rect-checks`, `rect-directed`, `netlist-sims-rect`, `rect-macro-skew` | as release 3.0's targets, on release 4.3's layout, with the install run among the directed runs. The floorplan check reads `rect/config.mk`, whose `PIN_PLAN = rect` gives the rectangle's rules: no notch, `xi_*`, `clk`, `rst_n` and `rx_*` on the north edge (`clk` and `rst_n` within 10% of the width of its middle), `desc_*` and `pay_*` south, `reg_*` east, `scan_*` west. Overflow is OPEN while `rect_overflow` lists it | `build/rect` and `build/rect/src` | `build/signoff/quick-rect`, `build/checks-rect`, `build/sims/rect` and `rect-directed` |
+| `make rect-tests-on-4.0` | release 4.3's bench with release 4.0's session table: the install run must fail on release 4.0's RTL and on release 3.0's routed netlist, which has release 4.0's function, in each of its seven cases, and the other directed runs must pass (runs 041, 044) | `build/rect/src`, `build/fast/src/rtl`, `build/fast/final.v` | `build/sims/rect-tests-on-4.0` |
+| `make rect-tests-on-4.1` | release 4.3's bench with release 4.1's session table, which `rect/session_4.1.patch` makes from release 4.3's: the install run must fail on the RTL in the cases "second way", "key in two ways" and "moved exchange", and the other directed runs must pass (run 044) | `build/rect/src`, `rect/session_4.1.patch` | `build/sims/rect-tests-on-4.1` |
+| `make rect-tests-on-4.2` | release 4.3's bench with release 4.2's session table, which `rect/session_4.2.patch` makes from release 4.3's: the install run must fail on the RTL in the case "behind a held close", and the other directed runs must pass (run 046) | `build/rect/src`, `rect/session_4.2.patch` | `build/sims/rect-tests-on-4.2` |
 | `make eco-equivalence`, `respin-equivalence`, `fast-equivalence`, `rect-equivalence` | prove the last netlist of the kit-update ECO, release 2.0, 3.0 and 4.1 (the closing ECO's) equal to the sources named by the level's design description, with the settings of `make equivalence`. A proof without an answer is OPEN while `signoff/pending` lists `LEVEL_equivalence`, and a listed proof that passes fails until its row is removed | `final.v` and the level's design description | `eqcheck` in the level's build folder |
 | `make fast-overflow-trace` | global routing of release 3.0 again from its clock tree database in a folder of its own, and a list of every gcell edge over capacity with its layer, capacity, usage and nets (run 035) | `build/fast/flow` | `build/overflow-trace` |
 | `checks/correlation.py`, `checks/hold_buffers.py` | the closing ECO's worst slack beside the path record's and the sign-off's, and the worst endpoints' differences, for each mode and corner; and the count of hold buffers, with those that stand only ahead of scan inputs (run 038) | the ECO's `figures.txt`, a path record folder and a sign-off folder; routed DEFs | standard output |
@@ -376,7 +389,7 @@ Other targets:
 | `make netlist-sims` | the scan shift through all 16 chains and the four-state runs on the routed netlist of each level as it stands: reset and workload on the flow and the ECO, reset and FC-NVMe on release 1.1, and reset, FC-NVMe and workload on release 2.0 and 3.0. The four-state runs fail on any unknown `xi_ready`, `pay_tvalid`, `pay_tlast`, `pay_tdest`, `desc_valid` or `reg_ack` after reset. `netlist-sims-flow`, `netlist-sims-eco`, `netlist-sims-nvme` and `netlist-sims-respin` run one level, the first three in about 15 s each (run 022) | each level's `final.v`, chain record and sources | `build/sims/flow`, `eco`, `nvme`, `respin` and `fast` |
 | `make netlist-sims-faults` | plants a cut chain, a swapped chain, a floating `pay_tlast` and a stuck `pay_tdest` in copies of the flow's netlist, and fails unless each fails its check (about 25 s) | `build/flow/final.v` and its chain record | `build/sims/faults` |
 | `make handoff` | the hand-off views of the six databases (base, eco, nvme, respin, fast and rect): GDS, LEF abstract, Liberty and SPEF at the slow and fast corners, netlist and the SDC of each mode. The ECOs are timed and extracted with the updated kit, the respin, fast and rect with the updated kit alone and their own flows' constraints, fast and rect at 640 ps. Each folder is checked (the SDCs of fast and rect also against the 640 ps period and bounds), and make fails unless the abstracts of eco, nvme, respin and fast equal the base's, and unless rect's abstract has release 3.0's port list with every pin group on its planned edge of the rectangle (the plan check). `handoff-base` to `handoff-rect` write one database | the final databases of `build/flow`, `build/eco`, `build/nvme`, `build/respin`, `build/fast` and `build/rect`, so `make final`, `eco`, `nvme`, `respin`, `fast` and `rect` run first | `build/handoff/base`, `eco`, `nvme`, `respin`, `fast` and `rect` |
-| `make signoff` | builds the six databases (release 1.0's flow, the kit-update ECO, the release 1.1 FC-NVMe ECO, the release 2.0 respin, the release 3.0 layout at 640 ps and release 4.2 in the rectangle) and runs every level's own checks, the netlist simulations of every level and the FC-NVMe runs. It then signs off the six levels `caprera_lro_fast`, `caprera_lro_rect`, `caprera_lro`, `caprera_lro_eco`, `caprera_lro_nvme` and `caprera_lro_respin`, three side by side at four threads each and the others in the first free place. A failed check does not stop the sign-off, and make fails at the end if any step failed. `SIGNOFF_ARGS=--record` or `--release` is passed on. Release 4.0's release run of the six levels took 99 minutes, the first 29 of them building and checking (run 040). Three sign-offs side by side is what the memory allows: one level peaked at 11 GB at four threads | the committed files and the installed kit | the six build folders, the sign-off reports in `build/signoff/LEVEL` and a log per level in `build/signoff-logs` |
+| `make signoff` | builds the six databases (release 1.0's flow, the kit-update ECO, the release 1.1 FC-NVMe ECO, the release 2.0 respin, the release 3.0 layout at 640 ps and release 4.3 in the rectangle) and runs every level's own checks, the netlist simulations of every level and the FC-NVMe runs. It then signs off the six levels `caprera_lro_fast`, `caprera_lro_rect`, `caprera_lro`, `caprera_lro_eco`, `caprera_lro_nvme` and `caprera_lro_respin`, three side by side at four threads each and the others in the first free place. A failed check does not stop the sign-off, and make fails at the end if any step failed. `SIGNOFF_ARGS=--record` or `--release` is passed on. Release 4.0's release run of the six levels took 99 minutes, the first 29 of them building and checking (run 040). Three sign-offs side by side is what the memory allows: one level peaked at 11 GB at four threads | the committed files and the installed kit | the six build folders, the sign-off reports in `build/signoff/LEVEL` and a log per level in `build/signoff-logs` |
 
 The project needs, besides Debian's packages that `.ci/run` installs: OpenROAD-flow-scripts and the
 ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, Python 3 with pytest, and the machine's
@@ -397,7 +410,7 @@ tools; `tools/README.rst` names them, their versions and the steps they run.
 | `flow/` | floorplan, macro, pin, power grid, scan, clock tree and repair scripts, and the flow settings |
 | `eco/` | the kit update and its ECO, the release 1.1 patch (`nvme.patch`, applied to a copy of the sources) and its metal-only ECO |
 | `tools/` | everything that names the team's EDA tools |
-| `rect/`, `fast/`, `respin/` | the settings and hooks of the release 4.2 (release 4.0's rectangle), 3.0 and 2.0 layouts, the session patch of release 4.2, the patch that turns its session table back into release 4.1's, and release 4.1's pins |
+| `rect/`, `fast/`, `respin/` | the settings and hooks of the release 4.3 (release 4.0's rectangle), 3.0 and 2.0 layouts, the session patch of release 4.3, the patches that turn its session table back into release 4.1's and 4.2's, release 4.1's pins, and the scan chain stitch by clock leaf after the clock tree |
 | `benches/` | the project's own benches that the sign-off runs beside the locked one (the install-close bench) |
 | `checks/` | the project's own checks of floorplan, scan and SLVT targets, and the netlist simulations of each level |
 | `signoff/` | the sign-off configurations of the six levels, the locked limits and the open items |
