@@ -99,3 +99,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances
 044-rect-trial-s,26f6d70,eco,10.2,0.0,10.9,369,0,13849,87290
 044-release-4.2,01ca1fa,signoff,13.2,0.0,11.3,298,0,13649,85286
 046-release-4.3,0e7c8dd,signoff,16.3,0.0,10.1,16,0,13275,78163
+047-release-4.3,3a0c549,signoff,16.3,0.0,10.1,16,0,13275,78163

@@ -33,6 +33,8 @@ levels, every figure equal to its record, in 127 minutes. **Release 4.2 is commi
 and every figure equal to its record, and release 1.0's and 3.0's levels likewise. The run was
 stopped before the other three levels began, and they passed with the same command on the same
 build afterwards, so all six levels give SIGNOFF PASS with every figure equal to its record.
+**Release 4.3 is commit 3a0c549** (run 047): `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout gave SIGNOFF PASS at all six levels, every figure equal to its record, in 142 minutes.
 Release 4.3's sign-off record (run 046) gives SIGNOFF PASS with setup +16.3 ps and hold +10.1 ps
 at 640 ps (goals at least 7 ps), power 136.83 mW (goal at most 140), IR drop 2.11% and 1.43%,
 router violations 0, the width and height goals passed, 30 of 30 mutants caught, and 62.6%
@@ -158,7 +160,7 @@ of the run named in the last one.
 | mutants, coverage | as the level's limits | 28 of 30, 783/783 lines | 29 of 30 with the install-close bench (survivor 25), 28 of 30 at the release run; 100% lines and branches | 29 of 30 (survivor 26; 28 of 30 in run 041, before the entry-23 case); 787 of 787 lines, 274 of 274 branches | 28 of 30 in run 044 (survivors `other_q[20]`, entry 42's overrun flag, caught by the bench's seventh key-in-two-ways variant since), no survivor at the release run (run 045) and 30 of 30 in CI; 808 of 808 lines, 282 of 282 branches | 30 of 30, control 20 of 20 (run 046); 808 of 808 lines, 282 of 282 branches | runs 032, 038, 040, 041, 043, 046 |
 | equivalence of the last netlist | proved | no answer in CI (open) | -- | PASS in 50 s | PASS in 35 s | PASS in 30 s | `make fast-equivalence`, `make rect-equivalence` |
 | scan | 16 chains, full scan | 33 of 33 shift items | 16 chains with the 59 spare flops, 33 of 33 shift items | 16 chains with the 59 spare flops, all shifted | 16 chains with the 59 spare flops, 33 of 33 shift items | 16 chains stitched by clock leaf after the tree, with the 59 spare flops, 33 of 33 shift items | `make netlist-sims-rect` |
-| release run from a clean checkout | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL on the goals `width_um` and `height_um` alone; 29 checks pass, record 21 of 21 | SIGNOFF PASS, 30 checks, record 21 of 21; the five earlier levels pass too | SIGNOFF PASS, 30 checks, record 21 of 21, mutants with no survivor (run 045) | not yet run | runs 040, 042, 046 |
+| release run from a clean checkout | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL on the goals `width_um` and `height_um` alone; 29 checks pass, record 21 of 21 | SIGNOFF PASS, 30 checks, record 21 of 21; the five earlier levels pass too | SIGNOFF PASS, 30 checks, record 21 of 21, mutants with no survivor (run 045) | SIGNOFF PASS, 30 checks, record 21 of 21, mutants with no survivor; the five earlier levels pass too (run 047) | runs 040, 042, 045, 047 |
 
 ![Release 4.3 layout](doc/rect_layout.png)
 
@@ -320,8 +322,8 @@ respin is built with its closing ECO and GDS, and its own checks, the equivalenc
 closing ECO's netlist against the level's sources and its FC-NVMe runs follow, and then the same
 for release 3.0 at 640 ps and for release 4.3 in the rectangle, whose directed runs add the install
 run. So CI proves the last netlist of every level against the sources named by the level's design
-description: the kit-update ECO in 38 to 41 s, release 2.0 in 44 to 48 s and release 4.3 in 30 s
-on 4 threads. Release 3.0's proof ends without an answer after 117 to 141 s; it is reported
+description: the kit-update ECO in 38 to 57 s, release 2.0 in 44 to 49 s and release 4.3 in 30 to
+47 s on 4 threads. Release 3.0's proof ends without an answer after 117 to 141 s; it is reported
 OPEN while `fast_equivalence` stands in `signoff/pending`, and never counted as passed. After
 release 3.0's layout, `make rect-tests-on-4.0` sees the install run of release 4.3's bench fail on
 release 4.0's RTL and on release 3.0's routed netlist in each of its seven cases,
@@ -330,10 +332,10 @@ exchange that moves between ways, and `make rect-tests-on-4.2` sees it fail on r
 session table in the case of a frame behind a held close. Each
 level's scan shift and four-state netlist simulations follow its layout, and the runs with planted
 faults follow release 1.0's. The steps run in lanes side by side (the Makefile's CI section), each
-with its log in `build/ci-logs`. A local `.ci/run` on a clean clone of commit c3eaf10 with an
-empty HOME, held to 10 of the machine's 15 cores (`taskset -c 5-14`) while release 4.2's release
-run built its layouts beside it, passed in 1365 s (23 minutes), with release 3.0's proof OPEN as
-listed. The whole sign-off runs outside CI, in
+with its log in `build/ci-logs`. A local `.ci/run` on a clean clone of commit 3a0c549 with an
+empty HOME, held to 10 of the machine's 15 cores (`taskset -c 5-14`) while release 4.3's release
+run built its layouts beside it, passed in 1599 s (27 minutes), with release 3.0's proof OPEN as
+listed (run 047). The whole sign-off runs outside CI, in
 `make signoff`.
 Other targets:
 
