@@ -384,7 +384,7 @@ Other targets:
 | `make rect-tests-on-4.0` | release 4.3's bench with release 4.0's session table: the install run must fail on release 4.0's RTL and on release 3.0's routed netlist, which has release 4.0's function, in each of its seven cases, and the other directed runs must pass (runs 041, 044) | `build/rect/src`, `build/fast/src/rtl`, `build/fast/final.v` | `build/sims/rect-tests-on-4.0` |
 | `make rect-tests-on-4.1` | release 4.3's bench with release 4.1's session table, which `rect/session_4.1.patch` makes from release 4.3's: the install run must fail on the RTL in the cases "second way", "key in two ways" and "moved exchange", and the other directed runs must pass (run 044) | `build/rect/src`, `rect/session_4.1.patch` | `build/sims/rect-tests-on-4.1` |
 | `make rect-tests-on-4.2` | release 4.3's bench with release 4.2's session table, which `rect/session_4.2.patch` makes from release 4.3's: the install run must fail on the RTL in the case "behind a held close", and the other directed runs must pass (run 046) | `build/rect/src`, `rect/session_4.2.patch` | `build/sims/rect-tests-on-4.2` |
-| `make eco-equivalence`, `respin-equivalence`, `fast-equivalence`, `rect-equivalence` | prove the last netlist of the kit-update ECO, release 2.0, 3.0 and 4.1 (the closing ECO's) equal to the sources named by the level's design description, with the settings of `make equivalence`. A proof without an answer is OPEN while `signoff/pending` lists `LEVEL_equivalence`, and a listed proof that passes fails until its row is removed | `final.v` and the level's design description | `eqcheck` in the level's build folder |
+| `make eco-equivalence`, `respin-equivalence`, `fast-equivalence`, `rect-equivalence` | prove the last netlist of the kit-update ECO, release 2.0, 3.0 and 4.3 (the closing ECO's) equal to the sources named by the level's design description, with the settings of `make equivalence`. A proof without an answer is OPEN while `signoff/pending` lists `LEVEL_equivalence`, and a listed proof that passes fails until its row is removed | `final.v` and the level's design description | `eqcheck` in the level's build folder |
 | `make fast-overflow-trace` | global routing of release 3.0 again from its clock tree database in a folder of its own, and a list of every gcell edge over capacity with its layer, capacity, usage and nets (run 035) | `build/fast/flow` | `build/overflow-trace` |
 | `checks/correlation.py`, `checks/hold_buffers.py` | the closing ECO's worst slack beside the path record's and the sign-off's, and the worst endpoints' differences, for each mode and corner; and the count of hold buffers, with those that stand only ahead of scan inputs (run 038) | the ECO's `figures.txt`, a path record folder and a sign-off folder; routed DEFs | standard output |
 | `make path-record` | endpoint slacks by slack bin, unit and path class, with the worst path of each class, in both modes at SS (setup and hold) and FF (hold), one corner a session. `PATH_RECORD_PERIOD` gives the core period in ps (empty for 711 ps). With `PATH_RECORD_SPEF` empty a placed layout is timed with ideal clocks and wires estimated from the placement (run 036) | `PATH_RECORD_DEF` and `PATH_RECORD_SPEF` | `PATH_RECORD_OUT`, with `summary.txt` (runs 030, 033) |
