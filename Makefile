@@ -30,6 +30,9 @@ include respin/picture.mk
 SIGNOFF_CONFIG := signoff/caprera_lro.toml
 SIGNOFF_CORES ?= 8
 PYTHON ?= python3
+# The interpreter that runs the tests in tests/ must have pytest; .ci/run names Debian's python3,
+# the one its python3-pytest package serves.
+PYTEST_PYTHON ?= $(PYTHON)
 
 .PHONY: ci bench pytest quick quick-nvme early checks eco-checks nvme-checks fourstate signoff
 
@@ -45,7 +48,7 @@ directed:
 	tools/directed.sh $(NETLIST)
 
 pytest:
-	$(PYTHON) -m pytest -q tests
+	$(PYTEST_PYTHON) -m pytest -q tests
 
 fourstate:
 	$(run_fourstate)

@@ -343,7 +343,7 @@ Other targets:
 |---|---|---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | release 1.0's flow at full size, each stage from the last whose inputs changed, with the GDS at `final` | the RTL that `design.json` lists, `constraints/`, `flow/` and the installed kit | `build/flow`, ending in `final.def`, `final.v` and `final.gds` |
 | `make flow-picture` | pictures of the placed and the final layout | `build/flow/place.def` and `final.def` | `build/flow/place.png` and `final.png` |
-| `make pytest` | the tests in `tests/`, the reference model's among them | `model/`, `tests/` | nothing kept |
+| `make pytest` | the tests in `tests/`, the reference model's among them, run by `PYTEST_PYTHON` (default `python3`), which must have pytest; `.ci/run` sets it to Debian's `/usr/bin/python3`, the interpreter of the `python3-pytest` package it installs | `model/`, `tests/` | nothing kept |
 | `make bench` | the testbench's twelve runs on the RTL, built with Verilator | `design.json`, `rtl/`, `tb/`, `macros/`, `sim/cells/` | `build/tb` |
 | `make fourstate` | the four-state simulation of the RTL, which fails on any unknown control output after reset | the RTL and the bench | `build/fourstate` |
 | `make directed` | the bench's register, protocol and reset runs and the counter-wrap bench, on the RTL and then on a netlist | the sources and `NETLIST` (default `build/flow/final.v`) | `build/directed` |
@@ -393,11 +393,12 @@ Other targets:
 | `make handoff` | the hand-off views of the six databases (base, eco, nvme, respin, fast and rect): GDS, LEF abstract, Liberty and SPEF at the slow and fast corners, netlist and the SDC of each mode. The ECOs are timed and extracted with the updated kit, the respin, fast and rect with the updated kit alone and their own flows' constraints, fast and rect at 640 ps. Each folder is checked (the SDCs of fast and rect also against the 640 ps period and bounds), and make fails unless the abstracts of eco, nvme, respin and fast equal the base's, and unless rect's abstract has release 3.0's port list with every pin group on its planned edge of the rectangle (the plan check). `handoff-base` to `handoff-rect` write one database | the final databases of `build/flow`, `build/eco`, `build/nvme`, `build/respin`, `build/fast` and `build/rect`, so `make final`, `eco`, `nvme`, `respin`, `fast` and `rect` run first | `build/handoff/base`, `eco`, `nvme`, `respin`, `fast` and `rect` |
 | `make signoff` | builds the six databases (release 1.0's flow, the kit-update ECO, the release 1.1 FC-NVMe ECO, the release 2.0 respin, the release 3.0 layout at 640 ps and release 4.3 in the rectangle) and runs every level's own checks, the netlist simulations of every level and the FC-NVMe runs. It then signs off the six levels `caprera_lro_fast`, `caprera_lro_rect`, `caprera_lro`, `caprera_lro_eco`, `caprera_lro_nvme` and `caprera_lro_respin`, three side by side at four threads each and the others in the first free place. A failed check does not stop the sign-off, and make fails at the end if any step failed. `SIGNOFF_ARGS=--record` or `--release` is passed on. Release 4.0's release run of the six levels took 99 minutes, the first 29 of them building and checking (run 040). Three sign-offs side by side is what the memory allows: one level peaked at 11 GB at four threads | the committed files and the installed kit | the six build folders, the sign-off reports in `build/signoff/LEVEL` and a log per level in `build/signoff-logs` |
 
-The project needs, besides Debian's packages that `.ci/run` installs: OpenROAD-flow-scripts and the
-ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, Python 3 with pytest, and the machine's
-`signoff` command, which is the project's sign-off (only `SIGNOFF PASS` counts as signed off).
-Synthesis, the router, the four-state simulator and the equivalence checker are the team's own
-tools; `tools/README.rst` names them, their versions and the steps they run.
+The project needs, besides Debian's packages that `.ci/run` installs (pytest among them, for Debian's
+`/usr/bin/python3`): OpenROAD-flow-scripts and the ASAP7 platform in `$FLOW_HOME`, OpenROAD,
+Verilator, Python 3, and the machine's `signoff` command, which is the project's sign-off (only
+`SIGNOFF PASS` counts as signed off). Synthesis, the router, the four-state simulator and the
+equivalence checker are the team's own tools; `tools/README.rst` names them, their versions and
+the steps they run.
 
 ## Layout of the repository
 
