@@ -332,11 +332,10 @@ exchange that moves between ways, and `make rect-tests-on-4.2` sees it fail on r
 session table in the case of a frame behind a held close. Each
 level's scan shift and four-state netlist simulations follow its layout, and the runs with planted
 faults follow release 1.0's. The steps run in lanes side by side (the Makefile's CI section), each
-with its log in `build/ci-logs`. A local `.ci/run` on a clean clone of commit 3a0c549 with an
-empty HOME, held to 10 of the machine's 15 cores (`taskset -c 5-14`) while release 4.3's release
-run built its layouts beside it, passed in 1599 s (27 minutes), with release 3.0's proof OPEN as
-listed (run 047). The whole sign-off runs outside CI, in
-`make signoff`.
+with its log in `build/ci-logs`. A local `.ci/run` on a clean clone of commit 88cbd74 with an
+empty HOME, on a new machine whose Debian python3 had no pytest until `.ci/run` installed it, on all
+15 cores, passed in 1440 s (24 minutes), with release 3.0's proof OPEN as listed; the tests lane
+ran 760 tests in 27 s. The whole sign-off runs outside CI, in `make signoff`.
 Other targets:
 
 | target | builds or checks | reads | writes |
